@@ -1,0 +1,347 @@
+Interface of gmc
+================
+
+The block has two clocks and five interfaces. The pixel streams, the map streams and
+the pass sequencer run on ``pix_clk``; the register port runs on ``reg_clk``. The two
+clocks are asynchronous to each other. Everything here is seen at the ports, so a
+testbench can check it without looking inside the block.
+
+Ports
+-----
+
+``LANES`` is the number of pixels in a stream beat. The block is built with
+``LANES = 2``; the RTL also elaborates with 1 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     - 1
+     - 
+     - pixel clock, 1.06 GHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel-side reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - register clock, 266 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-side reset, active low
+   * - ``hdr_tvalid``, ``hdr_tready``
+     - in, out
+     - 1, 1
+     - pix
+     - HDR stream handshake
+   * - ``hdr_tdata``
+     - in
+     - 48*LANES
+     - pix
+     - lane k in bits [48k+47:48k]: R [15:0], G [31:16], B [47:32], each U5.11
+   * - ``hdr_tuser``
+     - in
+     - 1
+     - pix
+     - start of frame, on the first beat of the frame
+   * - ``hdr_tlast``
+     - in
+     - 1
+     - pix
+     - end of line, on the last beat of each line
+   * - ``sdr_tvalid``, ``sdr_tready``
+     - in, out
+     - 1, 1
+     - pix
+     - SDR stream handshake
+   * - ``sdr_tdata``
+     - in
+     - 36*LANES
+     - pix
+     - lane k in bits [36k+35:36k]: R [11:0], G [23:12], B [35:24], each U1.11
+   * - ``sdr_tuser``, ``sdr_tlast``
+     - in
+     - 1, 1
+     - pix
+     - as for HDR
+   * - ``map_out_tvalid``, ``map_out_tready``
+     - out, in
+     - 1, 1
+     - pix
+     - gain map out (encode pass)
+   * - ``map_out_tdata``
+     - out
+     - 64
+     - pix
+     - eight codes, region column 8j+i in bits [8i+7:8i]
+   * - ``map_out_tlast``
+     - out
+     - 1
+     - pix
+     - last beat of a map row
+   * - ``map_in_tvalid``, ``map_in_tready``
+     - in, out
+     - 1, 1
+     - pix
+     - gain map in (verify pass)
+   * - ``map_in_tdata``, ``map_in_tlast``
+     - in
+     - 64, 1
+     - pix
+     - as for ``map_out``
+   * - ``cfg_req``, ``cfg_we``
+     - in
+     - 1, 1
+     - reg
+     - register request and write enable
+   * - ``cfg_addr``
+     - in
+     - 12
+     - reg
+     - byte address; bits [1:0] are ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - reg
+     - one-cycle acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``cfg_ack`` is high, zero otherwise
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 
+     - scan shift enable, test mode; held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - 
+     - scan chain ends
+
+Streams
+-------
+
+The three AXI4-Stream inputs and the one output follow the usual rule: a beat moves on a
+rising edge of ``pix_clk`` at which ``tvalid`` and ``tready`` are both high. The block
+never waits for ``tvalid`` before raising ``tready``. A source may raise ``tvalid`` at any
+time, and once raised it must hold ``tvalid`` and its data until the beat moves.
+
+A frame is ``HEIGHT`` lines of ``ceil(WIDTH/LANES)`` beats on each of the HDR and SDR
+streams. Lane k of beat b in a line is the pixel at ``x = LANES*b + k``. In the last beat
+of a line the lanes with ``x >= WIDTH`` carry no pixel and are ignored. The two streams
+are independent: the block pairs the n-th HDR beat with the n-th SDR beat whatever their
+relative timing.
+
+The block counts beats from ``WIDTH`` and ``HEIGHT`` and does not rely on ``tuser`` and
+``tlast``. It checks them, and records a mismatch in the status register (see below).
+``tuser`` must be high on the first beat of the frame only, and ``tlast`` high on the
+last beat of each line only.
+
+A map row is ``ceil(WIDTH/32)`` beats, with ``map_out_tlast`` (or ``map_in_tlast``) on its
+last beat. A frame's map is ``HEIGHT/4`` rows. Unused codes of the last beat of a map row
+are zero on ``map_out`` and ignored on ``map_in``.
+
+``hdr_tready`` and ``sdr_tready`` are high only during a measure, encode or verify pass,
+and only until the frame's last beat has been taken. ``map_in_tready`` is high only during
+a verify pass while a line buffer is free, and ``map_out_tvalid`` only in an encode pass.
+The block accepts no beat beyond the frame.
+
+Pass sequence
+-------------
+
+Software runs three passes over the same photo:
+
+1. **Measure.** HDR and SDR stream in. The block finds the smallest and largest region
+   sum of the gain and loads them into ``MAP_MIN`` and ``MAP_MAX``.
+2. **Encode.** HDR and SDR stream in again, and the map streams out on ``map_out``.
+3. **Verify.** The map streams back on ``map_in`` while HDR and SDR stream in a third
+   time. The block records the largest luma error and a 16-bin error histogram.
+
+A pass starts with a write to ``CTRL`` that sets ``START``. ``STATUS.BUSY`` is high from
+that write until the pass's results are in the registers, at which point ``STATUS.DONE``
+rises. Encode and verify use the ``MAP_MIN`` and ``MAP_MAX`` values held when the pass was
+started, so software can also load a stored map's metadata into them before a verify.
+
+The ISP may take frame-done from the last accepted pixel of a pass. After it, no stream
+stalls and no handshake is needed: the map-out beats of an encode pass leave as fast as
+``map_out_tready`` allows, and the final figures reach the registers within the times in
+the table below. ``map_out`` keeps its last beats in an internal FIFO, so a sink that
+holds ``map_out_tready`` low delays only the map beats, never an input beat.
+
+.. list-table:: From the last accepted HDR or SDR beat of a pass to the register side
+   :header-rows: 1
+
+   * - Pass
+     - Pixel-side status complete (``pix_clk`` cycles)
+     - ``STATUS.DONE`` readable, at most
+   * - measure
+     - ``DONE_CYCLES_MEASURE``
+     - that count plus 4 ``reg_clk`` cycles
+   * - encode
+     - ``DONE_CYCLES_ENCODE``
+     - that count plus 4 ``reg_clk`` cycles; the map beats may still be leaving
+   * - verify
+     - ``DONE_CYCLES_VERIFY``
+     - that count plus 4 ``reg_clk`` cycles
+
+The counts are constants of the RTL, given in the specification's section on pass timing.
+
+Register port
+-------------
+
+A request is one cycle of ``reg_clk`` or more with ``cfg_req`` high and ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` held. The block answers with ``cfg_ack`` high for exactly
+one cycle, one or two cycles after it first sees ``cfg_req``; ``cfg_rdata`` is valid in that
+cycle. A write takes effect at the edge that raises ``cfg_ack``. The requester must drop
+``cfg_req`` in the cycle after ``cfg_ack``, or the block starts a new access. Every
+address acknowledges: unused ones read zero and ignore writes.
+
+.. list-table:: Registers (byte addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x474D_4300 + LANES
+     - block identifier and lane count
+   * - 0x004
+     - ``CTRL``
+     - R/W
+     - 0
+     - [1:0] ``PASS`` (1 measure, 2 encode, 3 verify); [8] ``START``, reads 0
+   * - 0x008
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - [0] ``BUSY``; [1] ``DONE`` (W1C); [2] ``CMD_ERR`` (W1C); [3] ``ABORT`` (W1C);
+       [5:4] pass of the last results; [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
+       [10] ``SDR_SOF_ERR``; [11] ``SDR_EOL_ERR``; [12] ``MAP_IN_EOL_ERR``
+   * - 0x010
+     - ``WIDTH``
+     - R/W
+     - 64
+     - [13:0] frame width in pixels
+   * - 0x014
+     - ``HEIGHT``
+     - R/W
+     - 64
+     - [13:0] frame height in lines
+   * - 0x018
+     - ``MAP_MIN``
+     - R/W
+     - 0
+     - [19:0] smallest region sum, two's complement, in units of 2^-15 of log2 gain
+   * - 0x01C
+     - ``MAP_MAX``
+     - R/W
+     - 0
+     - [19:0] largest region sum, same units
+   * - 0x020
+     - ``MAX_ERROR``
+     - R
+     - 0
+     - [23:0] largest luma error of the last verify pass, in U5.11 steps
+   * - 0x024
+     - ``PIXELS``
+     - R
+     - 0
+     - [26:0] pixels taken in the last pass
+   * - 0x040 + 4i
+     - ``HIST[i]``
+     - R
+     - 0
+     - [26:0] pixels of the last verify pass in error bin i, i = 0 to 15
+
+Writes and reads during a pass
+------------------------------
+
+- Unused bits read zero. ``MAP_MIN`` and ``MAP_MAX`` read back sign-extended to 32 bits.
+- A write to ``CTRL`` with ``START`` set starts pass ``PASS`` when ``BUSY`` is low,
+  ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192.
+  Otherwise nothing starts and ``CMD_ERR`` is set. ``START`` also clears ``DONE`` and
+  ``ABORT``.
+- While ``BUSY`` is high, writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``MAP_MIN`` and
+  ``MAP_MAX`` are ignored (a ``CTRL`` write with ``START`` also sets ``CMD_ERR``).
+  The configuration of a pass is fixed at its start.
+- The results of a pass arrive together on one ``reg_clk`` edge: ``BUSY`` falls, ``DONE``
+  rises, ``STATUS[5:4]`` and the error bits, ``PIXELS``, and for a measure pass
+  ``MAP_MIN`` and ``MAP_MAX``, for a verify pass ``MAX_ERROR`` and ``HIST``. A register
+  write on that same edge was issued while ``BUSY`` was high and is ignored, so it
+  never meets the hardware load. Registers that a pass does not make keep their values.
+- Reads never change state. A read on the edge of the results' arrival returns the old
+  values, and the next read returns the new ones.
+- A write to ``STATUS`` clears the ``DONE``, ``CMD_ERR`` and ``ABORT`` bits written as 1.
+
+Resets
+------
+
+``pix_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
+block on their own clock. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``pix_rst_n``
+     - 16 ``pix_clk`` cycles and 4 ``reg_clk`` cycles
+     - synchronizer, pipeline enable tree, one edge through each clock gate, and
+       sampling by the register side
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - synchronizer and the register file
+
+While ``pix_rst_n`` is low, and for two ``pix_clk`` edges after it rises, ``hdr_tready``,
+``sdr_tready``, ``map_in_tready`` and ``map_out_tvalid`` are low; they fall as soon as
+``pix_rst_n`` falls, so no beat moves on an edge inside the reset. Likewise ``cfg_ack`` is
+low while ``reg_rst_n`` is low and for two ``reg_clk`` edges after.
+
+.. list-table:: One side reset alone
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``pix_rst_n`` during a pass
+     - The pass is dropped. Its beats in the block and in the map-out FIFO are lost.
+       The register side sets ``ABORT`` and clears ``BUSY``; result registers keep their
+       old values.
+   * - ``pix_rst_n`` while a ``START`` is crossing
+     - The command is dropped: ``BUSY`` falls and ``ABORT`` is set.
+   * - ``pix_rst_n`` while results are crossing
+     - If the register side has already taken them (``DONE`` is high) they stand whole.
+       Otherwise they are dropped and ``ABORT`` is set. Registers are never loaded in part.
+   * - ``reg_rst_n`` during a pass
+     - The pass runs to its end. The register side returns to its reset values, then
+       takes the results when they arrive: ``DONE`` rises with ``BUSY`` low.
+   * - ``reg_rst_n`` while a ``START`` is crossing
+     - If the pixel side has sampled the request, the pass runs and its results arrive
+       as above. Otherwise the command is dropped. A command is never taken in part.
+   * - ``reg_rst_n`` while results are crossing
+     - The results arrive whole after the reset.
+
+After each reset ends, the first access (a register request, or a beat offered on any
+stream) is served normally.
