@@ -1,0 +1,47 @@
+// Smallest and largest region sum of a measure pass, on a gated clock
+module gmc_minmax (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        pass_start,
+  input  logic        update,
+  input  logic [19:0] value,
+  output logic [19:0] minimum,
+  output logic [19:0] maximum
+);
+
+  logic        gated_clk;
+  logic        below;
+  logic        above;
+  logic [19:0] minimum_q;
+  logic [19:0] maximum_q;
+
+  // open in reset so that the reset reaches the statistics
+  gmc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (update | pass_start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  assign below = signed'(value) < signed'(minimum_q);
+  assign above = signed'(value) > signed'(maximum_q);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || pass_start) begin
+      minimum_q <= 20'h7FFFF;
+      maximum_q <= 20'h80000;
+    end else if (update) begin
+      if (below) begin
+        minimum_q <= value;
+      end
+      if (above) begin
+        maximum_q <= value;
+      end
+    end
+  end
+
+  assign minimum = minimum_q;
+  assign maximum = maximum_q;
+
+endmodule
