@@ -1,0 +1,97 @@
+// One pixel lane of the front end: HDR and SDR luma at stage 2, their
+// logarithms at stages 3 to 5, and the gain at stage 6. The lane carries data
+// only; valid bits and flags travel in the sideband registers of gmc_front.
+module gmc_lane (
+  input  logic        clk,
+  input  logic        en_root,
+  input  logic [47:0] hdr,
+  input  logic [35:0] sdr,
+  output logic [16:0] y_hdr,
+  output logic [12:0] y_sdr,
+  output logic [15:0] gain
+);
+
+  // leaf copies of each unit, the same sums as in the units
+  localparam int LUMA_HDR_LEAVES = gmc_pkg::enable_copies(2 * 33) + gmc_pkg::enable_copies(17);
+  localparam int LUMA_SDR_LEAVES = gmc_pkg::enable_copies(2 * 29) + gmc_pkg::enable_copies(13);
+  localparam int LOG2_LEAVES = gmc_pkg::enable_copies(58) + gmc_pkg::enable_copies(68) + gmc_pkg::enable_copies(45);
+
+  localparam int LUMA_SDR_BASE = LUMA_HDR_LEAVES;
+  localparam int LOG2_HDR_BASE = LUMA_SDR_BASE + LUMA_SDR_LEAVES;
+  localparam int LOG2_SDR_BASE = LOG2_HDR_BASE + LOG2_LEAVES;
+  localparam int GAIN_LEAF = LOG2_SDR_BASE + LOG2_LEAVES;
+  localparam int LEAVES = GAIN_LEAF + 1;
+
+  logic [LEAVES-1:0] en_leaf;
+
+  gmc_enable_tree #(
+    .LEAVES(LEAVES)
+  ) u_enable_tree (
+    .clk(clk),
+    .en_root(en_root),
+    .en_leaf(en_leaf)
+  );
+
+  // luma
+  gmc_luma #(
+    .IN_BITS(16)
+  ) u_luma_hdr (
+    .clk(clk),
+    .en_leaf(en_leaf[LUMA_SDR_BASE-1:0]),
+    .rgb(hdr),
+    .y(y_hdr)
+  );
+
+  gmc_luma #(
+    .IN_BITS(12)
+  ) u_luma_sdr (
+    .clk(clk),
+    .en_leaf(en_leaf[LOG2_HDR_BASE-1:LUMA_SDR_BASE]),
+    .rgb(sdr),
+    .y(y_sdr)
+  );
+
+  // logarithms
+  logic [21:0] hdr_sum;
+  logic [21:0] hdr_carry;
+  logic        hdr_carry_in;
+  logic [21:0] sdr_sum;
+  logic [21:0] sdr_carry;
+  logic        sdr_carry_in;
+
+  gmc_log2 #(
+    .Y_BITS(17)
+  ) u_log2_hdr (
+    .clk(clk),
+    .en_leaf(en_leaf[LOG2_SDR_BASE-1:LOG2_HDR_BASE]),
+    .y(y_hdr),
+    .l_sum(hdr_sum),
+    .l_carry(hdr_carry),
+    .l_carry_in(hdr_carry_in)
+  );
+
+  gmc_log2 #(
+    .Y_BITS(13)
+  ) u_log2_sdr (
+    .clk(clk),
+    .en_leaf(en_leaf[GAIN_LEAF-1:LOG2_SDR_BASE]),
+    .y(y_sdr),
+    .l_sum(sdr_sum),
+    .l_carry(sdr_carry),
+    .l_carry_in(sdr_carry_in)
+  );
+
+  // gain
+  gmc_gain u_gain (
+    .clk(clk),
+    .en_leaf(en_leaf[GAIN_LEAF]),
+    .hdr_sum(hdr_sum),
+    .hdr_carry(hdr_carry),
+    .hdr_carry_in(hdr_carry_in),
+    .sdr_sum(sdr_sum),
+    .sdr_carry(sdr_carry),
+    .sdr_carry_in(sdr_carry_in),
+    .gain(gain)
+  );
+
+endmodule
