@@ -1,0 +1,201 @@
+// Pixel-side pass sequencer. It takes a command from the crossing, forms the range
+// D = MAX - MIN and, for encode and verify, runs the divider before it pulses
+// pass_start. The pass ends a fixed number of cycles after the frame's last beat
+// is accepted, when the results are handed to the status crossing. The cycle
+// counts are set a little above each pass's drain latency, and an assertion
+// checks that the unit doing the last work has finished by then.
+module gmc_pass_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // command crossing
+  output logic        cmd_ready,
+  input  logic        cmd_take,
+  input  logic [1:0]  cmd_pass,
+  input  logic [13:0] cmd_width,
+  input  logic [13:0] cmd_height,
+  input  logic [19:0] cmd_map_min,
+  input  logic [19:0] cmd_map_max,
+
+  // status crossing
+  input  logic        status_busy,
+  output logic        status_send,
+
+  // per-image constants
+  output logic [1:0]  pass,
+  output logic [13:0] width,
+  output logic [13:0] height,
+  output logic [19:0] map_min,
+  output logic [19:0] map_range,
+  output logic [31:0] recip,
+  output logic [20:0] step,
+  output logic        pass_start,
+  output logic        pass_active,
+
+  // pipeline
+  input  logic        last_accepted,
+  input  logic        stall,
+  input  logic        encode_done,
+  input  logic        verify_done,
+  output logic        pipe_en
+);
+
+  // pix_clk edges from the edge that accepts the last beat to the status request
+  localparam int DONE_CYCLES_MEASURE = 24;
+  localparam int DONE_CYCLES_ENCODE = 28;
+  localparam int DONE_CYCLES_VERIFY = 20;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RANGE,
+    DIVIDE,
+    RUN
+  } state_t;
+
+  state_t      state_q;
+  logic [1:0]  pass_q;
+  logic [13:0] width_q;
+  logic [13:0] height_q;
+  logic [19:0] map_min_q;
+  logic [19:0] map_max_q;
+  logic [19:0] range_q;
+  logic [31:0] recip_q;
+  logic [20:0] step_q;
+  logic        pass_start_q;
+  logic        pass_active_q;
+  logic        div_start_q;
+  logic [7:0]  drain_count_q;
+  logic        div_done;
+  logic [31:0] div_recip;
+  logic [20:0] div_step;
+
+  // command
+  assign cmd_ready = (state_q == IDLE) & ~status_busy;
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      pass_q <= cmd_pass;
+      width_q <= cmd_width;
+      height_q <= cmd_height;
+      map_min_q <= cmd_map_min;
+      map_max_q <= cmd_map_max;
+    end
+  end
+
+  // range, zero when the maximum lies below the minimum
+  logic [20:0] difference;
+
+  assign difference = {map_max_q[19], map_max_q} - {map_min_q[19], map_min_q};
+
+  always_ff @(posedge clk) begin
+    if (state_q == RANGE) begin
+      range_q <= difference[20] ? 20'd0 : difference[19:0];
+    end
+  end
+
+  // reciprocal and step
+  gmc_divider u_divider (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (div_start_q),
+    .range (range_q),
+    .done  (div_done),
+    .recip (div_recip),
+    .step  (div_step)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state_q == DIVIDE && div_done) begin
+      recip_q <= div_recip;
+      step_q <= div_step;
+    end
+  end
+
+  // drain count after the last accepted beat
+  logic [7:0] drain_target;
+  logic       drained;
+
+  always_comb begin
+    case (pass_q)
+      gmc_pkg::PASS_ENCODE: drain_target = 8'(DONE_CYCLES_ENCODE - 2);
+      gmc_pkg::PASS_VERIFY: drain_target = 8'(DONE_CYCLES_VERIFY - 2);
+      default: drain_target = 8'(DONE_CYCLES_MEASURE - 2);
+    endcase
+  end
+
+  assign drained = (pass_q == gmc_pkg::PASS_VERIFY) ? verify_done : encode_done;
+  assign status_send = (state_q == RUN) & ~pass_start_q & last_accepted & (drain_count_q == drain_target);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start_q) begin
+      drain_count_q <= '0;
+    end else if (state_q == RUN && last_accepted) begin
+      drain_count_q <= drain_count_q + 8'd1;
+    end
+  end
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      pass_start_q <= 1'b0;
+      pass_active_q <= 1'b0;
+      div_start_q <= 1'b0;
+    end else begin
+      pass_start_q <= 1'b0;
+      div_start_q <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (cmd_take) begin
+            state_q <= RANGE;
+          end
+        end
+        RANGE: begin
+          if (pass_q == gmc_pkg::PASS_MEASURE) begin
+            state_q <= RUN;
+            pass_start_q <= 1'b1;
+            pass_active_q <= 1'b1;
+          end else begin
+            state_q <= DIVIDE;
+            div_start_q <= 1'b1;
+          end
+        end
+        DIVIDE: begin
+          if (div_done) begin
+            state_q <= RUN;
+            pass_start_q <= 1'b1;
+            pass_active_q <= 1'b1;
+          end
+        end
+        default: begin
+          if (status_send) begin
+            state_q <= IDLE;
+            pass_active_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The map-out FIFO stalls only an encode pass, and only until the frame's last
+  // beat is in, because the guard has kept room for every code still to come.
+  assign pipe_en = ~stall | last_accepted | (pass_q != gmc_pkg::PASS_ENCODE);
+
+  assign pass = pass_q;
+  assign width = width_q;
+  assign height = height_q;
+  assign map_min = map_min_q;
+  assign map_range = range_q;
+  assign recip = recip_q;
+  assign step = step_q;
+  assign pass_start = pass_start_q;
+  assign pass_active = pass_active_q;
+
+  // the drain count must cover the unit that finishes last
+  always_ff @(posedge clk) begin
+    if (rst_n && status_send) begin
+      drain_covered: assert (drained);
+    end
+  end
+
+endmodule
