@@ -83,6 +83,18 @@ module gmc #(
     .q     (pix_running_reg)
   );
 
+  // Only the onset of a pixel reset drops a pass or a command. A START written
+  // later, while the pixel side is still in reset, waits in the crossing and runs
+  // once that reset ends.
+  logic pix_running_reg_q;
+  logic pix_reset_seen;
+
+  always_ff @(posedge reg_clk) begin
+    pix_running_reg_q <= pix_running_reg;
+  end
+
+  assign pix_reset_seen = pix_running_reg_q & ~pix_running_reg;
+
   // register file
   logic        regfile_ack;
   logic [31:0] regfile_rdata;
@@ -113,7 +125,7 @@ module gmc #(
     .cfg_wdata        (cfg_wdata[19:0]),
     .cfg_ack          (regfile_ack),
     .cfg_rdata        (regfile_rdata),
-    .pix_in_reset     (~pix_running_reg),
+    .pix_reset_seen   (pix_reset_seen),
     .cmd_send         (cmd_send),
     .cmd_pass         (cmd_send_pass),
     .cmd_width        (cmd_send_width),
@@ -148,7 +160,7 @@ module gmc #(
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_sync_n),
     .send         (cmd_send),
-    .cancel       (~pix_running_reg),
+    .cancel       (pix_reset_seen),
     .send_pass    (cmd_send_pass),
     .send_width   (cmd_send_width),
     .send_height  (cmd_send_height),
@@ -403,13 +415,19 @@ module gmc #(
 
   assign map_in_tready = map_in_ready & pix_rst_sync_n;
 
+  // The map-in framing flag is cleared only by a verify pass, so other passes
+  // report it as 0.
+  logic map_in_error;
+
+  assign map_in_error = map_in_eol_err & (pass == gmc_pkg::PASS_VERIFY);
+
   // results crossing
   gmc_status_cross u_status_cross (
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_sync_n),
     .send           (status_send),
     .send_pass      (pass),
-    .send_errors    ({map_in_eol_err, frame_errors}),
+    .send_errors    ({map_in_error, frame_errors}),
     .send_pixels    (pixel_count),
     .send_min       (stat_min),
     .send_max       (stat_max),

@@ -133,7 +133,7 @@ module gmc_map_fifo (
 
   assign tvalid = out_valid_q;
   assign tdata = out_data_q;
-  assign tlast = out_last_q;
+  assign tlast = out_last_q & out_valid_q;
   assign stall = stall_q;
   assign all_pushed = remaining_q == 20'd0;
 

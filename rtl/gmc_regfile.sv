@@ -17,7 +17,7 @@ module gmc_regfile #(
   output logic [31:0]      cfg_rdata,
 
   // pixel side seen from this clock
-  input  logic             pix_in_reset,
+  input  logic             pix_reset_seen,
 
   // command
   output logic             cmd_send,
@@ -196,7 +196,7 @@ module gmc_regfile #(
     end
   end
 
-  assign pass_lost = pix_in_reset & busy_next;
+  assign pass_lost = pix_reset_seen & busy_next;
 
   // status
   always_ff @(posedge clk) begin
@@ -232,7 +232,7 @@ module gmc_regfile #(
 
       if (start_accept) begin
         cmd_pending_q <= 1'b1;
-      end else if (cmd_taken || pix_in_reset) begin
+      end else if (cmd_taken || pix_reset_seen) begin
         cmd_pending_q <= 1'b0;
       end
     end
