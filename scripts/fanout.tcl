@@ -1,0 +1,160 @@
+# Flops reached from each enable copy and per-image constant register
+
+set flop_limit 24
+set patterns {
+  {^en_root_\w+_q}
+  {\.en_middle_q}
+  {\.en_leaf_q}
+  {^u_pass_ctrl\.(map_min|range|recip|step)_q}
+  {^u_encode\.(min|range_\w+|recip)_q}
+  {^u_verify\.u_dequant\.(offset|step)_q}
+}
+set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)}
+
+proc fail {message} {
+  puts "fanout: FAIL: $message"
+  exit 1
+}
+
+if {[info exists ::env(FANOUT_PATTERNS)]} {
+  if {[catch {open $::env(FANOUT_PATTERNS)} stream]} {
+    fail "can't read $::env(FANOUT_PATTERNS)"
+  }
+  set patterns {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend patterns $line
+    }
+  }
+  close $stream
+}
+if {![info exists ::env(FLOW_HOME)]} {
+  fail "FLOW_HOME is not set"
+}
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lib_files [glob -nocomplain $lib_dir/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*]
+lappend lib_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+foreach file $lib_files {
+  if {[catch {read_liberty $file} message]} {
+    fail "reading $file: $message"
+  }
+}
+
+# Design
+if {[info exists ::env(DEF)]} {
+  if {[info commands read_def] eq ""} {
+    fail "a DEF needs openroad"
+  }
+  set design $::env(DEF)
+  set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach flavour {L SL R} {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  lappend lef_files $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef
+  foreach file $lef_files {
+    if {[catch {read_lef $file} message]} {
+      fail "reading $file: $message"
+    }
+  }
+  if {[catch {read_def $design} message]} {
+    fail "reading $design: $message"
+  }
+} elseif {[info exists ::env(NETLIST)]} {
+  set design $::env(NETLIST)
+  if {[catch {read_verilog $design} message] || [catch {link_design gmc} message]} {
+    fail "reading $design: $message"
+  }
+} else {
+  fail "set NETLIST or DEF"
+}
+puts "fanout: $design"
+
+# Registers to check
+set checked {}
+set matched [dict create]
+foreach pattern $patterns {
+  dict set matched $pattern 0
+}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {![regexp $sequential_masters [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pattern $patterns {
+    if {[regexp $pattern $name]} {
+      lappend checked $cell
+      dict incr matched $pattern
+      break
+    }
+  }
+}
+dict for {pattern count} $matched {
+  if {$count == 0} {
+    fail "pattern $pattern matches no register"
+  }
+}
+
+# Loads of each register
+# The walk goes through combinational cells and stops at every timing endpoint.
+# Scan data inputs are left out, because the stitching order and not the logic
+# puts one flop there.
+set results {}
+foreach cell $checked {
+  set flops [dict create]
+  set macros [dict create]
+  set ports 0
+  set direct 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $output] {
+      incr direct [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
+    foreach pin [get_fanout -from $output -endpoints_only -flat -trace_arcs all] {
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        incr ports
+        continue
+      }
+      if {[string range $pin_name [expr {$slash + 1}] end] eq "SI"} {
+        continue
+      }
+      set load [get_cells -of_objects $pin]
+      set master [get_property $load ref_name]
+      if {[regexp $sequential_masters $master]} {
+        dict set flops [get_full_name $load] 1
+      } else {
+        dict set macros [get_full_name $load] 1
+      }
+    }
+  }
+  lappend results [list [dict size $flops] [dict size $macros] $ports $direct [get_full_name $cell]]
+}
+set results [lsort -integer -decreasing -index 0 $results]
+
+# Report
+puts [format "%-8s %-8s %-6s %-7s %s" flops macros ports direct register]
+set shown 0
+set over 0
+foreach row $results {
+  lassign $row flop_count macro_count port_count direct_count name
+  if {$flop_count > $flop_limit} {
+    incr over
+  }
+  if {$flop_count > $flop_limit || $shown < 10} {
+    puts [format "%-8d %-8d %-6d %-7d %s" $flop_count $macro_count $port_count $direct_count $name]
+    incr shown
+  }
+}
+puts "fanout: registers by pattern"
+dict for {pattern count} $matched {
+  puts [format "  %-45s %d" $pattern $count]
+}
+lassign [lindex $results 0] worst_count - - - worst_name
+set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+puts "fanout: [llength $results] registers, $over over the limit"
+puts "fanout: max_flops $worst_count ($worst_name) (limit $flop_limit) $verdict"
+exit [expr {$over == 0 ? 0 : 1}]

@@ -1,0 +1,157 @@
+// Both resets at their minimum length from an unknown start, then no control output may be X or Z
+module gmc_xreset_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int PIX_PERIOD_PS = 943;
+  localparam int REG_PERIOD_PS = 3759;
+  localparam int REG_PHASE_PS = 1201;
+  localparam int PIX_RESET_CYCLES = 16;
+  localparam int PIX_RESET_REG_CYCLES = 4;
+  localparam int REG_RESET_CYCLES = 8;
+  localparam int PIX_IDLE_CYCLES = 200;
+  localparam int REG_IDLE_CYCLES = 50;
+
+  logic pix_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic pix_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic                hdr_tready;
+  logic                sdr_tready;
+  logic                map_out_tvalid;
+  logic [63:0]         map_out_tdata;
+  logic                map_out_tlast;
+  logic                map_in_tready;
+  logic                cfg_ack;
+  logic [31:0]         cfg_rdata;
+  logic [7:0]          scan_out;
+
+  always #(PIX_PERIOD_PS / 2.0) pix_clk = ~pix_clk;
+
+  initial begin
+    #(REG_PHASE_PS);
+    forever #(REG_PERIOD_PS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Inputs held idle. The parameter is left at its default of two lanes,
+  // because a netlist has none.
+  gmc dut (
+    .pix_clk        (pix_clk),
+    .pix_rst_n      (pix_rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .hdr_tvalid     (1'b0),
+    .hdr_tready     (hdr_tready),
+    .hdr_tdata      ('0),
+    .hdr_tuser      (1'b0),
+    .hdr_tlast      (1'b0),
+    .sdr_tvalid     (1'b0),
+    .sdr_tready     (sdr_tready),
+    .sdr_tdata      ('0),
+    .sdr_tuser      (1'b0),
+    .sdr_tlast      (1'b0),
+    .map_out_tvalid (map_out_tvalid),
+    .map_out_tready (1'b1),
+    .map_out_tdata  (map_out_tdata),
+    .map_out_tlast  (map_out_tlast),
+    .map_in_tvalid  (1'b0),
+    .map_in_tready  (map_in_tready),
+    .map_in_tdata   ('0),
+    .map_in_tlast   (1'b0),
+    .cfg_req        (1'b0),
+    .cfg_we         (1'b0),
+    .cfg_addr       ('0),
+    .cfg_wdata      ('0),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // Output groups
+  wire [12:0] pix_controls = {hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast, scan_out};
+  wire [3:0] pix_handshakes = {hdr_tready, sdr_tready, map_in_tready, map_out_tvalid};
+  wire [32:0] reg_controls = {cfg_ack, cfg_rdata};
+
+  bit pix_released = 1'b0;
+  bit reg_released = 1'b0;
+  int checks = 0;
+  int errors = 0;
+
+  // Checks on the falling edge, away from the outputs' changes
+  always @(negedge pix_clk) begin
+    if (!pix_rst_n && pix_handshakes !== 4'b0) begin
+      errors++;
+      $error("xreset: %0t ps: ready or valid %b inside the pixel reset", $time, pix_handshakes);
+    end
+    if (pix_released) begin
+      checks++;
+      if ($isunknown(pix_controls)) begin
+        errors++;
+        $error("xreset: %0t ps: hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b map_out_tlast %b scan_out %b",
+               $time, hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast, scan_out);
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n && cfg_ack !== 1'b0) begin
+      errors++;
+      $error("xreset: %0t ps: cfg_ack %b inside the register reset", $time, cfg_ack);
+    end
+    if (reg_released) begin
+      checks++;
+      if ($isunknown(reg_controls)) begin
+        errors++;
+        $error("xreset: %0t ps: cfg_ack %b cfg_rdata %h", $time, cfg_ack, cfg_rdata);
+      end
+    end
+  end
+
+  // Pixel reset: 16 pix_clk and 4 reg_clk edges, or later with +pix_last
+  initial begin
+    fork
+      repeat (PIX_RESET_CYCLES) @(posedge pix_clk);
+      repeat (PIX_RESET_REG_CYCLES) @(posedge reg_clk);
+    join
+    if ($test$plusargs("pix_last")) begin
+      wait (reg_rst_n);
+      repeat (3) @(posedge pix_clk);
+    end
+    #100;
+    pix_rst_n = 1'b1;
+    $display("xreset: pix_rst_n released at %0t ps", $time);
+    repeat (2) @(posedge pix_clk);
+    pix_released = 1'b1;
+  end
+
+  // Register reset: 8 reg_clk edges
+  initial begin
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #100;
+    reg_rst_n = 1'b1;
+    $display("xreset: reg_rst_n released at %0t ps", $time);
+    repeat (2) @(posedge reg_clk);
+    reg_released = 1'b1;
+  end
+
+  // Watch both sides for a while after the later release
+  initial begin
+    wait (pix_released && reg_released);
+    fork
+      repeat (PIX_IDLE_CYCLES) @(posedge pix_clk);
+      repeat (REG_IDLE_CYCLES) @(posedge reg_clk);
+    join
+    if (errors == 0 && checks > 0) begin
+      $display("xreset: PASS (%0d cycles checked)", checks);
+    end else begin
+      $error("xreset: FAIL (%0d of %0d cycles with a bad output)", errors, checks);
+    end
+    $finish;
+  end
+
+endmodule
