@@ -1,0 +1,35 @@
+# Placement of gmc with scan stitching.
+# Environment: as flow/settings.tcl. Reads $BUILD/pdn.odb, writes place.odb and
+# place.def, and reports under $BUILD/reports.
+
+source [file join [file dirname [info script]] settings.tcl]
+open_stage pdn
+
+set reports $build_dir/reports
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+# Buffering and legal places
+# scan_en reaches every scan flop, so repair_design builds its buffer tree here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Reports
+report_design_area
+estimate_parasitics -placement
+puts "place: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/place_setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+set routable [check_routability -report_file $reports/place_congestion.rpt]
+puts "place: global route estimate [expr {$routable ? "routes without overflow" : "overflows, see place_congestion.rpt"}]"
+
+save_stage place

@@ -1,0 +1,139 @@
+# Layout settings for gmc, sourced by every stage.
+# Environment: BUILD (default build/gmc), NETLIST (default $BUILD/synth/gmc.v),
+# SDC (default constraints/gmc_func.sdc), FLOW_HOME (the ASAP7 platform lives under it).
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+proc env_or {name fallback} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $fallback
+}
+
+set build_dir [file normalize [env_or BUILD $root_dir/build/gmc]]
+set netlist_file [file normalize [env_or NETLIST $build_dir/synth/gmc.v]]
+set sdc_file [file normalize [env_or SDC $root_dir/constraints/gmc_func.sdc]]
+set top_module gmc
+file mkdir $build_dir $build_dir/reports
+
+set_thread_count 4
+
+# Platform
+set platform_dir [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Threshold flavors: LVT is the primary one (flops, taps, ties); any other
+# flavor that the netlist uses is read as well.
+set vt_tags {L}
+if {[file exists $netlist_file]} {
+  set stream [open $netlist_file]
+  set text [read $stream]
+  close $stream
+  foreach tag {SL R} {
+    if {[regexp "_ASAP7_75t_${tag}\\M" $text]} {
+      lappend vt_tags $tag
+    }
+  }
+  unset text
+}
+set vt_names {L LVT SL SLVT R RVT}
+
+# Corners: slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C.
+# The macros ship one typical view, which stands in at both corners.
+set corner_codes {slow SS fast FF}
+proc corner_libraries {corner} {
+  set code [dict get $::corner_codes $corner]
+  set files {}
+  foreach tag $::vt_tags {
+    set vt [dict get $::vt_names $tag]
+    lappend files $::lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  foreach macro $::macro_masters {
+    lappend files $::lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# Cells
+set tap_master TAPCELL_ASAP7_75t_L
+set scan_master SDFHx1_ASAP7_75t_L
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_buffer_master BUFx2_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Floorplan targets
+set target_utilization 0.54
+set aspect_ratio 1.6
+# 2.16 um is eight rows and 45 M4 tracks, so both core edges stay on the row
+# and M4 grids and every macro flush with them has its pins on track.
+set core_margin 2.16
+set macro_halo 2.16
+set bank_channel 12.96
+
+# Routing: signals and clocks on M2 to M7 (M1 holds cell pins only), supply on M8 and M9
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set pin_layer_west M4
+set pin_layer_east M6
+set pin_layer_north M5
+set pin_layer_south M5
+
+# Placement
+set place_density 0.62
+set scan_chain_count 8
+
+# Libraries and views
+proc read_lefs {} {
+  read_lef $::tech_lef
+  foreach tag $::vt_tags {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform_dir/lef/$macro.lef
+  }
+}
+
+proc read_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Wire RC: the platform's figures, and M8 and M9 from the extraction rules
+# because the platform gives them no resistance.
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_clock_layer
+  set_dont_use $::dont_use_cells
+}
+
+# Stage database in and out
+proc open_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+  read_sdc $::sdc_file
+  set_wire_values
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
