@@ -294,6 +294,34 @@ Writes and reads during a pass
 - Reads never change state. A read on the edge of the results' arrival returns the old
   values, and the next read returns the new ones.
 - A write to ``STATUS`` clears the ``DONE``, ``CMD_ERR`` and ``ABORT`` bits written as 1.
+- A hardware set of ``DONE`` or ``ABORT`` wins over a write that clears the same bit on
+  the same edge, whether that write is a write-one-to-clear or an accepted ``START``.
+  ``CMD_ERR`` is set only by a ``CTRL`` write, so it never meets a ``STATUS`` write.
+- A ``CTRL`` write while ``BUSY`` is low updates ``PASS`` even when its ``START`` is
+  refused and sets ``CMD_ERR``.
+
+The rules below concern a reset of one side while the other side runs. The register
+side acts on a pixel-side reset at one ``reg_clk`` edge, the onset edge. It is the third
+edge after ``pix_rst_n`` falls, or the fourth when the first stage of its synchronizer
+goes metastable.
+
+- Results that arrive on the onset edge stand: ``DONE`` rises, ``BUSY`` falls and
+  ``ABORT`` is not set.
+- A ``START`` written on an edge after ``pix_rst_n`` falls and before the onset edge
+  raises ``BUSY``. On the onset edge ``BUSY`` falls and ``ABORT`` is set.
+- A ``START`` written on the onset edge leaves ``BUSY`` low, clears ``DONE`` and sets
+  ``ABORT`` on that edge.
+- A ``START`` written after the onset edge, while the pixel side is still in reset,
+  raises ``BUSY`` and leaves ``ABORT`` clear. The command waits in the crossing, and
+  the pass starts when the pixel side leaves reset.
+- After a register-side reset ``BUSY`` reads 0 even if a pass still runs. A ``START``
+  accepted then raises ``BUSY`` and waits in the crossing until the pixel side is idle.
+  The old pass's results load when they arrive and set ``DONE``, but ``BUSY`` stays
+  high until the results of the new pass arrive. The new pass uses the ``MAP_MIN`` and
+  ``MAP_MAX`` held when its ``START`` was written.
+- A measure pass's ``MAP_MIN`` and ``MAP_MAX`` win over a software write to them on the
+  same edge. That can only happen after a register-side reset, when ``BUSY`` no longer
+  blocks the write.
 
 Resets
 ------
