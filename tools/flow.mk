@@ -1,0 +1,59 @@
+# Tool command lines for the gmc build, included by the Makefile.
+# Synthesis: gatesyn. Layout: laypnr. Simulation: poppy. Equivalence: eqcheck.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THREADS ?= 4
+
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	@gatesyn --version | head -1
+	@laypnr --version | head -1
+	@eqcheck --version | head -1
+	@poppy --version | head -1
+
+# synthesis: $(call synthesize,OUT,SDC,LANES,FILES)
+synthesize = mkdir -p $(1) && \
+  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+  gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
+# elaboration and lint of the RTL by the synthesis reader: $(call lint_rtl,FILES,LANES,MODELS)
+lint_rtl = gatesyn lint --top gmc --rules chip -G LANES=$(2) $(foreach model,$(3),--ours $(model)) $(1)
+
+# a script of our own on a layout database: $(call layout_script,SCRIPT,LOG)
+layout_script = BUILD=$(BUILD) laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+  || { tail -30 $(2); exit 1; }
+
+# layout stage: $(call layout,SCRIPT,LOG)
+layout = BUILD=$(BUILD) NETLIST=$(BUILD)/synth/gmc.v SDC=$(BUILD)/synth/gmc.sdc \
+  laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+  || { tail -30 $(2); exit 1; }
+
+# netlist of a layout stage without its scan outputs: $(call layout_netlist,ODB,OUT)
+layout_netlist = STAGE_DB=$(1) NETLIST_OUT=$(2) \
+  laypnr -exit -no_splash -threads $(THREADS) -log $(2).log tools/layout_netlist.tcl > /dev/null \
+  || { tail -30 $(2).log; exit 1; }
+
+# Equivalence of a netlist with the RTL: $(call equivalence,NETLIST,DIR,LANES,FILES)
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below. The scan outputs are left out of
+# the reference as they are of the netlist.
+EQ_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
+equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+  gatesyn ref --top gmc -G LANES=$(3) --remove-port scan_out \
+    $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(4) \
+    > $(2)/ref.log 2>&1 && \
+  cp -r $(BUILD)/synth/stages $(2)/in/stages && \
+  cp $(1) $(2)/in/net.v && \
+  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' tools/eqcheck.yaml > $(2)/job.yaml && \
+  cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -3 eqcheck.log; exit $$status
