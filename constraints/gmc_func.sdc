@@ -1,0 +1,90 @@
+# gmc functional mode (times in ps, loads in fF)
+
+# pixel clock
+create_clock -name pix_clk -period 943 [get_ports pix_clk]
+set_clock_uncertainty -setup 28.3 [get_clocks pix_clk]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk]
+
+# register clock
+create_clock -name reg_clk -period 3759 [get_ports reg_clk]
+set_clock_uncertainty -setup 112.8 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays get twice the derate of the
+# cells, and their setup times grow by the same share, to cover the slow and fast corners.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# drivers and loads
+set clock_ports [get_ports {pix_clk reg_clk}]
+set data_inputs [get_ports -filter "direction == input" {hdr_* sdr_* map_* cfg_* scan_* test_mode pix_rst_n reg_rst_n}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# Scan is off in functional operation, so the scan multiplexers, the clock gates' test
+# pins and the reset bypass of the synchronizers are held at their functional values.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+
+# HDR and SDR streams (west edge)
+set pixel_outside [at_mean_arrival pix_clk]
+set stream_in [get_ports -filter "direction == input" {hdr_* sdr_*}]
+set stream_out [get_ports -filter "direction == output" {hdr_* sdr_*}]
+set_input_delay {*}$pixel_outside -max 380 $stream_in
+set_input_delay {*}$pixel_outside -min 0 $stream_in
+set_output_delay {*}$pixel_outside -max 380 $stream_out
+set_output_delay {*}$pixel_outside -min 0 $stream_out
+
+# map streams (east edge)
+set map_in [get_ports -filter "direction == input" {map_out_* map_in_*}]
+set map_out [get_ports -filter "direction == output" {map_out_* map_in_*}]
+set_input_delay {*}$pixel_outside -max 470 $map_in
+set_input_delay {*}$pixel_outside -min 0 $map_in
+set_output_delay {*}$pixel_outside -max 470 $map_out
+set_output_delay {*}$pixel_outside -min 0 $map_out
+
+# Scan chain ends (south edge) carry nothing in functional operation. They get the
+# budget of the stream ports, which they meet easily, rather than an exception.
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$pixel_outside -max 380 $scan_in
+set_input_delay {*}$pixel_outside -min 0 $scan_in
+set_output_delay {*}$pixel_outside -max 380 $scan_out
+set_output_delay {*}$pixel_outside -min 0 $scan_out
+
+# register port (north edge)
+set register_outside [at_mean_arrival reg_clk]
+set cfg_in [get_ports -filter "direction == input" cfg_*]
+set cfg_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$register_outside -max 1700 $cfg_in
+set_input_delay {*}$register_outside -min 0 $cfg_in
+set_output_delay {*}$register_outside -max 1700 $cfg_out
+set_output_delay {*}$register_outside -min 0 $cfg_out
+
+# Each reset is asserted asynchronously and released through its own synchronizer.
+# Its paths to the synchronizers' clear pins and to the handshake gates at the ports
+# are bounded by one period of its clock, and have no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_false_path -hold -from [get_ports pix_rst_n]
+set_max_delay 3759 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# The clocks are asynchronous. Every crossing goes through two-flop synchronizers, and
+# its data is held for at least two periods of the receiving clock before it is taken.
+# Each direction is bounded by one receiving period, so data always settles a period
+# ahead of its qualified load, and has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pix_clk]
+set_max_delay 3759 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,71 @@
+# gmc scan shift mode (times in ps, loads in fF)
+
+# Both clocks come from the tester at 100 MHz in phase, so chains that pass from one
+# clock to the other through a lockup latch are timed as ordinary paths.
+create_clock -name pix_clk -period 10000 [get_ports pix_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 300 [get_clocks {pix_clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {pix_clk reg_clk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays get twice the derate of the
+# cells, and their setup times grow by the same share, to cover the slow and fast corners.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# drivers and loads
+set clock_ports [get_ports {pix_clk reg_clk}]
+set data_inputs [get_ports -filter "direction == input" {hdr_* sdr_* map_* cfg_* scan_* test_mode pix_rst_n reg_rst_n}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# Shift holds every scan flop on its scan input, opens the clock gates through their
+# test pins and passes the resets around their synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+
+# pixel-side ports
+set pixel_outside [at_mean_arrival pix_clk]
+set pixel_in [get_ports -filter "direction == input" {hdr_* sdr_* map_out_* map_in_*}]
+set pixel_out [get_ports -filter "direction == output" {hdr_* sdr_* map_out_* map_in_*}]
+set_input_delay {*}$pixel_outside -max 2000 $pixel_in
+set_input_delay {*}$pixel_outside -min 0 $pixel_in
+set_output_delay {*}$pixel_outside -max 2000 $pixel_out
+set_output_delay {*}$pixel_outside -min 0 $pixel_out
+
+# register port
+set register_outside [at_mean_arrival reg_clk]
+set cfg_in [get_ports -filter "direction == input" cfg_*]
+set cfg_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$register_outside -max 2000 $cfg_in
+set_input_delay {*}$register_outside -min 0 $cfg_in
+set_output_delay {*}$register_outside -max 2000 $cfg_out
+set_output_delay {*}$register_outside -min 0 $cfg_out
+
+# chain ends; a chain may start or end on either clock
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$pixel_outside -max 2000 $scan_in
+set_input_delay {*}$pixel_outside -min 0 $scan_in
+set_input_delay {*}$register_outside -max 2000 -add_delay $scan_in
+set_input_delay {*}$register_outside -min 0 -add_delay $scan_in
+set_output_delay {*}$pixel_outside -max 2000 $scan_out
+set_output_delay {*}$pixel_outside -min 0 $scan_out
+set_output_delay {*}$register_outside -max 2000 -add_delay $scan_out
+set_output_delay {*}$register_outside -min 0 -add_delay $scan_out
+
+# The resets still reach the synchronizers' clear pins asynchronously, and pass the
+# bypass to the handshake gates at the ports. They are bounded by one shift period,
+# which leaves room for the output budget, and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {pix_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {pix_rst_n reg_rst_n}]

@@ -1,0 +1,89 @@
+include = "signoff/gmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gmc/synth/gmc.v"
+def = "build/gmc/final.def"
+gds = "build/gmc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmc_shift.sdc"]
+
+# The specification gives the scan ports a budget in shift mode alone. In functional
+# mode they are idle, and the constraints give them the budget of the stream ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# The kit's simulation model ORs each write into the old word, so both macros use our own.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's; they are transparent only in shift"
+
+# Bits [1:0] of the byte address are ignored, and no register has a writable field
+# above bit 19.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the interface description ignores address bits [1:0], and the widest writable field, MAP_MIN and MAP_MAX, ends at bit 19"
+
+# Clock-domain crossings
+
+# Each reset is synchronized in its own domain, and the register side also samples the
+# pixel-side reset through a synchronizer of its own.
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.sync1_q", "u_pix_reset_sync.sync2_q", "u_pix_reset_to_reg.sync1_q"]
+modes = ["func"]
+reason = "asynchronous pixel-side reset into its synchronizer, and into the register side's copy of the reset state"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.sync1_q", "u_reg_reset_sync.sync2_q"]
+modes = ["func"]
+reason = "asynchronous register-side reset into its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_cross.req_q", "u_cmd_cross.ack_q", "u_status_cross.req_q", "u_status_cross.ack_q", "u_pix_reset_sync.sync2_q"]
+reason = "request and acknowledge of the command and status handshakes, and the pixel-side reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cross.pass_q", "u_cmd_cross.width_q", "u_cmd_cross.height_q", "u_cmd_cross.map_min_q", "u_cmd_cross.map_max_q"]
+reason = "command word held from the request until the acknowledge returns, and taken on the pixel side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cross.pass_q", "u_status_cross.errors_q", "u_status_cross.pixels_q", "u_status_cross.min_q", "u_status_cross.max_q", "u_status_cross.max_error_q", "u_status_cross.hist_q"]
+reason = "pass results held from the request until the acknowledge returns, and taken on the register side on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "a reset reaches the synchronous resets and the clock-gate enables of its domain at once through the synchronizer's clear; it stays asserted for the minimum reset length of the interface description, so every register settles to its reset value, and the release comes from the synchronizer on the clock"
