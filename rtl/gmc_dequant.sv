@@ -1,11 +1,12 @@
 // Scaled map code to gain in S4.11. The product V*STEP and the offset (MIN+8)*2^14
 // are reduced to a sum and a carry vector in the first stage, and the carry-propagate
-// add, the shift by 18 and the clamp follow in the second. MIN and STEP are held in
-// one copy per lane, loaded at the start of the pass.
+// add and the shift by 18 follow in the second. The clamp to S4.11 is left to the
+// exp2 unit's first stage. MIN and STEP are held in one copy per lane, loaded at the
+// start of the pass.
 module gmc_dequant #(
   parameter  int LANES  = 2,
   localparam int LEAVES = gmc_pkg::enable_copies(74 * LANES) +
-                          gmc_pkg::enable_copies(16 * LANES) + 1
+                          gmc_pkg::enable_copies(19 * LANES) + 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,14 +21,14 @@ module gmc_dequant #(
 
   output logic [LANES-1:0]        gain_lane_valid,
   output logic                    gain_eof,
-  output logic [LANES-1:0][15:0]  gain
+  output logic [LANES-1:0][18:0]  gain_unclamped
 );
 
   localparam int SUM_BITS = 37;
   localparam int ROWS = 15;
 
   localparam int WIDTH1 = 74 * LANES;
-  localparam int WIDTH2 = 16 * LANES;
+  localparam int WIDTH2 = 19 * LANES;
   localparam int LEAF1 = 0;
   localparam int LEAF2 = LEAF1 + gmc_pkg::enable_copies(WIDTH1);
   localparam int LEAF_CONTROL = LEAF2 + gmc_pkg::enable_copies(WIDTH2);
@@ -146,22 +147,19 @@ module gmc_dequant #(
 
   assign {partial_carry_1, partial_sum_1} = stage1;
 
-  // stage 2: add, shift and clamp
+  // stage 2: add and shift
   logic [WIDTH2-1:0]        stage2_d;
   logic [WIDTH2-1:0]        stage2;
-  logic [LANES-1:0][15:0]   clamped;
+  logic [LANES-1:0][18:0]   shifted;
 
-  for (genvar k = 0; k < LANES; k++) begin : g_clamp
-    logic signed [SUM_BITS-1:0] total;
-    logic signed [18:0]         shifted;
+  for (genvar k = 0; k < LANES; k++) begin : g_shift
+    logic [SUM_BITS-1:0] total;
 
     assign total = partial_sum_1[k] + partial_carry_1[k];
-    assign shifted = 19'(total >>> 18);
-    assign clamped[k] = (shifted > 19'sd32767) ? 16'h7fff :
-                        (shifted < -19'sd32768) ? 16'h8000 : shifted[15:0];
+    assign shifted[k] = total[SUM_BITS-1:18];
   end
 
-  assign stage2_d = clamped;
+  assign stage2_d = shifted;
 
   gmc_pipe_reg #(.WIDTH(WIDTH2)) stage2_q (
     .clk (clk),
@@ -170,7 +168,7 @@ module gmc_dequant #(
     .q   (stage2)
   );
 
-  assign gain = stage2;
+  assign gain_unclamped = stage2;
   assign gain_lane_valid = valid2_q;
   assign gain_eof = eof2_q;
 

@@ -1,11 +1,14 @@
-// SDR luma scaled by 2^(gain), rounded to U5.11 steps. The fraction of the gain picks
-// one of 32 quadratic segments for the mantissa m, the luma product YS*m is kept in
-// carry-save form across a stage boundary, and the final stage adds the rounding bit
-// of the shift by 15 - n and shifts.
+// SDR luma scaled by 2^(gain), rounded to U5.11 steps. The gain arrives before its
+// clamp to S4.11, which is done here ahead of the segment lookup. The fraction picks
+// one of 32 quadratic segments for the mantissa m. C1*x is reduced to carry-save form
+// at stage 1 and stays in that form, with the carry out of its dropped low bits,
+// until the mantissa add at stage 3. The luma product YS*m and the rounding bit of
+// the shift by 15 - n are kept in carry-save form across a stage boundary, and the
+// final stage adds them and shifts.
 module gmc_exp2 #(
   parameter  int LANES  = 2,
-  localparam int LEAVES = gmc_pkg::enable_copies(56 * LANES) +
-                          gmc_pkg::enable_copies(37 * LANES) +
+  localparam int LEAVES = gmc_pkg::enable_copies(75 * LANES) +
+                          gmc_pkg::enable_copies(49 * LANES) +
                           gmc_pkg::enable_copies(22 * LANES) +
                           gmc_pkg::enable_copies(67 * LANES) +
                           gmc_pkg::enable_copies(31 * LANES) + 1
@@ -16,7 +19,7 @@ module gmc_exp2 #(
 
   input  logic [LANES-1:0]        gain_lane_valid,
   input  logic                    gain_eof,
-  input  logic [LANES-1:0][15:0]  gain,
+  input  logic [LANES-1:0][18:0]  gain_unclamped,
   input  logic [LANES-1:0][12:0]  luma_sdr,
 
   output logic [LANES-1:0]        pred_lane_valid,
@@ -25,10 +28,10 @@ module gmc_exp2 #(
 );
 
   localparam int PRODUCT_BITS = 31;
-  localparam int ROWS = 13;
+  localparam int ROWS = 14;
 
-  localparam int WIDTH1 = 56 * LANES;
-  localparam int WIDTH2 = 37 * LANES;
+  localparam int WIDTH1 = 75 * LANES;
+  localparam int WIDTH2 = 49 * LANES;
   localparam int WIDTH3 = 22 * LANES;
   localparam int WIDTH4 = 67 * LANES;
   localparam int WIDTH5 = 31 * LANES;
@@ -61,6 +64,39 @@ module gmc_exp2 #(
   endfunction
 
   localparam int LAYERS = layer_count();
+
+  // Product of a coefficient and a 6-bit factor as a carry and a sum vector, from
+  // three levels of carry-save adders. The product is below 2^19, so no carry
+  // out of the top bit is lost.
+  function automatic logic [1:0][18:0] reduce6(input logic [12:0] coefficient, input logic [5:0] factor);
+    logic [5:0][18:0] rows;
+    logic [18:0] sum0;
+    logic [18:0] carry0;
+    logic [18:0] sum1;
+    logic [18:0] carry1;
+    logic [18:0] sum2;
+    logic [18:0] carry2;
+    logic [18:0] sum3;
+    logic [18:0] carry3;
+    for (int i = 0; i < 6; i++) begin
+      rows[i] = factor[i] ? (19'(coefficient) << i) : '0;
+    end
+    sum0 = rows[0] ^ rows[1] ^ rows[2];
+    carry0 = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum1 = rows[3] ^ rows[4] ^ rows[5];
+    carry1 = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    sum2 = sum0 ^ carry0 ^ sum1;
+    carry2 = ((sum0 & carry0) | (sum0 & sum1) | (carry0 & sum1)) << 1;
+    sum3 = sum2 ^ carry2 ^ carry1;
+    carry3 = ((sum2 & carry2) | (sum2 & carry1) | (carry2 & carry1)) << 1;
+    return {carry3, sum3};
+  endfunction
+
+  function automatic logic [18:0] product6(input logic [12:0] coefficient, input logic [5:0] factor);
+    logic [1:0][18:0] rows;
+    rows = reduce6(coefficient, factor);
+    return rows[0] + rows[1];
+  endfunction
 
   // stage valid bits
   logic [LANES-1:0] valid1_q;
@@ -100,7 +136,7 @@ module gmc_exp2 #(
     end
   end
 
-  // stage 1: segment coefficients and x squared
+  // stage 1: clamp, segment coefficients, x squared and C1*x in carry-save form
   logic [WIDTH1-1:0]       stage1_d;
   logic [WIDTH1-1:0]       stage1;
   logic [LANES-1:0][15:0]  c0;
@@ -109,16 +145,20 @@ module gmc_exp2 #(
   logic [LANES-1:0][5:0]   x;
   logic [LANES-1:0][5:0]   x_squared;
   logic [LANES-1:0][4:0]   exponent;
+  logic [LANES-1:0][1:0][18:0] linear_rows;
   logic [LANES-1:0][15:0]  c0_1;
-  logic [LANES-1:0][12:0]  c1_1;
   logic [LANES-1:0][9:0]   c2_1;
-  logic [LANES-1:0][5:0]   x_1;
   logic [LANES-1:0][5:0]   x_squared_1;
   logic [LANES-1:0][4:0]   exponent_1;
+  logic [LANES-1:0][1:0][18:0] linear_rows_1;
+
+  logic [LANES-1:0][15:0]  gain;
 
   for (genvar k = 0; k < LANES; k++) begin : g_segment
     logic [4:0]  segment;
 
+    assign gain[k] = (gain_unclamped[k][18:15] == {4{gain_unclamped[k][15]}}) ? gain_unclamped[k][15:0] :
+                     gain_unclamped[k][18] ? 16'h8000 : 16'h7fff;
     assign segment = gain[k][10:6];
     assign x[k] = gain[k][5:0];
     assign x_squared[k] = 6'((12'(x[k]) * 12'(x[k])) >> 6);
@@ -126,9 +166,10 @@ module gmc_exp2 #(
     assign c0[k] = gmc_tables_pkg::exp2_c0(segment);
     assign c1[k] = gmc_tables_pkg::exp2_c1(segment);
     assign c2[k] = gmc_tables_pkg::exp2_c2(segment);
+    assign linear_rows[k] = reduce6(c1[k], x[k]);
   end
 
-  assign stage1_d = {exponent, x_squared, x, c2, c1, c0};
+  assign stage1_d = {exponent, x_squared, linear_rows, c2, c0};
 
   gmc_pipe_reg #(.WIDTH(WIDTH1)) stage1_q (
     .clk (clk),
@@ -137,24 +178,27 @@ module gmc_exp2 #(
     .q   (stage1)
   );
 
-  assign {exponent_1, x_squared_1, x_1, c2_1, c1_1, c0_1} = stage1;
+  assign {exponent_1, x_squared_1, linear_rows_1, c2_1, c0_1} = stage1;
 
-  // stage 2: linear and square terms
+  // stage 2: square term, and the carry out of the low 8 bits of C1*x
   logic [WIDTH2-1:0]       stage2_d;
   logic [WIDTH2-1:0]       stage2;
-  logic [LANES-1:0][10:0]  linear;
+  logic [LANES-1:0][21:0]  linear_high;
+  logic [LANES-1:0]        linear_low_carry;
   logic [LANES-1:0][4:0]   quadratic;
   logic [LANES-1:0][15:0]  c0_2;
-  logic [LANES-1:0][10:0]  linear_2;
+  logic [LANES-1:0][21:0]  linear_high_2;
+  logic [LANES-1:0]        linear_low_carry_2;
   logic [LANES-1:0][4:0]   quadratic_2;
   logic [LANES-1:0][4:0]   exponent_2;
 
   for (genvar k = 0; k < LANES; k++) begin : g_terms
-    assign linear[k] = 11'((19'(c1_1[k]) * 19'(x_1[k])) >> 8);
-    assign quadratic[k] = 5'((16'(c2_1[k]) * 16'(x_squared_1[k])) >> 11);
+    assign linear_high[k] = {linear_rows_1[k][1][18:8], linear_rows_1[k][0][18:8]};
+    assign linear_low_carry[k] = 1'((9'(linear_rows_1[k][1][7:0]) + 9'(linear_rows_1[k][0][7:0])) >> 8);
+    assign quadratic[k] = 5'(product6(13'(c2_1[k]), x_squared_1[k]) >> 11);
   end
 
-  assign stage2_d = {exponent_1, quadratic, linear, c0_1};
+  assign stage2_d = {exponent_1, quadratic, linear_low_carry, linear_high, c0_1};
 
   gmc_pipe_reg #(.WIDTH(WIDTH2)) stage2_q (
     .clk (clk),
@@ -163,7 +207,7 @@ module gmc_exp2 #(
     .q   (stage2)
   );
 
-  assign {exponent_2, quadratic_2, linear_2, c0_2} = stage2;
+  assign {exponent_2, quadratic_2, linear_low_carry_2, linear_high_2, c0_2} = stage2;
 
   // stage 3: mantissa
   logic [WIDTH3-1:0]       stage3_d;
@@ -173,7 +217,7 @@ module gmc_exp2 #(
   logic [LANES-1:0][4:0]   exponent_3;
 
   for (genvar k = 0; k < LANES; k++) begin : g_mantissa
-    assign mantissa[k] = 17'(c0_2[k]) + 17'(linear_2[k]) + 17'(quadratic_2[k]);
+    assign mantissa[k] = 17'(c0_2[k]) + 17'(linear_high_2[k][21:11]) + 17'(linear_high_2[k][10:0]) + 17'(linear_low_carry_2[k]) + 17'(quadratic_2[k]);
   end
 
   assign stage3_d = {exponent_2, mantissa};
@@ -187,7 +231,7 @@ module gmc_exp2 #(
 
   assign {exponent_3, mantissa_3} = stage3;
 
-  // stage 4: luma product in carry-save form, shift and rounding bit
+  // stage 4: luma product and rounding bit in carry-save form, and the shift
   logic [WIDTH4-1:0]                   stage4_d;
   logic [WIDTH4-1:0]                   stage4;
   logic [LANES-1:0][PRODUCT_BITS-1:0]  product_sum;
@@ -200,9 +244,12 @@ module gmc_exp2 #(
   for (genvar k = 0; k < LANES; k++) begin : g_product
     logic [PRODUCT_BITS-1:0] tree [LAYERS + 1][ROWS] /*verilator split_var*/;
 
-    for (genvar i = 0; i < ROWS; i++) begin : g_row
+    for (genvar i = 0; i < 13; i++) begin : g_row
       assign tree[0][i] = luma_sdr[k][i] ? (PRODUCT_BITS'(mantissa_3[k]) << i) : '0;
     end
+
+    // P < 2^30 and the rounding bit is at most 2^30, so their sum fits the rows
+    assign tree[0][13] = (shift[k] == 5'd0) ? '0 : (PRODUCT_BITS'(1) << (shift[k] - 5'd1));
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
       localparam int IN = rows_after(layer);
@@ -249,17 +296,15 @@ module gmc_exp2 #(
 
   assign {shift_4, product_carry_4, product_sum_4} = stage4;
 
-  // stage 5: round and shift
+  // stage 5: add and shift
   logic [WIDTH5-1:0]                   stage5_d;
   logic [WIDTH5-1:0]                   stage5;
   logic [LANES-1:0][PRODUCT_BITS-1:0]  rounded;
 
   for (genvar k = 0; k < LANES; k++) begin : g_round
-    logic [PRODUCT_BITS-1:0] half;
     logic [PRODUCT_BITS-1:0] total;
 
-    assign half = (shift_4[k] == 5'd0) ? '0 : (PRODUCT_BITS'(1) << (shift_4[k] - 5'd1));
-    assign total = product_sum_4[k] + product_carry_4[k] + half;
+    assign total = product_sum_4[k] + product_carry_4[k];
     assign rounded[k] = total >> shift_4[k];
   end
 

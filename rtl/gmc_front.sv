@@ -1,7 +1,7 @@
 // Front end: one gmc_lane per pixel lane, with the valid bit, lane mask and
 // line and frame flags carried alongside in registers of the same enable.
 // Root copy en_root[k] serves lane k and en_root[LANES] the sideband. Luma
-// leaves at stage 2 (y_*) and the gain at stage 6 (g_*).
+// leaves at stage 2 (y_*) and the gain at stage 7 (g_*).
 module gmc_front #(
   parameter int LANES = 2
 ) (
@@ -30,7 +30,7 @@ module gmc_front #(
   output logic                g_eof
 );
 
-  localparam int STAGE_GAIN = 6;
+  localparam int STAGE_GAIN = 7;
   localparam int SIDE_BITS = LANES + 3;
 
   // lanes
@@ -63,6 +63,7 @@ module gmc_front #(
   logic [SIDE_BITS-1:0] stage4_q;
   logic [SIDE_BITS-1:0] stage5_q;
   logic [SIDE_BITS-1:0] stage6_q;
+  logic [SIDE_BITS-1:0] stage7_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,6 +73,7 @@ module gmc_front #(
       stage4_q <= '0;
       stage5_q <= '0;
       stage6_q <= '0;
+      stage7_q <= '0;
     end else begin
       if (en_leaf[0]) begin
         stage1_q <= {s0_valid, s0_lane_valid, s0_eol, s0_eof};
@@ -91,10 +93,13 @@ module gmc_front #(
       if (en_leaf[5]) begin
         stage6_q <= stage5_q;
       end
+      if (en_leaf[6]) begin
+        stage7_q <= stage6_q;
+      end
     end
   end
 
   assign {y_valid, y_lane_valid, y_eol, y_eof} = stage2_q;
-  assign {g_valid, g_lane_valid, g_eol, g_eof} = stage6_q;
+  assign {g_valid, g_lane_valid, g_eol, g_eof} = stage7_q;
 
 endmodule

@@ -1,5 +1,5 @@
 // One pixel lane of the front end: HDR and SDR luma at stage 2, their
-// logarithms at stages 3 to 5, and the gain at stage 6. The lane carries data
+// logarithms at stages 3 to 5, and the gain at stage 7. The lane carries data
 // only; valid bits and flags travel in the sideband registers of gmc_front.
 module gmc_lane (
   input  logic        clk,
@@ -14,13 +14,13 @@ module gmc_lane (
   // leaf copies of each unit, the same sums as in the units
   localparam int LUMA_HDR_LEAVES = gmc_pkg::enable_copies(2 * 33) + gmc_pkg::enable_copies(17);
   localparam int LUMA_SDR_LEAVES = gmc_pkg::enable_copies(2 * 29) + gmc_pkg::enable_copies(13);
-  localparam int LOG2_LEAVES = gmc_pkg::enable_copies(58) + gmc_pkg::enable_copies(68) + gmc_pkg::enable_copies(45);
+  localparam int LOG2_LEAVES = gmc_pkg::enable_copies(102) + gmc_pkg::enable_copies(68) + gmc_pkg::enable_copies(53);
 
   localparam int LUMA_SDR_BASE = LUMA_HDR_LEAVES;
   localparam int LOG2_HDR_BASE = LUMA_SDR_BASE + LUMA_SDR_LEAVES;
   localparam int LOG2_SDR_BASE = LOG2_HDR_BASE + LOG2_LEAVES;
   localparam int GAIN_LEAF = LOG2_SDR_BASE + LOG2_LEAVES;
-  localparam int LEAVES = GAIN_LEAF + 1;
+  localparam int LEAVES = GAIN_LEAF + 3;
 
   logic [LEAVES-1:0] en_leaf;
 
@@ -54,10 +54,10 @@ module gmc_lane (
   // logarithms
   logic [21:0] hdr_sum;
   logic [21:0] hdr_carry;
-  logic        hdr_carry_in;
+  logic [8:0]  hdr_carry_terms;
   logic [21:0] sdr_sum;
   logic [21:0] sdr_carry;
-  logic        sdr_carry_in;
+  logic [8:0]  sdr_carry_terms;
 
   gmc_log2 #(
     .Y_BITS(17)
@@ -67,7 +67,7 @@ module gmc_lane (
     .y(y_hdr),
     .l_sum(hdr_sum),
     .l_carry(hdr_carry),
-    .l_carry_in(hdr_carry_in)
+    .l_carry_terms(hdr_carry_terms)
   );
 
   gmc_log2 #(
@@ -78,19 +78,19 @@ module gmc_lane (
     .y(y_sdr),
     .l_sum(sdr_sum),
     .l_carry(sdr_carry),
-    .l_carry_in(sdr_carry_in)
+    .l_carry_terms(sdr_carry_terms)
   );
 
   // gain
   gmc_gain u_gain (
     .clk(clk),
-    .en_leaf(en_leaf[GAIN_LEAF]),
+    .en_leaf(en_leaf[GAIN_LEAF+2:GAIN_LEAF]),
     .hdr_sum(hdr_sum),
     .hdr_carry(hdr_carry),
-    .hdr_carry_in(hdr_carry_in),
+    .hdr_carry_terms(hdr_carry_terms),
     .sdr_sum(sdr_sum),
     .sdr_carry(sdr_carry),
-    .sdr_carry_in(sdr_carry_in),
+    .sdr_carry_terms(sdr_carry_terms),
     .gain(gain)
   );
 

@@ -1,16 +1,17 @@
 // Base-2 logarithm of a luma value, L = (p << 16) + f, in three stages.
-// Stage 3 normalizes Y to its leading one and looks up the segment's
-// coefficients. Stage 4 squares the position and reduces C1*x, with C0 and p
-// added in, to carry-save form. Stage 5 adds C2*xx to that and keeps the
-// vectors above the 2^-15 point with the carry out of the bits below it, so
-// L = l_sum + l_carry + l_carry_in (modulo 2^22) and the gain stage does the
-// carry-propagate add.
+// Stage 3 normalizes Y to its leading one, looks up the segment's coefficients
+// and reduces the square of the position, from a folded partial-product array,
+// to carry-save form. Stage 4 adds up the square and reduces C1*x, with C0 and p
+// added in, to carry-save form. Stage 5 adds C2*xx to that and keeps the vectors
+// above the 2^-15 point, with the carry out of the bits below it in generate and
+// propagate terms. The gain stage combines those terms into the carry-in and
+// does the carry-propagate add.
 module gmc_log2 #(
   parameter int Y_BITS = 17,
   localparam int L_BITS = 22,
-  localparam int STAGE3_BITS = 58,
+  localparam int STAGE3_BITS = 58 + 44,
   localparam int STAGE4_BITS = 2 * L_BITS + 24,
-  localparam int STAGE5_BITS = 2 * L_BITS + 1,
+  localparam int STAGE5_BITS = 2 * L_BITS + 9,
   localparam int LEAVES = gmc_pkg::enable_copies(STAGE3_BITS) + gmc_pkg::enable_copies(STAGE4_BITS)
                         + gmc_pkg::enable_copies(STAGE5_BITS)
 ) (
@@ -19,7 +20,7 @@ module gmc_log2 #(
   input  logic [Y_BITS-1:0]  y,
   output logic [L_BITS-1:0]  l_sum,
   output logic [L_BITS-1:0]  l_carry,
-  output logic               l_carry_in
+  output logic [8:0]         l_carry_terms
 );
 
   localparam int STAGE4_LEAF = gmc_pkg::enable_copies(STAGE3_BITS);
@@ -29,6 +30,7 @@ module gmc_log2 #(
   localparam int A_BITS = L_BITS + 13;
   localparam int T_BITS = L_BITS + 15;
   localparam int A_TERMS = 13;
+  localparam int S_TERMS = 11;
   localparam int T_TERMS = 14;
 
   function automatic int tree_levels(input int terms);
@@ -46,6 +48,7 @@ module gmc_log2 #(
   // one level of 3:2 compression, for both trees
   localparam int GROUPS = (T_TERMS + 2) / 3;
   localparam int A_LEVELS = tree_levels(A_TERMS);
+  localparam int S_LEVELS = tree_levels(S_TERMS);
   localparam int T_LEVELS = tree_levels(T_TERMS);
 
   typedef logic [3*GROUPS-1:0][T_BITS-1:0] rows_t;
@@ -71,24 +74,54 @@ module gmc_log2 #(
   logic [15:0] fraction;
   logic [4:0]  segment;
 
+  // The leading one is found as a one-hot word, which selects the shifted copy
+  // of Y and the exponent through AND-OR gates instead of a shifter behind an
+  // encoder. The leading one moves to bit 16 and drops off.
+  logic [Y_BITS-1:0] first_one;
+
   always_comb begin
-    lead = '0;
+    logic higher;
     for (int i = 0; i < Y_BITS; i++) begin
-      if (y[i]) begin
-        lead = 5'(i);
+      higher = 1'b0;
+      for (int j = i + 1; j < Y_BITS; j++) begin
+        higher = higher | y[j];
       end
+      first_one[i] = y[i] & ~higher;
     end
   end
 
-  // the leading one moves to bit 16 and drops off
-  assign fraction = 16'(17'(y) << (5'd16 - lead));
+  always_comb begin
+    lead = '0;
+    fraction = '0;
+    for (int i = 0; i < Y_BITS; i++) begin
+      lead = lead | ({5{first_one[i]}} & 5'(i));
+      fraction = fraction | ({16{first_one[i]}} & 16'(17'(y) << (16 - i)));
+    end
+  end
+
   assign segment = fraction[15:11];
+
+  // x*x as the sum over i of x[i] << 2i and x[i]x[j] << (i+j+1) for j > i
+  rows_t s_rows;
+
+  always_comb begin
+    s_rows = '0;
+    for (int i = 0; i < 11; i++) begin
+      s_rows[i][2*i] = fraction[i];
+      for (int j = i + 1; j < 11; j++) begin
+        s_rows[i][i+j+1] = fraction[i] & fraction[j];
+      end
+    end
+    for (int level = 0; level < S_LEVELS; level++) begin
+      s_rows = compress(s_rows);
+    end
+  end
 
   logic [STAGE3_BITS-1:0] stage3_q;
   logic [STAGE3_BITS-1:0] stage3_d;
 
-  assign stage3_d = {lead, fraction[10:0], gmc_tables_pkg::log2_c0(segment), gmc_tables_pkg::log2_c1(segment),
-                     gmc_tables_pkg::log2_c2(segment)};
+  assign stage3_d = {s_rows[1][21:0], s_rows[0][21:0], lead, fraction[10:0], gmc_tables_pkg::log2_c0(segment),
+                     gmc_tables_pkg::log2_c1(segment), gmc_tables_pkg::log2_c2(segment)};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGE3_BITS; i++) begin
@@ -103,15 +136,17 @@ module gmc_log2 #(
   logic [15:0]        c0_3;
   logic [13:0]        c1_3;
   logic signed [11:0] c2_3;
+  logic [21:0]        square_sum_3;
+  logic [21:0]        square_carry_3;
 
-  assign {p3, x3, c0_3, c1_3, c2_3} = stage3_q;
+  assign {square_carry_3, square_sum_3, p3, x3, c0_3, c1_3, c2_3} = stage3_q;
 
-  // stage 4, x*x and (p << 29) + (C0 << 13) + C1*x
+  // stage 4, the square and (p << 29) + (C0 << 13) + C1*x
   logic [10:0]                   square;
   rows_t                         a_rows;
   logic                          a_carry;
 
-  assign square = 11'((22'(x3) * 22'(x3)) >> 11);
+  assign square = 11'((square_sum_3 + square_carry_3) >> 11);
 
   always_comb begin
     a_rows = '0;
@@ -152,7 +187,7 @@ module gmc_log2 #(
 
   // stage 5, C2*xx added to the carry-save terms above 2^13
   rows_t                         t_rows;
-  logic                          t_carry;
+  logic [8:0]                    t_carry;
 
   always_comb begin
     t_rows = '0;
@@ -169,7 +204,23 @@ module gmc_log2 #(
     end
   end
 
-  assign t_carry = 1'((16'(t_rows[0][14:0]) + 16'(t_rows[1][14:0])) >> 15);
+  // The carry out of the bits below 2^15 is left in generate and propagate terms
+  // of five 3-bit groups, {G4, P4, G3, P3, G2, P2, G1, P1, G0}, and the gain stage
+  // combines them.
+  logic [4:0] group_generate;
+  logic [4:0] group_propagate;
+
+  for (genvar g = 0; g < 5; g++) begin : g_group
+    assign group_generate[g] = 1'((4'(t_rows[0][3*g+2:3*g]) + 4'(t_rows[1][3*g+2:3*g])) >> 3);
+    assign group_propagate[g] = &(t_rows[0][3*g+2:3*g] ^ t_rows[1][3*g+2:3*g]);
+  end
+
+  assign t_carry[0] = group_generate[0];
+
+  for (genvar g = 1; g < 5; g++) begin : g_terms
+    assign t_carry[2*g-1] = group_propagate[g];
+    assign t_carry[2*g] = group_generate[g];
+  end
 
   logic [STAGE5_BITS-1:0] stage5_q;
   logic [STAGE5_BITS-1:0] stage5_d;
@@ -184,6 +235,6 @@ module gmc_log2 #(
     end
   end
 
-  assign {l_carry, l_sum, l_carry_in} = stage5_q;
+  assign {l_carry, l_sum, l_carry_terms} = stage5_q;
 
 endmodule

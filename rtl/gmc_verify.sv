@@ -49,9 +49,9 @@ module gmc_verify #(
                                    gmc_pkg::enable_copies(22 * LANES + 2) +
                                    gmc_pkg::enable_copies(14 * LANES) + 1;
   localparam int DEQUANT_LEAVES = gmc_pkg::enable_copies(74 * LANES) +
-                                  gmc_pkg::enable_copies(16 * LANES) + 1;
-  localparam int EXP2_LEAVES = gmc_pkg::enable_copies(56 * LANES) +
-                               gmc_pkg::enable_copies(37 * LANES) +
+                                  gmc_pkg::enable_copies(19 * LANES) + 1;
+  localparam int EXP2_LEAVES = gmc_pkg::enable_copies(75 * LANES) +
+                               gmc_pkg::enable_copies(49 * LANES) +
                                gmc_pkg::enable_copies(22 * LANES) +
                                gmc_pkg::enable_copies(67 * LANES) +
                                gmc_pkg::enable_copies(31 * LANES) + 1;
@@ -165,7 +165,7 @@ module gmc_verify #(
   // dequantizing
   logic [LANES-1:0]        gain_lane_valid;
   logic                    gain_eof;
-  logic [LANES-1:0][15:0]  gain;
+  logic [LANES-1:0][18:0]  gain_unclamped;
 
   gmc_dequant #(.LANES(LANES)) u_dequant (
     .clk               (gated_clk),
@@ -179,7 +179,7 @@ module gmc_verify #(
     .scaled            (scaled),
     .gain_lane_valid   (gain_lane_valid),
     .gain_eof          (gain_eof),
-    .gain              (gain)
+    .gain_unclamped    (gain_unclamped)
   );
 
   // luma delay from stage 2 to the exp2 product (stage 9) and the compare (stage 11)
@@ -220,7 +220,7 @@ module gmc_verify #(
     .en              (en_leaf[EXP2_LEAF +: EXP2_LEAVES]),
     .gain_lane_valid (gain_lane_valid),
     .gain_eof        (gain_eof),
-    .gain            (gain),
+    .gain_unclamped  (gain_unclamped),
     .luma_sdr        (luma_sdr),
     .pred_lane_valid (pred_lane_valid),
     .pred_eof        (pred_eof),
