@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are func mode at the slow
+corner, hold at the fast corner. Each record in this folder gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane count, 1/2/3 lanes
+     - before 8d3de56
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,877 / 6,597 / 8,447 with scan flops
+     - ``lanes.rst``
+   * - first placement
+     - 6139478
+     - placement
+     - -11.1
+     - -110.7
+     - not run
+     - none
+     - not run
+     - 11,756 (design)
+     - ``place_stage_cut.rst``
+   * - stage re-cut
+     - b3d514a
+     - placement
+     - +40.0
+     - 0
+     - not run
+     - none
+     - not run
+     - 11,986 (design)
+     - ``place_stage_cut.rst``
