@@ -334,6 +334,35 @@ module gmc #(
     .g_eof         (g_eof)
   );
 
+  // Latency bound. These registers feed only the assertion: they follow the enable
+  // through the same root, middle and leaf depth and shift the stage-0 valid bit on
+  // every enabled edge, so the gain must leave the front exactly seven enabled cycles
+  // after stage 0, and reach the accumulator input register on the eighth.
+  localparam int GAIN_STAGE = 7;
+
+  logic                  latency_middle_q;
+  logic                  latency_leaf_q;
+  logic [GAIN_STAGE-1:0] latency_history_q;
+
+  always_ff @(posedge pix_clk) begin
+    latency_middle_q <= en_root_front_q[LANES];
+    latency_leaf_q <= latency_middle_q;
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_sync_n) begin
+      latency_history_q <= '0;
+    end else if (latency_leaf_q) begin
+      latency_history_q <= {latency_history_q[GAIN_STAGE-2:0], s0_valid};
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (pix_rst_sync_n) begin
+      gain_latency: assert (g_valid == latency_history_q[GAIN_STAGE-1]);
+    end
+  end
+
   // encode
   logic        map_out_valid;
   logic [19:0] stat_min;
