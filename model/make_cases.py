@@ -5,6 +5,8 @@ import argparse
 import math
 import random
 import sys
+from collections import namedtuple
+from functools import lru_cache
 from pathlib import Path
 
 import gmc_model as model
@@ -20,6 +22,9 @@ EXPECT_FIELDS = (["WIDTH", "HEIGHT", "MEASURE_MIN", "MEASURE_MAX", "ENCODE_MIN",
 # (100.99999, which a reciprocal rounded up would turn into 101).
 MIDPOINT_OFFSET, MIDPOINT_RANGE = 28672, 57344
 NEAR_TIE_OFFSET, NEAR_TIE_RANGE = 157649, 400005
+
+# MAP_MIN and MAP_MAX written as they stand
+Limits = namedtuple("Limits", "minimum maximum")
 
 
 # images
@@ -78,6 +83,140 @@ def flat_image(width, height):
     return hdr, sdr
 
 
+# images with chosen gains
+
+EDGE_GAIN = 4 * 2048
+EDGE_WINDOW = 6
+
+
+def hdr_for_luma(rng, target):
+    """HDR components, tinted at random, whose luma is exactly the target."""
+    level = target - model.LUMA_OFFSET
+    spread = level // 4
+    for _ in range(20):
+        red = min(max(level + rng.randint(-spread, spread), 0), 65535)
+        blue = min(max(level + rng.randint(-spread, spread), 0), 65535)
+        green = round((65536 * level - model.WEIGHT_R * red - model.WEIGHT_B * blue) / model.WEIGHT_G)
+        for candidate in (green, green - 1, green + 1, green - 2, green + 2):
+            if 0 <= candidate <= 65535 and model.luma(red, candidate, blue) == target:
+                return red, candidate, blue
+    return level, level, level
+
+
+def edge_image(width, height, seed):
+    """HDR four stops above SDR, with every log difference on a rounding edge of the gain.
+
+    Half of the pixels gain one step from one more unit of either logarithm and half
+    lose one from one less, and all gains lie within EDGE_WINDOW of EDGE_GAIN, so the
+    range stays below 256 and any region sum that moves changes its code.
+    """
+    rng = random.Random(seed)
+    hdr = []
+    sdr = []
+    for _ in range(height):
+        row_hdr = []
+        row_sdr = []
+        for _ in range(width):
+            while True:
+                kind = rng.randrange(10)
+                if kind == 0:
+                    pixel_sdr = tuple(rng.randrange(64) for _ in range(3))
+                elif kind == 1:
+                    pixel_sdr = tuple(rng.randrange(3900, 4096) for _ in range(3))
+                else:
+                    pixel_sdr = tuple(rng.randrange(4096) for _ in range(3))
+                luma_sdr = model.luma(*pixel_sdr)
+                if luma_sdr <= 4097:
+                    break
+            log_sdr = model.log2_cached(luma_sdr)
+            wanted = rng.choice((31, 0))
+            centre = 16 * luma_sdr
+            candidates = [y for y in range(max(centre - 64, 32), min(centre + 64, 65567) + 1)
+                          if abs(model.gain(y, luma_sdr) - EDGE_GAIN) <= EDGE_WINDOW]
+            on_edge = [y for y in candidates if (model.log2_cached(y) - log_sdr + 16) % 32 == wanted]
+            row_hdr.append(hdr_for_luma(rng, rng.choice(on_edge or candidates)))
+            row_sdr.append(pixel_sdr)
+        hdr.append(row_hdr)
+        sdr.append(row_sdr)
+    return hdr, sdr
+
+
+GRAY_SDR_LEVELS = (0, 16, 64, 200, 480, 1000, 2047, 3000, 4095)
+
+
+@lru_cache(maxsize=None)
+def gray_gains():
+    """One gray HDR and SDR pixel pair for every gain that such pairs reach."""
+    table = {}
+    for level_sdr in GRAY_SDR_LEVELS:
+        luma_sdr = level_sdr + model.LUMA_OFFSET
+        for level_hdr in range(65536):
+            pair = ((level_hdr,) * 3, (level_sdr,) * 3)
+            table.setdefault(model.gain(level_hdr + model.LUMA_OFFSET, luma_sdr), pair)
+    return table
+
+
+def sums_image(targets, columns, seed):
+    """Image whose region sums, row by row, are the targets; 16 gains near the mean each."""
+    rng = random.Random(seed)
+    table = gray_gains()
+    rows = len(targets) // columns
+    hdr = [[None] * (4 * columns) for _ in range(4 * rows)]
+    sdr = [[None] * (4 * columns) for _ in range(4 * rows)]
+    for index, target in enumerate(targets):
+        mean = target // 16
+        while True:
+            gains = []
+            while len(gains) < 15:
+                value = mean + rng.randint(-400, 400)
+                if value in table:
+                    gains.append(value)
+            last = target - sum(gains)
+            if last in table:
+                gains.append(last)
+                break
+        rng.shuffle(gains)
+        top = 4 * (index // columns)
+        left = 4 * (index % columns)
+        for position, value in enumerate(gains):
+            pixel_hdr, pixel_sdr = table[value]
+            hdr[top + position // 4][left + position % 4] = pixel_hdr
+            sdr[top + position // 4][left + position % 4] = pixel_sdr
+    return hdr, sdr
+
+
+def near_ties(span, limit):
+    """Offsets whose first guess q0 lies less than `limit` below the next code and is exact."""
+    recip = model.reciprocal(span)
+    found = []
+    for offset in range(span + 1):
+        value = offset * recip + (1 << 23)
+        below = (1 << 24) - (value & 0xFFFFFF)
+        if below < limit and model.map_code_exact(offset, span) == value >> 24:
+            found.append((below, offset))
+    return [offset for _, offset in sorted(found)]
+
+
+# region sums that the gray pairs can reach
+SUMS_LOW = -16000
+SUMS_HIGH = 320000
+TIES_MINIMUM = SUMS_LOW
+
+# ranges of 2^k and 3 or 5 times it, whose reciprocal is exact and whose ties are many
+TIES_RANGES = (131072, 196608, 262144, 327680, 393216, 524288)
+
+
+def ties_image(span, columns, rows, seed):
+    """Regions on the near ties of a range from TIES_MINIMUM, the rest at random offsets."""
+    rng = random.Random(seed)
+    offsets = [a for a in near_ties(span, 1 << 12) if TIES_MINIMUM + a <= SUMS_HIGH]
+    offsets = offsets[:rows * columns * 3 // 4]
+    while len(offsets) < rows * columns:
+        offsets.append(rng.randrange(min(span, SUMS_HIGH - TIES_MINIMUM) + 1))
+    rng.shuffle(offsets)
+    return sums_image([TIES_MINIMUM + a for a in offsets], columns, seed)
+
+
 # limits that place one region on a chosen offset
 
 def override_limits(sums, offset, span):
@@ -105,7 +244,11 @@ def case_list(lanes):
         ("wide_8192", lambda: natural_image(8192, 4, 7), None),
         ("tall_4x", lambda: natural_image(4, 512, 8), None),
         ("min_4x4", lambda: random_image(4, 4, 9), None),
+        ("gain_edges", lambda: edge_image(128, 32, 11), None),
     ]
+    for span in TIES_RANGES:
+        cases.append((f"quant_ties_{span}", lambda span=span: ties_image(span, 16, 4, span),
+                      Limits(TIES_MINIMUM, TIES_MINIMUM + span)))
     if lanes == 3:
         cases.append(("wide_4000", lambda: natural_image(4000, 4, 10), None))
     return cases
@@ -137,6 +280,8 @@ def run_case(hdr, sdr, width, height, override):
 
     if override is None:
         encode_min, encode_max = measured_min, measured_max
+    elif isinstance(override, Limits):
+        encode_min, encode_max = override
     else:
         offset, span = override
         sums = model.region_sums(hdr, sdr, width, height)

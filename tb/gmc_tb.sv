@@ -65,6 +65,9 @@ module gmc_tb;
   localparam int MAX_ERRORS = 20;
   localparam int MAX_READS = 4096;
 
+  // ranges of the near-tie cases
+  localparam int TIES_RANGES [6] = '{131072, 196608, 262144, 327680, 393216, 524288};
+
   // Ports
   logic pix_clk;
   logic pix_rst_n;
@@ -1067,6 +1070,16 @@ module gmc_tb;
       return longint'(REG_RESET_CYCLES) * REG_PERIOD_PS;
     endfunction
 
+    // Number of the reg_clk edge at at_ps, counting the first edge after from_ps as 1
+    function int reg_edge_number(input longint from_ps, input longint at_ps);
+      longint first_ps;
+      first_ps = reg_origin_ps + (from_ps - reg_origin_ps + REG_PERIOD_PS - 1) / REG_PERIOD_PS * REG_PERIOD_PS;
+      if (at_ps < first_ps) begin
+        return 0;
+      end
+      return int'((at_ps - first_ps) / REG_PERIOD_PS) + 1;
+    endfunction
+
     // The first register request after a reset, raised in the first cycle, is served
     task first_access_after_reg_reset();
       logic [31:0] value;
@@ -1093,21 +1106,13 @@ module gmc_tb;
     // Gaps on all four streams, with the rates drawn from the seed
     task test_stalls();
       real rate;
-      string cases [4];
-      int count;
+      string cases [$];
       if (seed % 2 == 1) begin
-        cases[0] = "small_64x16";
-        cases[1] = "w68";
-        cases[2] = "quant_near";
-        count = 3;
+        cases = '{"small_64x16", "w68", "quant_near", "gain_edges"};
       end else begin
-        cases[0] = "w64";
-        cases[1] = "min_4x4";
-        cases[2] = "flat";
-        cases[3] = "quant_mid";
-        count = 4;
+        cases = '{"w64", "min_4x4", "flat", "quant_mid", "quant_ties_524288"};
       end
-      for (int i = 0; i < count; i++) begin
+      foreach (cases[i]) begin
         hdr_gap_pct = 10 + random_below(50);
         sdr_gap_pct = 10 + random_below(50);
         map_in_gap_pct = 10 + random_below(60);
@@ -1129,6 +1134,10 @@ module gmc_tb;
       run_case("flat", MEASURE, rate);
       run_case("w64", MEASURE, rate);
       run_case("w68", MEASURE, rate);
+      run_case("gain_edges", MEASURE, rate);
+      for (int i = 0; i < 6; i++) begin
+        run_case($sformatf("quant_ties_%0d", TIES_RANGES[i]), MEASURE, rate);
+      end
     endtask
 
     // The sink holds map_out low from the last region row until long after the frame.
@@ -1536,13 +1545,13 @@ module gmc_tb;
           end
         join
         if (pix) begin
-          // A START that lands inside the reset may also run once the reset ends,
-          // which the interface leaves open. One that was crossing is dropped.
+          // A START written from the fourth reg_clk edge after pix_rst_n falls may run
+          // once the reset ends. One written earlier, or crossing, is dropped.
           arm_streams(MEASURE);
           model_write(ADDR_CTRL, CTRL_START | MEASURE);
           repeat (8) @(posedge reg_clk);
           reg_read(ADDR_STATUS, value);
-          if (value[STATUS_BUSY] && pix_reset_low_ps < access_ack_ps) begin
+          if (value[STATUS_BUSY] && reg_edge_number(pix_reset_low_ps, access_ack_ps) >= 4) begin
             wait_done(MEASURE, done);
             model_results(MEASURE, 5'h0);
             check_registers($sformatf("START written %0d ps into pix_rst_n that ran after it", access_ack_ps - pix_reset_low_ps), 1'b1);
@@ -1631,6 +1640,96 @@ module gmc_tb;
         apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
         model_reset();
         first_access_after_reg_reset();
+      end
+
+      // START written on each reg_clk edge after pix_rst_n falls, in a reset held well
+      // past the onset edge (the third). Up to the onset the command is dropped with
+      // ABORT and must never run. From the fifth edge it waits and runs after the reset.
+      // The fourth is the onset when the first synchronizer stage goes metastable, so
+      // either outcome is allowed there.
+      for (int step = 0; step < 16; step++) begin
+        int delay;
+        int edge_index;
+        longint low_ps;
+        longint fall_ps;
+        logic [31:0] value;
+        bit ok;
+        bit done;
+        delay = step % 8;
+        edge_index = 0;
+        load_case("min_4x4");
+        configure(MEASURE);
+        reg_write(ADDR_STATUS, 32'hE);
+        @(negedge pix_clk);
+        hdr_index = 0;
+        sdr_index = 0;
+        low_ps = longint'(16) * REG_PERIOD_PS + random_below(REG_PERIOD_PS);
+        fork
+          apply_reset(1'b1, 1'b0, low_ps, 0);
+          begin
+            wait (pix_rst_n === 1'b0);
+            fall_ps = $time;
+            repeat (delay) @(posedge reg_clk);
+            cfg_access(1'b1, ADDR_CTRL, CTRL_START | MEASURE, value, ok);
+            if (!ok) begin
+              fail("START during pix_rst_n was not acknowledged");
+            end
+            edge_index = reg_edge_number(fall_ps, access_ack_ps);
+            model_write(ADDR_CTRL, CTRL_START | MEASURE);
+            if (edge_index <= 3) begin
+              model_abort();
+            end else begin
+              arm_streams(MEASURE);
+              pass_armed = edge_index >= 5;
+              pass_maybe = edge_index == 4;
+            end
+            reg_read(ADDR_STATUS, value);
+            if (pix_rst_n !== 1'b0) begin
+              fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell: reset over before STATUS was read", edge_index));
+            end else if (edge_index == 4) begin
+              if (value != model[2] && value != ((model[2] & ~32'h1) | 32'h8)) begin
+                fail($sformatf("START on reg_clk edge 4 after pix_rst_n fell: STATUS %08h", value));
+              end
+            end else begin
+              check_equal($sformatf("START on reg_clk edge %0d after pix_rst_n fell, STATUS in reset", edge_index), value, model[2]);
+            end
+          end
+        join
+
+        // the reset is over: a kept command runs, a dropped one must stay dropped
+        repeat (200) @(posedge pix_clk);
+        reg_read(ADDR_STATUS, value);
+        if (value[STATUS_BUSY] || value[STATUS_DONE]) begin
+          if (edge_index <= 3) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell ran after the reset: STATUS %08h", edge_index, value));
+          end
+          wait_done(MEASURE, done);
+          if (!done) begin
+            finish_run();
+          end
+          model_results(MEASURE, 5'h0);
+          repeat (8) @(posedge pix_clk);
+          check_registers($sformatf("START on reg_clk edge %0d after pix_rst_n fell, run after the reset", edge_index), 1'b1);
+          $display("START on reg_clk edge %0d after pix_rst_n fell: ran after the reset", edge_index);
+        end else begin
+          if (edge_index >= 5) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell was dropped: STATUS %08h", edge_index, value));
+          end
+          if (edge_index == 4) begin
+            model_abort();
+          end
+          check_equal($sformatf("START on reg_clk edge %0d after pix_rst_n fell, STATUS after the reset", edge_index), value, model[2]);
+          if (hdr_index != 0 || sdr_index != 0) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell: %0d beats taken", edge_index, hdr_index));
+          end
+          $display("START on reg_clk edge %0d after pix_rst_n fell: dropped", edge_index);
+        end
+        stop_streams();
+        pass_armed = 1'b0;
+        pass_maybe = 1'b0;
+        reg_write(ADDR_STATUS, 32'hA);
+        configure(MEASURE);
+        run_pass(MEASURE, ", after a START in a pixel reset");
       end
       check_registers("after the crossing sweeps");
     endtask
