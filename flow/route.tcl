@@ -1,0 +1,87 @@
+# Global and detailed routing of gmc, with timing repair on the global routes.
+# Environment: as flow/settings.tcl. Reads $BUILD/cts.odb, writes route.odb
+# and route.def, and reports under $BUILD/reports.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# The port budgets count from the tree's mean clock arrival.
+set ::clock_tree_built 1
+open_stage cts
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# Routing capacity
+# M2 and M3 carry the cell pin access and the followpin vias, so they give up
+# the most. The upper layers keep most of their tracks for the long nets that
+# cross the macro columns.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# Macro pin channels
+# A macro has all its pins on one edge on M4 (the west edge, or the east one
+# when it is mirrored). The 4 um strip in front of that edge loses half of its
+# M2 to M4 capacity, so that through routes keep out of the way of the pin
+# escapes.
+set dbu [$block getDbUnitsPerMicron]
+set pin_strip [expr {round(4.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient in {MY R180}} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $pin_strip}]
+  } else {
+    set x0 [expr {[$box xMin] - $pin_strip}]
+    set x1 [$box xMin]
+  }
+  set region [list [expr {double($x0) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+  }
+}
+
+# Global routing
+global_route -guide_file $reports/route.guide \
+  -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: global, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts "route: global, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+puts "route: repaired, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts "route: repaired, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+report_checks -path_delay max -group_path_count 20 -format end > $reports/route_global_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/route_global_hold_ends.rpt
+
+# Detailed routing
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+report_wire_length -summary
+set trunk {}
+foreach net [$block getNets] {
+  if {[string match pix_clk* [$net getName]] && ![string match *clknet* [$net getName]]} {
+    lappend trunk [$net getName]
+  }
+}
+report_wire_length -net $trunk -verbose -file $reports/route_trunk.rpt
+report_design_area
+save_stage route
