@@ -57,3 +57,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' tools/eqcheck.yaml > $(2)/job.yaml && \
   cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -3 eqcheck.log; exit $$status
+
+# Simulator command lines for the own checks: $(call scan_flush,SCRIPT), $(call xreset,SCRIPT)
+scan_flush = SIM="poppy sim -nospecify --seed 1" $(1)
+xreset = SIM="poppy sim --seed 1" $(1)
