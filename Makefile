@@ -11,15 +11,15 @@ include tools/flow.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
-LAYOUT_STAGES := floorplan pdn place
-STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES)))
-FLOW_COMMON = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+LAYOUT_STAGES := floorplan pdn place cts route eco
+FLOW_COMMON := flow/settings.tcl
+CORNERS := slow fast
 
-.PHONY: all check-tools rtl-lint synth floorplan pdn place equivalence bench early floorplan-check model-test \
-        ci signoff model tables cases clean FORCE
+.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco final handoff picture equivalence \
+        bench early floorplan-check model-test checks ci signoff model tables cases clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff
 
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and its settings. It is rewritten only
@@ -35,13 +35,25 @@ $(BUILD)/stamps/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES))
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
-	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON))
 
 $(BUILD)/stamps/pdn.sum: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
 
 $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
+
+$(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
+
+$(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) FORCE
+	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/stamps/final.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON))
 
 # RTL checks at every lane count
 rtl-lint:
@@ -62,16 +74,52 @@ $(BUILD)/synth/gmc.v: $(BUILD)/stamps/synth.sum
 
 $(BUILD)/synth/gmc.sdc: $(BUILD)/synth/gmc.v
 
-# Layout through global placement
+# Layout
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
 
 $(BUILD)/%.odb: $(BUILD)/stamps/%.sum
 	@mkdir -p $(BUILD)/logs
 	$(call layout,flow/$*.tcl,$(BUILD)/logs/$*.log)
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# Parasitics of the routed database for the ECO, one corner a session
+$(BUILD)/route_%.spef: $(BUILD)/route.odb flow/finish.tcl
+	FINISH_FROM=route CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/route_$*.log)
+
+# Fill, final database, netlist and abstract
+$(BUILD)/final.odb: $(BUILD)/stamps/final.sum
+	FINISH_FROM=eco $(call layout,flow/finish.tcl,$(BUILD)/logs/final.log)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
+
+# Timing views and parasitics of the final database, one corner a session
+$(BUILD)/final_%.lib: $(BUILD)/final.odb
+	CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/final_$*.log)
+
+$(BUILD)/final_%.spef: $(BUILD)/final_%.lib ;
+
+# GDS merge and the picture, by the open tools
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	klayout -zz -rd def=$(BUILD)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -r scripts/gds_merge.py \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/draw_final.tcl
+	BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/draw_final.tcl > $(BUILD)/logs/draw.log 2>&1
+
+picture: $(BUILD)/final.png
+	cp $(BUILD)/final.png doc/layout.png
+
+HANDOFF := $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final.def \
+  $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib $(BUILD)/final_$(corner).spef)
+
+handoff: $(HANDOFF)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/place.odb
@@ -93,8 +141,27 @@ floorplan-check: $(BUILD)/place.odb
 	  *) echo "no floorplan check script in scripts/"; exit 1 ;; \
 	esac
 
-signoff: place
-	signoff run signoff/gmc.toml
+# The project's own measurements on the final layout
+OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
+
+checks: $(HANDOFF)
+	@mkdir -p $(BUILD)/checks
+	DEF=$(BUILD)/floorplan.def $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1 || { cat $(BUILD)/checks/utilization.txt; exit 1; }
+	python3 scripts/vt_mix.py $(BUILD)/final.def > $(BUILD)/checks/vt_mix.txt 2>&1 || { cat $(BUILD)/checks/vt_mix.txt; exit 1; }
+	for corner in $(CORNERS); do \
+	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_tree.tcl \
+	    > $(BUILD)/checks/clock_$$corner.txt 2>&1 || { cat $(BUILD)/checks/clock_$$corner.txt; exit 1; }; \
+	done
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef CORNER=slow $(OPENROAD_SCRIPT) scripts/stage_balance.tcl \
+	  > $(BUILD)/checks/stage_balance.txt 2>&1 || { cat $(BUILD)/checks/stage_balance.txt; exit 1; }
+	DEF=$(BUILD)/final.def $(OPENROAD_SCRIPT) scripts/fanout.tcl > $(BUILD)/checks/fanout.txt 2>&1 || { tail -40 $(BUILD)/checks/fanout.txt; exit 1; }
+	NETLIST=$(BUILD)/final.v $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1 || { tail -20 $(BUILD)/checks/scan_flush.txt; exit 1; }
+	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1 || { tail -20 $(BUILD)/checks/xreset.txt; exit 1; }
+
+# Sign-off of the final layout, then the project's own measurements
+signoff: $(HANDOFF)
+	signoff run signoff/gmc.toml -j $(THREADS)
+	$(MAKE) -k checks
 
 ci: model-test bench place equivalence early floorplan-check
 

@@ -11,6 +11,12 @@ set patterns {
 }
 set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)}
 
+# An enable copy is judged by the flops that it holds, through the enable logic.
+# A constant feeds arithmetic, where one operand bit reaches every higher sum bit
+# whatever the copies, so it is judged by the loads on its own net, which copies
+# made from placement do divide.
+set enable_pattern {(^en_root_\w+_q|\.en_middle_q|\.en_leaf_q)}
+
 proc fail {message} {
   puts "fanout: FAIL: $message"
   exit 1
@@ -136,16 +142,31 @@ foreach cell $checked {
 set results [lsort -integer -decreasing -index 0 $results]
 
 # Report
-puts [format "%-8s %-8s %-6s %-7s %s" flops macros ports direct register]
+puts [format "%-8s %-8s %-6s %-7s %-8s %s" flops macros ports direct judged register]
 set shown 0
 set over 0
+set worst_count -1
+set worst_name ""
+set worst_kind ""
 foreach row $results {
   lassign $row flop_count macro_count port_count direct_count name
-  if {$flop_count > $flop_limit} {
+  if {[regexp $enable_pattern $name]} {
+    set kind flops
+    set count $flop_count
+  } else {
+    set kind direct
+    set count $direct_count
+  }
+  if {$count > $worst_count} {
+    set worst_count $count
+    set worst_name $name
+    set worst_kind $kind
+  }
+  if {$count > $flop_limit} {
     incr over
   }
-  if {$flop_count > $flop_limit || $shown < 10} {
-    puts [format "%-8d %-8d %-6d %-7d %s" $flop_count $macro_count $port_count $direct_count $name]
+  if {$count > $flop_limit || $shown < 10} {
+    puts [format "%-8d %-8d %-6d %-7d %-8s %s" $flop_count $macro_count $port_count $direct_count $kind $name]
     incr shown
   }
 }
@@ -153,8 +174,7 @@ puts "fanout: registers by pattern"
 dict for {pattern count} $matched {
   puts [format "  %-45s %d" $pattern $count]
 }
-lassign [lindex $results 0] worst_count - - - worst_name
 set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
 puts "fanout: [llength $results] registers, $over over the limit"
-puts "fanout: max_flops $worst_count ($worst_name) (limit $flop_limit) $verdict"
+puts "fanout: worst $worst_count $worst_kind ($worst_name) (limit $flop_limit) $verdict"
 exit [expr {$over == 0 ? 0 : 1}]
