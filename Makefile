@@ -144,19 +144,45 @@ floorplan-check: $(BUILD)/place.odb
 # The project's own measurements on the final layout
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
-checks: $(HANDOFF)
+CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset
+.PHONY: $(CHECKS)
+checks: $(CHECKS)
+
+check-utilization: $(BUILD)/floorplan.def
 	@mkdir -p $(BUILD)/checks
-	DEF=$(BUILD)/floorplan.def $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1 || { cat $(BUILD)/checks/utilization.txt; exit 1; }
-	python3 scripts/vt_mix.py $(BUILD)/final.def > $(BUILD)/checks/vt_mix.txt 2>&1 || { cat $(BUILD)/checks/vt_mix.txt; exit 1; }
+	DEF=$(BUILD)/floorplan.def $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1; \
+	  status=$$?; grep "^utilization:" $(BUILD)/checks/utilization.txt; exit $$status
+
+check-vt: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/vt_mix.py $(BUILD)/final.def | tee $(BUILD)/checks/vt_mix.txt
+
+check-clock: $(HANDOFF)
+	@mkdir -p $(BUILD)/checks
 	for corner in $(CORNERS); do \
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_tree.tcl \
-	    > $(BUILD)/checks/clock_$$corner.txt 2>&1 || { cat $(BUILD)/checks/clock_$$corner.txt; exit 1; }; \
-	done
+	    > $(BUILD)/checks/clock_$$corner.txt 2>&1 || status=1; \
+	  grep "^clock_tree:" $(BUILD)/checks/clock_$$corner.txt; \
+	done; exit $${status:-0}
+
+check-stages: $(HANDOFF)
+	@mkdir -p $(BUILD)/checks
 	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef CORNER=slow $(OPENROAD_SCRIPT) scripts/stage_balance.tcl \
-	  > $(BUILD)/checks/stage_balance.txt 2>&1 || { cat $(BUILD)/checks/stage_balance.txt; exit 1; }
-	DEF=$(BUILD)/final.def $(OPENROAD_SCRIPT) scripts/fanout.tcl > $(BUILD)/checks/fanout.txt 2>&1 || { tail -40 $(BUILD)/checks/fanout.txt; exit 1; }
-	NETLIST=$(BUILD)/final.v $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1 || { tail -20 $(BUILD)/checks/scan_flush.txt; exit 1; }
-	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1 || { tail -20 $(BUILD)/checks/xreset.txt; exit 1; }
+	  > $(BUILD)/checks/stage_balance.txt 2>&1; status=$$?; grep "^stage_balance:" $(BUILD)/checks/stage_balance.txt; exit $$status
+
+check-fanout: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/checks
+	DEF=$(BUILD)/final.def $(OPENROAD_SCRIPT) scripts/fanout.tcl > $(BUILD)/checks/fanout.txt 2>&1; \
+	  status=$$?; grep "^fanout:" $(BUILD)/checks/fanout.txt; exit $$status
+
+check-scan: $(BUILD)/final.v
+	@mkdir -p $(BUILD)/checks
+	NETLIST=$(BUILD)/final.v $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1; \
+	  status=$$?; tail -12 $(BUILD)/checks/scan_flush.txt; exit $$status
+
+check-xreset:
+	@mkdir -p $(BUILD)/checks
+	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
 signoff: $(HANDOFF)

@@ -46,12 +46,26 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is a whole number of rows high and of sites wide. Its lower edge
-# sits 2.16 um (eight rows, 45 M4 tracks) above the die's, so rows and tracks
-# start in step.
+# The die, which is the outline that integration sees, is 1.6 times as wide as
+# high. With the same margin m on every side and a core of area A, the core
+# height h solves a h^2 + 2m(a - 1) h - A = 0 for the aspect a, so the core
+# itself comes out slightly wider than 1.6:1 (1.62 here). The core is a whole number of rows
+# high and of sites wide, and its lower edge sits 2.16 um (eight rows, 45 M4
+# tracks) above the die's, so rows and tracks start in step.
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_target / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_target / $core_height}] $site_width]
+set linear_term [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
+set core_height [expr {(-$linear_term + sqrt($linear_term * $linear_term + 4.0 * $aspect_ratio * $core_target)) / (2.0 * $aspect_ratio)}]
+set best_error 1e9
+foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_height / $row_height)}]] {
+  set height [expr {$rows * $row_height}]
+  set width [snap [expr {$aspect_ratio * ($height + 2 * $core_margin) - 2 * $core_margin}] $site_width]
+  set error [expr {abs($width * $height - $core_target)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

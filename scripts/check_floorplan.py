@@ -21,7 +21,9 @@ M4_PITCH = 0.048
 # The floorplan stage snaps the core to whole rows (0.27 um in about 107 um)
 # and sites, which moves utilization by a few tenths of a point.
 START_TOLERANCE = 0.5
-ASPECT_TOLERANCE = 0.01
+# The outline is the die. Its width is snapped to whole sites, which moves the
+# aspect by under 0.05%.
+ASPECT_TOLERANCE = 0.003
 # Placement adds repair buffers, scan buffers and lockup latches, and the
 # clock tree adds more later. Past this the outline has to be revisited.
 PLACED_CEILING = 60.0
@@ -170,10 +172,10 @@ def check_outline(report, start, placed, masters):
                  f"utilization at the floorplan {value:.2f} % (target {UTILIZATION} +- {START_TOLERANCE})")
     value = utilization(placed, masters, 0.0)
     report.check(value <= PLACED_CEILING, f"utilization after placement {value:.2f} % (at most {PLACED_CEILING})")
-    x0, y0, x1, y1 = placed.core()
+    x0, y0, x1, y1 = placed.die
     aspect = (x1 - x0) / (y1 - y0)
     report.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f} (target {ASPECT} +- 1 %)")
+                 f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f} (target {ASPECT} +- {100 * ASPECT_TOLERANCE:.1f} %)")
 
 
 def check_macros(report, layout, masters):
