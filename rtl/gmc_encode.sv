@@ -34,11 +34,15 @@ module gmc_encode #(
   localparam int ACCUM_LEAVES = (LANES == 3) ? 35 : 34;
   localparam int QUANT_LEAVES = 13;
   localparam int PACK_LEAVES = 4;
-  localparam int LEAVES = ACCUM_LEAVES + QUANT_LEAVES + PACK_LEAVES;
+  localparam int MINMAX_LEAVES = 2;
+  localparam int FIFO_LEAVES = 8 * gmc_pkg::enable_copies(65) + 2;
+  localparam int LEAVES = ACCUM_LEAVES + QUANT_LEAVES + PACK_LEAVES + MINMAX_LEAVES + FIFO_LEAVES;
 
   localparam int LEAF_ACCUM = 0;
   localparam int LEAF_QUANT = LEAF_ACCUM + ACCUM_LEAVES;
   localparam int LEAF_PACK = LEAF_QUANT + QUANT_LEAVES;
+  localparam int LEAF_MINMAX = LEAF_PACK + PACK_LEAVES;
+  localparam int LEAF_FIFO = LEAF_MINMAX + MINMAX_LEAVES;
 
   logic [LEAVES-1:0] en;
 
@@ -101,8 +105,9 @@ module gmc_encode #(
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .en          (en[LEAF_MINMAX +: MINMAX_LEAVES]),
     .pass_start  (pass_start),
-    .update      (en[LEAF_QUANT] & sum_valid & measure),
+    .update      (sum_valid & measure),
     .value       (sum),
     .minimum     (stat_min),
     .maximum     (stat_max)
@@ -132,7 +137,7 @@ module gmc_encode #(
   );
 
   // map beats
-  logic        push;
+  logic        push_raw;
   logic [63:0] push_data;
   logic        push_last;
   logic        all_pushed;
@@ -146,7 +151,7 @@ module gmc_encode #(
     .code_valid   (code_valid),
     .code         (code),
     .code_row_end (code_row_end),
-    .push         (push),
+    .push_raw     (push_raw),
     .push_data    (push_data),
     .push_last    (push_last)
   );
@@ -154,11 +159,12 @@ module gmc_encode #(
   gmc_map_fifo u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .en         (en[LEAF_FIFO +: FIFO_LEAVES]),
     .pass_start (pass_start),
     .encode     (encode),
     .width      (width),
     .height     (height),
-    .push       (push),
+    .push_raw   (push_raw),
     .push_data  (push_data),
     .push_last  (push_last),
     .tvalid     (map_out_tvalid),

@@ -46,8 +46,17 @@ module gmc_input #(
   localparam int SDR_BITS = 36 * LANES;
   localparam int DATA_BITS = HDR_BITS + SDR_BITS;
   localparam int DATA_LEAVES = gmc_pkg::enable_copies(DATA_BITS);
-  localparam int LEAVES = DATA_LEAVES + 1;
-  localparam int FLAG_LEAF = DATA_LEAVES;
+  localparam int HDR_SKID_LEAVES = gmc_pkg::enable_copies(2 * (HDR_BITS + 2)) + 1;
+  localparam int SDR_SKID_LEAVES = gmc_pkg::enable_copies(2 * (SDR_BITS + 2)) + 1;
+  localparam int PIXEL_LEAVES = gmc_pkg::enable_copies(27);
+
+  localparam int HDR_SKID_LEAF = DATA_LEAVES;
+  localparam int SDR_SKID_LEAF = HDR_SKID_LEAF + HDR_SKID_LEAVES;
+  localparam int BEAT_LEAF = SDR_SKID_LEAF + SDR_SKID_LEAVES;
+  localparam int LINE_LEAF = BEAT_LEAF + 1;
+  localparam int PIXEL_LEAF = LINE_LEAF + 1;
+  localparam int FLAG_LEAF = PIXEL_LEAF + PIXEL_LEAVES;
+  localparam int LEAVES = FLAG_LEAF + 1;
 
   // enable tree
   logic [LEAVES-1:0] en_leaf;
@@ -197,19 +206,20 @@ module gmc_input #(
   logic [HDR_BITS+1:0] hdr_head;
   logic                sdr_head_valid;
   logic [SDR_BITS+1:0] sdr_head;
-  logic                take;
+  logic                take_raw;
 
   gmc_skid #(
     .WIDTH(HDR_BITS + 2)
   ) u_hdr_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .en(en_leaf[HDR_SKID_LEAF +: HDR_SKID_LEAVES]),
     .open(hdr_open),
     .in_valid(hdr_tvalid),
     .in_ready(hdr_ready),
     .in_data({hdr_tuser, hdr_tlast, hdr_tdata}),
     .out_valid(hdr_head_valid),
-    .out_pop(take),
+    .out_pop(take_raw),
     .out_data(hdr_head)
   );
 
@@ -218,12 +228,13 @@ module gmc_input #(
   ) u_sdr_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .en(en_leaf[SDR_SKID_LEAF +: SDR_SKID_LEAVES]),
     .open(sdr_open),
     .in_valid(sdr_tvalid),
     .in_ready(sdr_ready),
     .in_data({sdr_tuser, sdr_tlast, sdr_tdata}),
     .out_valid(sdr_head_valid),
-    .out_pop(take),
+    .out_pop(take_raw),
     .out_data(sdr_head)
   );
 
@@ -244,7 +255,9 @@ module gmc_input #(
 
   assign rows_ok = (pass != gmc_pkg::PASS_VERIFY) || (rows_loaded > 12'(need_row_q));
 
-  assign take = hdr_head_valid && sdr_head_valid && en_leaf[FLAG_LEAF] && pass_active && !taken_q && rows_ok && (!at_last_q || last_ok);
+  // The take leaves out the pipeline enable, and each group of registers below ANDs in
+  // a leaf of its own, because one enabled take would put a leaf on both skid buffers.
+  assign take_raw = hdr_head_valid && sdr_head_valid && pass_active && !taken_q && rows_ok && (!at_last_q || last_ok);
 
   always_comb begin
     beat_d = beat_q + 1'b1;
@@ -258,22 +271,28 @@ module gmc_input #(
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       beat_q <= '0;
-      line_q <= '0;
       at_eol_q <= 1'b0;
       at_last_q <= 1'b0;
-      need_row_q <= '0;
       taken_q <= 1'b0;
-    end else if (take) begin
+    end else if (en_leaf[BEAT_LEAF] && take_raw) begin
       beat_q <= beat_d;
-      line_q <= line_d;
       at_eol_q <= (beat_d == last_beat_q);
       at_last_q <= (beat_d == last_beat_q) && (line_d == last_line_q);
+      taken_q <= at_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      line_q <= '0;
+      need_row_q <= '0;
+    end else if (en_leaf[LINE_LEAF] && take_raw) begin
+      line_q <= line_d;
       if (need_row_next > 12'(last_row_q)) begin
         need_row_q <= last_row_q;
       end else begin
         need_row_q <= 11'(need_row_next);
       end
-      taken_q <= at_last_q;
     end
   end
 
@@ -283,6 +302,7 @@ module gmc_input #(
   logic        first_beat;
   logic [3:0]  errors_q;
   logic [26:0] pixels_q;
+  logic [26:0] pixels_d;
   logic [1:0]  lanes_taken;
 
   assign first_beat = (beat_q == '0) && (line_q == '0);
@@ -296,16 +316,26 @@ module gmc_input #(
     end
   end
 
+  assign pixels_d = pixels_q + 27'(lanes_taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       errors_q <= '0;
-      pixels_q <= '0;
-    end else if (take) begin
+    end else if (en_leaf[BEAT_LEAF] && take_raw) begin
       errors_q[0] <= errors_q[0] || (hdr_head[HDR_BITS+1] != first_beat);
       errors_q[1] <= errors_q[1] || (hdr_head[HDR_BITS] != at_eol_q);
       errors_q[2] <= errors_q[2] || (sdr_head[SDR_BITS+1] != first_beat);
       errors_q[3] <= errors_q[3] || (sdr_head[SDR_BITS] != at_eol_q);
-      pixels_q <= pixels_q + 27'(lanes_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 27; i++) begin
+      if (!rst_n || pass_start) begin
+        pixels_q[i] <= 1'b0;
+      end else if (en_leaf[PIXEL_LEAF + i / gmc_pkg::ENABLE_FANOUT] && take_raw) begin
+        pixels_q[i] <= pixels_d[i];
+      end
     end
   end
 
@@ -335,7 +365,7 @@ module gmc_input #(
       stage0_valid_q <= 1'b0;
       stage0_flags_q <= '0;
     end else if (en_leaf[FLAG_LEAF]) begin
-      stage0_valid_q <= take;
+      stage0_valid_q <= take_raw;
       stage0_flags_q <= {lane_mask, at_eol_q, at_last_q};
     end
   end

@@ -1,72 +1,108 @@
 // Map-out FIFO. The head beat sits in the output register and the rest in a
 // small ring, so the stream outputs come straight from flops.
-module gmc_map_fifo (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        pass_start,
-  input  logic        encode,
-  input  logic [13:0] width,
-  input  logic [13:0] height,
-  input  logic        push,
-  input  logic [63:0] push_data,
-  input  logic        push_last,
-  output logic        tvalid,
-  input  logic        tready,
-  output logic [63:0] tdata,
-  output logic        tlast,
-  output logic        stall,
-  output logic        guard_ok,
-  output logic        all_pushed
+module gmc_map_fifo #(
+  localparam int RING = 7,
+  localparam int ENTRY_BITS = 65,
+  localparam int ENTRY_LEAVES = gmc_pkg::enable_copies(ENTRY_BITS),
+  localparam int LEAVES = (RING + 1) * ENTRY_LEAVES + 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [LEAVES-1:0] en,
+  input  logic              pass_start,
+  input  logic              encode,
+  input  logic [13:0]       width,
+  input  logic [13:0]       height,
+  input  logic              push_raw,
+  input  logic [63:0]       push_data,
+  input  logic              push_last,
+  output logic              tvalid,
+  input  logic              tready,
+  output logic [63:0]       tdata,
+  output logic              tlast,
+  output logic              stall,
+  output logic              guard_ok,
+  output logic              all_pushed
 );
 
-  localparam int RING = 7;
   localparam int CAPACITY = RING + 1;
 
   // The stall reaches the stage registers three edges after it is raised, and each of
   // those edges can push one beat, so we stop at four and keep one entry spare.
   localparam int STALL_LEVEL = CAPACITY - 4;
 
-  logic [64:0] ring_q [RING];
-  logic [2:0]  write_q;
-  logic [2:0]  read_q;
-  logic [2:0]  stored_q;
-  logic        out_valid_q;
-  logic [63:0] out_data_q;
-  logic        out_last_q;
-  logic [3:0]  count_q;
-  logic        stall_q;
-  logic [1:0]  stall_history_q;
-  logic [19:0] remaining_q;
-  logic        room_q;
+  // leaf copies of the enable
+  localparam int LEAF_RING = 0;
+  localparam int LEAF_OUT = LEAF_RING + RING * ENTRY_LEAVES;
+  localparam int LEAF_POINTERS = LEAF_OUT + ENTRY_LEAVES;
+  localparam int LEAF_REMAINING = LEAF_POINTERS + 1;
 
-  logic        pop;
-  logic        out_free;
-  logic        from_ring;
-  logic        bypass;
-  logic        to_ring;
-  logic [3:0]  count_next;
-  logic [19:0] remaining_next;
-  logic [8:0]  row_beats;
-  logic [19:0] frame_beats;
+  logic [ENTRY_BITS-1:0] ring_q [RING];
+  logic [2:0]            write_q;
+  logic [2:0]            read_q;
+  logic [2:0]            stored_q;
+  logic                  out_valid_q;
+  logic [63:0]           out_data_q;
+  logic                  out_last_q;
+  logic [3:0]            count_q;
+  logic                  stall_q;
+  logic [1:0]            stall_history_q;
+  logic [19:0]           remaining_q;
+  logic                  room_q;
 
+  logic                  pop;
+  logic                  out_free;
+  logic                  from_ring;
+  logic                  bypass_raw;
+  logic                  to_ring_raw;
+  logic                  push;
+  logic                  bypass;
+  logic                  to_ring;
+  logic [3:0]            count_next;
+  logic [19:0]           remaining_next;
+  logic [8:0]            row_beats;
+  logic [19:0]           frame_beats;
+  logic [ENTRY_BITS-1:0] push_entry;
+
+  // The push arrives without the enable, and each group of at most 24 flops below ANDs
+  // in a leaf of its own, because a push enabled once would put one leaf on the ring.
   assign pop = out_valid_q & tready;
   assign out_free = ~out_valid_q | pop;
   assign from_ring = out_free & (stored_q != 3'd0);
-  assign bypass = out_free & (stored_q == 3'd0) & push;
-  assign to_ring = push & ~bypass;
-  assign count_next = count_q + 4'(push) - 4'(pop);
-  assign remaining_next = remaining_q - 20'(push);
+  assign bypass_raw = out_free & (stored_q == 3'd0) & push_raw;
+  assign to_ring_raw = push_raw & ~(out_free & (stored_q == 3'd0));
+  assign push_entry = {push_last, push_data};
 
   // map beats of the frame, ceil(width / 32) a row and height / 4 rows
   assign row_beats = 9'((15'(width) + 15'd31) >> 5);
   assign frame_beats = 20'(height >> 2) * 20'(row_beats);
 
-  // ring
-  always_ff @(posedge clk) begin
-    if (to_ring) begin
-      ring_q[write_q] <= {push_last, push_data};
+  // ring, each slice of an entry written under its own leaf
+  logic [RING-1:0][ENTRY_LEAVES-1:0] ring_write;
+
+  always_comb begin
+    for (int entry = 0; entry < RING; entry++) begin
+      for (int slice = 0; slice < ENTRY_LEAVES; slice++) begin
+        ring_write[entry][slice] = en[LEAF_RING + entry * ENTRY_LEAVES + slice] & to_ring_raw & (write_q == 3'(entry));
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RING; entry++) begin
+      for (int i = 0; i < ENTRY_BITS; i++) begin
+        if (ring_write[entry][i / gmc_pkg::ENABLE_FANOUT]) begin
+          ring_q[entry][i] <= push_entry[i];
+        end
+      end
+    end
+  end
+
+  // pointers and fill level
+  assign push = en[LEAF_POINTERS] & push_raw;
+  assign bypass = en[LEAF_POINTERS] & bypass_raw;
+  assign to_ring = en[LEAF_POINTERS] & to_ring_raw;
+  assign count_next = count_q + 4'(push) - 4'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,14 +130,24 @@ module gmc_map_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (from_ring) begin
-      {out_last_q, out_data_q} <= ring_q[read_q];
-    end else if (bypass) begin
-      {out_last_q, out_data_q} <= {push_last, push_data};
+    for (int i = 0; i < 64; i++) begin
+      if (from_ring) begin
+        out_data_q[i] <= ring_q[read_q][i];
+      end else if (en[LEAF_OUT + i / gmc_pkg::ENABLE_FANOUT] && bypass_raw) begin
+        out_data_q[i] <= push_data[i];
+      end
     end
   end
 
-  // fill level, stall and frame-end guard
+  always_ff @(posedge clk) begin
+    if (from_ring) begin
+      out_last_q <= ring_q[read_q][64];
+    end else if (en[LEAF_OUT + 64 / gmc_pkg::ENABLE_FANOUT] && bypass_raw) begin
+      out_last_q <= push_last;
+    end
+  end
+
+  // stall and frame-end guard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
@@ -113,6 +159,8 @@ module gmc_map_fifo (
       stall_history_q <= {stall_history_q[0], stall_q};
     end
   end
+
+  assign remaining_next = remaining_q - 20'(en[LEAF_REMAINING] & push_raw);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,7 +10,7 @@ module gmc_map_pack #(
   input  logic              code_valid,
   input  logic [7:0]        code,
   input  logic              code_row_end,
-  output logic              push,
+  output logic              push_raw,
   output logic [63:0]       push_data,
   output logic              push_last
 );
@@ -60,7 +60,8 @@ module gmc_map_pack #(
     end
   end
 
-  assign push = en[LEAF_CONTROL] & push_enable & code_valid & (code_row_end | (index_q == 3'd7));
+  // The enable is left out of the push because the FIFO applies a leaf to each slice.
+  assign push_raw = push_enable & code_valid & (code_row_end | (index_q == 3'd7));
   assign push_last = code_row_end;
 
 endmodule

@@ -3,6 +3,7 @@ module gmc_minmax (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic [1:0]  en,
   input  logic        pass_start,
   input  logic        update,
   input  logic [19:0] value,
@@ -11,15 +12,21 @@ module gmc_minmax (
 );
 
   logic        gated_clk;
+  logic        update_minimum;
+  logic        update_maximum;
   logic        below;
   logic        above;
   logic [19:0] minimum_q;
   logic [19:0] maximum_q;
 
+  // one leaf of the enable for each statistic
+  assign update_minimum = en[0] & update;
+  assign update_maximum = en[1] & update;
+
   // open in reset so that the reset reaches the statistics
   gmc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (update | pass_start | ~rst_n),
+    .enable      (update_minimum | pass_start | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -30,14 +37,16 @@ module gmc_minmax (
   always_ff @(posedge gated_clk) begin
     if (!rst_n || pass_start) begin
       minimum_q <= 20'h7FFFF;
+    end else if (update_minimum && below) begin
+      minimum_q <= value;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || pass_start) begin
       maximum_q <= 20'h80000;
-    end else if (update) begin
-      if (below) begin
-        minimum_q <= value;
-      end
-      if (above) begin
-        maximum_q <= value;
-      end
+    end else if (update_maximum && above) begin
+      maximum_q <= value;
     end
   end
 
