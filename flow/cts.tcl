@@ -120,8 +120,8 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
     set x [expr {$start_x + ($centre_x > $start_x ? 1 : -1) * ($distance - $rise)}]
     set y $centre_y
   }
-  set net [odb::dbNet_create $block [expr {$index == $trunk_count ? "pix_clk_tap" : "pix_clk_trunk_$index"}]]
-  trunk_buffer "pix_clk_trunk_$index" $x $y [lindex $trunk_nets end] $net
+  set net [odb::dbNet_create $block [expr {$index == $trunk_count ? "pix_clk_tap" : "pix_clk_trunk_${index}_net"}]]
+  trunk_buffer "pix_clk_trunk_${index}_buf" $x $y [lindex $trunk_nets end] $net
   lappend trunk_nets $net
 }
 set tap_net [lindex $trunk_nets end]
@@ -201,11 +201,11 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     if {$key eq ""} {
       insert_buffer -buffer_cell $pad_master -net [$tap_net getName] \
-        -buffer_name pix_clk_pad_$round -net_name pix_clk_pad_$round
+        -buffer_name pix_clk_pad_${round}_buf -net_name pix_clk_pad_${round}_net
     } else {
       set gate [$block findInst $key]
       insert_buffer -buffer_cell $pad_master -load_pins [list "[$gate getName]/CLK"] \
-        -buffer_name ${key}_pad_$round -net_name ${key}_pad_$round
+        -buffer_name ${key}_pad_${round}_buf -net_name ${key}_pad_${round}_net
     }
     incr padded
   }
@@ -258,8 +258,8 @@ foreach entry $macro_pins {
     error "cts: no leaf of $source for [[$iterm getInst] getName]"
   }
   set name "[[$iterm getInst] getName]_clock"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buf]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -272,18 +272,18 @@ detailed_placement
 
 # Timing with the tree
 # The port budgets count from the mean clock arrival, which is known only now,
-# so the constraints are read again.
+# so the constraints are read again, with shift mode beside func.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 report_clock_latency -clock {pix_clk reg_clk} > $reports/cts_latency.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_before.rpt
 puts "cts: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Repair
-# Setup is judged at the slow corner and hold at the fast one; the margin on
-# hold covers the gap between placement estimates and extracted wires.
+# Setup is judged at the slow corner and hold at the fast one, in both modes.
+# The margin on hold covers the gap between placement estimates and extracted
+# wires.
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # The port budgets count from the tree's mean clock arrival.
 set ::clock_tree_built 1
 open_stage route
-set_propagated_clock [all_clocks]
+add_shift_mode
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -16,8 +16,11 @@ set reports $build_dir/reports
 # Parasitics per corner
 # They come from a session of their own, because an extraction here would
 # drop the router's patches from the database that is saved below.
-read_spef -corner slow [env_or SPEF_SLOW $build_dir/route_slow.spef]
-read_spef -corner fast [env_or SPEF_FAST $build_dir/route_fast.spef]
+foreach corner {slow fast} {
+  set spef [env_or SPEF_[string toupper $corner] $build_dir/route_$corner.spef]
+  read_spef -corner $corner $spef
+  read_spef -corner shift_$corner $spef
+}
 puts "eco: before, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts "eco: before, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
@@ -78,8 +81,9 @@ save_stage eco
 # Result on fresh extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
-read_spef -corner slow $build_dir/eco.spef
-read_spef -corner fast $build_dir/eco.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $build_dir/eco.spef
+}
 puts "eco: after, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts "eco: after, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, total negative [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_after.rpt

@@ -37,7 +37,8 @@ proc flops_reached {iterm} {
 # The walk passes the inverters and buffers that synthesis and placement put
 # on the net, and stops at the first other gate. Every load carries its
 # polarity against the register's QN, its flops and its place. Scan inputs
-# stay where the stitching put them.
+# and the buffer of a chain's scan output stay where the stitching put them,
+# because a copy shifts another bit than the register that ends the chain.
 proc register_loads {register} {
   set loads {}
   set repeaters {}
@@ -46,12 +47,17 @@ proc register_loads {register} {
     set queue [lassign $queue entry]
     lassign $entry net polarity
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $register || [[$iterm getMTerm] getName] eq "SI"} {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $register || [[$iterm getMTerm] getName] eq "SI"
+          || [string match scan_out_buffer_* [[$iterm getInst] getName]]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set out [output_net $inst]
+      # A buffer onto a port is the end of a scan chain, not an enable load.
+      if {$out ne "NULL" && [llength [$out getBTerms]] > 0} {
+        continue
+      }
       if {[regexp {^(INV|BUF)x} $master] && $out ne "NULL" && [llength [$out getBTerms]] == 0} {
         lappend repeaters $inst
         lappend queue [list $out [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]]
@@ -160,7 +166,7 @@ proc rewire {drivers loads members centres repeaters} {
       if {$inverted eq "NULL"} {
         set name "[$driver getName]_inv"
         set inverter [odb::dbInst_create $::block $::inverter_master $name]
-        set inverted [odb::dbNet_create $::block $name]
+        set inverted [odb::dbNet_create $::block ${name}_net]
         [$inverter findITerm A] connect $qn
         [$inverter findITerm Y] connect $inverted
         set box [$driver getBBox]
@@ -273,17 +279,15 @@ foreach level {leaf middle} {
 }
 
 # Per-image constants
-# A constant register that reaches more than copy_limit flops is copied. Its
+# A constant register with more than copy_limit loads on its net is copied. Its
 # loads are cut in two along the longer side of their spread until each part
-# reaches few enough flops, and every part past the first gets a copy of the
-# register on the same data, clock and scan inputs. A copy shifts the same bit
-# as the original in scan mode, so the two stay equal.
+# has few enough, and every part past the first gets a copy of the register on
+# the same data, clock and scan inputs. A copy shifts the same bit as the
+# original in scan mode, so the two stay equal. A constant's operand bit reaches
+# every higher sum bit whatever the copies, so the flops it reaches through
+# logic are reported and not split.
 proc split_loads {loads} {
-  set flops {}
-  foreach load $loads {
-    lappend flops {*}[lindex $load 2]
-  }
-  if {[llength $loads] < 2 || [llength [lsort -unique $flops]] <= $::copy_limit} {
+  if {[llength $loads] <= $::copy_limit} {
     return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 3}]

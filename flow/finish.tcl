@@ -26,6 +26,19 @@ if {$corner eq ""} {
   global_connect
   check_placement -verbose
 
+  # Names
+  # A netlist reader refuses a net and a cell of the same name, so the flow
+  # stops here rather than hand one over.
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    error "finish: [llength $clashes] nets share their name with a cell, such as [lrange $clashes 0 4]"
+  }
+
   # Final database and netlist
   save_stage final
   write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v

@@ -90,9 +90,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.114
 # The core straps run on over the macros, and at most 12.96 um apart every
 # macro has one of each net across it. Stacks join them to the M4 pins. A
 # bank's 5 mW is 7 mA over 109 pins a net, so one strap a net already keeps
-# each stack under 70 uA, a few millivolts through its cuts.
+# each stack under 70 uA, a few millivolts through its cuts. The stacks are
+# four cuts wide like the core's, because a stack as wide as the strap leaves
+# M7 pads of 1.5 um, over the 0.64 um that M7 allows across its direction.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 

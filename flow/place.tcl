@@ -14,6 +14,19 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_connect
 
+# Port buffers
+# Every port gets a buffer of its own beside its pin. buffer_ports leaves out
+# inputs under case analysis, so scan_en and test_mode get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set location [list [expr {double([$pin_box xCenter]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron]}]]
+  insert_buffer -buffer_cell $port_buffer_master -net [[[$block findBTerm $port] getNet] getName] \
+    -location $location -buffer_name ${port}_port_buf -net_name ${port}_port_net
+}
+
 # Buffering and legal places
 # scan_en reaches every scan flop, so repair_design builds its buffer tree here.
 estimate_parasitics -placement

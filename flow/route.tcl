@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 open_stage cts
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+add_shift_mode
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 set block [ord::get_db_block]

@@ -70,6 +70,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set scan_master SDFHx1_ASAP7_75t_L
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer_master BUFx2_ASAP7_75t_L
+set port_buffer_master BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # Floorplan targets
@@ -131,6 +132,28 @@ proc open_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
   set_wire_values
+}
+
+# Shift mode beside the functional one
+# The func constraints hold scan_en at 0, so the scan paths, and the paths
+# between the two clocks that shift times in phase at 10 ns, get no hold
+# repair under them. The shift constraints join them as a second mode with
+# scenes of its own at both corners, so that every repair sees both modes and
+# keeps setup in both. The first set_mode drops what was read before, so the
+# func constraints are read again under their own name.
+set shift_sdc_file $root_dir/constraints/gmc_shift.sdc
+
+proc add_shift_mode {} {
+  set_mode func
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  foreach corner {slow fast} {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_sdc $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc save_stage {stage} {

@@ -87,3 +87,11 @@ scheme = "other"
 from = ["pix_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "a reset reaches the synchronous resets and the clock-gate enables of its domain at once through the synchronizer's clear; it stays asserted for the minimum reset length of the interface description, so every register settles to its reset value, and the release comes from the synchronizer on the clock"
+
+# The layout hands the loads of each unit's enable leaves, and the leaves of its
+# middle copies, to the nearest copy by placed location. The copies are equal
+# registers fed from the same root, so the stage registers behind them are judged
+# by simulation rather than matched to one copy by name.
+[[retimed]]
+registers = ["*en_middle_q*", "*en_leaf_q*"]
+reason = "the layout reassigns the loads of the pipeline enable's middle and leaf copies by placed location; the copies are equal registers of one root"
