@@ -185,7 +185,9 @@ check-xreset:
 	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
-signoff: $(HANDOFF)
+$(BUILD)/copies.v: $(BUILD)/cts.odb ;
+
+signoff: $(HANDOFF) $(BUILD)/copies.v
 	signoff run signoff/gmc.toml -j $(THREADS)
 	$(MAKE) -k checks
 

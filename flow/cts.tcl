@@ -21,6 +21,10 @@ source $flow_dir/enable_copies.tcl
 detailed_placement
 global_connect
 
+# Loads moved between equal copies here, so this netlist, not synthesis's, is
+# the reference that the final netlist is proved equal to.
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/copies.v
+
 # Clock wires
 # The platform's clock estimate is 51 ohm/um, far above the upper layers that
 # the trees use, so the trees are sized for M5.

@@ -272,9 +272,16 @@ foreach level {leaf middle} {
     set members [lmap group $unit_members {
       concat {*}[lmap unit $group {lindex $units $unit 0}]
     }]
+    # A packing that leaves a copy over the limit where the RTL's was not is
+    # dropped, and the tree keeps the RTL's assignment.
+    set after [worst_reach $members $loads]
+    if {$after > $::copy_limit && $before <= $::copy_limit} {
+      puts [format "enable copies: %-40s %-6s kept as built, a packing by place reached %d flops a copy" $prefix $level $after]
+      continue
+    }
     set inverters [rewire $drivers $loads $members $centres $repeaters]
     puts [format "enable copies: %-40s %-6s %2d copies, %4d loads, most flops a copy %d before, %d after, %d inverters" \
-      $prefix $level [llength $drivers] [llength $loads] $before [worst_reach $members $loads] $inverters]
+      $prefix $level [llength $drivers] [llength $loads] $before $after $inverters]
   }
 }
 

@@ -2,7 +2,7 @@ include = "signoff/gmc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/gmc/synth/gmc.v"
+synth = "build/gmc/copies.v"
 def = "build/gmc/final.def"
 gds = "build/gmc/final.gds"
 
@@ -34,8 +34,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains by location after the first global placement"
+stage = "synthesis"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location after the first global placement; the reference netlist (written after the enable copies are placed) already holds the chains"
 
 [[allow]]
 what = "latch"

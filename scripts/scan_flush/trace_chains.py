@@ -127,11 +127,22 @@ def main():
                     for out_pin in outputs[master]:
                         if out_pin in pins:
                             pending.append((root(pins[out_pin]), inverted ^ step))
+        # A copy of a per-image constant, made by the layout, shares the scan
+        # input of its original and shifts the same bit beside it. The chain
+        # goes on through the original; the copy is counted apart.
+        names = {name for kind, name, _ in found if kind == "flop"}
+        copies = [entry for entry in found
+                  if entry[0] == "flop" and re.sub(r"_copy\d+$", "", entry[1]) != entry[1]
+                  and re.sub(r"_copy\d+$", "", entry[1]) in names]
+        for entry in copies:
+            found.remove(entry)
+            shadows.append(entry[1])
         if len(found) != 1:
             what = ", ".join(f"{kind} {name}" for kind, name, _ in found) or "nothing"
             fail(f"chain {chain}: {net} leads to {what}")
         return found[0]
 
+    shadows = []
     rows = []
     used = set()
     for chain in range(args.chains):
@@ -167,6 +178,7 @@ def main():
         print(f"{chain:5d} {flops:6d} {lockups:7d} {parity:8d}")
     lengths = [row[1] for row in rows]
     print(f"trace_chains: {sum(lengths)} flops in {len(rows)} chains, {min(lengths)} to {max(lengths)} a chain")
+    print(f"trace_chains: {len(shadows)} constant copies shift beside their originals: {' '.join(shadows[:4])}")
 
     if args.include:
         with open(args.include, "w") as stream:
