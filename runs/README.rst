@@ -47,3 +47,23 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - not run
      - 11,986 (design)
      - ``place_stage_cut.rst``
+   * - first full sign-off
+     - 0e99ba6 (RTL a411781)
+     - GDS, sign-off
+     - +37.5
+     - 0
+     - -69.6 (shift)
+     - none
+     - 217 judged
+     - 7,438.6
+     - ``signoff_first.rst``
+   * - second full sign-off
+     - da150e9's parent (RTL 27882b7)
+     - GDS, sign-off
+     - +60.2
+     - 0
+     - +9.4
+     - none
+     - 70 judged
+     - 7,433.6
+     - ``signoff_second.rst``
