@@ -58,7 +58,7 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 7,438.6
      - ``signoff_first.rst``
    * - second full sign-off
-     - da150e9's parent (RTL 27882b7)
+     - 9882177 (RTL 27882b7)
      - GDS, sign-off
      - +60.2
      - 0
