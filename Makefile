@@ -177,7 +177,7 @@ check-fanout: $(BUILD)/final.def
 
 check-scan: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
-	NETLIST=$(BUILD)/final.v $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1; \
+	NETLIST=$(abspath $(BUILD)/final.v) $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1; \
 	  status=$$?; tail -12 $(BUILD)/checks/scan_flush.txt; exit $$status
 
 check-xreset:
