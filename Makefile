@@ -113,8 +113,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 $(BUILD)/final.png: $(BUILD)/final.def flow/draw_final.tcl
 	BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/draw_final.tcl > $(BUILD)/logs/draw.log 2>&1
 
+# The committed picture is cut to 64 colours to keep it small.
 picture: $(BUILD)/final.png
-	cp $(BUILD)/final.png doc/layout.png
+	convert $(BUILD)/final.png -alpha off -colors 64 PNG8:doc/layout.png
 
 HANDOFF := $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final.def \
   $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib $(BUILD)/final_$(corner).spef)
