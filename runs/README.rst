@@ -67,3 +67,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 70 judged
      - 7,433.6
      - ``signoff_second.rst``
+   * - third full sign-off, recorded
+     - da150e9 (RTL 27882b7)
+     - GDS, sign-off
+     - +57.9
+     - 0
+     - +9.2
+     - none
+     - 70 judged
+     - 7,452.7
+     - ``signoff_third.rst``

@@ -13,12 +13,30 @@ of about 44,500 standard cells around five single-port SRAMs.
 The block is **not signed off**. The RTL and the outline are frozen (commit 27882b7,
 die 192.24 x 120.15 um). The whole flow runs from the RTL to a routed layout, its GDS
 and the hand-off views, and the sign-off command passes every check but those listed
-in `signoff/pending`. The figures below come from commit @COMMIT@ unless a row says
-otherwise.
+in `signoff/pending`. The figures below come from the layout that commit da150e9 builds (later commits change
+documents and build glue only), judged by `signoff run signoff/gmc.toml -j 8
+--record` (19 minutes): 27 checks pass and DRC fails. That run had no pending list, so it
+said SIGNOFF FAIL; the DRC markers and the stage balance now stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-@TABLE@
+| Pixel clock, setup (func, SS) | 943 ps | +57.9 ps, no failing endpoint | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +9.2 ps worst | sign-off `slack` |
+| Throughput | at least 1.98 pixels a cycle | 1.9978 | bench `+test=workload` |
+| Latency, input register to accumulator | at most 12 cycles | 8 cycles (assertion `gain_latency`) | bench, every run |
+| Cells | about 48,000 planned (limit 96,000) | 44,486 after synthesis, 46,141 in the reference netlist | `make synth`, sign-off `size` |
+| Outline | 1.6:1 at 54% starting utilization | die 192.24 x 120.15 um, 1.600, 54.07% | `make check-utilization` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | sign-off `routing` |
+| SLVT share | at most 28% of cells | 1.32% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 281.3 / 15.7 ps (SS), 175.8 / 14.5 ps (FF) | `make check-clock` |
+| Static IR drop | 2% per rail | 0.60% (4.2 mV) at 44.9 mW, macro power estimated | sign-off `power`, `ir` |
+| Stage balance after routing | within 60 ps | 71.2 ps, **missed** | `make check-stages` |
+| Enable and constant fanout | at most 24 flops | 24, met | `make check-fanout` |
+| Scan | 8 chains within one flop | 8 chains of 1,015 to 1,016, flush passes | `make check-scan` |
+| Four-state reset | no control output unknown | met, both release orders | `make check-xreset` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.1% lines, 93.5% branches; 27 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
+| Equivalence, gate simulation, crossings, LVS | pass | pass | sign-off |
+| DRC | no class beyond a stock block's | 70 M4.S.2 markers at the macros' pin edges, **open** | sign-off `drc` |
 
 The block is flat, so flat timing across a hierarchy does not apply to it. Figures
 through the SRAMs rest on their typical-only timing view with a 10% derate, and the
