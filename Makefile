@@ -11,11 +11,11 @@ include tools/flow.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
-LAYOUT_STAGES := floorplan pdn place cts route eco
+LAYOUT_STAGES := floorplan pdn place cts route eco balance
 FLOW_COMMON := flow/settings.tcl
 CORNERS := slow fast
 
-.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco final handoff picture equivalence \
+.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence \
         bench early floorplan-check model-test checks ci signoff model tables cases clean FORCE
 .DELETE_ON_ERROR:
 
@@ -52,8 +52,11 @@ $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
 $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) FORCE
 	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl $(FLOW_COMMON))
 
-$(BUILD)/stamps/final.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+$(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON))
+
+$(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
+	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON))
 
 # RTL checks at every lane count
 rtl-lint:
@@ -81,6 +84,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+balance: $(BUILD)/balance.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/%.odb: $(BUILD)/stamps/%.sum
@@ -95,7 +99,7 @@ $(BUILD)/route_%.spef: $(BUILD)/route.odb flow/finish.tcl
 
 # Fill, final database, netlist and abstract
 $(BUILD)/final.odb: $(BUILD)/stamps/final.sum
-	FINISH_FROM=eco $(call layout,flow/finish.tcl,$(BUILD)/logs/final.log)
+	FINISH_FROM=balance $(call layout,flow/finish.tcl,$(BUILD)/logs/final.log)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
 

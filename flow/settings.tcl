@@ -99,7 +99,7 @@ set scan_chain_count 8
 # Libraries and views
 proc read_lefs {} {
   read_lef $::tech_lef
-  foreach tag $::vt_tags {
+  foreach tag [lsort -unique [concat $::vt_tags R]] {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   foreach macro $::macro_masters {
@@ -127,7 +127,14 @@ proc set_wire_values {} {
 }
 
 # Stage database in and out
+# The stage balance step turns some cells into their RVT twins, so the
+# databases from it on need the RVT timing views as well.
+set rvt_stages {balance final}
+
 proc open_stage {stage} {
+  if {$stage in $::rvt_stages && "R" ni $::vt_tags} {
+    lappend ::vt_tags R
+  }
   read_libraries
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
