@@ -77,3 +77,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 70 judged
      - 7,452.7
      - ``signoff_third.rst``
+   * - stage balance step, fourth sign-off, recorded
+     - 740f8b4 (RTL 27882b7)
+     - GDS, sign-off OPEN
+     - +57.9
+     - 0
+     - +9.2
+     - none
+     - 70 judged (open)
+     - 7,452.7
+     - ``stage_balance.rst``

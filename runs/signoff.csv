@@ -8,7 +8,7 @@ gmc,exceptions,14
 gmc,hold_slack_ns,0.009163
 gmc,max_delays_ns,14.702
 gmc,period_ns,0.943
-gmc,power_mw,44.9118
+gmc,power_mw,44.9072
 gmc,setup_slack_ns,0.057946
 gmc,synth_cells,46141
 gmc,timed_endpoints,33704

@@ -11,12 +11,13 @@ of about 44,500 standard cells around five single-port SRAMs.
 ## Status
 
 The block is **not signed off**. The RTL and the outline are frozen (commit 27882b7,
-die 192.24 x 120.15 um). The whole flow runs from the RTL to a routed layout, its GDS
-and the hand-off views, and the sign-off command passes every check but those listed
-in `signoff/pending`. The figures below come from the layout that commit da150e9 builds (later commits change
-documents and build glue only), judged by `signoff run signoff/gmc.toml -j 8
---record` (19 minutes): 27 checks pass and DRC fails. That run had no pending list, so it
-said SIGNOFF FAIL; the DRC markers and the stage balance now stand in `signoff/pending`.
+die 192.24 x 120.15 um, 23,097.6 um2). The whole flow runs from the RTL to a routed
+layout, its GDS and the hand-off views. The sign-off command's last full run
+(`signoff run signoff/gmc.toml -j 8 --record`, 15 minutes, on the layout that commit
+740f8b4 builds) ended SIGNOFF OPEN: 27 checks pass, and DRC fails on 70 markers inside
+the kit's fakeram pin abstracts, which stand in `signoff/pending`. Later commits
+change documents only. The figures below come from that run and from `make -k checks`
+on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +31,7 @@ said SIGNOFF FAIL; the DRC markers and the stage balance now stand in `signoff/p
 | SLVT share | at most 28% of cells | 1.32% | `make check-vt` |
 | pix_clk insertion, skew | at most 350 ps, 80 ps | 281.3 / 15.7 ps (SS), 175.8 / 14.5 ps (FF) | `make check-clock` |
 | Static IR drop | 2% per rail | 0.60% (4.2 mV) at 44.9 mW, macro power estimated | sign-off `power`, `ir` |
-| Stage balance after routing | within 60 ps | 71.2 ps, **missed** | `make check-stages` |
+| Stage balance after routing | within 60 ps | 48.6 ps (exp2 stage 1 at 78.4 ps to stage 2 at 127.0 ps) | `make check-stages` |
 | Enable and constant fanout | at most 24 flops | 24, met | `make check-fanout` |
 | Scan | 8 chains within one flop | 8 chains of 1,015 to 1,016, flush passes | `make check-scan` |
 | Four-state reset | no control output unknown | met, both release orders | `make check-xreset` |
