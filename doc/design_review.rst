@@ -81,8 +81,8 @@ names the test or run that shows the fix, and says where that is still open.
      - serious
      - Stages are cut by logic depth, multiplies cross a boundary in carry-save form, LVT
        is the default and SLVT only serves the paths that remain.
-     - ``scripts/stage_balance.tcl``: 51.3 ps spread at placement (met), 81.1 ps after
-       routing (open); SLVT 1.7% of cells
+     - ``scripts/stage_balance.tcl``: 51.3 ps spread at placement, 48.6 ps after routing
+       and the balance step (met); SLVT 1.3% of cells
    * - R9
      - Three line buffers upright on the east edge need 126 um of a core about 115 um high.
      - serious
@@ -93,7 +93,7 @@ names the test or run that shows the fix, and says where that is still open.
      - Straps sized on the macros' 19 mW alone drop about 4% at the real 40 mW.
      - serious
      - Strap pitch from the total power, the followpin drop included.
-     - sign-off power and IR on the routed layout pass (see ``runs/``)
+     - sign-off power and IR on the routed layout pass: 44.9 mW, 0.60% drop
    * - R11
      - Throughput counted N beats over N - 1 cycles, so a run that loses a cycle still
        reads 2.000.
