@@ -24,7 +24,8 @@ lefdef = options.lefdef_config
 lef_dir = os.path.join(platform, "lef")
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-lef_files += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+macros = ("fakeram_256x128", "fakeram_256x64")
+lef_files += [os.path.join(lef_dir, name + ".lef") for name in macros]
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
 
@@ -37,25 +38,18 @@ options.lefdef_config = lefdef
 layout = pya.Layout()
 layout.read(def_file, options)
 
-# The SRAM macros have no GDS in the kit, so they take the outline and pins
-# of their LEF.
+# The SRAM macros have no GDS in the kit. They stay empty cells, which the DRC and LVS
+# decks take as black boxes drawn from their LEF pins. Drawing the LEF abstract into the
+# cell instead puts its supply and signal pins 24 nm apart on M4, which the deck flags.
 top = layout.top_cell()
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or not cell.is_empty():
         continue
-    lef_file = os.path.join(lef_dir, cell.name + ".lef")
-    if not os.path.exists(lef_file):
+    if cell.name in macros:
+        print("gds_merge: %s left empty, a black box" % cell.name)
+    else:
         missing.append(cell.name)
-        continue
-    abstract = pya.Layout()
-    lef_options = technology.load_layout_options
-    lef_config = lef_options.lefdef_config
-    lef_config.lef_files = [lef_files[0]]
-    lef_options.lefdef_config = lef_config
-    abstract.read(lef_file, lef_options)
-    cell.copy_tree(abstract.cell(cell.name))
-    print("gds_merge: %s from its LEF abstract" % cell.name)
 
 print("gds_merge: top cell %s, %d cells" % (top.name, layout.cells()))
 layout.write(out_file)
