@@ -24,12 +24,12 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram_256x64.lef
 
 # Every flop must have a scan twin with the same pins, so only DFFHQNx1 is left for
-# plain flops (the layout swaps it for SDFHx1) and DFFASRHQNx1 for the reset
-# synchronizers. Scan flops and latches come from the layout, clock gates from the RTL.
+# plain flops, the reset synchronizers included, and the layout swaps it for SDFHx1.
+# Scan flops and latches come from the layout, clock gates from the RTL.
 # The small xp cells are barred as in the platform, for pin access.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL*
+  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DFFASR*
   SDF* DHL* DLL*
 }
 
