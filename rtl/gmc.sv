@@ -55,20 +55,24 @@ module gmc #(
 
   // resets
   logic pix_rst_sync_n;
+  logic pix_ports_open;
   logic reg_rst_sync_n;
+  logic reg_ports_open;
 
   gmc_reset_sync u_pix_reset_sync (
     .clk         (pix_clk),
     .rst_async_n (pix_rst_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (pix_rst_sync_n)
+    .rst_sync_n  (pix_rst_sync_n),
+    .ports_open  (pix_ports_open)
   );
 
   gmc_reset_sync u_reg_reset_sync (
     .clk         (reg_clk),
     .rst_async_n (reg_rst_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (reg_rst_sync_n)
+    .rst_sync_n  (reg_rst_sync_n),
+    .ports_open  (reg_ports_open)
   );
 
   // The register side follows the pixel reset through this synchronizer. It is
@@ -143,8 +147,8 @@ module gmc #(
     .result_hist      (result_hist)
   );
 
-  // The acknowledge falls with the reset itself, not on the next edge.
-  assign cfg_ack = regfile_ack & reg_rst_sync_n;
+  // The acknowledge is closed one edge before the register file is reset.
+  assign cfg_ack = regfile_ack & reg_ports_open;
   assign cfg_rdata = cfg_ack ? regfile_rdata : 32'd0;
 
   // command crossing
@@ -292,9 +296,9 @@ module gmc #(
   );
 
   // A registered ready alone would still complete a handshake on the first edge
-  // of a reset, so each one is cut by the reset synchronizer output.
-  assign hdr_tready = hdr_ready & pix_rst_sync_n;
-  assign sdr_tready = sdr_ready & pix_rst_sync_n;
+  // of a reset, so each one is closed by the synchronizer one edge before the reset.
+  assign hdr_tready = hdr_ready & pix_ports_open;
+  assign sdr_tready = sdr_ready & pix_ports_open;
 
   // front
   logic                y_valid;
@@ -363,6 +367,13 @@ module gmc #(
     end
   end
 
+  // Nothing may stall once the frame's last beat is in.
+  always_ff @(posedge pix_clk) begin
+    if (pix_rst_sync_n && pass_active && last_accepted) begin
+      no_stall_after_last: assert (latency_leaf_q);
+    end
+  end
+
   // encode
   logic        map_out_valid;
   logic [19:0] stat_min;
@@ -399,7 +410,7 @@ module gmc #(
     .frame_done     (encode_done)
   );
 
-  assign map_out_tvalid = map_out_valid & pix_rst_sync_n;
+  assign map_out_tvalid = map_out_valid & pix_ports_open;
 
   // verify
   logic         map_in_ready;
@@ -442,7 +453,7 @@ module gmc #(
     .frame_done     (verify_done)
   );
 
-  assign map_in_tready = map_in_ready & pix_rst_sync_n;
+  assign map_in_tready = map_in_ready & pix_ports_open;
 
   // The map-in framing flag is cleared only by a verify pass, so other passes
   // report it as 0.

@@ -298,6 +298,20 @@ module gmc_input #(
 
   assign frame_taken = taken_q;
 
+  // The frame's last beat must reach stage 0 on the edge after the later port takes it,
+  // so that the pass's done count holds whatever the traffic was.
+  logic last_accepted_q;
+
+  always_ff @(posedge clk) begin
+    last_accepted_q <= rst_n && !pass_start && last_accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !pass_start && last_accepted_q) begin
+      last_take: assert (taken_q);
+    end
+  end
+
   // framing checks and pixel count
   logic        first_beat;
   logic [3:0]  errors_q;

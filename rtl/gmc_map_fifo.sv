@@ -46,7 +46,8 @@ module gmc_map_fifo #(
   logic                  out_last_q;
   logic [3:0]            count_q;
   logic                  stall_q;
-  logic [1:0]            stall_history_q;
+  logic                  hold_q;
+  logic [1:0]            hold_history_q;
   logic [19:0]           remaining_q;
   logic                  room_q;
 
@@ -147,16 +148,14 @@ module gmc_map_fifo #(
     end
   end
 
-  // stall and frame-end guard
+  // fill level and stall
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
       stall_q <= 1'b0;
-      stall_history_q <= '0;
     end else begin
       count_q <= count_next;
       stall_q <= count_next >= 4'(STALL_LEVEL);
-      stall_history_q <= {stall_history_q[0], stall_q};
     end
   end
 
@@ -175,14 +174,26 @@ module gmc_map_fifo #(
     end
   end
 
-  // The frame's last beat is taken only when the rest of the map fits and no stall is
-  // still on its way down the enable tree, so nothing stalls after that beat.
-  assign guard_ok = room_q & ~stall_q & ~(|stall_history_q);
+  // frame-end hold
+  // Once the rest of the map fits, the stall is dropped for the rest of the pass. The
+  // frame's last beat is let in two edges later, when the last stall raised before the
+  // hold has left the enable tree, so nothing stalls from that beat on.
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      hold_q <= 1'b0;
+      hold_history_q <= '0;
+    end else begin
+      hold_q <= hold_q | room_q;
+      hold_history_q <= {hold_history_q[0], hold_q};
+    end
+  end
+
+  assign guard_ok = hold_history_q[1];
 
   assign tvalid = out_valid_q;
   assign tdata = out_data_q;
   assign tlast = out_last_q & out_valid_q;
-  assign stall = stall_q;
+  assign stall = stall_q & ~hold_q;
   assign all_pushed = remaining_q == 20'd0;
 
 endmodule

@@ -177,9 +177,9 @@ module gmc_pass_ctrl (
     end
   end
 
-  // The map-out FIFO stalls only an encode pass, and only until the frame's last
-  // beat is in, because the guard has kept room for every code still to come.
-  assign pipe_en = ~stall | last_accepted | (pass_q != gmc_pkg::PASS_ENCODE);
+  // The map-out FIFO stalls only an encode pass, and only until the rest of the map
+  // fits in it.
+  assign pipe_en = ~stall | (pass_q != gmc_pkg::PASS_ENCODE);
 
   assign pass = pass_q;
   assign width = width_q;

@@ -1,26 +1,28 @@
-// Reset synchronizer: asserts with the input, releases on the second clock edge
+// Reset synchronizer. The reset is taken on the clock at both edges, so the domain's
+// logic and its port handshakes only ever change on a clock edge. The first two flops
+// synchronize the input. The port gate closes on the second edge after the input
+// falls, and the logic is reset from the third, so no transfer is accepted by logic
+// under reset and no handshake output changes between edges.
 module gmc_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic ports_open
 );
 
   logic sync1_q;
   logic sync2_q;
+  logic reset_q;
 
-  // These two flops keep their asynchronous clear, so they stay out of the scan chains.
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      sync1_q <= 1'b0;
-      sync2_q <= 1'b0;
-    end else begin
-      sync1_q <= 1'b1;
-      sync2_q <= sync1_q;
-    end
+  always_ff @(posedge clk) begin
+    sync1_q <= rst_async_n;
+    sync2_q <= sync1_q;
+    reset_q <= sync2_q;
   end
 
   // scan test drives the reset straight from the port
-  assign rst_sync_n = test_mode ? rst_async_n : sync2_q;
+  assign rst_sync_n = test_mode ? rst_async_n : reset_q;
+  assign ports_open = test_mode ? rst_async_n : sync2_q & reset_q;
 
 endmodule

@@ -82,9 +82,22 @@ module gmc_xreset_tb;
   int checks = 0;
   int errors = 0;
 
+  // The handshake outputs close on the second clock edge of a reset, and are unknown
+  // before it at power-up.
+  int pix_reset_edges = 0;
+  int reg_reset_edges = 0;
+
+  always @(posedge pix_clk) begin
+    pix_reset_edges = pix_rst_n ? 0 : pix_reset_edges + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+  end
+
   // Checks on the falling edge, away from the outputs' changes
   always @(negedge pix_clk) begin
-    if (!pix_rst_n && pix_handshakes !== 4'b0) begin
+    if (!pix_rst_n && pix_reset_edges >= 2 && pix_handshakes !== 4'b0) begin
       errors++;
       $error("xreset: %0t ps: ready or valid %b inside the pixel reset", $time, pix_handshakes);
     end
@@ -99,7 +112,7 @@ module gmc_xreset_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (!reg_rst_n && cfg_ack !== 1'b0) begin
+    if (!reg_rst_n && reg_reset_edges >= 2 && cfg_ack !== 1'b0) begin
       errors++;
       $error("xreset: %0t ps: cfg_ack %b inside the register reset", $time, cfg_ack);
     end
