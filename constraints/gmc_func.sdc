@@ -72,9 +72,8 @@ set_input_delay {*}$register_outside -min 0 $cfg_in
 set_output_delay {*}$register_outside -max 1700 $cfg_out
 set_output_delay {*}$register_outside -min 0 $cfg_out
 
-# Each reset is asserted asynchronously and released through its own synchronizer.
-# Its paths to the synchronizers' clear pins and to the handshake gates at the ports
-# are bounded by one period of its clock, and have no hold check.
+# Each reset pin is asynchronous and feeds only the first stage of its own
+# synchronizer. That path is bounded by one period of its clock and has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 set_max_delay 3759 -ignore_clock_latency -from [get_ports reg_rst_n]

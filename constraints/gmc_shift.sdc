@@ -64,8 +64,8 @@ set_output_delay {*}$pixel_outside -min 0 $scan_out
 set_output_delay {*}$register_outside -max 2000 -add_delay $scan_out
 set_output_delay {*}$register_outside -min 0 -add_delay $scan_out
 
-# The resets still reach the synchronizers' clear pins asynchronously, and pass the
-# bypass to the handshake gates at the ports. They are bounded by one shift period,
-# which leaves room for the output budget, and have no hold check.
+# The resets pass the synchronizers' bypass to the synchronous resets and the handshake
+# gates at the ports. They are bounded by one shift period, which leaves room for the
+# output budget, and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {pix_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {pix_rst_n reg_rst_n}]

@@ -7,16 +7,10 @@ set scan_cell [[ord::get_db] findMaster $scan_master]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
-set kept {}
 set refused {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
 
-  # The reset synchronizers' flops keep their asynchronous clear and stay out of the chains
-  if {[string match DFFASRHQN* $master_name]} {
-    lappend kept [$inst getName]
-    continue
-  }
   if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![string match DFFHQN* $master_name]} {
     lappend refused "[$inst getName] ($master_name)"
     continue
@@ -42,12 +36,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops now $scan_master, [llength $kept] asynchronous flops kept"
-foreach name $kept {
-  if {![regexp {sync[12]_q} $name]} {
-    puts "scan swap: warning, asynchronous flop $name is not a reset synchronizer stage"
-  }
-}
+puts "scan swap: $swapped flops now $scan_master"
 if {[llength $refused] > 0} {
   error "scan swap: flops without a scan twin: [lrange $refused 0 9]"
 }

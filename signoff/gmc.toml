@@ -51,25 +51,37 @@ reason = "the interface description ignores address bits [1:0], and the widest w
 
 # Clock-domain crossings
 
-# Each reset is synchronized in its own domain, and the register side also samples the
-# pixel-side reset through a synchronizer of its own.
+# Each reset pin reaches only the first stage of its own synchronizer, which takes both
+# edges on the clock.
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
-to = ["u_pix_reset_sync.sync1_q", "u_pix_reset_sync.sync2_q", "u_pix_reset_to_reg.sync1_q"]
+to = ["u_pix_reset_sync.sync1_q"]
 modes = ["func"]
-reason = "asynchronous pixel-side reset into its synchronizer, and into the register side's copy of the reset state"
+reason = "asynchronous pixel-side reset into its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.sync1_q", "u_reg_reset_sync.sync2_q"]
+to = ["u_reg_reset_sync.sync1_q"]
 modes = ["func"]
-reason = "asynchronous register-side reset into its synchronizer"
+reason = "asynchronous register-side reset into its two-flop synchronizer"
 
+# In functional mode test_mode is held at 0, so the pixel reset pin reaches the logic
+# only through its synchronizer. Synthesis folds the test-mode bypass of that
+# synchronizer into complex gates that also take the synchronized reset, and case
+# analysis does not cut every arc from the pin through them.
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "test-mode bypass of the pixel reset synchronizer, merged by synthesis into gates with the synchronized reset; with test_mode at 0 the pin reaches the logic only through the synchronizer, whose first stage is its only functional load"
+
+# The register side follows the pixel-side reset register through a synchronizer of
+# its own.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_cross.req_q", "u_cmd_cross.ack_q", "u_status_cross.req_q", "u_status_cross.ack_q", "u_pix_reset_sync.sync2_q"]
+from = ["u_cmd_cross.req_q", "u_cmd_cross.ack_q", "u_status_cross.req_q", "u_status_cross.ack_q", "u_pix_reset_sync.reset_q"]
 reason = "request and acknowledge of the command and status handshakes, and the pixel-side reset state, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -81,12 +93,6 @@ reason = "command word held from the request until the acknowledge returns, and 
 scheme = "qualified"
 from = ["u_status_cross.pass_q", "u_status_cross.errors_q", "u_status_cross.pixels_q", "u_status_cross.min_q", "u_status_cross.max_q", "u_status_cross.max_error_q", "u_status_cross.hist_q"]
 reason = "pass results held from the request until the acknowledge returns, and taken on the register side on the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["pix_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "a reset reaches the synchronous resets and the clock-gate enables of its domain at once through the synchronizer's clear; it stays asserted for the minimum reset length of the interface description, so every register settles to its reset value, and the release comes from the synchronizer on the clock"
 
 # The layout hands the loads of each unit's enable leaves, and the leaves of its
 # middle copies, to the nearest copy by placed location. The copies are equal
