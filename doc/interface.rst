@@ -164,6 +164,15 @@ and only until the frame's last beat has been taken. ``map_in_tready`` is high o
 a verify pass while a line buffer is free, and ``map_out_tvalid`` only in an encode pass.
 The block accepts no beat beyond the frame.
 
+In a verify pass the pixel streams wait for the map. A beat of line ``y`` enters the
+pipeline only when map rows 0 to ``min((2y + 5) >> 3, HEIGHT/4 - 1)`` have been received
+whole on ``map_in``, so no pixel is compared with a map row that has not arrived. Each
+pixel port can take up to two beats beyond the last beat that entered the pipeline into
+its input buffer, so beat ``n`` of a frame (counted from 0 on each stream) is taken at the
+port only once the map rows of the line of beat ``n - 2`` are in. The frame's last beat is
+taken only when the whole map is in. ``hdr_tready`` and ``sdr_tready`` stay low for as
+long as ``map_in`` is late or paused.
+
 Pass sequence
 -------------
 
@@ -184,7 +193,16 @@ The ISP may take frame-done from the last accepted pixel of a pass. After it, no
 stalls and no handshake is needed: the map-out beats of an encode pass leave as fast as
 ``map_out_tready`` allows, and the final figures reach the registers within the times in
 the table below. ``map_out`` keeps its last beats in an internal FIFO, so a sink that
-holds ``map_out_tready`` low delays only the map beats, never an input beat.
+holds ``map_out_tready`` low delays only the map beats, never an input beat. To keep that
+promise, the last beat of an encode frame is taken only once the FIFO has room for every
+map beat still to come. ``hdr_tready`` or ``sdr_tready`` can therefore stay low before
+that beat while the sink holds ``map_out_tready`` low.
+
+The pixel-side count is exact, whatever the traffic before the last beat. The register
+side sees the results through a synchronizer on ``reg_clk``, so ``STATUS.DONE`` appears
+within a window rather than on a fixed cycle. The window below covers every phase of
+``reg_clk`` against ``pix_clk``. No earlier transfer can delay it, because a pass starts
+only once the results of the one before have been taken on the register side.
 
 .. list-table:: From the last accepted HDR or SDR beat of a pass to the register side
    :header-rows: 1
@@ -203,6 +221,10 @@ holds ``map_out_tready`` low delays only the map beats, never an input beat.
      - that count plus 4 ``reg_clk`` cycles
 
 The counts are constants of the RTL, given in the specification's section on pass timing.
+``STATUS.DONE`` is never seen earlier than the count. A read whose request is first seen
+later than the bound returns ``DONE`` and the new results, for every phase of the clocks
+and with a metastable synchronizer stage. Software that needs the results at a fixed
+time after the last beat must wait the whole window.
 
 Register port
 -------------
@@ -301,9 +323,13 @@ Writes and reads during a pass
   refused and sets ``CMD_ERR``.
 
 The rules below concern a reset of one side while the other side runs. The register
-side acts on a pixel-side reset at one ``reg_clk`` edge, the onset edge. It is the third
-edge after ``pix_rst_n`` falls, or the fourth when the first stage of its synchronizer
-goes metastable.
+side acts on a pixel-side reset at one ``reg_clk`` edge, the onset edge. The pixel logic
+enters reset on the third ``pix_clk`` edge after ``pix_rst_n`` falls (see Resets), and
+the onset edge is the third ``reg_clk`` edge after that one. Each count is one edge
+longer when the first stage of its synchronizer goes metastable. Because three
+``pix_clk`` cycles are shorter than one ``reg_clk`` cycle, the onset edge is the third or
+the fourth ``reg_clk`` edge after ``pix_rst_n`` falls, and up to two edges later when
+synchronizer stages go metastable.
 
 - Results that arrive on the onset edge stand: ``DONE`` rises, ``BUSY`` falls and
   ``ABORT`` is not set.
@@ -326,8 +352,25 @@ goes metastable.
 Resets
 ------
 
-``pix_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
-block on their own clock. Both clocks must run during a reset.
+``pix_rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Inside the block each is
+taken on its own clock at both edges, so the logic and every handshake output change
+only on a clock edge. Both clocks must run during a reset.
+
+Counting the first edge of the reset's clock after the pin falls as edge 1:
+
+- A beat or a register access can still complete on edges 1 and 2. It is taken
+  normally and belongs to the pass or the register state that the reset then clears.
+- ``hdr_tready``, ``sdr_tready``, ``map_in_tready`` and ``map_out_tvalid`` (for
+  ``pix_rst_n``) or ``cfg_ack`` (for ``reg_rst_n``) fall on edge 2, so no transfer
+  completes from edge 3 on.
+- The logic enters reset on edge 3, and its registers take their reset values from
+  edge 4.
+
+After the pin rises, the logic leaves reset on the third edge. No transfer completes on
+the first four edges, and the first beat or register access can complete on the fifth.
+Each of these counts is one edge longer when the first stage of the synchronizer goes
+metastable. At power-up the handshake outputs are unknown until the second edge inside
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -342,11 +385,6 @@ block on their own clock. Both clocks must run during a reset.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - synchronizer and the register file
-
-While ``pix_rst_n`` is low, and for two ``pix_clk`` edges after it rises, ``hdr_tready``,
-``sdr_tready``, ``map_in_tready`` and ``map_out_tvalid`` are low; they fall as soon as
-``pix_rst_n`` falls, so no beat moves on an edge inside the reset. Likewise ``cfg_ack`` is
-low while ``reg_rst_n`` is low and for two ``reg_clk`` edges after.
 
 .. list-table:: One side reset alone
    :header-rows: 1
