@@ -77,17 +77,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=quant",
       "+test=frame_end",
       "+test=limits",
       "+test=framing",
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
-      "+test=reset_start +seed=1",
-      "+test=reset_start +seed=2",
-      "+test=reset_crossing +seed=1"
+      "+test=reset_start",
+      "+test=reset_crossing +seed=1",
+      "+test=map_late",
+      "+test=status_phase"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,6 +65,9 @@ module gmc_tb;
   localparam int MAX_ERRORS = 20;
   localparam int MAX_READS = 4096;
 
+  // reg_clk phases of the status window sweep
+  localparam int STATUS_PHASES = 32;
+
   // ranges of the near-tie cases
   localparam int TIES_RANGES [6] = '{131072, 196608, 262144, 327680, 393216, 524288};
 
@@ -150,7 +153,10 @@ module gmc_tb;
   bit power_on_done;
   int pix_reset_tail;
   int reg_reset_tail;
+  int pix_low_edges;
+  int reg_low_edges;
   longint pix_reset_low_ps;
+  longint reg_reset_low_ps;
   longint reg_reset_high_ps;
   longint pix_reset_high_ps;
   bit [31:0] main_rng;
@@ -190,9 +196,24 @@ module gmc_tb;
   int map_out_gap_pct;
   bit streams_paused;
   int map_out_hold_from;
+  int map_out_hold_map_from;
   bit map_out_hold_release;
   int input_watch_from;
   int input_stalls;
+  int pixel_stalls;
+  int last_beat_waits;
+  longint pixel_start_cycle;
+  longint pixel_offer_cycle;
+  int last_beat_delay;
+  longint hdr_last_wait_until;
+  longint sdr_last_wait_until;
+  int map_in_delay;
+  int map_in_pause_at;
+  int map_in_pause_cycles;
+  longint map_in_pause_until;
+  bit map_row_check;
+  int hdr_rows_early;
+  int sdr_rows_early;
   int hdr_drop_tuser;
   int hdr_extra_tuser;
   int hdr_moved_tlast;
@@ -204,6 +225,7 @@ module gmc_tb;
   longint last_beat_cycle;
   bit last_seen;
   longint last_beat_ps;
+  int map_out_at_last;
   longint last_progress_cycle;
   bit out_prev_waiting;
   logic [63:0] out_prev_data;
@@ -258,6 +280,15 @@ module gmc_tb;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  // Each seed gives its own start for every generator
+  function automatic void seed_generators(input int sequence_seed);
+    main_rng = 32'h9E37_79B9 ^ sequence_seed;
+    hdr_rng = 32'h85EB_CA6B ^ (sequence_seed * 3);
+    sdr_rng = 32'hC2B2_AE35 ^ (sequence_seed * 5);
+    map_in_rng = 32'h27D4_EB2F ^ (sequence_seed * 7);
+    map_out_rng = 32'h1656_67B1 ^ (sequence_seed * 11);
   endfunction
 
   function automatic int random_below(input int limit);
@@ -350,11 +381,10 @@ module gmc_tb;
   // Reset window bookkeeping
   always @(negedge pix_rst_n) begin
     pix_reset_low_ps = $time;
-    #1;
-    if (power_on_done && (hdr_tready !== 1'b0 || sdr_tready !== 1'b0 || map_in_tready !== 1'b0 || map_out_tvalid !== 1'b0)) begin
-      fail($sformatf("stream handshake outputs not low 1 ps after pix_rst_n fell: hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b",
-                     hdr_tready, sdr_tready, map_in_tready, map_out_tvalid));
-    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_low_ps = $time;
   end
 
   always @(posedge reg_rst_n) begin
@@ -365,10 +395,19 @@ module gmc_tb;
     pix_reset_high_ps = $time;
   end
 
-  always @(negedge reg_rst_n) begin
-    #1;
-    if (power_on_done && cfg_ack !== 1'b0) begin
-      fail($sformatf("cfg_ack is %b 1 ps after reg_rst_n fell", cfg_ack));
+  // Handshake outputs may change only in the time step of a rising edge of their own
+  // clock. Both clocks are whole periods from their origins, so the test is exact.
+  always @(hdr_tready or sdr_tready or map_in_tready or map_out_tvalid or map_out_tdata or map_out_tlast) begin
+    if ($time > 0 && ($time - pix_origin_ps) % pix_period_ps != 0) begin
+      fail($sformatf("pixel-side output changed between pix_clk edges, %0d ps after an edge: hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b tlast %b",
+                     ($time - pix_origin_ps) % pix_period_ps, hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast));
+    end
+  end
+
+  always @(cfg_ack or cfg_rdata) begin
+    if ($time > 0 && ($time - reg_origin_ps) % REG_PERIOD_PS != 0) begin
+      fail($sformatf("register-side output changed between reg_clk edges, %0d ps after an edge: cfg_ack %b cfg_rdata %h",
+                     ($time - reg_origin_ps) % REG_PERIOD_PS, cfg_ack, cfg_rdata));
     end
   end
 
@@ -379,6 +418,7 @@ module gmc_tb;
     bit in_fire;
     bit out_fire;
     bit in_reset;
+    bit closed;
     bit hold_now;
     pix_cycle++;
     hdr_fire = hdr_tvalid === 1'b1 && hdr_tready === 1'b1;
@@ -386,16 +426,25 @@ module gmc_tb;
     in_fire = map_in_tvalid === 1'b1 && map_in_tready === 1'b1;
     out_fire = map_out_tvalid === 1'b1 && map_out_tready === 1'b1;
 
-    // no transfer inside a reset or in the two edges after it
-    in_reset = pix_rst_n !== 1'b1 || pix_reset_tail > 0;
+    // Counting from the first edge after the pin falls, the ports close on edge 2, so
+    // they must read low from edge 3 until the fourth edge after the pin rises.
     if (pix_rst_n !== 1'b1) begin
-      pix_reset_tail = 2;
+      pix_low_edges++;
+    end else begin
+      pix_low_edges = 0;
+    end
+    in_reset = pix_rst_n !== 1'b1 || pix_reset_tail > 0;
+    closed = pix_low_edges >= 3 || (pix_rst_n === 1'b1 && pix_reset_tail > 0);
+    if (pix_rst_n !== 1'b1) begin
+      pix_reset_tail = 4;
     end else if (pix_reset_tail > 0) begin
       pix_reset_tail--;
     end
-    if (power_on_done && in_reset && (hdr_fire || sdr_fire || in_fire || out_fire)) begin
-      fail($sformatf("transfer at an edge in pix reset or its two-edge tail: hdr %b sdr %b map_in %b map_out %b",
-                     hdr_fire, sdr_fire, in_fire, out_fire));
+    if (closed && (hdr_tready !== 1'b0 || sdr_tready !== 1'b0 || map_in_tready !== 1'b0 || map_out_tvalid !== 1'b0)) begin
+      fail($sformatf("stream handshake outputs not low at %s: hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b",
+                     pix_rst_n === 1'b1 ? "one of the first four pix_clk edges after pix_rst_n rose"
+                                        : $sformatf("pix_clk edge %0d after pix_rst_n fell", pix_low_edges),
+                     hdr_tready, sdr_tready, map_in_tready, map_out_tvalid));
     end
 
     // known control outputs once reset has acted
@@ -443,6 +492,36 @@ module gmc_tb;
       end
     end
 
+    // pixel sources kept waiting after the first accepted beat, and on the frame's last beat
+    if (first_beat_cycle >= 0 && !in_reset) begin
+      if ((hdr_active && hdr_tvalid === 1'b1 && hdr_tready !== 1'b1) || (sdr_active && sdr_tvalid === 1'b1 && sdr_tready !== 1'b1)) begin
+        pixel_stalls++;
+      end
+      if ((hdr_active && hdr_index == beats - 1 && hdr_tvalid === 1'b1 && hdr_tready !== 1'b1)
+          || (sdr_active && sdr_index == beats - 1 && sdr_tvalid === 1'b1 && sdr_tready !== 1'b1)) begin
+        last_beat_waits++;
+      end
+    end
+
+    // Verify beats against the map rows in. map_in_index is counted further down, so
+    // here it holds only the beats taken on earlier edges.
+    if (map_row_check && pass_kind == VERIFY && !in_reset) begin
+      if (hdr_fire && map_in_index < map_in_needed(hdr_index)) begin
+        if (hdr_rows_early == 0) begin
+          fail($sformatf("%s verify: HDR beat %0d (line %0d) taken with %0d of %0d map_in beats in, %0d needed",
+                         case_name, hdr_index, hdr_index / beats_per_line, map_in_index, map_beats, map_in_needed(hdr_index)));
+        end
+        hdr_rows_early++;
+      end
+      if (sdr_fire && map_in_index < map_in_needed(sdr_index)) begin
+        if (sdr_rows_early == 0) begin
+          fail($sformatf("%s verify: SDR beat %0d (line %0d) taken with %0d of %0d map_in beats in, %0d needed",
+                         case_name, sdr_index, sdr_index / beats_per_line, map_in_index, map_beats, map_in_needed(sdr_index)));
+        end
+        sdr_rows_early++;
+      end
+    end
+
     // accepted beats
     if (hdr_fire || sdr_fire || in_fire || out_fire) begin
       last_progress_cycle = pix_cycle;
@@ -479,12 +558,19 @@ module gmc_tb;
     if (!last_seen && beats > 0 && hdr_index >= beats && sdr_index >= beats && (hdr_fire || sdr_fire)) begin
       last_seen = 1'b1;
       last_beat_ps = $time;
+      map_out_at_last = map_out_index;
     end
 
     // next HDR beat
     // a source that is switched off abandons its waiting beat
     if (hdr_fire || hdr_tvalid !== 1'b1 || !hdr_active) begin
-      if (hdr_active && hdr_index < beats && !streams_paused && !chance(hdr_rng, hdr_gap_pct)) begin
+      if (hdr_active && hdr_index == beats - 1 && hdr_last_wait_until < 0) begin
+        hdr_last_wait_until = pix_cycle + last_beat_delay;
+      end
+      if (hdr_active && hdr_index < beats && !streams_paused && pixels_may_offer(hdr_index, hdr_last_wait_until) && !chance(hdr_rng, hdr_gap_pct)) begin
+        if (pixel_offer_cycle < 0) begin
+          pixel_offer_cycle = pix_cycle;
+        end
         hdr_tvalid <= 1'b1;
         hdr_tdata <= hdr_mem[hdr_index];
         hdr_tuser <= (hdr_index == 0 && hdr_drop_tuser == 0) || (hdr_index == hdr_extra_tuser);
@@ -498,7 +584,13 @@ module gmc_tb;
 
     // next SDR beat
     if (sdr_fire || sdr_tvalid !== 1'b1 || !sdr_active) begin
-      if (sdr_active && sdr_index < beats && !streams_paused && !chance(sdr_rng, sdr_gap_pct)) begin
+      if (sdr_active && sdr_index == beats - 1 && sdr_last_wait_until < 0) begin
+        sdr_last_wait_until = pix_cycle + last_beat_delay;
+      end
+      if (sdr_active && sdr_index < beats && !streams_paused && pixels_may_offer(sdr_index, sdr_last_wait_until) && !chance(sdr_rng, sdr_gap_pct)) begin
+        if (pixel_offer_cycle < 0) begin
+          pixel_offer_cycle = pix_cycle;
+        end
         sdr_tvalid <= 1'b1;
         sdr_tdata <= sdr_mem[sdr_index];
         sdr_tuser <= (sdr_index == 0 && sdr_drop_tuser == 0) || (sdr_index == sdr_extra_tuser);
@@ -512,7 +604,12 @@ module gmc_tb;
 
     // next map_in beat
     if (in_fire || map_in_tvalid !== 1'b1 || !map_in_active) begin
-      if (map_in_active && map_in_index < map_beats && !streams_paused && !chance(map_in_rng, map_in_gap_pct)) begin
+      if (map_in_active && map_in_index == map_in_pause_at && map_in_pause_until < 0) begin
+        map_in_pause_until = pix_cycle + map_in_pause_cycles;
+        $display("%s verify: map_in paused for %0d cycles before beat %0d (map row %0d), pixels at beat %0d (line %0d)", case_name,
+                 map_in_pause_cycles, map_in_index, map_in_index / map_beats_per_row, hdr_index, hdr_index / beats_per_line);
+      end
+      if (map_in_active && map_in_index < map_beats && !streams_paused && map_in_may_offer() && !chance(map_in_rng, map_in_gap_pct)) begin
         map_in_tvalid <= 1'b1;
         map_in_tdata <= map_mem[map_in_index];
         if (map_in_moved_tlast >= 0 && map_in_index == map_in_moved_tlast) begin
@@ -529,13 +626,51 @@ module gmc_tb;
     end
 
     // map_out sink
-    hold_now = map_out_hold_from >= 0 && hdr_index >= map_out_hold_from && !map_out_hold_release;
+    hold_now = ((map_out_hold_from >= 0 && hdr_index >= map_out_hold_from) || (map_out_hold_map_from >= 0 && map_out_index >= map_out_hold_map_from))
+               && !map_out_hold_release;
     if (map_out_active && !hold_now && !chance(map_out_rng, map_out_gap_pct)) begin
       map_out_tready <= 1'b1;
     end else begin
       map_out_tready <= 1'b0;
     end
   end
+
+  // Pixel sources may be held back to a start cycle, and before the frame's last beat
+  function automatic bit pixels_may_offer(input int index, input longint last_wait_until);
+    if (pix_cycle < pixel_start_cycle) begin
+      return 1'b0;
+    end
+    return index != beats - 1 || pix_cycle >= last_wait_until;
+  endfunction
+
+  // map_in may start late after the pixels' first offer, and pause once before a given beat
+  function automatic bit map_in_may_offer();
+    if (map_in_delay >= 0 && (pixel_offer_cycle < 0 || pix_cycle < pixel_offer_cycle + map_in_delay)) begin
+      return 1'b0;
+    end
+    return map_in_pause_until < 0 || map_in_index != map_in_pause_at || pix_cycle >= map_in_pause_until;
+  endfunction
+
+  // Map beats that must be in before pixel beat n is taken at its port. Each port can
+  // buffer two beats ahead of the pipeline, so beat n needs only the rows of the line of
+  // beat n - 2, which are rows 0 to min((2y + 5) >> 3, HEIGHT/4 - 1). The frame's last
+  // beat needs the whole map.
+  function automatic int map_in_needed(input int index);
+    int line;
+    int row;
+    if (index == beats - 1) begin
+      return map_beats;
+    end
+    if (index < 2) begin
+      return 0;
+    end
+    line = (index - 2) / beats_per_line;
+    row = (2 * line + 5) >> 3;
+    if (row > height / 4 - 1) begin
+      row = height / 4 - 1;
+    end
+    return (row + 1) * map_beats_per_row;
+  endfunction
 
   // A misplaced tlast is moved one beat early on the line that holds the given beat
   function automatic logic line_end(input int index, input int moved);
@@ -550,18 +685,32 @@ module gmc_tb;
   // Register side checks
   always @(posedge reg_clk) begin
     bit in_reset;
-    in_reset = reg_rst_n !== 1'b1 || reg_reset_tail > 0;
+    bit closed;
+    bit logic_reset;
     if (reg_rst_n !== 1'b1) begin
-      reg_reset_tail = 2;
+      reg_low_edges++;
+    end else begin
+      reg_low_edges = 0;
+    end
+
+    // cfg_ack closes on edge 2 of the reset and opens from edge 5 after it, and the
+    // register file sees requests again from edge 4
+    in_reset = reg_rst_n !== 1'b1 || reg_reset_tail > 0;
+    closed = reg_low_edges >= 3 || (reg_rst_n === 1'b1 && reg_reset_tail > 0);
+    logic_reset = reg_rst_n !== 1'b1 || reg_reset_tail > 1;
+    if (reg_rst_n !== 1'b1) begin
+      reg_reset_tail = 4;
     end else if (reg_reset_tail > 0) begin
       reg_reset_tail--;
+    end
+    if (closed && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)) begin
+      fail($sformatf("cfg_ack %b cfg_rdata %h at %s", cfg_ack, cfg_rdata,
+                     reg_rst_n === 1'b1 ? "one of the first four reg_clk edges after reg_rst_n rose"
+                                        : $sformatf("reg_clk edge %0d after reg_rst_n fell", reg_low_edges)));
     end
     if (power_on_done) begin
       if ($isunknown(cfg_ack)) begin
         fail("cfg_ack unknown");
-      end
-      if (in_reset && cfg_ack === 1'b1) begin
-        fail("cfg_ack high at an edge in reg reset or its two-edge tail");
       end
       if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) begin
         fail($sformatf("cfg_rdata unknown with cfg_ack: %h", cfg_rdata));
@@ -577,7 +726,7 @@ module gmc_tb;
       end
     end
     prev_ack = cfg_ack === 1'b1;
-    if (cfg_ack === 1'b1 || in_reset) begin
+    if (cfg_ack === 1'b1 || logic_reset) begin
       req_seen = 1'b0;
     end else if (cfg_req === 1'b1) begin
       req_seen = 1'b1;
@@ -838,6 +987,14 @@ module gmc_tb;
       last_beat_cycle = -1;
       last_seen = 1'b0;
       last_progress_cycle = pix_cycle;
+      pixel_offer_cycle = -1;
+      hdr_last_wait_until = -1;
+      sdr_last_wait_until = -1;
+      map_in_pause_until = -1;
+      pixel_stalls = 0;
+      last_beat_waits = 0;
+      hdr_rows_early = 0;
+      sdr_rows_early = 0;
       hdr_active = 1'b1;
       sdr_active = 1'b1;
       map_in_active = pass == VERIFY;
@@ -853,9 +1010,16 @@ module gmc_tb;
       sdr_moved_tlast = -1;
       map_in_moved_tlast = -1;
       map_out_hold_from = -1;
+      map_out_hold_map_from = -1;
       map_out_hold_release = 1'b0;
       input_watch_from = -1;
       input_stalls = 0;
+      pixel_start_cycle = 0;
+      last_beat_delay = 0;
+      map_in_delay = -1;
+      map_in_pause_at = -1;
+      map_in_pause_cycles = 0;
+      map_row_check = 1'b0;
     endfunction
 
     function void set_gaps(input int percent);
@@ -958,13 +1122,16 @@ module gmc_tb;
     endtask
 
     // One whole pass of the current case, with every result checked
-    task run_pass(input int pass, input string label = "");
+    task run_pass(input int pass, input string label = "", input longint phase_target = -1, input int poll_class = 0);
       bit done;
       longint limit;
       string where;
       logic [31:0] value;
       where = $sformatf("%s %s%s", case_name, pass_name(pass), label);
       start_pass(pass);
+      if (phase_target >= 0) begin
+        align_last_beat(phase_target, poll_class);
+      end
       wait_done(pass, done);
       if (!done) begin
         finish_run();
@@ -1070,6 +1237,29 @@ module gmc_tb;
       return longint'(REG_RESET_CYCLES) * REG_PERIOD_PS;
     endfunction
 
+    // Time of the n-th rising edge after at_ps
+    function longint pix_edge_after(input longint at_ps, input int n);
+      return pix_origin_ps + ((at_ps - pix_origin_ps) / pix_period_ps + longint'(n)) * pix_period_ps;
+    endfunction
+
+    function longint reg_edge_after(input longint at_ps, input int n);
+      return reg_origin_ps + ((at_ps - reg_origin_ps) / REG_PERIOD_PS + longint'(n)) * REG_PERIOD_PS;
+    endfunction
+
+    // The register side acts on a pixel reset on the third reg_clk edge after the pixel
+    // logic enters reset (the third pix_clk edge). Where a reg_clk edge falls in the same
+    // time step as that pix_clk edge, the simulator may order it either way, so the onset
+    // can also be one edge earlier. Edges are numbered as in reg_edge_number.
+    function int onset_edge(input longint fall_ps);
+      return reg_edge_number(fall_ps, reg_edge_after(pix_edge_after(fall_ps, 3), 3));
+    endfunction
+
+    function int onset_edge_earliest(input longint fall_ps);
+      longint entry_ps;
+      entry_ps = pix_edge_after(fall_ps, 3);
+      return (entry_ps - reg_origin_ps) % REG_PERIOD_PS == 0 ? onset_edge(fall_ps) - 1 : onset_edge(fall_ps);
+    endfunction
+
     // Number of the reg_clk edge at at_ps, counting the first edge after from_ps as 1
     function int reg_edge_number(input longint from_ps, input longint at_ps);
       longint first_ps;
@@ -1084,11 +1274,23 @@ module gmc_tb;
     task first_access_after_reg_reset();
       logic [31:0] value;
       bit ok;
+      int seen_edge;
+      int ack_edge;
       cfg_access(1'b0, ADDR_ID, 32'h0, value, ok, 6);
       if (!ok) begin
         fail("first register read after reg_rst_n was not served");
       end else begin
         check_equal("first read after reg_rst_n, ID", value, ID_VALUE);
+
+        // the register file sees requests from edge 4 after the pin rises and answers
+        // one or two cycles later
+        seen_edge = reg_edge_number(reg_reset_high_ps, access_req_ps);
+        seen_edge = seen_edge < 4 ? 4 : seen_edge;
+        ack_edge = reg_edge_number(reg_reset_high_ps, access_ack_ps) + 1;
+        if (ack_edge < seen_edge + 1 || ack_edge > seen_edge + 2) begin
+          fail($sformatf("first read after reg_rst_n completed on reg_clk edge %0d after the pin rose, expected %0d or %0d",
+                         ack_edge, seen_edge + 1, seen_edge + 2));
+        end
       end
     endtask
 
@@ -1103,25 +1305,30 @@ module gmc_tb;
       check_registers("after the three passes");
     endtask
 
-    // Gaps on all four streams, with the rates drawn from the seed
+    // Gaps on all four streams, with the rates drawn from the seed. The run takes the
+    // sequences of two seeds in turn, so that both case lists run.
     task test_stalls();
       real rate;
-      string cases [$];
-      if (seed % 2 == 1) begin
-        cases = '{"small_64x16", "w68", "quant_near", "gain_edges"};
-      end else begin
-        cases = '{"w64", "min_4x4", "flat", "quant_mid", "quant_ties_524288"};
+      for (int sequence_seed = seed; sequence_seed <= seed + 1; sequence_seed++) begin
+        string cases [$];
+        seed_generators(sequence_seed);
+        if (sequence_seed % 2 == 1) begin
+          cases = '{"small_64x16", "w68", "quant_near", "gain_edges"};
+        end else begin
+          cases = '{"w64", "min_4x4", "flat", "quant_mid", "quant_ties_524288"};
+        end
+        $display("stalls: sequence of seed %0d", sequence_seed);
+        foreach (cases[i]) begin
+          hdr_gap_pct = 10 + random_below(50);
+          sdr_gap_pct = 10 + random_below(50);
+          map_in_gap_pct = 10 + random_below(60);
+          map_out_gap_pct = 10 + random_below(70);
+          $display("%s: gaps hdr %0d%% sdr %0d%% map_in %0d%% map_out ready low %0d%%", cases[i], hdr_gap_pct, sdr_gap_pct,
+                   map_in_gap_pct, map_out_gap_pct);
+          run_case(cases[i], MEASURE, rate);
+        end
+        check_registers($sformatf("after the stalled cases of seed %0d", sequence_seed));
       end
-      foreach (cases[i]) begin
-        hdr_gap_pct = 10 + random_below(50);
-        sdr_gap_pct = 10 + random_below(50);
-        map_in_gap_pct = 10 + random_below(60);
-        map_out_gap_pct = 10 + random_below(70);
-        $display("%s: gaps hdr %0d%% sdr %0d%% map_in %0d%% map_out ready low %0d%%", cases[i], hdr_gap_pct, sdr_gap_pct,
-                 map_in_gap_pct, map_out_gap_pct);
-        run_case(cases[i], MEASURE, rate);
-      end
-      check_registers("after the stalled cases");
     endtask
 
     // Codes at an exact half (rounded up) and one unit from a tie, where a reciprocal
@@ -1140,7 +1347,7 @@ module gmc_tb;
       end
     endtask
 
-    // The sink holds map_out low from the last region row until long after the frame.
+    // The sink holds map_out low from the last map row until long after the frame.
     // The inputs must not stall on it and DONE keeps its bound, then every map beat leaves.
     task test_frame_end();
       string cases [2];
@@ -1151,17 +1358,22 @@ module gmc_tb;
         load_case(cases[i]);
         configure(ENCODE);
         clear_injections();
-        map_out_hold_from = (height - 4) * beats_per_line;
-        input_watch_from = map_out_hold_from;
+        // The hold starts once only the last map row is still to leave, because the
+        // FIFO can take one row of the workload but not the two beats before it.
+        map_out_hold_map_from = map_beats - map_beats_per_row;
+        input_watch_from = (height - 4) * beats_per_line;
         fork
           run_pass(ENCODE, ", map_out held low across the frame end");
           begin
+            wait (pass_armed);
             wait (last_seen);
             repeat (2000) @(posedge pix_clk);
             @(negedge pix_clk);
             map_out_hold_release = 1'b1;
           end
         join
+        $display("%s encode: %0d of %0d map beats still in the block at the last beat, sink released 2000 cycles later", case_name,
+                 map_beats - map_out_at_last, map_beats);
         if (input_stalls != 0) begin
           fail($sformatf("%s: inputs stalled %0d cycles in the last region row while map_out was held", case_name, input_stalls));
         end
@@ -1334,8 +1546,10 @@ module gmc_tb;
             fork
               apply_reset(1'b1, 1'b0, pix_reset_min_ps() + random_below(pix_period_ps * 8), 0);
               begin
+                // beats still move on the first two edges of the reset, so the new
+                // frame is offered only once the ports have closed
                 wait (pix_rst_n === 1'b0);
-                @(negedge pix_clk);
+                repeat (2) @(posedge pix_clk);
                 arm_streams(pass);
               end
             join
@@ -1397,72 +1611,77 @@ module gmc_tb;
       end
     endtask
 
-    // Random traffic stopped at a random cycle, then a reset at its minimum length.
-    // Every register must read its reset value, and encode and verify must run clean.
+    // Random traffic stopped at a random cycle, then a reset at its minimum length, in
+    // the sequences of two seeds. Every register must read its reset value, and encode
+    // and verify must run clean.
     task test_reset_start();
-      for (int iteration = 0; iteration < 6; iteration++) begin
-        int kind;
-        int pass;
-        int stop_cycle;
-        bit done;
-        kind = iteration % 3;
-        pass = 1 + random_below(3);
-        load_case(random_below(2) == 1 ? "small_64x16" : "w64");
-        clear_injections();
-        set_gaps(random_below(50));
-        configure(pass);
-        start_pass(pass);
-        stop_cycle = random_below(2 * beats + 200);
-        repeat (stop_cycle) @(posedge pix_clk);
-        @(negedge pix_clk);
-        streams_paused = 1'b1;
-        repeat (random_below(40)) @(posedge pix_clk);
-        if (last_seen) begin
-          wait_done(pass, done);
-          model_results(pass, 5'h0);
-        end
-        $display("reset %s at minimum length, %s %s stopped after %0d cycles", reset_name(kind), case_name, pass_name(pass), stop_cycle);
-        #(random_below(pix_period_ps));
-        if (kind == 0) begin
-          apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
-          if (model_busy()) begin
-            model_abort();
-          end
-          repeat (6) @(posedge reg_clk);
-          check_registers("after pix_rst_n from a random state");
-        end else if (kind == 1) begin
-          apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
-          model_reset();
-          first_access_after_reg_reset();
-          check_registers("after reg_rst_n from a random state");
-          if (!last_seen) begin
-            @(negedge pix_clk);
-            streams_paused = 1'b0;
-            wait_done(pass, done, 1'b0);
-            if (!done) begin
-              finish_run();
-            end
+      for (int sequence_seed = seed; sequence_seed <= seed + 1; sequence_seed++) begin
+        seed_generators(sequence_seed);
+        $display("reset_start: sequence of seed %0d", sequence_seed);
+        for (int iteration = 0; iteration < 6; iteration++) begin
+          int kind;
+          int pass;
+          int stop_cycle;
+          bit done;
+          kind = iteration % 3;
+          pass = 1 + random_below(3);
+          load_case(random_below(2) == 1 ? "small_64x16" : "w64");
+          clear_injections();
+          set_gaps(random_below(50));
+          configure(pass);
+          start_pass(pass);
+          stop_cycle = random_below(2 * beats + 200);
+          repeat (stop_cycle) @(posedge pix_clk);
+          @(negedge pix_clk);
+          streams_paused = 1'b1;
+          repeat (random_below(40)) @(posedge pix_clk);
+          if (last_seen) begin
+            wait_done(pass, done);
             model_results(pass, 5'h0);
-            if (pass == ENCODE) begin
-              wait (map_out_index >= map_beats);
-            end
-            repeat (8) @(posedge pix_clk);
-            check_registers("the pass in flight after reg_rst_n", 1'b1);
           end
-        end else begin
-          apply_reset(1'b1, 1'b1, pix_reset_min_ps(), reg_reset_min_ps());
-          model_reset();
-          first_access_after_reg_reset();
-          check_registers("after both resets from a random state");
+          $display("reset %s at minimum length, %s %s stopped after %0d cycles", reset_name(kind), case_name, pass_name(pass), stop_cycle);
+          #(random_below(pix_period_ps));
+          if (kind == 0) begin
+            apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+            if (model_busy()) begin
+              model_abort();
+            end
+            repeat (6) @(posedge reg_clk);
+            check_registers("after pix_rst_n from a random state");
+          end else if (kind == 1) begin
+            apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+            model_reset();
+            first_access_after_reg_reset();
+            check_registers("after reg_rst_n from a random state");
+            if (!last_seen) begin
+              @(negedge pix_clk);
+              streams_paused = 1'b0;
+              wait_done(pass, done, 1'b0);
+              if (!done) begin
+                finish_run();
+              end
+              model_results(pass, 5'h0);
+              if (pass == ENCODE) begin
+                wait (map_out_index >= map_beats);
+              end
+              repeat (8) @(posedge pix_clk);
+              check_registers("the pass in flight after reg_rst_n", 1'b1);
+            end
+          end else begin
+            apply_reset(1'b1, 1'b1, pix_reset_min_ps(), reg_reset_min_ps());
+            model_reset();
+            first_access_after_reg_reset();
+            check_registers("after both resets from a random state");
+          end
+          stop_streams();
+          pass_armed = 1'b0;
+          @(negedge pix_clk);
+          streams_paused = 1'b0;
+          set_gaps(0);
+          configure(ENCODE);
+          run_pass(ENCODE, ", after the reset");
+          run_pass(VERIFY, ", after the reset");
         end
-        stop_streams();
-        pass_armed = 1'b0;
-        @(negedge pix_clk);
-        streams_paused = 1'b0;
-        set_gaps(0);
-        configure(ENCODE);
-        run_pass(ENCODE, ", after the reset");
-        run_pass(VERIFY, ", after the reset");
       end
     endtask
 
@@ -1545,13 +1764,23 @@ module gmc_tb;
           end
         join
         if (pix) begin
-          // A START written from the fourth reg_clk edge after pix_rst_n falls may run
-          // once the reset ends. One written earlier, or crossing, is dropped.
+          // A START written after the onset edge runs once the reset ends. One written
+          // on or before it, or still crossing, is dropped.
+          int edge_index;
+          edge_index = reg_edge_number(pix_reset_low_ps, access_ack_ps);
           arm_streams(MEASURE);
           model_write(ADDR_CTRL, CTRL_START | MEASURE);
           repeat (8) @(posedge reg_clk);
           reg_read(ADDR_STATUS, value);
-          if (value[STATUS_BUSY] && reg_edge_number(pix_reset_low_ps, access_ack_ps) >= 4) begin
+          if (value[STATUS_BUSY] && edge_index <= onset_edge_earliest(pix_reset_low_ps)) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d, was kept: STATUS %08h",
+                           edge_index, onset_edge(pix_reset_low_ps), value));
+          end
+          if (!value[STATUS_BUSY] && edge_index > onset_edge(pix_reset_low_ps)) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d, was dropped: STATUS %08h",
+                           edge_index, onset_edge(pix_reset_low_ps), value));
+          end
+          if (value[STATUS_BUSY] && edge_index > onset_edge_earliest(pix_reset_low_ps)) begin
             wait_done(MEASURE, done);
             model_results(MEASURE, 5'h0);
             check_registers($sformatf("START written %0d ps into pix_rst_n that ran after it", access_ack_ps - pix_reset_low_ps), 1'b1);
@@ -1588,19 +1817,20 @@ module gmc_tb;
         run_pass(MEASURE, ", after a reset in the START crossing");
       end
 
-      // results crossing: reset from a few pixel cycles before the pixel side completes
+      // Results crossing: reset from a few pixel cycles before the pixel side completes.
+      // The logic enters reset three edges after the pin falls, so the sweep starts
+      // seven cycles before the request.
       for (int step = 0; step < 36; step++) begin
         bit pix;
         int pass;
         int target;
         longint offset;
-        longint reset_ps;
         longint early_ps;
         bit done;
         pix = step % 2 == 0;
         pass = (step / 2) % 2 == 0 ? MEASURE : VERIFY;
         target = (step / 4) % 2;
-        offset = longint'(done_cycles(pass) > 4 ? done_cycles(pass) - 4 : 0) * pix_period_ps
+        offset = longint'(done_cycles(pass) > 7 ? done_cycles(pass) - 7 : 0) * pix_period_ps
                  + longint'(step / 4) * (8 * pix_period_ps + 6 * REG_PERIOD_PS) / 8 + random_below(pix_period_ps);
 
         // old results from the other case, so that old and new differ
@@ -1613,7 +1843,6 @@ module gmc_tb;
         wait (last_seen);
         early_ps = last_beat_ps + longint'(done_cycles(pass)) * pix_period_ps;
         #(last_beat_ps + offset - $time);
-        reset_ps = $time;
         if (pix) begin
           saved_model = model;
           saved_model[2][STATUS_BUSY] = 1'b0;
@@ -1621,8 +1850,11 @@ module gmc_tb;
           model_results(pass, 5'h0);
           apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
           repeat (8) @(posedge reg_clk);
+
+          // new results need the request raised by the last edge before the pixel logic
+          // is reset (edge 3), old ones an onset before the load
           check_whole($sformatf("pix_rst_n %0d ps after the last beat of %s %s", offset, case_name, pass_name(pass)), 1'b1,
-                      reset_ps > early_ps, reset_ps < early_ps + 4 * REG_PERIOD_PS);
+                      early_ps <= pix_edge_after(pix_reset_low_ps, 3), pix_reset_low_ps < early_ps + 4 * REG_PERIOD_PS);
         end else begin
           apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
           model_reset();
@@ -1630,8 +1862,11 @@ module gmc_tb;
           model_results(pass, 5'h0);
           first_access_after_reg_reset();
           repeat (12) @(posedge reg_clk);
+
+          // a load up to edge 3 of the reset is cleared with the registers, a later one
+          // waits and lands after the reset
           check_whole($sformatf("reg_rst_n %0d ps after the last beat of %s %s", offset, case_name, pass_name(pass)), 1'b0,
-                      reset_ps < early_ps + 4 * REG_PERIOD_PS, reset_ps > early_ps);
+                      reg_edge_after(reg_reset_low_ps, 4) <= early_ps + 4 * REG_PERIOD_PS, early_ps < reg_edge_after(reg_reset_low_ps, 3));
         end
         stop_streams();
         pass_armed = 1'b0;
@@ -1643,13 +1878,13 @@ module gmc_tb;
       end
 
       // START written on each reg_clk edge after pix_rst_n falls, in a reset held well
-      // past the onset edge (the third). Up to the onset the command is dropped with
-      // ABORT and must never run. From the fifth edge it waits and runs after the reset.
-      // The fourth is the onset when the first synchronizer stage goes metastable, so
-      // either outcome is allowed there.
+      // past the onset edge. Up to the onset the command is dropped with ABORT and must
+      // never run. After it the command waits and runs once the reset ends.
       for (int step = 0; step < 16; step++) begin
         int delay;
         int edge_index;
+        int onset;
+        int onset_earliest;
         longint low_ps;
         longint fall_ps;
         logic [31:0] value;
@@ -1657,6 +1892,8 @@ module gmc_tb;
         bit done;
         delay = step % 8;
         edge_index = 0;
+        onset = 0;
+        onset_earliest = 0;
         load_case("min_4x4");
         configure(MEASURE);
         reg_write(ADDR_STATUS, 32'hE);
@@ -1664,11 +1901,16 @@ module gmc_tb;
         hdr_index = 0;
         sdr_index = 0;
         low_ps = longint'(16) * REG_PERIOD_PS + random_below(REG_PERIOD_PS);
+
+        // a random phase against reg_clk, so that the onset falls on both possible edges
+        #(random_below(REG_PERIOD_PS));
         fork
           apply_reset(1'b1, 1'b0, low_ps, 0);
           begin
             wait (pix_rst_n === 1'b0);
             fall_ps = $time;
+            onset = onset_edge(fall_ps);
+            onset_earliest = onset_edge_earliest(fall_ps);
             repeat (delay) @(posedge reg_clk);
             cfg_access(1'b1, ADDR_CTRL, CTRL_START | MEASURE, value, ok);
             if (!ok) begin
@@ -1676,22 +1918,24 @@ module gmc_tb;
             end
             edge_index = reg_edge_number(fall_ps, access_ack_ps);
             model_write(ADDR_CTRL, CTRL_START | MEASURE);
-            if (edge_index <= 3) begin
+            if (edge_index <= onset_earliest) begin
               model_abort();
             end else begin
               arm_streams(MEASURE);
-              pass_armed = edge_index >= 5;
-              pass_maybe = edge_index == 4;
+              pass_armed = edge_index > onset;
+              pass_maybe = edge_index <= onset;
             end
             reg_read(ADDR_STATUS, value);
             if (pix_rst_n !== 1'b0) begin
               fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell: reset over before STATUS was read", edge_index));
-            end else if (edge_index == 4) begin
+            end else if (edge_index > onset_earliest && edge_index <= onset) begin
               if (value != model[2] && value != ((model[2] & ~32'h1) | 32'h8)) begin
-                fail($sformatf("START on reg_clk edge 4 after pix_rst_n fell: STATUS %08h", value));
+                fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d or %0d: STATUS %08h",
+                               edge_index, onset_earliest, onset, value));
               end
             end else begin
-              check_equal($sformatf("START on reg_clk edge %0d after pix_rst_n fell, STATUS in reset", edge_index), value, model[2]);
+              check_equal($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d, STATUS in reset",
+                                    edge_index, onset), value, model[2]);
             end
           end
         join
@@ -1700,8 +1944,9 @@ module gmc_tb;
         repeat (200) @(posedge pix_clk);
         reg_read(ADDR_STATUS, value);
         if (value[STATUS_BUSY] || value[STATUS_DONE]) begin
-          if (edge_index <= 3) begin
-            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell ran after the reset: STATUS %08h", edge_index, value));
+          if (edge_index <= onset_earliest) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d, ran after the reset: STATUS %08h",
+                           edge_index, onset, value));
           end
           wait_done(MEASURE, done);
           if (!done) begin
@@ -1710,19 +1955,20 @@ module gmc_tb;
           model_results(MEASURE, 5'h0);
           repeat (8) @(posedge pix_clk);
           check_registers($sformatf("START on reg_clk edge %0d after pix_rst_n fell, run after the reset", edge_index), 1'b1);
-          $display("START on reg_clk edge %0d after pix_rst_n fell: ran after the reset", edge_index);
+          $display("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d: ran after the reset", edge_index, onset);
         end else begin
-          if (edge_index >= 5) begin
-            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell was dropped: STATUS %08h", edge_index, value));
+          if (edge_index > onset) begin
+            fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d, was dropped: STATUS %08h",
+                           edge_index, onset, value));
           end
-          if (edge_index == 4) begin
+          if (edge_index > onset_earliest) begin
             model_abort();
           end
           check_equal($sformatf("START on reg_clk edge %0d after pix_rst_n fell, STATUS after the reset", edge_index), value, model[2]);
           if (hdr_index != 0 || sdr_index != 0) begin
             fail($sformatf("START on reg_clk edge %0d after pix_rst_n fell: %0d beats taken", edge_index, hdr_index));
           end
-          $display("START on reg_clk edge %0d after pix_rst_n fell: dropped", edge_index);
+          $display("START on reg_clk edge %0d after pix_rst_n fell, onset on edge %0d: dropped", edge_index, onset);
         end
         stop_streams();
         pass_armed = 1'b0;
@@ -1732,6 +1978,267 @@ module gmc_tb;
         run_pass(MEASURE, ", after a START in a pixel reset");
       end
       check_registers("after the crossing sweeps");
+    endtask
+
+    // Verify passes whose map comes late or stops in the middle of the frame. Each line
+    // must wait for its map rows, and the results stay exact.
+    task test_map_late();
+      string cases [3];
+      cases[0] = "workload";
+      cases[1] = "wide_8192";
+      cases[2] = "tall_4x";
+      set_gaps(0);
+      foreach (cases[i]) begin
+        load_case(cases[i]);
+        for (int variant = 0; variant < 3; variant++) begin
+          string label;
+          int held;
+          int row;
+          clear_injections();
+          map_row_check = 1'b1;
+          if (variant < 2) begin
+            map_in_delay = variant == 0 ? 300 : 3000;
+            held = map_in_delay;
+            label = $sformatf(", map_in %0d cycles after the pixels", map_in_delay);
+          end else begin
+            // halfway into the row that the middle line needs
+            row = (height + 5) >> 3;
+            if (row > height / 4 - 1) begin
+              row = height / 4 - 1;
+            end
+            map_in_pause_at = row * map_beats_per_row + map_beats_per_row / 2;
+            map_in_pause_cycles = 5000;
+            held = map_in_pause_cycles;
+            label = $sformatf(", map_in paused in row %0d", row);
+          end
+          configure(VERIFY);
+          run_pass(VERIFY, label);
+          $display("%s verify%s: pixel inputs stalled %0d cycles, %0d HDR and %0d SDR beats taken before their map rows",
+                   case_name, label, pixel_stalls, hdr_rows_early, sdr_rows_early);
+          if (pixel_stalls < held / 2) begin
+            fail($sformatf("%s verify%s: pixels stalled only %0d cycles, so the late map was not waited for", case_name, label, pixel_stalls));
+          end
+        end
+      end
+      clear_injections();
+      check_registers("after the late maps");
+    endtask
+
+    // One encode pass with the sink held and the pixel streams holding back the last
+    // beat. The sink is let go 300 cycles after that beat is taken, or when nothing has
+    // moved for 1,000 cycles, which is a failure.
+    task frame_end_pass(input int delay, input bit hold_by_map, output int still_out);
+      string label;
+      clear_injections();
+      if (hold_by_map) begin
+        map_out_hold_map_from = map_beats - 8;
+      end else begin
+        map_out_hold_from = 0;
+      end
+      last_beat_delay = delay;
+      label = $sformatf(", map_out held, last beat %0d cycles late", delay);
+      fork
+        run_pass(ENCODE, label);
+        begin
+          bit stuck;
+          stuck = 1'b0;
+          wait (pass_armed);
+          while (!last_seen && !stuck) begin
+            @(posedge pix_clk);
+            stuck = pix_cycle - last_progress_cycle > 1000;
+          end
+          if (stuck) begin
+            fail($sformatf("%s encode%s: no transfer for 1000 cycles with map_out held; hdr %0d sdr %0d of %0d beats, map_out %0d of %0d",
+                           case_name, label, hdr_index, sdr_index, beats, map_out_index, map_beats));
+          end else begin
+            repeat (300) @(posedge pix_clk);
+          end
+          @(negedge pix_clk);
+          map_out_hold_release = 1'b1;
+        end
+      join
+      still_out = map_beats - map_out_at_last;
+      if (pixel_stalls != 0 || last_beat_waits != 0) begin
+        fail($sformatf("%s encode%s: pixel inputs waited %0d cycles, %0d of them on the last beat, while the rest of the map fit",
+                       case_name, label, pixel_stalls, last_beat_waits));
+      end
+    endtask
+
+    // The sweep of one case, with the last beat held back by 0 to 39 cycles in the given steps
+    task sweep_frame_end(input string name, input bit hold_by_map, input int step);
+      int still_out;
+      int fewest;
+      int most;
+      int passes;
+      string how;
+      how = "from the first beat";
+      if (hold_by_map) begin
+        how = "for the last 8 map beats";
+      end
+      load_case(name);
+      configure(ENCODE);
+      fewest = map_beats;
+      most = 0;
+      passes = 0;
+      for (int delay = 0; delay < 40; delay += step) begin
+        frame_end_pass(delay, hold_by_map, still_out);
+        fewest = still_out < fewest ? still_out : fewest;
+        most = still_out > most ? still_out : most;
+        passes++;
+      end
+      $display("frame_end_sweep: %s, sink held %s, %0d passes: %0d to %0d of %0d map beats still in the block at the last beat",
+               case_name, how, passes, fewest, most, map_beats);
+    endtask
+
+    // Encode frames whose last beat comes 0 to 39 cycles late while the sink holds map_out.
+    // The last beat must never wait, and DONE must keep its fixed count.
+    task test_frame_end_sweep();
+      set_gaps(0);
+
+      // the whole map of w68 fits the FIFO
+      sweep_frame_end("w68", 1'b0, 1);
+
+      // six of the eight map beats of small_64x16 wait in the FIFO at the last beat, above
+      // its stall level
+      sweep_frame_end("small_64x16", 1'b0, 1);
+
+      // The last eight map beats of wide_8192 are all made in the last line, so the FIFO
+      // fills to the top as the frame ends. Its passes are long, so only four delays.
+      sweep_frame_end("wide_8192", 1'b1, 13);
+      clear_injections();
+      check_registers("after the frame-end sweep");
+    endtask
+
+    // STATUS.DONE against the phase of reg_clk. Each pass starts its pixel streams on the
+    // pix_clk edge that puts the last beat nearest a target phase, and the targets step
+    // by one 32nd of a reg_clk period, starting half a step after a reg_clk edge. STATUS reads are three reg_clk cycles apart, so
+    // every phase runs three times with the reads one cycle further on each time, and
+    // together they sample every reg_clk edge after the last beat.
+    task test_status_phase();
+      longint earliest [4];
+      longint latest [4];
+      longint quiet [4];
+      int pinned [4];
+      longint phase [$];
+      longint gap;
+      longint widest;
+      load_case("min_4x4");
+      set_gaps(0);
+      for (int pass = MEASURE; pass <= VERIFY; pass++) begin
+        earliest[pass] = 64'h7FFF_FFFF_FFFF;
+        latest[pass] = 0;
+        quiet[pass] = 0;
+        pinned[pass] = 0;
+      end
+      for (int k = 0; k < STATUS_PHASES; k++) begin
+        longint target;
+        target = (longint'(2 * k + 1) * REG_PERIOD_PS) / (2 * STATUS_PHASES);
+        for (int pass = MEASURE; pass <= VERIFY; pass++) begin
+          longint first_done;
+          longint last_quiet;
+          first_done = 64'h7FFF_FFFF_FFFF;
+          last_quiet = 0;
+          for (int poll_class = 0; poll_class < 3; poll_class++) begin
+            longint seen;
+            clear_injections();
+            pixel_start_cycle = 64'h7FFF_FFFF_FFFF;
+            configure(pass);
+            run_pass(pass, $sformatf(", reg_clk phase %0d of %0d", k, STATUS_PHASES), target, poll_class);
+            if (read_count < 2 || read_count >= MAX_READS || read_value[read_count - 2][STATUS_DONE]) begin
+              fail($sformatf("status_phase: %s phase %0d has no read without DONE before the first with it", pass_name(pass), k));
+              continue;
+            end
+            seen = read_ack_ps[read_count - 1] - last_beat_ps;
+            first_done = seen < first_done ? seen : first_done;
+            seen = read_seen_ps[read_count - 2] - last_beat_ps;
+            last_quiet = seen > last_quiet ? seen : last_quiet;
+            if (pass == MEASURE && poll_class == 0) begin
+              phase.push_back((last_beat_ps - reg_origin_ps) % REG_PERIOD_PS);
+            end
+          end
+
+          // Reads one reg_clk cycle apart pin the edge on which DONE arrived. The three
+          // runs land a few picoseconds apart, so the test allows for that.
+          if (first_done - last_quiet > REG_PERIOD_PS - REG_PERIOD_PS / STATUS_PHASES
+              && first_done - last_quiet < REG_PERIOD_PS + REG_PERIOD_PS / STATUS_PHASES) begin
+            pinned[pass]++;
+          end
+          earliest[pass] = first_done < earliest[pass] ? first_done : earliest[pass];
+          latest[pass] = first_done > latest[pass] ? first_done : latest[pass];
+          quiet[pass] = last_quiet > quiet[pass] ? last_quiet : quiet[pass];
+        end
+      end
+
+      // the phases reached must cover the period evenly
+      phase.sort();
+      widest = phase[0] + REG_PERIOD_PS - phase[phase.size() - 1];
+      for (int i = 1; i < phase.size(); i++) begin
+        gap = phase[i] - phase[i - 1];
+        widest = gap > widest ? gap : widest;
+      end
+      $display("status_phase: last beats at %0d phases of reg_clk, widest gap %0d ps", phase.size(), widest);
+      if (widest > 2 * REG_PERIOD_PS / STATUS_PHASES) begin
+        fail($sformatf("status_phase: reg_clk phases of the last beat leave a gap of %0d ps", widest));
+      end
+      for (int pass = MEASURE; pass <= VERIFY; pass++) begin
+        longint low_ps;
+        longint bound_ps;
+        low_ps = longint'(done_cycles(pass)) * pix_period_ps;
+        bound_ps = low_ps + 4 * REG_PERIOD_PS;
+        $display("status_phase: %s DONE seen from %0d to %0d ps after the last beat, bound %0d ps (never before %0d ps; latest read without DONE %0d ps; arrival edge pinned in %0d of %0d phases)",
+                 pass_name(pass), earliest[pass], latest[pass], bound_ps, low_ps, quiet[pass], pinned[pass], STATUS_PHASES);
+        if (earliest[pass] < low_ps || quiet[pass] > bound_ps) begin
+          fail($sformatf("status_phase: %s DONE outside %0d to %0d ps after the last beat", pass_name(pass), low_ps, bound_ps));
+        end
+      end
+      clear_injections();
+      check_registers("after the status phase sweep");
+    endtask
+
+    // Once the ports of the pass are open, hold the pixel sources so that a frame taken at
+    // one beat a cycle ends nearest the target phase of reg_clk, then start the STATUS
+    // reads in the given one of three reg_clk cycles counted from that last beat. Four
+    // pix_clk cycles are 13 ps longer than one reg_clk cycle, so 300 cycles reach every
+    // phase.
+    task align_last_beat(input longint target, input int poll_class);
+      longint next_edge;
+      longint best;
+      longint last_ps;
+      longint first_after_last;
+      int chosen;
+      int wait_cycles;
+      wait (hdr_tready === 1'b1);
+      @(negedge pix_clk);
+      next_edge = pix_edge_after($time, 1);
+      best = REG_PERIOD_PS;
+      chosen = 0;
+      for (int delay = 0; delay < 300; delay++) begin
+        longint distance;
+        distance = (next_edge + longint'(delay + beats) * pix_period_ps - reg_origin_ps - target) % REG_PERIOD_PS;
+        distance = distance < 0 ? distance + REG_PERIOD_PS : distance;
+        if (distance > REG_PERIOD_PS / 2) begin
+          distance = REG_PERIOD_PS - distance;
+        end
+        if (distance < best) begin
+          best = distance;
+          chosen = delay;
+        end
+      end
+      pixel_start_cycle = pix_cycle + 1 + chosen;
+      last_ps = next_edge + longint'(chosen + beats) * pix_period_ps;
+
+      // The first read is seen on the second reg_clk edge after the wait. Reads are
+      // classed by the count of reg_clk edges from the first edge after the last beat.
+      first_after_last = (reg_edge_after(last_ps, 1) - reg_origin_ps) / REG_PERIOD_PS;
+      wait_cycles = 0;
+      for (int m = 0; m < 3; m++) begin
+        longint edge_index;
+        edge_index = (reg_edge_after($time, m + 2) - reg_origin_ps) / REG_PERIOD_PS;
+        if (((edge_index - first_after_last) % 3 + 3) % 3 == poll_class) begin
+          wait_cycles = m;
+        end
+      end
+      repeat (wait_cycles) @(posedge reg_clk);
     endtask
 
   endclass
@@ -1757,6 +2264,8 @@ module gmc_tb;
     power_on_done = 1'b0;
     pix_reset_tail = 0;
     reg_reset_tail = 0;
+    pix_low_edges = 0;
+    reg_low_edges = 0;
     reg_reset_high_ps = 0;
     pix_reset_high_ps = 0;
     req_seen = 1'b0;
@@ -1781,6 +2290,10 @@ module gmc_tb;
     last_seen = 1'b0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
+    pixel_offer_cycle = -1;
+    hdr_last_wait_until = -1;
+    sdr_last_wait_until = -1;
+    map_in_pause_until = -1;
     run.clear_injections();
     run.set_gaps(0);
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1789,11 +2302,7 @@ module gmc_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    main_rng = 32'h9E37_79B9 ^ seed;
-    hdr_rng = 32'h85EB_CA6B ^ (seed * 3);
-    sdr_rng = 32'hC2B2_AE35 ^ (seed * 5);
-    map_in_rng = 32'h27D4_EB2F ^ (seed * 7);
-    map_out_rng = 32'h1656_67B1 ^ (seed * 11);
+    seed_generators(seed);
     run.model_reset();
 
     pix_rst_n = 1'b0;
@@ -1818,12 +2327,9 @@ module gmc_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    // power-on: both resets at their minimum length from whatever state the simulator chose
-    #1;
-    if (hdr_tready !== 1'b0 || sdr_tready !== 1'b0 || map_in_tready !== 1'b0 || map_out_tvalid !== 1'b0 || cfg_ack !== 1'b0) begin
-      fail($sformatf("handshake outputs not low 1 ps into the power-on reset: %b %b %b %b %b", hdr_tready, sdr_tready,
-                     map_in_tready, map_out_tvalid, cfg_ack));
-    end
+    // Power-on: both resets at their minimum length from whatever state the simulator
+    // chose. The handshake outputs may be unknown until the second edge of their clock,
+    // and the edge checks above hold them low from the third.
     fork
       begin
         #(off_edges(run.pix_reset_min_ps() + 1) - $time);
@@ -1841,12 +2347,18 @@ module gmc_tb;
       "workload": run.test_workload();
       "stalls": run.test_stalls();
       "quant": run.test_quant();
-      "frame_end": run.test_frame_end();
+      "frame_end": begin
+        run.test_frame_end();
+        run.test_frame_end_sweep();
+      end
       "limits": run.test_limits();
       "framing": run.test_framing();
       "reset_traffic": run.test_reset_traffic();
       "reset_start": run.test_reset_start();
       "reset_crossing": run.test_reset_crossing();
+      "map_late": run.test_map_late();
+      "frame_end_sweep": run.test_frame_end_sweep();
+      "status_phase": run.test_status_phase();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
