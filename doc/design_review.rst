@@ -101,6 +101,77 @@ names the test or run that shows the fix, and says where that is still open.
      - Cycles are counted from the first to the last accepted beat, both included.
      - the workload run's ``FIGURE pixels_per_cycle``: 1.9978
 
+Second review
+-------------
+
+A second read of the plan, again with only the requirements and the plan, found six
+more cases. Each was worked through the design as built, given a directed test, and
+fixed where the test failed. Rows S1, S5 and S6 were already handled by the
+specification and the RTL, and their tests passed unchanged. S2 and S3 failed on the
+design and were fixed. S4 was a gap in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Verify at 8,160 pixels wide: both pixel streams are valid, but the first map beat
+       comes 300 cycles later. The plan says verify never stalls, so about 600 pixels
+       would be scaled with old line-buffer contents. A long pause of ``map_in`` later
+       in the frame does the same.
+     - serious
+     - Already in the design: a line enters stage 0 only when every map row that its
+       bilinear pair needs is stored, and the last beat waits for the whole map. The
+       pixel streams wait at the input, and the enable stays high.
+     - bench run ``map_late`` (map 300 and 3,000 cycles late, and paused 5,000 cycles, with the port-side row rule); fault ``map_wait_removed``; passes
+   * - S2
+     - ``pix_rst_n`` falls just before a ``pix_clk`` edge while the ISP runs. The
+       asynchronously asserted synchronizer output cuts ``hdr_tready`` inside the setup
+       window of the ISP's flops, so one of them sees a transfer and another does not.
+     - serious
+     - Both edges of each reset are taken on the clock. The handshake outputs close on
+       the second edge after the pin falls, from a flop, and the logic is reset from the
+       third. The minimum reset lengths still cover it.
+     - the every-run check that handshake outputs change only on their clock edge, which failed ``reset_traffic`` before the fix; fault ``reset_async_ports``; passes
+   * - S3
+     - Encode with the FIFO nearly full: a stall decided on the edge that takes the last
+       beat still reaches the leaves afterwards, so the drain after the last beat
+       depends on traffic and frame-done comes early.
+     - serious
+     - Once the rest of the map fits, the FIFO drops its stall for the rest of the pass,
+       and the last beat is let in two edges later. It then reaches stage 0 on the next
+       edge, always. The skid buffers cannot add a cycle (see the specification, Frame-end
+       guard).
+     - the second half of bench run ``frame_end`` (the last beat delayed 0 to 39 cycles with the sink held), which failed before the fix; assertions ``last_take`` and ``no_stall_after_last``; fault ``frame_end_guard_old``; passes
+   * - S4
+     - Register-side status a fixed count after the last beat: a request that just misses
+       a ``reg_clk`` edge arrives almost four ``pix_clk`` cycles later, and a transfer
+       still in progress would add a round trip.
+     - moderate
+     - The count stays fixed on the pixel side. The register side gets a window of 4
+       ``reg_clk`` cycles over every phase. No transfer can be in progress, because a
+       pass starts only after the crossing is idle.
+     - bench run ``status_phase`` (32 phases of ``reg_clk``, both bounds); passes
+   * - S5
+     - Width 4 at two lanes: every line uses word 0 of bank 0, two cycles apart, so the
+       next line's read falls on the edge that writes the last line's sums.
+     - serious
+     - Already in the design: a line of one word forwards the sums being written
+       instead of reading the bank.
+     - bench run ``limits`` (``tall_4x``, 4 x 512 at full rate); fault ``accum_no_forward``; passes
+   * - S6
+     - Width 8,192: word 341 holds two columns and sends its sums four cycles after word
+       340 sent six, which a one-word register before the quantizer would overwrite.
+     - serious
+     - Already in the design: the serializer holds the current word and one waiting
+       word.
+     - bench run ``limits`` (``wide_8192`` at full rate); fault ``serializer_no_hold``; passes
+
 Changes since the review
 ------------------------
 

@@ -64,10 +64,13 @@ Clocks and resets
      - asynchronous, active low
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The block synchronizes
-each reset on its own clock, so the resets can be driven from any source. Both clocks
-must run while a reset is low, and each reset must stay low for the minimum length in
-the interface description. The two resets can be applied in any order, alone or
-together.
+each reset on its own clock at both edges, so the resets can be driven from any source.
+Both clocks must run while a reset is low, and each reset must stay low for the minimum
+length in the interface description. The two resets can be applied in any order, alone
+or together. The handshake outputs close on the second clock edge after a reset pin
+falls, never between edges, so a neighbour that keeps running through the block's reset
+sees only clean transfers. A beat that moves on the first two edges is lost with the
+pass.
 
 Port budgets
 ------------
@@ -106,7 +109,8 @@ output loaded with 4 fF in the constraints, and the clocks are driven by a ``BUF
 
 On the west edge lane 0 lies to the south and the stream handshakes lie between the
 lanes. On the east edge ``map_out`` takes the south half and ``map_in`` the north half.
-Every stream output comes from flops, gated only by the reset or by its own valid bit.
+Every stream output comes from flops, gated only by the reset synchronizer's port gate,
+itself a flop, or by its own valid bit.
 
 Macros
 ------
@@ -198,16 +202,21 @@ time.
      - 20 ``pix_clk`` cycles (18.9 ns)
      - 20 ``pix_clk`` plus 4 ``reg_clk`` cycles (33.9 ns)
 
-The times are counted from the edge that accepts that last beat. At the end of an encode
-pass up to 8 map beats can still be waiting for ``map_out_tready``, and they leave as fast
-as the sink takes them.
+The times are counted from the edge that accepts that last beat. The pixel-side count is
+exact. The register-side time is a window that covers every phase of the two clocks, so
+software that reads at a fixed time must read after the whole window. At the end of an
+encode pass up to 8 map beats can still be waiting for ``map_out_tready``, and they leave
+as fast as the sink takes them. The last pixel beat of an encode frame waits until the
+FIFO has room for every map beat still to come, so a sink that holds ``map_out_tready``
+low near the frame end can delay that beat.
 
 Map in during verify
 ~~~~~~~~~~~~~~~~~~~~
 
 The map source must not wait for pixel progress. The block takes the first three map
 rows before it needs any, and then one more row each time the pixel lines have moved past
-the oldest one. A pixel line waits until the map rows that it needs are in, and the
-frame's last pixel beat is accepted only after the whole map. A source that holds map
+the oldest one. A pixel line waits until the map rows that it needs are in, however late
+the map is, and the frame's last pixel beat is accepted only after the whole map. Each
+pixel port takes up to two beats ahead into its buffer while it waits. A source that holds map
 rows back until pixels are accepted therefore stops both streams for good.
 ``map_in_tready`` is high only during a verify pass while a line buffer is free.

@@ -87,3 +87,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 70 judged (open)
      - 7,452.7
      - ``stage_balance.rst``
+   * - second review cases, fifth sign-off, recorded
+     - f8512a0 (RTL 7ebbf89)
+     - GDS, sign-off PASS
+     - +56.4
+     - 0
+     - +11.2
+     - none
+     - 0 judged
+     - 7,454.8
+     - ``second_review.rst``

@@ -4,44 +4,49 @@ gmc is the gain-map composer of a phone camera ISP. For each still photo it read
 HDR and SDR renders of the scene and writes the 8-bit gain map that is stored beside
 the SDR image. Software runs three passes over the photo (measure, encode, verify), each
 at two pixels per cycle, on a 1.06 GHz pixel clock. The block is one flat ASAP7 design
-of about 44,500 standard cells around five single-port SRAMs.
+of about 44,600 standard cells around five single-port SRAMs.
 
 ![routed layout](doc/layout.png)
 
 ## Status
 
-The block is **not signed off**. The RTL and the outline are frozen (commit 27882b7,
-die 192.24 x 120.15 um, 23,097.6 um2). The whole flow runs from the RTL to a routed
-layout, its GDS and the hand-off views. The sign-off command's last full run
-(`signoff run signoff/gmc.toml -j 8 --record`, 15 minutes, on the layout that commit
-740f8b4 builds) ended SIGNOFF OPEN: 27 checks pass, and DRC fails on 70 markers inside
-the kit's fakeram pin abstracts, which stand in `signoff/pending`. Later commits
-change documents only. The figures below come from that run and from `make -k checks`
-on the same layout.
+The block is **signed off**: the sign-off command's last full run
+(`signoff run signoff/gmc.toml -j 8 --record`, 21 minutes, on the layout that commit
+f8512a0 builds) ended SIGNOFF PASS with 29 checks passed and none open, and
+`make -k checks` passed every target that the command does not measure. The outline is
+the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um, 23,097.6 um2).
+The RTL changed once after the freeze, at commit 7ebbf89, for two cases of a second
+review of the plan (see `doc/design_review.rst` and `runs/second_review.rst`), and fits
+the same outline. Later commits change the testbench and documents only. The figures
+below come from that run and from `make -k checks` on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup (func, SS) | 943 ps | +57.9 ps, no failing endpoint | sign-off `slack` |
-| Hold (all modes, FF and SS) | met | +9.2 ps worst | sign-off `slack` |
+| Pixel clock, setup (func, SS) | 943 ps | +56.4 ps, no failing endpoint | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +11.2 ps worst | sign-off `slack` |
 | Throughput | at least 1.98 pixels a cycle | 1.9978 | bench `+test=workload` |
 | Latency, input register to accumulator | at most 12 cycles | 8 cycles (assertion `gain_latency`) | bench, every run |
-| Cells | about 48,000 planned (limit 96,000) | 44,486 after synthesis, 46,141 in the reference netlist | `make synth`, sign-off `size` |
+| Cells | about 48,000 planned (limit 96,000) | 44,575 after synthesis, 46,207 in the reference netlist | `make synth`, sign-off `size` |
 | Outline | 1.6:1 at 54% starting utilization | die 192.24 x 120.15 um, 1.600, 54.07% | `make check-utilization` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | sign-off `routing` |
-| SLVT share | at most 28% of cells | 1.32% | `make check-vt` |
-| pix_clk insertion, skew | at most 350 ps, 80 ps | 281.3 / 15.7 ps (SS), 175.8 / 14.5 ps (FF) | `make check-clock` |
-| Static IR drop | 2% per rail | 0.60% (4.2 mV) at 44.9 mW, macro power estimated | sign-off `power`, `ir` |
-| Stage balance after routing | within 60 ps | 48.6 ps (exp2 stage 1 at 78.4 ps to stage 2 at 127.0 ps) | `make check-stages` |
+| SLVT share | at most 28% of cells | 1.56% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 285.6 / 20.7 ps (SS), 174.9 / 15.0 ps (FF) | `make check-clock` |
+| Static IR drop | 2% per rail | 0.69% (4.8 mV) at 44.9 mW, macro power estimated | sign-off `power`, `ir` |
+| Stage balance after routing | within 60 ps | 26.7 ps | `make check-stages` |
 | Enable and constant fanout | at most 24 flops | 24, met | `make check-fanout` |
-| Scan | 8 chains within one flop | 8 chains of 1,015 to 1,016, flush passes | `make check-scan` |
+| Scan | 8 chains within one flop | 8 chains of 1,016 to 1,017, flush passes | `make check-scan` |
 | Four-state reset | no control output unknown | met, both release orders | `make check-xreset` |
-| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.1% lines, 93.5% branches; 27 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 93.8% branches; 26 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
+| Planted faults | each caught | 5 of 5 | sign-off `faults` |
 | Equivalence, gate simulation, crossings, LVS | pass | pass | sign-off |
-| DRC | no class beyond a stock block's | 70 M4.S.2 markers at the macros' pin edges, **open** | sign-off `drc` |
+| DRC | no class beyond a stock block's | none beyond the stock rules | sign-off `drc` |
 
 The block is flat, so flat timing across a hierarchy does not apply to it. Figures
 through the SRAMs rest on their typical-only timing view with a 10% derate, and the
-macros' power is the specification's estimate, so those are estimates.
+macros' power is the specification's estimate, so those are estimates. The DRC deck
+runs on a sample of 52 of the die's 260 windows of 10 um, as the sign-off command
+chooses, and the SRAM macros are judged as black boxes drawn from their LEF pins,
+because the kit ships no layout for them.
 
 ## Building
 
