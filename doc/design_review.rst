@@ -57,7 +57,8 @@ names the test or run that shows the fix, and says where that is still open.
        the skid buffer resets and loses the beat.
      - serious
      - Every ``tready`` and ``tvalid`` output, and ``cfg_ack``, is ANDed with its domain's
-       reset synchronizer output, which falls at once.
+       reset synchronizer output, which fell at once. Since row S2 the gate is a flop that
+       closes one edge before the logic is reset, which keeps the same rule.
      - bench runs ``reset_traffic`` (two seeds); pass
    * - R6
      - A verify-path clock gate is closed when reset comes. Its flops see no edge, stale

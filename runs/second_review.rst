@@ -174,3 +174,9 @@ mutant check caught 26 of 30 (18 of 20 in control). One survivor is new: the val
 ``room_q`` takes at a pass start, inverted, which drops the FIFO's stall for the whole
 pass. No run held the sink long enough in mid-frame to overflow the FIFO. The DRC deck
 ran on 52 of the die's 260 windows.
+
+Since that run the ``frame_end`` run also holds ``map_out_tready`` low for 3,000 cycles
+from region row 2 of ``workload``, and again from region row 14. The inputs stall for
+2,553 cycles and resume 6 cycles after the release. With the mutant planted
+(``tests/faults/fifo_room_at_start.patch``, now a sixth [[fault]] entry) the run fails on
+``workload map_out beat 15 (row 1): data 5b4d4033302e2c2d, expected 2126292e2e2a2831``.

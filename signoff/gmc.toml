@@ -123,3 +123,9 @@ fails = "bench:run/test=limits"
 [[fault]]
 patch = "tests/faults/serializer_no_hold.patch"
 fails = "bench:run/test=limits"
+
+# A mutant survivor of the fifth sign-off: the FIFO believes at a pass start that the
+# whole map fits, never stalls, and overflows under a sink held low in mid-frame.
+[[fault]]
+patch = "tests/faults/fifo_room_at_start.patch"
+fails = "bench:run/test=frame_end"

@@ -1381,6 +1381,89 @@ module gmc_tb;
       end
     endtask
 
+    // One encode pass with the sink refusing map_out on hold_cycles edges from the first
+    // beat of a region row, the pixel sources always valid. A map row of the workload is
+    // 8 beats, as many as the FIFO holds, so the pixel ports must close before two region
+    // rows are taken in the hold.
+    task mid_frame_hold_pass(input int region_row, input int hold_cycles);
+      string label;
+      int hold_from;
+      int refused;
+      int stalled;
+      int taken_from;
+      int taken;
+      bit waiting;
+      longint released;
+      int resume;
+      clear_injections();
+      hold_from = 4 * region_row * beats_per_line;
+      map_out_hold_from = hold_from;
+      label = $sformatf(", map_out held %0d cycles from region row %0d", hold_cycles, region_row);
+      refused = 0;
+      stalled = 0;
+      waiting = 1'b0;
+      resume = -1;
+      fork
+        run_pass(ENCODE, label);
+        begin
+          wait (pass_armed);
+          wait (hdr_index >= hold_from);
+          taken_from = hdr_index;
+
+          // Sample between edges, where the handshakes show what the next edge takes.
+          while (refused < hold_cycles) begin
+            @(negedge pix_clk);
+            if (map_out_tready !== 1'b1) begin
+              refused++;
+            end
+            waiting = (hdr_tvalid === 1'b1 && hdr_tready !== 1'b1) || (sdr_tvalid === 1'b1 && sdr_tready !== 1'b1);
+            if (waiting) begin
+              stalled++;
+            end
+          end
+          taken = hdr_index - taken_from;
+          map_out_hold_release = 1'b1;
+          released = pix_cycle;
+
+          // first pixel beat after the release
+          while (resume < 0 && pix_cycle - released < 1000) begin
+            @(negedge pix_clk);
+            if ((hdr_tvalid === 1'b1 && hdr_tready === 1'b1) || (sdr_tvalid === 1'b1 && sdr_tready === 1'b1)) begin
+              resume = int'(pix_cycle - released);
+            end
+          end
+        end
+      join
+      $display("%s encode%s: %0d HDR beats taken in the hold, pixel inputs stalled %0d cycles, resumed %0d cycles after the release",
+               case_name, label, taken, stalled, resume);
+
+      // checks of the hold
+      if (taken >= 8 * beats_per_line) begin
+        fail($sformatf("%s encode%s: %0d HDR beats taken with the sink held, two region rows are %0d", case_name, label, taken,
+                       8 * beats_per_line));
+      end
+      if (stalled == 0 || !waiting) begin
+        fail($sformatf("%s encode%s: pixel inputs stalled %0d cycles in the hold and %0s at its end", case_name, label, stalled,
+                       waiting ? "waited" : "did not wait"));
+      end
+      if (resume < 0 || resume > 100) begin
+        fail($sformatf("%s encode%s: pixel inputs did not resume within 100 cycles of the release", case_name, label));
+      end
+      clear_injections();
+    endtask
+
+    // The sink holds map_out for 3,000 cycles in mid-frame. From region row 2 the FIFO
+    // fills long before the frame end. From region row 14 the inputs come to rest in the
+    // last line of that row, so the release finds them just before the last region row
+    // with map beats waiting in the FIFO.
+    task test_mid_frame_hold();
+      set_gaps(0);
+      load_case("workload");
+      configure(ENCODE);
+      mid_frame_hold_pass(2, 3000);
+      mid_frame_hold_pass(height / 4 - 2, 3000);
+    endtask
+
     // Frame sizes at the limits
     task test_limits();
       real rate;
@@ -2349,6 +2432,7 @@ module gmc_tb;
       "quant": run.test_quant();
       "frame_end": begin
         run.test_frame_end();
+        run.test_mid_frame_hold();
         run.test_frame_end_sweep();
       end
       "limits": run.test_limits();
