@@ -87,8 +87,8 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 70 judged (open)
      - 7,452.7
      - ``stage_balance.rst``
-   * - second review cases, fifth sign-off, recorded
-     - f8512a0 (RTL 7ebbf89)
+   * - second review cases, fifth and sixth sign-off, recorded
+     - f8512a0 and c051939 (RTL 7ebbf89)
      - GDS, sign-off PASS
      - +56.4
      - 0

@@ -180,3 +180,11 @@ from region row 2 of ``workload``, and again from region row 14. The inputs stal
 2,553 cycles and resume 6 cycles after the release. With the mutant planted
 (``tests/faults/fifo_room_at_start.patch``, now a sixth [[fault]] entry) the run fails on
 ``workload map_out beat 15 (row 1): data 5b4d4033302e2c2d, expected 2126292e2e2a2831``.
+
+A last full run on commit c051939 (the same layout, 20 minutes) also ended SIGNOFF PASS,
+with the same timing, power and IR figures. The mutant check then caught 27 of 30 (18 of
+20 in control), the room flag's mutant among them, all six faults were caught, and
+branch coverage rose from 93.8% to 96.2%. The survivors that remain (three of the 30 and
+two of the 20 in control) sit in the verify unit's enable and the accumulator's activity
+in a verify pass, which cannot be seen at the ports, and in the top bits of the pixel
+count, which change only in a frame of more than 2^24 pixels (see the testbench notes).

@@ -11,13 +11,13 @@ of about 44,600 standard cells around five single-port SRAMs.
 ## Status
 
 The block is **signed off**: the sign-off command's last full run
-(`signoff run signoff/gmc.toml -j 8 --record`, 21 minutes, on the layout that commit
-f8512a0 builds) ended SIGNOFF PASS with 29 checks passed and none open, and
+(`signoff run signoff/gmc.toml -j 8 --record`, 20 minutes, on commit c051939 and the
+layout that it builds) ended SIGNOFF PASS with 29 checks passed and none open, and
 `make -k checks` passed every target that the command does not measure. The outline is
 the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um, 23,097.6 um2).
 The RTL changed once after the freeze, at commit 7ebbf89, for two cases of a second
 review of the plan (see `doc/design_review.rst` and `runs/second_review.rst`), and fits
-the same outline. Later commits change the testbench and documents only. The figures
+the same outline. Later commits change documents only. The figures
 below come from that run and from `make -k checks` on the same layout.
 
 | Target | Specification | Measured | Run |
@@ -36,8 +36,8 @@ below come from that run and from `make -k checks` on the same layout.
 | Enable and constant fanout | at most 24 flops | 24, met | `make check-fanout` |
 | Scan | 8 chains within one flop | 8 chains of 1,016 to 1,017, flush passes | `make check-scan` |
 | Four-state reset | no control output unknown | met, both release orders | `make check-xreset` |
-| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 93.8% branches; 26 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
-| Planted faults | each caught | 5 of 5 | sign-off `faults` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.2% branches; 27 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
+| Planted faults | each caught | 6 of 6 | sign-off `faults` |
 | Equivalence, gate simulation, crossings, LVS | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | sign-off `drc` |
 
