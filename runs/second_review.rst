@@ -188,3 +188,9 @@ branch coverage rose from 93.8% to 96.2%. The survivors that remain (three of th
 two of the 20 in control) sit in the verify unit's enable and the accumulator's activity
 in a verify pass, which cannot be seen at the ports, and in the top bits of the pixel
 count, which change only in a frame of more than 2^24 pixels (see the testbench notes).
+
+Then ``make signoff`` ran in one call from a clean clone of commit ee121af, at 8
+threads. It rebuilt every stage from the RTL, and the sign-off command ended SIGNOFF
+PASS with its record check passed (16 figures within 2% of ``runs/signoff.csv``). The
+own checks that follow it all passed, with the figures given above. The lock check was
+not applicable there, because the clone had no locked copy beside it.

@@ -18,7 +18,10 @@ the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um, 23,097.6 
 The RTL changed once after the freeze, at commit 7ebbf89, for two cases of a second
 review of the plan (see `doc/design_review.rst` and `runs/second_review.rst`), and fits
 the same outline. Later commits change documents only. The figures
-below come from that run and from `make -k checks` on the same layout.
+below come from that run and from `make -k checks` on the same layout. `make signoff`
+was also run in one call from a clean clone of commit ee121af (about 25 minutes at 8
+threads): it rebuilt the layout, ended SIGNOFF PASS with every figure within 2% of
+`runs/signoff.csv`, and every own check passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
