@@ -75,3 +75,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.98
+
+# outline frozen with the RTL: die 192.24 x 120.15 um, 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23097.0
+max = 23098.5
