@@ -9,7 +9,7 @@ export FLOW_HOME
 include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv
 
 LAYOUT_STAGES := floorplan pdn place cts route eco balance
 FLOW_COMMON := flow/settings.tcl

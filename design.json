@@ -27,6 +27,7 @@
     "rtl/gmc_pipe_reg.sv",
     "rtl/gmc_quant.sv",
     "rtl/gmc_regfile.sv",
+    "rtl/gmc_reset_bypass.sv",
     "rtl/gmc_reset_sync.sv",
     "rtl/gmc_skid.sv",
     "rtl/gmc_sram_256x128.sv",
@@ -67,6 +68,7 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/gmc_tb.sv"
     ],
     "inc": [],

@@ -66,6 +66,17 @@ foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_
     set core_width $width
   }
 }
+puts [format "floorplan: derived core %.2f x %.2f um (%.1f um2) for %.1f um2 wanted" \
+  $core_width $core_height [expr {$core_width * $core_height}] $core_target]
+
+# Frozen outline
+# The outline was frozen with the RTL (429 rows of 3,480 sites, die 192.24 x
+# 120.15 um). A change of the RTL after the freeze must fit it, so that one is
+# built, and the derivation above only shows how far the netlist has moved.
+set frozen_core_rows 429
+set frozen_core_sites 3480
+set core_height [expr {$frozen_core_rows * $row_height}]
+set core_width [expr {$frozen_core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

@@ -22,7 +22,15 @@ module gmc_reset_sync (
   end
 
   // scan test drives the reset straight from the port
-  assign rst_sync_n = test_mode ? rst_async_n : reset_q;
-  assign ports_open = test_mode ? rst_async_n : sync2_q & reset_q;
+  gmc_reset_bypass u_bypass (
+    .test_mode    (test_mode),
+    .reset_pin_n  (rst_async_n),
+    .reset_sync_n (reset_q),
+    .reset_n      (rst_sync_n)
+  );
+
+  // The port gate takes the pin only through the bypass cell, so that case analysis
+  // on test_mode cuts it there as well.
+  assign ports_open = rst_sync_n & (test_mode | sync2_q);
 
 endmodule

@@ -67,16 +67,6 @@ to = ["u_reg_reset_sync.sync1_q"]
 modes = ["func"]
 reason = "asynchronous register-side reset into its two-flop synchronizer"
 
-# In functional mode test_mode is held at 0, so the pixel reset pin reaches the logic
-# only through its synchronizer. Synthesis folds the test-mode bypass of that
-# synchronizer into complex gates that also take the synchronized reset, and case
-# analysis does not cut every arc from the pin through them.
-[[crossing]]
-scheme = "other"
-from = ["pix_rst_n"]
-modes = ["func"]
-reason = "test-mode bypass of the pixel reset synchronizer, merged by synthesis into gates with the synchronized reset; with test_mode at 0 the pin reaches the logic only through the synchronizer, whose first stage is its only functional load"
-
 # The register side follows the pixel-side reset register through a synchronizer of
 # its own.
 [[crossing]]

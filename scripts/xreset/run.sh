@@ -25,6 +25,7 @@ else
     "$root/design.json" | sed "s|^|$root/|" >> "$files" \
     || { echo "xreset: FAIL: can't read design.json"; exit 1; }
   echo "$root/tb/models/ICGx1_ASAP7_75t_L.sv" >> "$files"
+  echo "$root/tb/models/AO22x1_ASAP7_75t_L.sv" >> "$files"
 fi
 echo "$root/tb/models/fakeram_256x128.sv" >> "$files"
 echo "$root/tb/models/fakeram_256x64.sv" >> "$files"
