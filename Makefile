@@ -44,7 +44,7 @@ $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc $(FLOW_COMMON))

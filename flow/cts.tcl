@@ -21,10 +21,6 @@ source $flow_dir/enable_copies.tcl
 detailed_placement
 global_connect
 
-# Loads moved between equal copies here, so this netlist, not synthesis's, is
-# the reference that the final netlist is proved equal to.
-write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/copies.v
-
 # Clock wires
 # The platform's clock estimate is 51 ohm/um, far above the upper layers that
 # the trees use, so the trees are sized for M5.
@@ -273,6 +269,16 @@ foreach entry $macro_pins {
   puts [format "cts: %s beside %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [um $best]]
 }
 detailed_placement
+
+# Scan chains by clock leaf
+source $flow_dir/scan_reorder.tcl
+detailed_placement
+global_connect
+
+# Loads moved between equal copies above, and the chains were stitched again,
+# so this netlist, not synthesis's, is the reference that the final netlist is
+# proved equal to.
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/copies.v
 
 # Timing with the tree
 # The port budgets count from the mean clock arrival, which is known only now,

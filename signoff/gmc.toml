@@ -35,7 +35,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "the layout swaps every flop for its scan twin and stitches the chains by location after the first global placement; the reference netlist (written after the enable copies are placed) already holds the chains"
+reason = "the layout swaps every flop for its scan twin, stitches the chains by location after the first global placement and again by clock leaf once the clock trees stand; the reference netlist is written after that second stitch and holds the final chains"
 
 [[allow]]
 what = "latch"

@@ -10,6 +10,7 @@ UNSUPPORTED_SCAN = re.compile(r"^SDFL")
 LOCKUP = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 
 
 def fail(message):
@@ -127,22 +128,11 @@ def main():
                     for out_pin in outputs[master]:
                         if out_pin in pins:
                             pending.append((root(pins[out_pin]), inverted ^ step))
-        # A copy of a per-image constant, made by the layout, shares the scan
-        # input of its original and shifts the same bit beside it. The chain
-        # goes on through the original; the copy is counted apart.
-        names = {name for kind, name, _ in found if kind == "flop"}
-        copies = [entry for entry in found
-                  if entry[0] == "flop" and re.sub(r"_copy\d+$", "", entry[1]) != entry[1]
-                  and re.sub(r"_copy\d+$", "", entry[1]) in names]
-        for entry in copies:
-            found.remove(entry)
-            shadows.append(entry[1])
         if len(found) != 1:
             what = ", ".join(f"{kind} {name}" for kind, name, _ in found) or "nothing"
             fail(f"chain {chain}: {net} leads to {what}")
         return found[0]
 
-    shadows = []
     rows = []
     used = set()
     for chain in range(args.chains):
@@ -178,7 +168,16 @@ def main():
         print(f"{chain:5d} {flops:6d} {lockups:7d} {parity:8d}")
     lengths = [row[1] for row in rows]
     print(f"trace_chains: {sum(lengths)} flops in {len(rows)} chains, {min(lengths)} to {max(lengths)} a chain")
-    print(f"trace_chains: {len(shadows)} constant copies shift beside their originals: {' '.join(shadows[:4])}")
+
+    # Full scan: every flop and latch of the netlist lies on a chain, whatever
+    # its type. Clock gates and macros are not counted.
+    sequential = sorted(name for name, (master, _) in instances.items() if SEQUENTIAL.match(master))
+    missing = [name for name in sequential if name not in used]
+    if missing:
+        for name in missing[:20]:
+            print(f"trace_chains: off every chain: {name} ({instances[name][0]})")
+        fail(f"{len(missing)} of {len(sequential)} flops and latches are on no chain, such as {missing[0]}")
+    print(f"trace_chains: all {len(sequential)} flops and latches are on a chain")
 
     if args.include:
         with open(args.include, "w") as stream:
