@@ -42,6 +42,9 @@ if {$corner eq ""} {
   # Final database and netlist
   save_stage final
   write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+  foreach port {pix_clk reg_clk} {
+    [$block findBTerm $port] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
   report_design_area
   exit
@@ -54,6 +57,9 @@ if {![dict exists $corner_codes $corner]} {
   error "finish: CORNER must be slow or fast, not $corner"
 }
 set stage [env_or FINISH_FROM final]
+if {$stage in $rvt_stages && "R" ni $vt_tags} {
+  lappend vt_tags R
+}
 define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
