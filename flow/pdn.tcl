@@ -7,12 +7,12 @@ open_stage floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Power estimate
-# Cells at the slow corner with the default switching activity on the data
-# inputs; the clock pins of the flops toggle every cycle. Macros add the
-# specification's fixed figures, read from the locked limits.
-set power [sta::design_power [sta::find_corner slow]]
-set cell_power [expr {[lindex $power 3] - [lindex $power 19]}]
+# Power
+# The cells' power is that of the workload run in the sign-off of commit c051939
+# (16.9 mW at TT of 44.9 mW, the rest the macros' estimates). It is taken as a
+# current at the slow corner's 0.63 V, which overstates the current there. The
+# macros add the specification's figures, read from the locked limits.
+set cell_power 16.9e-3
 set limits [open $root_dir/signoff/gmc.limits.toml]
 set macro_mw {}
 foreach line [split [read $limits] "\n"] {
@@ -38,12 +38,12 @@ foreach inst [$block getInsts] {
 #   i * L * Rs  +  i * r * L^2 / 8
 # where Rs is about 30 ohm (the kit's cuts, four a level and one on V5) and
 # r is 28 ohm/um (M1 and M2 rails in parallel). We give this 1.5 % of the
-# 0.7 V supply and keep the rest for the macros' stacks and the parent grid.
-# k is 25: at the first placement, with the estimate's activity, the stacks
-# under the densest multiplier cluster carried 23 times the average load.
-# The pitch stays between 6.48 um (M9 half covered) and 12.96 um, so that
-# every macro has a strap of each net across it.
-set supply 0.70
+# 0.63 V supply and keep the rest for the macros' stacks and the parent grid.
+# k is 25, the figure of the first placement; the workload's busiest stacks
+# carry 9 (VDD) and 12 (VSS) times the average. The pitch stays between
+# 6.48 um (M9 half covered) and 12.96 um, so that every macro has a strap of
+# each net across it.
+set supply 0.63
 set peak 25.0
 set stack_ohms 30.0
 set rail_ohms 28.0
@@ -62,9 +62,17 @@ set a [expr {$rail_ohms / 8}]
 set b $stack_ohms
 set c [expr {-$budget / $rail_current}]
 set rail_pitch [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set strap_pitch [expr {max(6.48, min(12.96, floor($rail_pitch / 2.16) * 2.16))}]
-puts [format "pdn: cells %.1f mW, macros %.1f mW, peak rail load %.3g A/um, stack pitch for 1.5 %% %.1f um, strap pitch %.2f um" \
-  [expr {1e3 * $cell_power}] [expr {1e3 * $macro_power}] $rail_current $rail_pitch $strap_pitch]
+set widest_pitch [expr {max(6.48, min(12.96, floor($rail_pitch / 2.16) * 2.16))}]
+
+# The straps stay at 6.48 um, the narrowest pitch of the range, though the drop
+# allows a wider one. The model misses the rails cut short by the macros, where
+# the sign-off drop is highest, and a trial at 10.8 um gained no routing.
+set strap_pitch 6.48
+if {$strap_pitch > $widest_pitch} {
+  error "pdn: straps at $strap_pitch um, but the drop allows at most $widest_pitch um"
+}
+puts [format "pdn: cells %.1f mW, macros %.1f mW, peak rail load %.3g A/um, stack pitch for 1.5 %% %.1f um, widest strap pitch %.2f um, straps at %.2f um" \
+  [expr {1e3 * $cell_power}] [expr {1e3 * $macro_power}] $rail_current $rail_pitch $widest_pitch $strap_pitch]
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
