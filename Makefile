@@ -121,8 +121,36 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/draw_final.tcl
 picture: $(BUILD)/final.png
 	convert $(BUILD)/final.png -alpha off -colors 64 PNG8:doc/layout.png
 
+# Constraints of each mode with the names and reference pins of the final layout
+MODES := func shift
+
+$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v flow/write_sdc.tcl constraints/gmc_%.sdc
+	NETLIST=$(BUILD)/final.v MODE=$* $(call layout_script,flow/write_sdc.tcl,$(BUILD)/logs/write_sdc_$*.log)
+
+# Per-stage slack report. A spread over the limit still gives the report,
+# and check-stages judges it.
+$(BUILD)/final_stage_slack.rpt: $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_func.sdc scripts/stage_balance.tcl
+	@mkdir -p $(BUILD)/logs
+	rm -f $@
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef SDC=$(BUILD)/final_func.sdc CORNER=slow REPORT=$@ \
+	  $(OPENROAD_SCRIPT) scripts/stage_balance.tcl > $(BUILD)/logs/stage_slack.log 2>&1; \
+	  test -s $@ || { tail -20 $(BUILD)/logs/stage_slack.log; exit 1; }
+
+# Worst slack at each interface, both modes at both corners
+$(BUILD)/final_port_slack.rpt: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) $(BUILD)/final.v scripts/port_slack.tcl
+	@mkdir -p $(BUILD)/logs
+	rm -f $@
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_$$corner.spef SDC=$(BUILD)/final_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    sta -exit -no_splash -threads $(THREADS) scripts/port_slack.tcl > $(BUILD)/logs/port_slack_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/port_slack_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^port_slack:" $(BUILD)/logs/port_slack_$${mode}_$$corner.log >> $@.new; \
+	done; done; mv $@.new $@
+
 HANDOFF := $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final.def \
-  $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib $(BUILD)/final_$(corner).spef)
+  $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib $(BUILD)/final_$(corner).spef) \
+  $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/final_stage_slack.rpt $(BUILD)/final_port_slack.rpt
 
 handoff: $(HANDOFF)
 
@@ -149,7 +177,7 @@ floorplan-check: $(BUILD)/place.odb
 # The project's own measurements on the final layout
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
-CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset
+CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
@@ -170,15 +198,26 @@ check-clock: $(HANDOFF)
 	  grep "^clock_tree:" $(BUILD)/checks/clock_$$corner.txt; \
 	done; exit $${status:-0}
 
-check-stages: $(HANDOFF)
+check-stages: $(BUILD)/final_stage_slack.rpt
 	@mkdir -p $(BUILD)/checks
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef CORNER=slow $(OPENROAD_SCRIPT) scripts/stage_balance.tcl \
-	  > $(BUILD)/checks/stage_balance.txt 2>&1; status=$$?; grep "^stage_balance:" $(BUILD)/checks/stage_balance.txt; exit $$status
+	@cp $< $(BUILD)/checks/stage_balance.txt
+	@grep "^stage_balance:" $<
+	@grep -q "^stage_balance: spread_slow_ps .* PASS$$" $<
 
 check-fanout: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/checks
 	DEF=$(BUILD)/final.def $(OPENROAD_SCRIPT) scripts/fanout.tcl > $(BUILD)/checks/fanout.txt 2>&1; \
 	  status=$$?; grep "^fanout:" $(BUILD)/checks/fanout.txt; exit $$status
+
+# Read-back of the hand-off constraints in a timer of their own, each mode alone
+check-sdc: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/final.v $(BUILD)/final_slow.spef
+	@mkdir -p $(BUILD)/checks
+	@for mode in $(MODES); do \
+	  BUILD=$(BUILD) NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_slow.spef SDC=$(BUILD)/final_$$mode.sdc MODE=$$mode \
+	    FLOW_LOG=$(BUILD)/logs/final_slow.log sta -exit -no_splash -threads $(THREADS) scripts/sdc_view.tcl \
+	    > $(BUILD)/checks/sdc_$$mode.txt 2>&1 || status=1; \
+	  grep "^sdc_view:" $(BUILD)/checks/sdc_$$mode.txt || { tail -5 $(BUILD)/checks/sdc_$$mode.txt; status=1; }; \
+	done; exit $${status:-0}
 
 check-scan: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks

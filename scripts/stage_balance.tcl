@@ -120,8 +120,16 @@ foreach {pipeline pattern} $pipelines {
 }
 
 # Table
-puts "stage_balance: $design, corner $corner, $clocks clocks, parasitics $parasitics"
-puts [format "%-8s %5s %9s %10s  %s" pipeline stage endpoints "slack ps" "worst endpoint"]
+# With REPORT set, the table is also written to that file, which is the
+# per-stage slack report of the hand-off.
+set table {}
+proc say {line} {
+  puts $line
+  lappend ::table $line
+}
+
+say "stage_balance: $design, corner $corner, $clocks clocks, parasitics $parasitics"
+say [format "%-8s %5s %9s %10s  %s" pipeline stage endpoints "slack ps" "worst endpoint"]
 set low 1e30
 set high -1e30
 foreach key [lsort -dictionary [dict keys $stages]] {
@@ -130,15 +138,20 @@ foreach key [lsort -dictionary [dict keys $stages]] {
   if {$endpoint eq ""} {
     fail "$pipeline stage $stage has no constrained endpoint"
   }
-  puts [format "%-8s %5s %9d %10.1f  %s" $pipeline $stage $count $worst $endpoint]
+  say [format "%-8s %5s %9d %10.1f  %s" $pipeline $stage $count $worst $endpoint]
   set low [expr {min($low, $worst)}]
   set high [expr {max($high, $worst)}]
 }
 if {$unconstrained > 0} {
-  puts "stage_balance: $unconstrained stage register bits have no constrained path"
+  say "stage_balance: $unconstrained stage register bits have no constrained path"
 }
 set spread [expr {$high - $low}]
 set verdict [expr {$spread <= $spread_limit ? "PASS" : "FAIL"}]
-puts [format "stage_balance: worst %.1f ps, best stage %.1f ps" $low $high]
-puts [format "stage_balance: spread_%s_ps %.1f (limit %.0f) %s" $corner $spread $spread_limit $verdict]
+say [format "stage_balance: worst %.1f ps, best stage %.1f ps" $low $high]
+say [format "stage_balance: spread_%s_ps %.1f (limit %.0f) %s" $corner $spread $spread_limit $verdict]
+if {[info exists ::env(REPORT)]} {
+  set stream [open $::env(REPORT) w]
+  puts $stream [join $table "\n"]
+  close $stream
+}
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
