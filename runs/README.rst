@@ -97,3 +97,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,454.8
      - ``second_review.rst``
+   * - closure at the frozen outline, seventh sign-off, recorded
+     - 23d113c (RTL 40bd8b1)
+     - GDS, sign-off PASS
+     - +32.3
+     - 0
+     - +12.9
+     - none
+     - 0 judged
+     - 7,283.4
+     - ``closure_frozen_outline.rst``
