@@ -4,36 +4,119 @@ Integration of gmc
 gmc is a flat ASAP7 block, built with ``LANES = 2``, that the ISP places beside its
 tone-mapping stage. It takes the HDR and SDR streams from the west, exchanges the gain map
 with the memory fabric on the east and is programmed from the north. These notes give
-what the ISP integrator needs at the boundary. The ports, registers and reset behaviour
-are specified in the interface description, and the arithmetic, pipeline and floorplan
-in the specification.
+what the ISP integrator needs at the boundary of the signed-off layout. The ports,
+registers and reset behaviour are specified in the interface description, and the
+arithmetic, pipeline and floorplan in the specification. Every figure below names the
+run that made it. "The release run" is ``make signoff`` on a clean checkout of the
+release commit (see the release notes), and its record is ``runs/release.rst``.
 
 Views
 -----
+
+``make handoff`` builds every view from the committed files into ``build/gmc/``. Each
+view comes from the final database, after fill.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block
+     - ``final.gds``
+     - the routed block, with the five SRAMs as empty cells (see below)
    * - LEF
-     - outline, pins, the M9 supply straps as pins, obstructions
+     - ``final.lef``
+     - outline of 192.24 x 120.15 um, signal pins, the M9 supply straps as pins, and
+       obstructions on M1 to M9
    * - Liberty
-     - block timing at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) corners
+     - ``final_slow.lib``, ``final_fast.lib``
+     - timing model at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) corners,
+       each written in a session with only its own corner loaded
    * - netlist
-     - the routed netlist, scan chains stitched
+     - ``final.v``
+     - the routed netlist without tap and filler cells, scan chains stitched
    * - SPEF
-     - parasitics of the routed block
+     - ``final_slow.spef``, ``final_fast.spef``
+     - parasitics of the final database, one file a corner
    * - SDC
-     - the functional and the scan shift constraints
-   * - per-stage slack report
-     - worst setup slack of every log2 and exp2 stage after routing
+     - ``final_func.sdc``, ``final_shift.sdc``
+     - the constraints of each mode with every name written out (see below)
+   * - per-stage slack
+     - ``final_stage_slack.rpt``
+     - worst setup slack of every log2 and exp2 stage boundary at the slow corner, and
+       their spread
+   * - interface slack
+     - ``final_port_slack.rpt``
+     - worst setup and hold slack at each interface, both modes at both corners
 
-Every view comes from the routed layout. The flow currently ends at global placement,
-so none of them has been built yet, and every figure below that depends on the layout
-is a target, not a result.
+Each target is a file of the Makefile, so ``make build/gmc/final_func.sdc`` builds one
+view and what it needs. The constraints in ``constraints/`` are the source of the SDC
+views. They read the sign-off installation's procedure for the mean clock arrival,
+which an integrator does not have, so the views are the ones to use.
+
+GDS and LEF
+~~~~~~~~~~~
+
+The kit ships the SRAMs as LEF abstracts and Liberty only, with no layout. The GDS
+therefore holds each macro as an empty cell of the name in its LEF (``fakeram_256x128``
+and ``fakeram_256x64``), placed and oriented as in the DEF. The integrator must merge
+the macros' own layout into those cells before DRC and LVS of the chip. Our DRC and LVS
+treat them as black boxes drawn from their LEF pins.
+
+The LEF has its signal pins on the layers below, on the routing tracks of their layer,
+0.024 um wide and 0.084 um deep (0.032 um wide and 0.07 um deep on M6). The supply pins are VDD and VSS straps
+of 1.6 um on M9 that run the full height of the core, 29 of each net, alternating at a
+pitch of 3.24 um (6.48 um between straps of one net). ``pix_clk`` and ``reg_clk`` are
+marked ``USE CLOCK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - HDR and SDR streams, lane 0 to the south, stream handshakes between the lanes
+   * - east
+     - M6
+     - ``map_out`` on the south half, ``map_in`` on the north half
+   * - north
+     - M5
+     - register port, ``reg_clk``, ``reg_rst_n``
+   * - south
+     - M5
+     - ``pix_clk``, ``pix_rst_n``, ``scan_en`` and ``test_mode`` within 7 um of the
+       south-west corner, ``scan_in[7:0]`` and ``scan_out[7:0]`` spread along the edge
+   * - top
+     - M9
+     - VDD and VSS
+
+SDC
+~~~
+
+``flow/write_sdc.tcl`` writes each view from the constraints of its mode. The text, the
+order and every comment stay as in the source, and every variable and filter is written
+out as port names, so the file holds only standard SDC commands and reads in any timer.
+Each exception keeps its reason as the comment above it. The clocks are propagated. The
+port delays are plain numbers against a ``-reference_pin``, the clock pin of the
+register whose clock arrival is nearest the mean of its tree at the slow corner of this
+layout (one pin for ``pix_clk`` and one for ``reg_clk``, named in the file). The budgets
+then follow the tree at whatever corner and parasitics the reader loads.
+
+``make check-sdc`` reads each view back in OpenSTA, in a session of its own, with the
+final netlist, the kit's slow libraries and the slow SPEF. It fails on any warning while
+reading, such as a name that matches nothing, and holds the functional setup slack to
+within 1 ps of the flow's own final timing. In the release run both views loaded with no
+unmatched object, and the functional setup slack read back was 27.4 ps against the
+flow's 27.3 ps.
+
+Different timers treat a ``-reference_pin`` on an output port differently. On the same
+views, the router's timer and OpenSTA agree on input ports and on setup, but OpenSTA
+reads the hold slack of some output ports up to about 21 ps higher (for example 105.3 ps
+against 84.4 ps on ``map_out_tdata[6]`` on the layout of commit c051939). The slack in
+the table below is OpenSTA's.
 
 Clocks and resets
 -----------------
@@ -48,8 +131,7 @@ Clocks and resets
    * - ``pix_clk``
      - 943 ps (1.06 GHz)
      - south-west corner
-     - from the ISP's clock spine, with at most 350 ps of insertion delay and 80 ps of
-       skew inside the block
+     - from the ISP's clock spine
    * - ``reg_clk``
      - 3.759 ns (266 MHz)
      - north
@@ -57,60 +139,148 @@ Clocks and resets
    * - ``pix_rst_n``
      - 
      - south-west corner
-     - asynchronous, active low
+     - asynchronous, active low, at least 16 ``pix_clk`` and 4 ``reg_clk`` cycles low
    * - ``reg_rst_n``
      - 
      - north
-     - asynchronous, active low
+     - asynchronous, active low, at least 8 ``reg_clk`` cycles low
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The block synchronizes
-each reset on its own clock at both edges, so the resets can be driven from any source.
-Both clocks must run while a reset is low, and each reset must stay low for the minimum
-length in the interface description. The two resets can be applied in any order, alone
-or together. The handshake outputs close on the second clock edge after a reset pin
-falls, never between edges, so a neighbour that keeps running through the block's reset
-sees only clean transfers. A beat that moves on the first two edges is lost with the
-pass.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Inside the block,
+``pix_clk`` reaches its registers 291.5 ps after the pin at the slow corner with 30.2 ps
+of skew, and 181.9 ps after it with 24.1 ps of skew at the fast corner (``make
+check-clock`` in the release run). The parent's clock tree must allow for that
+insertion delay.
+
+The block synchronizes each reset on its own clock at both edges, so the resets can be
+driven from any source. Both clocks must run while a reset is low. The two resets can
+be applied in any order, alone or together. The handshake outputs close on the second
+clock edge after a reset pin falls, never between edges, so a neighbour that keeps
+running through the block's reset sees only clean transfers. A beat that moves on the
+first two edges is lost with the pass. In scan test (``test_mode`` high) each reset pin
+drives its domain's reset directly, through one bypass cell a domain.
 
 Port budgets
 ------------
 
-The budgets below are the external delay of each interface, in and out, against the
-block's mean clock arrival at its registers. Each input is driven by a ``BUFx2`` and each
-output loaded with 4 fF in the constraints, and the clocks are driven by a ``BUFx8``.
+The budgets are the external delay of each interface, in and out, against the block's
+mean clock arrival at its registers. Each input is driven by a ``BUFx2`` and each output
+loaded with 4 fF in the constraints, and the clocks are driven by a ``BUFx8``. The slack
+is what the block leaves inside those budgets, from ``final_port_slack.rpt`` of the
+release run: setup at the slow corner, hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Edge
-     - Layer
+     - Edge and layer
      - Budget in and out
-   * - HDR and SDR streams
-     - west
-     - M4
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - HDR and SDR inputs
+     - west, M4
      - 380 ps of 943 ps
-   * - ``map_out``, ``map_in``
-     - east
-     - M6
+     - 81.9
+     - 17.3
+   * - HDR and SDR ready outputs
+     - west, M4
+     - 380 ps of 943 ps
+     - 211.3
+     - 60.4
+   * - ``map_out``, ``map_in`` inputs
+     - east, M6
      - 470 ps of 943 ps
-   * - register port
-     - north
-     - M5
+     - 36.4
+     - 24.8
+   * - ``map_out``, ``map_in`` outputs
+     - east, M6
+     - 470 ps of 943 ps
+     - 144.7
+     - 52.6
+   * - register port inputs
+     - north, M5
      - 1.7 ns of 3.759 ns
-   * - ``pix_clk``, ``pix_rst_n``, ``scan_en``, ``test_mode``
-     - south, within 5 um of the south-west corner
-     - M5
-     -
-   * - ``scan_in``, ``scan_out``
-     - south
-     - M5
-     - 2.0 ns of 10 ns in shift mode
+     - 1,425.1
+     - 16.2
+   * - register port outputs
+     - north, M5
+     - 1.7 ns of 3.759 ns
+     - 1,651.8
+     - 48.7
+   * - ``scan_in``
+     - south, M5
+     - 2.0 ns of 10 ns, shift mode
+     - 7,282.5
+     - 40.7
+   * - ``scan_out``
+     - south, M5
+     - 2.0 ns of 10 ns, shift mode
+     - 7,467.9
+     - 62.9
 
-On the west edge lane 0 lies to the south and the stream handshakes lie between the
-lanes. On the east edge ``map_out`` takes the south half and ``map_in`` the north half.
 Every stream output comes from flops, gated only by the reset synchronizer's port gate,
-itself a flop, or by its own valid bit.
+itself a flop, or by its own valid bit. The scan ports carry the stream ports' budget in
+functional mode, where they are idle.
+
+Stage slack
+-----------
+
+The log2 and exp2 pipelines are cut into stages of equal depth, and
+``final_stage_slack.rpt`` gives the worst setup slack at each stage boundary at the slow
+corner. In the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline
+     - Stage
+     - Endpoints
+     - Slack (ps)
+   * - exp2
+     - 1
+     - 150
+     - 37.7
+   * - exp2
+     - 2
+     - 98
+     - 51.8
+   * - exp2
+     - 3
+     - 44
+     - 47.7
+   * - exp2
+     - 4
+     - 134
+     - 39.7
+   * - exp2
+     - 5
+     - 62
+     - 33.1
+   * - log2
+     - 3
+     - 408
+     - 44.6
+   * - log2
+     - 4
+     - 272
+     - 67.2
+   * - log2
+     - 5
+     - 212
+     - 27.4
+
+The spread is 39.7 ps, within the 60 ps of the specification. The log2 units hold
+stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
+
+Scan
+----
+
+Eight chains of 1,016 or 1,017 flops run from ``scan_in[k]`` to ``scan_out[k]`` in shift
+mode (``scan_en`` and ``test_mode`` high, both clocks from the tester in phase at up to
+100 MHz). Every flop of the netlist is on a chain. One chain passes from ``reg_clk``'s
+flops to ``pix_clk``'s through a lockup latch. The chains are stitched after the clock
+tree, leaf by leaf, and the order is in ``build/gmc/reports/scan_chains.txt``. Some
+chains invert, so a tester pattern must come from the netlist. ``make check-scan``
+flushes a pattern through every chain of ``final.v``.
 
 Macros
 ------
@@ -138,24 +308,27 @@ boundary.
      - 3 mW each
 
 The macros ship a typical Liberty view only. The constraints derate their delays by 10%
-and grow their setup checks by the same share at both corners, so every timing figure on a
-path through a macro is an estimate. The power figures are the requirements' estimates
-for IR analysis. The macros have no power model of their own.
+and grow their setup checks by the same share at both corners. What rests on that view
+is an estimate: every slack on a path into or out of a macro (the accumulator's
+read-modify-write loop, the line buffers' read data), the macros' share of the Liberty
+views of the block, and the macros' power. The macros have no power model of their own,
+so the power and IR figures use the requirements' figures in the table.
 
 Power
 -----
 
-The supply pins are VDD and VSS straps of 1.6 um on M9, alternating across the block.
-Inside, M8 straps and the M1 and M2 followpins carry the supply to the cells, and via
-stacks carry it to the macros' M4 pins. Signals and clocks route on M2 to M7 inside the
-block, so M8 and M9 over it carry only its grid. The parent grid should meet every M9
-strap.
+The sign-off's power check runs the testbench's workload on the final netlist at TT. In
+the release run the block drew 44.6 mW, of which 28.0 mW are the macros' estimates and
+16.6 mW the cells (9.1 mW sequential, 4.7 mW combinational, 2.8 mW clock). The static IR
+drop was 0.86% of 0.70 V (6.0 mV) on VDD and 0.84% (5.9 mV) on VSS, with the M9 straps as
+ideal sources, against a budget of 2% a rail.
 
-The static IR budget is 2% a rail. The block's grid gives the cells 1.5% of 0.70 V and
-leaves the rest to the macros' stacks and the parent grid. The drop of the parent grid
-to the M9 straps adds to the block's, so its share must be agreed between the levels.
-The strap pitch comes from estimated power (see the specification's power grid section),
-and only the sign-off IR check of the routed layout will confirm it.
+Inside, M8 straps and the M1 and M2 followpins carry the supply to the cells, and via
+stacks carry it to the macros' M4 pins. Signals and clocks route on M2 to M7, so M8 and
+M9 over the block carry only its grid. The parent grid should meet every M9 strap. The
+block's own drop comes on top of the parent grid's drop to the straps, so the parent
+has at least 1.1% of 0.70 V left within the 2% budget. The grid is derived at 0.63 V with
+the workload power in the specification's power grid section.
 
 ISP sequencer
 -------------
@@ -169,8 +342,7 @@ of ``0x100`` plus the pass number.
 2. **Encode** (``CTRL = 0x102``). Send the frame again and take the map from
    ``map_out``, ``HEIGHT/4`` rows of ``ceil(WIDTH/32)`` beats. ``map_out_tready`` may drop
    at any time. Before the frame's last pixel this stalls the pixel inputs, and after it
-   only the map beats wait. Every map beat of the pass must be taken before the next
-   ``START``, because a new pass does not empty the map-out FIFO.
+   only the map beats wait.
 3. **Verify** (``CTRL = 0x103``). ``MAP_MIN`` and ``MAP_MAX`` must hold the metadata of
    the map. They still hold the measured values unless software has written others. Send
    the map on ``map_in`` in row order, row 0 first, with ``map_in_tlast`` on the last beat
@@ -178,6 +350,14 @@ of ``0x100`` plus the pass number.
 
 Encode and verify passes open their ports 33 ``pix_clk`` cycles later than a measure
 pass, because the divider runs first. A beat offered earlier simply waits.
+
+Start of a pass and the map-out FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every map beat of an encode pass must be taken from ``map_out`` before the next
+``START``. A new pass does not empty the map-out FIFO or clear its pointers, so beats
+left in it would leave in the next encode pass, ahead of its own map. A reset of the
+pixel side (``pix_rst_n``) does empty it.
 
 Frame done
 ~~~~~~~~~~
@@ -217,6 +397,6 @@ The map source must not wait for pixel progress. The block takes the first three
 rows before it needs any, and then one more row each time the pixel lines have moved past
 the oldest one. A pixel line waits until the map rows that it needs are in, however late
 the map is, and the frame's last pixel beat is accepted only after the whole map. Each
-pixel port takes up to two beats ahead into its buffer while it waits. A source that holds map
-rows back until pixels are accepted therefore stops both streams for good.
+pixel port takes up to two beats ahead into its buffer while it waits. A source that holds
+map rows back until pixels are accepted therefore stops both streams for good.
 ``map_in_tready`` is high only during a verify pass while a line buffer is free.

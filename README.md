@@ -4,42 +4,45 @@ gmc is the gain-map composer of a phone camera ISP. For each still photo it read
 HDR and SDR renders of the scene and writes the 8-bit gain map that is stored beside
 the SDR image. Software runs three passes over the photo (measure, encode, verify), each
 at two pixels per cycle, on a 1.06 GHz pixel clock. The block is one flat ASAP7 design
-of about 44,600 standard cells around five single-port SRAMs.
+of about 44,800 standard cells around five single-port SRAMs.
 
 ![routed layout](doc/layout.png)
 
 ## Status
 
-The block is **signed off**: the sign-off command's last full run
-(`signoff run signoff/gmc.toml -j 8 --record`, 20 minutes, on commit c051939 and the
-layout that it builds) ended SIGNOFF PASS with 29 checks passed and none open, and
-`make -k checks` passed every target that the command does not measure. The outline is
-the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um, 23,097.6 um2).
-The RTL changed once after the freeze, at commit 7ebbf89, for two cases of a second
-review of the plan (see `doc/design_review.rst` and `runs/second_review.rst`), and fits
-the same outline. Later commits change documents only. The figures
-below come from that run and from `make -k checks` on the same layout. `make signoff`
-was also run in one call from a clean clone of commit ee121af (about 25 minutes at 8
-threads): it rebuilt the layout, ended SIGNOFF PASS with every figure within 2% of
-`runs/signoff.csv`, and every own check passed.
+This is **release 1.0**, and the block is **signed off**. The figures below come from
+the full sign-off of commit 23d113c (`signoff run signoff/gmc.toml -j 8 --record`, 21
+minutes), which ended SIGNOFF PASS with 29 checks passed and none open, and from
+`make -k checks` on the same layout, which passed every target that the command does not
+measure. Later commits change documents only. The release notes
+(`doc/release_notes.rst`) list what the release holds and every known weakness, and
+`runs/closure_frozen_outline.rst` has the figures before and after the last changes.
+`signoff/pending` is empty.
+
+The outline is the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um,
+23,097.6 um2), and the locked limits hold it as a goal. The RTL changed twice after the
+freeze, each time for a report: at commit 7ebbf89 for two cases of a second review of the
+plan, and at commit 40bd8b1 to put the reset bypass behind one kit cell a domain. Both
+fit the same outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup (func, SS) | 943 ps | +56.4 ps, no failing endpoint | sign-off `slack` |
-| Hold (all modes, FF and SS) | met | +11.2 ps worst | sign-off `slack` |
+| Pixel clock, setup (func, SS) | 943 ps | +32.3 ps, no failing endpoint | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +12.9 ps worst | sign-off `slack` |
 | Throughput | at least 1.98 pixels a cycle | 1.9978 | bench `+test=workload` |
 | Latency, input register to accumulator | at most 12 cycles | 8 cycles (assertion `gain_latency`) | bench, every run |
-| Cells | about 48,000 planned (limit 96,000) | 44,575 after synthesis, 46,207 in the reference netlist | `make synth`, sign-off `size` |
-| Outline | 1.6:1 at 54% starting utilization | die 192.24 x 120.15 um, 1.600, 54.07% | `make check-utilization` |
+| Cells | about 48,000 planned (limit 96,000) | 44,844 after synthesis, 46,661 in the reference netlist | `make synth`, sign-off `size` |
+| Outline | die 23,097.0 to 23,098.5 um2 (locked goal), 1.6:1 at 54% starting utilization | die 192.24 x 120.15 um, 1.600, 54.15% | sign-off `goals`, `make check-utilization` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | sign-off `routing` |
-| SLVT share | at most 28% of cells | 1.56% | `make check-vt` |
-| pix_clk insertion, skew | at most 350 ps, 80 ps | 285.6 / 20.7 ps (SS), 174.9 / 15.0 ps (FF) | `make check-clock` |
-| Static IR drop | 2% per rail | 0.69% (4.8 mV) at 44.9 mW, macro power estimated | sign-off `power`, `ir` |
-| Stage balance after routing | within 60 ps | 26.7 ps | `make check-stages` |
+| SLVT share | at most 28% of cells | 1.96% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 291.5 / 30.2 ps (SS), 181.9 / 24.1 ps (FF) | `make check-clock` |
+| Static IR drop | 2% per rail | 0.86% (6.0 mV) at 44.6 mW, macro power estimated | sign-off `power`, `ir` |
+| Stage balance after routing | within 60 ps | 39.7 ps | `make check-stages` |
 | Enable and constant fanout | at most 24 flops | 24, met | `make check-fanout` |
-| Scan | 8 chains within one flop | 8 chains of 1,016 to 1,017, flush passes | `make check-scan` |
+| Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017, every flop on a chain, flush passes | `make check-scan` |
 | Four-state reset | no control output unknown | met, both release orders | `make check-xreset` |
-| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.2% branches; 27 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
+| Hand-off constraints | readable outside this machine | both modes read back clean, setup within 0.12 ps of the flow | `make check-sdc` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.6% branches; 27 of 30 (18 of 20 control) | sign-off `bench`, `coverage`, `mutants` |
 | Planted faults | each caught | 6 of 6 | sign-off `faults` |
 | Equivalence, gate simulation, crossings, LVS | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | sign-off `drc` |
@@ -62,7 +65,7 @@ sign-off command `signoff`. The ASAP7 platform is read from `$FLOW_HOME`.
 | `.ci/run` | the test command: everything CI runs (`make ci`) |
 | `make synth` | synthesis to `build/gmc/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
-| `make handoff` | clock trees, routing, ECO, fill, GDS, LEF, netlist, SPEF and Liberty |
+| `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
 | `make equivalence` | the placed netlist against the RTL |
 | `make bench` | the testbench, mutants and coverage through `signoff` |
 | `make signoff` | the whole flow, the sign-off command and the own checks |
@@ -71,8 +74,8 @@ sign-off command `signoff`. The ASAP7 platform is read from `$FLOW_HOME`.
 
 `build/` is a scratch folder and is not committed. The hand-off views land in
 `build/gmc/` (`final.gds`, `final.lef`, `final.v`, `final_slow.lib`, `final_fast.lib`,
-`final_slow.spef`, `final_fast.spef`), with the constraints in `constraints/` and the
-per-stage slack report in `build/gmc/checks/stage_balance.txt`.
+`final_slow.spef`, `final_fast.spef`, `final_func.sdc`, `final_shift.sdc`,
+`final_stage_slack.rpt`, `final_port_slack.rpt`). `doc/integration.rst` describes them.
 
 ## Repository
 
