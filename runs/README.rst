@@ -107,3 +107,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4
      - ``closure_frozen_outline.rst``
+   * - release run, make signoff from a clean checkout
+     - 1ee862c (tag v1.0, RTL 40bd8b1)
+     - GDS, sign-off PASS
+     - +32.3
+     - 0
+     - +12.9
+     - none
+     - 0 judged
+     - 7,283.4
+     - ``release.rst``

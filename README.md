@@ -10,11 +10,13 @@ of about 44,800 standard cells around five single-port SRAMs.
 
 ## Status
 
-This is **release 1.0**, and the block is **signed off**. The figures below come from
-the full sign-off of commit 23d113c (`signoff run signoff/gmc.toml -j 8 --record`, 21
-minutes), which ended SIGNOFF PASS with 29 checks passed and none open, and from
-`make -k checks` on the same layout, which passed every target that the command does not
-measure. Later commits change documents only. The release notes
+This is **release 1.0**, at commit 1ee862c (tag `v1.0`), and the block is **signed
+off**. The figures below come from `make signoff THREADS=8` run in one call on a clean
+checkout of that commit (`runs/release.rst`, 26 minutes): it rebuilt every view, the
+sign-off command ended SIGNOFF PASS with 30 checks passed and none open (the lock,
+goals and record checks among them), and every target of `make -k checks` passed. The
+layout is the one of the recorded sign-off of commit 23d113c, file for file. Later
+commits change documents only. The release notes
 (`doc/release_notes.rst`) list what the release holds and every known weakness, and
 `runs/closure_frozen_outline.rst` has the figures before and after the last changes.
 `signoff/pending` is empty.
