@@ -1,6 +1,24 @@
 # gmc block build
 
-BUILD := build/gmc
+# Speed grades: gmc (1.06 GHz, release 1.0) and gmc_fast (1.15 GHz), the same RTL in
+# the same outline. Each has its sign-off configuration signoff/GRADE.toml, which sets
+# the pixel clock period for synthesis, layout and sign-off, and a build folder of
+# its own: make GRADE=gmc_fast ...
+GRADES := gmc gmc_fast
+GRADE ?= gmc
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
+endif
+CONFIG := signoff/$(GRADE).toml
+BUILD := build/$(GRADE)
+PIX_CLK_PERIOD := $(shell python3 scripts/grade_period.py $(CONFIG))
+ifeq ($(PIX_CLK_PERIOD),)
+$(error $(CONFIG) gives no pixel clock period)
+endif
+export PIX_CLK_PERIOD
+GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD)
+PICTURE_gmc := doc/layout.png
+PICTURE_gmc_fast := doc/layout_fast.png
 .DEFAULT_GOAL := all
 LANES ?= 2
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,31 +50,31 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS))
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
-	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/pdn.sum: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) FORCE
-	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
-	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 # RTL checks at every lane count
 rtl-lint:
@@ -119,7 +137,7 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/draw_final.tcl
 
 # The committed picture is cut to 64 colours to keep it small.
 picture: $(BUILD)/final.png
-	convert $(BUILD)/final.png -alpha off -colors 64 PNG8:doc/layout.png
+	convert $(BUILD)/final.png -alpha off -colors 64 PNG8:$(PICTURE_$(GRADE))
 
 # Constraints of each mode with the names and reference pins of the final layout
 MODES := func shift
@@ -161,10 +179,10 @@ equivalence: $(BUILD)/place.odb
 
 # Sign-off
 bench:
-	signoff run signoff/gmc.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
 
 early: $(BUILD)/place.def
-	signoff run signoff/gmc.toml --early $(BUILD)/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place.def
 
 floorplan-check: $(BUILD)/place.odb
 	@script=$$(ls scripts/check_floorplan.* 2> /dev/null | head -1); \
@@ -232,7 +250,7 @@ check-xreset:
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
 
 signoff: $(HANDOFF) $(BUILD)/copies.v
-	signoff run signoff/gmc.toml -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) -k checks
 
 ci: model-test bench place equivalence early floorplan-check
@@ -255,6 +273,6 @@ model:
 	diff -r -x README.rst build/model-check/cases tests/cases
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench build/model-check
+	rm -rf $(BUILD) build/signoff-bench-$(GRADE) build/model-check
 
 FORCE:

@@ -1,8 +1,14 @@
 # gmc functional mode (times in ps, loads in fF)
 
 # pixel clock
-create_clock -name pix_clk -period 943 [get_ports pix_clk]
-set_clock_uncertainty -setup 28.3 [get_clocks pix_clk]
+# Its period is the speed grade's, in ps: PIX_CLK_PERIOD, which each grade's sign-off
+# configuration sets for its func mode and the build reads from there (943 for the
+# 1.06 GHz grade, 870 for the 1.15 GHz one). Without it this file stops. The setup
+# uncertainty is 3% of the period, to 0.1 ps.
+set pix_clk_period $::env(PIX_CLK_PERIOD)
+set pix_clk_setup_uncertainty [format %.1f [expr {0.03 * $pix_clk_period}]]
+create_clock -name pix_clk -period $pix_clk_period [get_ports pix_clk]
+set_clock_uncertainty -setup $pix_clk_setup_uncertainty [get_clocks pix_clk]
 set_clock_uncertainty -hold 8 [get_clocks pix_clk]
 
 # register clock
@@ -74,7 +80,7 @@ set_output_delay {*}$register_outside -min 0 $cfg_out
 
 # Each reset pin is asynchronous and feeds only the first stage of its own
 # synchronizer. That path is bounded by one period of its clock and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 set_max_delay 3759 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
@@ -83,7 +89,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # its data is held for at least two periods of the receiving clock before it is taken.
 # Each direction is bounded by one receiving period, so data always settles a period
 # ahead of its qualified load, and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks pix_clk]
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_max_delay 3759 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,18 @@
+# gmc_fast, the 1.15 GHz grade of the same block in the same outline
+include = ["signoff/gmc_fast.limits.toml", "signoff/gmc_block.toml"]
+
+[files]
+synth = "build/gmc_fast/copies.v"
+def = "build/gmc_fast/final.def"
+gds = "build/gmc_fast/final.gds"
+
+# The pixel clock's period in ps is set here alone: the func constraints read it, and
+# the build reads it from this file for synthesis and layout.
+[[mode]]
+name = "func"
+sdc = ["constraints/gmc_func.sdc"]
+vars = { PIX_CLK_PERIOD = "870" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmc_shift.sdc"]
