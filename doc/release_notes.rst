@@ -3,7 +3,7 @@ Release notes: gmc 1.0
 
 gmc 1.0 is the first release of the gain-map composer for the ISP: a flat ASAP7 block
 at a 943 ps pixel clock, about 45,000 cells around five single-port SRAMs, in a die of
-192.24 x 120.15 um. The release commit is 1ee862c, tagged ``v1.0``. Its figures come
+192.24 x 120.15 um. The release is commit 1ee862c; the repository has no tag for it. Its figures come
 from ``make signoff`` on a clean checkout of that commit (run record
 ``runs/release.rst``), which rebuilt every view from the committed files and ended
 SIGNOFF PASS.

@@ -108,7 +108,7 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 7,283.4
      - ``closure_frozen_outline.rst``
    * - release run, make signoff from a clean checkout
-     - 1ee862c (tag v1.0, RTL 40bd8b1)
+     - 1ee862c (RTL 40bd8b1)
      - GDS, sign-off PASS
      - +32.3
      - 0

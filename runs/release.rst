@@ -1,7 +1,7 @@
 Release run
 ===========
 
-The release commit 1ee862c (tag ``v1.0``) was cloned into a folder beside the locked
+The release commit 1ee862c was cloned into a folder beside the locked
 limits, with ``build/`` a link to an empty folder, and built in one call:
 
 .. code-block:: text

@@ -10,7 +10,7 @@ of about 44,800 standard cells around five single-port SRAMs.
 
 ## Status
 
-This is **release 1.0**, at commit 1ee862c (tag `v1.0`), and the block is **signed
+This is **release 1.0**, at commit 1ee862c, and the block is **signed
 off**. The figures below come from `make signoff THREADS=8` run in one call on a clean
 checkout of that commit (`runs/release.rst`, 26 minutes): it rebuilt every view, the
 sign-off command ended SIGNOFF PASS with 30 checks passed and none open (the lock,
