@@ -34,6 +34,12 @@ RULES = [
     ("luma", r"", r"u_luma_"),
     ("compare", r"", r"u_compare\."),
     ("input control", r"", r"u_input\."),
+    ("register port", r"^cfg_", r""),
+    ("accumulator", r"", r"u_accum\."),
+    ("minimum and maximum", r"", r"u_minmax\."),
+    ("dequantizer", r"", r"u_dequant\."),
+    ("divider", r"", r"u_divider\."),
+    ("gain", r"", r"u_gain\."),
 ]
 
 

@@ -16,3 +16,8 @@ vars = { PIX_CLK_PERIOD = "870" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/gmc_shift.sdc"]
+
+# The workload runs the bench at this grade's period; the bench takes the first
+# +period_ns it is given, and the power check fails if it differs from the func mode's.
+[power]
+workload = "test=workload +period_ns=0.870"
