@@ -58,6 +58,8 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -3 eqcheck.log; exit $$status
 
-# Simulator command lines for the own checks: $(call scan_flush,SCRIPT), $(call xreset,SCRIPT)
+# Simulator command lines for the own checks: $(call scan_flush,SCRIPT), $(call xreset,SCRIPT),
+# $(call bench_period,SCRIPT); the bench's own time unit is given where a file sets none
 scan_flush = SIM="poppy sim -nospecify --seed 1" $(1)
 xreset = SIM="poppy sim --seed 1" $(1)
+bench_period = SIM="poppy sim --seed 1 --timescale 1ns/1ps" $(1)
