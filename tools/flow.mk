@@ -42,7 +42,8 @@ layout_netlist = STAGE_DB=$(1) NETLIST_OUT=$(2) \
 # The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level below. The scan outputs are left out of
 # the reference as they are of the netlist.
-EQ_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*)) \
+# Every threshold flavour: the final netlist of the 1.06 GHz grade has RVT cells.
+EQ_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 comma := ,
 empty :=
