@@ -33,8 +33,8 @@ LAYOUT_STAGES := floorplan pdn place cts route eco balance
 FLOW_COMMON := flow/settings.tcl
 CORNERS := slow fast
 
-.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence \
-        bench early floorplan-check model-test checks ci signoff model tables cases clean FORCE
+.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence equivalence-final \
+        bench early floorplan-check model-test checks ci ci-layout signoff model tables cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -177,6 +177,11 @@ equivalence: $(BUILD)/place.odb
 	$(call layout_netlist,$(BUILD)/place.odb,$(BUILD)/place.v)
 	$(call equivalence,$(BUILD)/place.v,$(BUILD)/equivalence,$(LANES),$(RTL_FILES))
 
+# The same proof on the final netlist, after the repairs of the tree, routing and ECO
+equivalence-final: $(BUILD)/final.odb
+	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
+	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES))
+
 # Sign-off
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
@@ -195,7 +200,8 @@ floorplan-check: $(BUILD)/place.odb
 # The project's own measurements on the final layout
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
-CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc
+CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc \
+  check-bench-period
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
@@ -242,6 +248,13 @@ check-scan: $(BUILD)/final.v
 	NETLIST=$(abspath $(BUILD)/final.v) $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1; \
 	  status=$$?; tail -12 $(BUILD)/checks/scan_flush.txt; exit $$status
 
+# Every bench run at the grade's pixel clock period (the sign-off runs them at 943 ps)
+check-bench-period:
+	@mkdir -p $(BUILD)/checks
+	OUT=$(abspath $(BUILD)/checks/bench_period) PERIOD_NS=$$(python3 -c 'print($(PIX_CLK_PERIOD) / 1000)') \
+	  $(call bench_period,scripts/bench_period/run.sh) > $(BUILD)/checks/bench_period.txt 2>&1; \
+	  status=$$?; grep "^bench_period:" $(BUILD)/checks/bench_period.txt | tail -1; exit $$status
+
 check-xreset:
 	@mkdir -p $(BUILD)/checks
 	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
@@ -253,7 +266,10 @@ signoff: $(HANDOFF) $(BUILD)/copies.v
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) -k checks
 
-ci: model-test bench place equivalence early floorplan-check
+ci: model-test bench ci-layout
+
+# The layout part of CI, which .ci/run repeats for the faster grade
+ci-layout: place equivalence early floorplan-check
 
 # Reference model: the tables and the test cases it makes must equal the committed ones
 tables:
