@@ -245,7 +245,8 @@ check-sdc: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/final.v 
 
 check-scan: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
-	NETLIST=$(abspath $(BUILD)/final.v) $(call scan_flush,scripts/scan_flush/run.sh) > $(BUILD)/checks/scan_flush.txt 2>&1; \
+	OUT=$(abspath $(BUILD)/checks/scan_flush) NETLIST=$(abspath $(BUILD)/final.v) $(call scan_flush,scripts/scan_flush/run.sh) \
+	  > $(BUILD)/checks/scan_flush.txt 2>&1; \
 	  status=$$?; tail -12 $(BUILD)/checks/scan_flush.txt; exit $$status
 
 # Every bench run at the grade's pixel clock period (the sign-off runs them at 943 ps)
@@ -257,7 +258,8 @@ check-bench-period:
 
 check-xreset:
 	@mkdir -p $(BUILD)/checks
-	$(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
+	OUT=$(abspath $(BUILD)/checks/xreset) $(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; \
+	  status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
