@@ -7,14 +7,42 @@ with the memory fabric on the east and is programmed from the north. These notes
 what the ISP integrator needs at the boundary of the signed-off layout. The ports,
 registers and reset behaviour are specified in the interface description, and the
 arithmetic, pipeline and floorplan in the specification. Every figure below names the
-run that made it. "The release run" is ``make signoff`` on a clean checkout of the
-release commit (see the release notes), and its record is ``runs/release.rst``.
+run that made it. "The release run" is ``make signoff`` for each grade on one clean
+checkout of the release commit of 1.1 (see its release notes), and its record is
+``runs/release_1_1.rst``.
+
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL in the same outline, with
+the same pins, the same grid and the same port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``pix_clk``
+     - Released in
+     - Build and views
+   * - ``gmc``
+     - 943 ps (1.06 GHz)
+     - 1.0, unchanged in 1.1
+     - ``make handoff``, in ``build/gmc/``
+   * - ``gmc_fast``
+     - 870 ps (1.15 GHz)
+     - 1.1
+     - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
+
+Either grade drops into the same place in the ISP. They differ in their netlists (the
+faster one uses more SLVT cells and no RVT ones), in their timing views and in their
+power. Where the grades differ, the figures of both are given below.
 
 Views
 -----
 
-``make handoff`` builds every view from the committed files into ``build/gmc/``. Each
-view comes from the final database, after fill.
+``make handoff GRADE=...`` builds every view of a grade from the committed files into
+``build/GRADE/``. Each view comes from the final database, after fill. The file names
+are the same for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +79,8 @@ view comes from the final database, after fill.
      - worst setup and hold slack at each interface, both modes at both corners
 
 Each target is a file of the Makefile, so ``make build/gmc/final_func.sdc`` builds one
-view and what it needs. The constraints in ``constraints/`` are the source of the SDC
+view and what it needs (``make GRADE=gmc_fast build/gmc_fast/final_func.sdc`` for the
+faster grade). The constraints in ``constraints/`` are the source of the SDC
 views. They read the sign-off installation's procedure for the mean clock arrival,
 which an integrator does not have, so the views are the ones to use.
 
@@ -68,7 +97,9 @@ The LEF has its signal pins on the layers below, on the routing tracks of their 
 0.024 um wide and 0.084 um deep (0.032 um wide and 0.07 um deep on M6). The supply pins are VDD and VSS straps
 of 1.6 um on M9 that run the full height of the core, 29 of each net, alternating at a
 pitch of 3.24 um (6.48 um between straps of one net). ``pix_clk`` and ``reg_clk`` are
-marked ``USE CLOCK``.
+marked ``USE CLOCK``. The two grades' LEF files are the same line for line except
+that the 1.06 GHz grade's also lists the RVT implant layers over the outline as
+obstructions, since only its netlist has RVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +139,10 @@ then follow the tree at whatever corner and parasitics the reader loads.
 ``make check-sdc`` reads each view back in OpenSTA, in a session of its own, with the
 final netlist, the kit's slow libraries and the slow SPEF. It fails on any warning while
 reading, such as a name that matches nothing, and holds the functional setup slack to
-within 1 ps of the flow's own final timing. In the release run both views loaded with no
-unmatched object, and the functional setup slack read back was 27.4 ps against the
-flow's 27.3 ps.
+within 1 ps of the flow's own final timing. In the release run both views of each grade
+loaded with no unmatched object, and the functional setup slack read back was 27.4 ps
+against the flow's 27.3 ps for ``gmc`` and 23.7 ps against 23.6 ps for ``gmc_fast``. The
+views of a grade carry its own period and setup uncertainty.
 
 Different timers treat a ``-reference_pin`` on an output port differently. On the same
 views, the router's timer and OpenSTA agree on input ports and on setup, but OpenSTA
@@ -129,7 +161,7 @@ Clocks and resets
      - Edge
      - Notes
    * - ``pix_clk``
-     - 943 ps (1.06 GHz)
+     - 943 ps (1.06 GHz) in ``gmc``, 870 ps (1.15 GHz) in ``gmc_fast``
      - south-west corner
      - from the ISP's clock spine
    * - ``reg_clk``
@@ -147,9 +179,11 @@ Clocks and resets
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Inside the block,
 ``pix_clk`` reaches its registers 291.5 ps after the pin at the slow corner with 30.2 ps
-of skew, and 181.9 ps after it with 24.1 ps of skew at the fast corner (``make
-check-clock`` in the release run). The parent's clock tree must allow for that
-insertion delay.
+of skew, and 181.9 ps after it with 24.1 ps of skew at the fast corner in ``gmc``; in
+``gmc_fast`` the figures are 292.3 ps and 24.9 ps at the slow corner, 182.1 ps and
+19.0 ps at the fast one (``make check-clock`` for each grade in the release run). The
+parent's clock tree must allow for that insertion delay, which is within 1 ps the same
+for both grades.
 
 The block synchronizes each reset on its own clock at both edges, so the resets can be
 driven from any source. Both clocks must run while a reset is low. The two resets can
@@ -174,48 +208,69 @@ release run: setup at the slow corner, hold at the fast corner.
    * - Interface
      - Edge and layer
      - Budget in and out
-     - Setup slack, SS (ps)
-     - Hold slack, FF (ps)
+     - ``gmc`` setup, SS (ps)
+     - ``gmc`` hold, FF (ps)
+     - ``gmc_fast`` setup, SS (ps)
+     - ``gmc_fast`` hold, FF (ps)
    * - HDR and SDR inputs
      - west, M4
-     - 380 ps of 943 ps
+     - 380 ps
      - 81.9
      - 17.3
+     - 110.9
+     - 18.8
    * - HDR and SDR ready outputs
      - west, M4
-     - 380 ps of 943 ps
+     - 380 ps
      - 211.3
      - 60.4
+     - 174.3
+     - 56.7
    * - ``map_out``, ``map_in`` inputs
      - east, M6
-     - 470 ps of 943 ps
+     - 470 ps
      - 36.4
      - 24.8
+     - 29.5
+     - 22.9
    * - ``map_out``, ``map_in`` outputs
      - east, M6
-     - 470 ps of 943 ps
+     - 470 ps
      - 144.7
      - 52.6
+     - 113.7
+     - 44.9
    * - register port inputs
      - north, M5
      - 1.7 ns of 3.759 ns
      - 1,425.1
      - 16.2
+     - 1,397.5
+     - 17.5
    * - register port outputs
      - north, M5
      - 1.7 ns of 3.759 ns
      - 1,651.8
+     - 48.7
+     - 1,646.6
      - 48.7
    * - ``scan_in``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
      - 7,282.5
      - 40.7
+     - 7,269.9
+     - 29.3
    * - ``scan_out``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
      - 7,467.9
      - 62.9
+     - 7,467.0
+     - 48.5
+
+The stream and map budgets are absolute, so they take a larger share of the faster
+period: 380 ps of 943 or 870 ps, and 470 ps of 943 or 870 ps.
 
 Every stream output comes from flops, gated only by the reset synchronizer's port gate,
 itself a flop, or by its own valid bit. The scan ports carry the stream ports' budget in
@@ -234,41 +289,51 @@ corner. In the release run:
    * - Pipeline
      - Stage
      - Endpoints
-     - Slack (ps)
+     - ``gmc`` slack (ps)
+     - ``gmc_fast`` slack (ps)
    * - exp2
      - 1
      - 150
      - 37.7
+     - 80.0
    * - exp2
      - 2
      - 98
      - 51.8
+     - 79.6
    * - exp2
      - 3
      - 44
      - 47.7
+     - 67.2
    * - exp2
      - 4
      - 134
      - 39.7
+     - 81.6
    * - exp2
      - 5
      - 62
      - 33.1
+     - 56.1
    * - log2
      - 3
      - 408
      - 44.6
+     - 56.3
    * - log2
      - 4
      - 272
      - 67.2
+     - 93.4
    * - log2
      - 5
      - 212
      - 27.4
+     - 43.5
 
-The spread is 39.7 ps, within the 60 ps of the specification. The log2 units hold
+The spread is 39.7 ps in ``gmc`` and 49.8 ps in ``gmc_fast``, within the 60 ps of the
+specification. The log2 units hold
 stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
 
 Scan
@@ -278,7 +343,8 @@ Eight chains of 1,016 or 1,017 flops run from ``scan_in[k]`` to ``scan_out[k]`` 
 mode (``scan_en`` and ``test_mode`` high, both clocks from the tester in phase at up to
 100 MHz). Every flop of the netlist is on a chain. One chain passes from ``reg_clk``'s
 flops to ``pix_clk``'s through a lockup latch. The chains are stitched after the clock
-tree, leaf by leaf, and the order is in ``build/gmc/reports/scan_chains.txt``. Some
+tree, leaf by leaf, and the order is in ``build/GRADE/reports/scan_chains.txt``; the
+two grades' chains have the same lengths but not the same order. Some
 chains invert, so a tester pattern must come from the netlist. ``make check-scan``
 flushes a pattern through every chain of ``final.v``.
 
@@ -300,12 +366,12 @@ boundary.
      - 2
      - 16.72 x 84.0
      - accumulator banks
-     - 5 mW each
+     - 5 mW each (5.42 mW in ``gmc_fast``)
    * - ``fakeram_256x64``
      - 3
      - 16.72 x 42.0
      - map line buffers
-     - 3 mW each
+     - 3 mW each (3.25 mW in ``gmc_fast``)
 
 The macros ship a typical Liberty view only. The constraints derate their delays by 10%
 and grow their setup checks by the same share at both corners. What rests on that view
@@ -317,17 +383,44 @@ so the power and IR figures use the requirements' figures in the table.
 Power
 -----
 
-The sign-off's power check runs the testbench's workload on the final netlist at TT. In
-the release run the block drew 44.6 mW, of which 28.0 mW are the macros' estimates and
-16.6 mW the cells (9.1 mW sequential, 4.7 mW combinational, 2.8 mW clock). The static IR
-drop was 0.86% of 0.70 V (6.0 mV) on VDD and 0.84% (5.9 mV) on VSS, with the M9 straps as
-ideal sources, against a budget of 2% a rail.
+The sign-off's power check runs the testbench's workload on the final netlist at TT, at
+the grade's pixel clock period. In the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gmc`` (943 ps)
+     - ``gmc_fast`` (870 ps)
+   * - total
+     - 44.6 mW
+     - 48.4 mW
+   * - macros (estimates)
+     - 28.0 mW
+     - 30.3 mW
+   * - cells: sequential, combinational, clock
+     - 16.6 mW: 9.1, 4.7, 2.8
+     - 18.1 mW: 9.9, 5.1, 3.0
+   * - of which leakage
+     - 0.71 mW
+     - 0.73 mW
+   * - energy of the workload run
+     - 1,119 nJ over 25.1 us
+     - 1,126 nJ over 23.3 us
+   * - static IR drop, VDD / VSS
+     - 0.86% / 0.84% (6.0 mV)
+     - 0.68% / 0.98% (6.8 mV)
+
+The drop is a share of 0.70 V, with the M9 straps as ideal sources, against a budget
+of 2% a rail. The macros' power is the specification's 5 and 3 mW at 1.06 GHz, scaled
+by the clock for the faster grade (5.42 and 3.25 mW). The faster grade does the same work
+for about the same energy (0.6% more) in 7.3% less time, so its power is 8.5% higher.
 
 Inside, M8 straps and the M1 and M2 followpins carry the supply to the cells, and via
 stacks carry it to the macros' M4 pins. Signals and clocks route on M2 to M7, so M8 and
 M9 over the block carry only its grid. The parent grid should meet every M9 strap. The
 block's own drop comes on top of the parent grid's drop to the straps, so the parent
-has at least 1.1% of 0.70 V left within the 2% budget. The grid is derived at 0.63 V with
+has at least 1.1% (``gmc``) or 1.0% (``gmc_fast``) of 0.70 V left within the 2% budget. The grid is derived at 0.63 V with
 the workload power in the specification's power grid section.
 
 ISP sequencer
@@ -373,14 +466,14 @@ time.
      - Results complete on the pixel side
      - ``STATUS.DONE`` readable, at most
    * - measure
-     - 24 ``pix_clk`` cycles (22.6 ns)
-     - 24 ``pix_clk`` plus 4 ``reg_clk`` cycles (37.7 ns)
+     - 24 ``pix_clk`` cycles (22.6 ns; 20.9 ns in ``gmc_fast``)
+     - 24 ``pix_clk`` plus 4 ``reg_clk`` cycles (37.7 ns; 35.9 ns)
    * - encode
-     - 28 ``pix_clk`` cycles (26.4 ns)
-     - 28 ``pix_clk`` plus 4 ``reg_clk`` cycles (41.4 ns)
+     - 28 ``pix_clk`` cycles (26.4 ns; 24.4 ns)
+     - 28 ``pix_clk`` plus 4 ``reg_clk`` cycles (41.4 ns; 39.4 ns)
    * - verify
-     - 20 ``pix_clk`` cycles (18.9 ns)
-     - 20 ``pix_clk`` plus 4 ``reg_clk`` cycles (33.9 ns)
+     - 20 ``pix_clk`` cycles (18.9 ns; 17.4 ns)
+     - 20 ``pix_clk`` plus 4 ``reg_clk`` cycles (33.9 ns; 32.4 ns)
 
 The times are counted from the edge that accepts that last beat. The pixel-side count is
 exact. The register-side time is a window that covers every phase of the two clocks, so

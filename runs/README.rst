@@ -117,3 +117,43 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4
      - ``release.rst``
+   * - 1.0 layout timed at 870 ps (plan of the 1.15 GHz grade), no layout change
+     - 1ee862c layout, 230c11a scripts
+     - timing only
+     - -43.4
+     - -3,408.2
+     - +13.4
+     - 
+     - 
+     - 7,283.4
+     - ``fast_grade_plan.rst``
+   * - gmc_fast, first layout at 870 ps, first sign-off (power workload at 943 ps)
+     - 8fcfb31 flow (RTL 40bd8b1)
+     - GDS, sign-off FAIL (power, ir, record)
+     - +33.2
+     - 0
+     - +12.8
+     - none
+     - 0 judged
+     - 7,299.4
+     - ``fast_grade_closure.rst``
+   * - gmc_fast, same layout, sign-off recorded
+     - 03a167c
+     - GDS, sign-off PASS
+     - +33.2
+     - 0
+     - +12.8
+     - none
+     - 0 judged
+     - 7,299.4
+     - ``fast_grade_closure.rst``
+   * - gmc, same flow at 943 ps, sign-off (layout equal to 1.0's)
+     - 03a167c
+     - GDS, sign-off PASS
+     - +32.3
+     - 0
+     - +12.9
+     - none
+     - 0 judged
+     - 7,283.4
+     - ``fast_grade_closure.rst``

@@ -13,3 +13,17 @@ gmc,setup_slack_ns,0.032255
 gmc,synth_cells,46661
 gmc,timed_endpoints,33716
 gmc,wire_length_um,242489
+gmc_fast,bench_pixels_per_cycle,1.9978
+gmc_fast,cell_area_um2,7299.45
+gmc_fast,core_area_um2,21766.8
+gmc_fast,die_area_um2,23097.6
+gmc_fast,excepted_endpoints,4598
+gmc_fast,exceptions,14
+gmc_fast,hold_slack_ns,0.012797
+gmc_fast,max_delays_ns,14.629
+gmc_fast,period_ns,0.87
+gmc_fast,power_mw,48.3868
+gmc_fast,setup_slack_ns,0.033165
+gmc_fast,synth_cells,46380
+gmc_fast,timed_endpoints,33720
+gmc_fast,wire_length_um,238989
