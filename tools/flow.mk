@@ -19,7 +19,15 @@ synthesize = mkdir -p $(1) && \
   SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" \
   PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
-  || { tail -20 $(1)/synth.log; exit 1; }
+  || { tail -20 $(1)/synth.log; exit 1; }; \
+  $(call synth_read_clock,$(1)/synth.log)
+
+# gatesyn only warns (SDC-002) about a constraint that it can't apply, and would then
+# map without the pixel clock: every constraint must read, and FLOW-040 must name the
+# grade's period.
+synth_read_clock = ! grep "SDC-0" $(1) || { echo "synthesis: the constraints did not all apply"; exit 1; }; \
+  grep -q "FLOW-040.* the clock of $(PIX_CLK_PERIOD) ps " $(1) \
+  || { echo "synthesis: the netlist is not timed at $(PIX_CLK_PERIOD) ps"; exit 1; }
 
 # elaboration and lint of the RTL by the synthesis reader: $(call lint_rtl,FILES,LANES,MODELS)
 lint_rtl = gatesyn lint --top gmc --rules chip -G LANES=$(2) $(foreach model,$(3),--ours $(model)) $(1)
