@@ -5,8 +5,8 @@ gmc 1.1 adds a faster speed grade of the released block. ``gmc_fast`` is the RTL
 1.0 closed at a 870 ps pixel clock (1.15 GHz) in the same 192.24 x 120.15 um outline,
 with the same pins, grid and port budgets, so that it drops into the same place in the
 ISP. The 1.06 GHz grade ``gmc`` of release 1.0 stays as it was: the flow rebuilds its
-layout unchanged and it is signed off again. The release commit holds these notes; the
-repository has no tag for it, and the record of the release run names the commit. Its figures come from ``make signoff`` for each grade on
+layout unchanged and it is signed off again. The release is commit 4bd27a7; the
+repository has no tag for it. Its figures come from ``make signoff`` for each grade on
 one clean checkout of that commit (run record ``runs/release_1_1.rst``).
 
 Building either grade
@@ -148,6 +148,10 @@ What changed in the flow
   and ``make equivalence-final`` (the project's own equivalence run on the final
   netlist).
 - The README and the notes of 1.0 no longer claim a tag ``v1.0``; they name the commit.
+- After the release commit, the synthesis rule fails unless every constraint applied and
+  the grade's period was met: the synthesis tool only warns about a constraint that it
+  can't apply, and without ``PIX_CLK_PERIOD`` it mapped the block with no pixel clock.
+  No view changes with it.
 
 The 1.06 GHz grade
 ------------------
@@ -169,9 +173,10 @@ Nothing below fails a check, but each is a limit of what this release shows. Tho
 1.0 stand for both grades (see the release notes of 1.0, "Known weaknesses and open
 items"); these are new or changed:
 
-- The sign-off's RTL-to-netlist check notes, for both grades, that the 44 compare points
-  of ``u_encode.u_fifo.remaining_q`` (of 25,996 in 1.0) rest on 20,000 random cycles of
-  simulation, not on a proof. The project's own equivalence run does not prove them
+- The sign-off's RTL-to-netlist check notes, for both grades, that compare points of
+  ``u_encode.u_fifo.remaining_q`` (44 of 25,996 for ``gmc``, 42 of 25,999 for
+  ``gmc_fast`` in the release run) rest on 20,000 random cycles of simulation, not on a
+  proof. The project's own equivalence run does not prove them
   either as registers: it compares the placed netlist with the RTL at the block's 102
   outputs and the macros' pins, with registers free (mode replace), and passes with a
   certificate that its checker accepted, for both grades. That proves what
@@ -181,8 +186,9 @@ items"); these are new or changed:
   between the registers. The final netlists therefore rest on the sign-off's
   netlist-to-netlist check, which proves every register of the final netlist equal to
   the reference netlist written at the tree stage. The count of points left to
-  simulation moves from run to run: 44 in the release run of 1.0, 105 and 42 in the two
-  grades' sign-offs recorded for this release. Their next state holds a 20-bit product
+  simulation moves from run to run: 44 for ``gmc`` in the release runs of 1.0 and 1.1
+  (105 in another sign-off of the same layout), and 42 for ``gmc_fast`` in its recorded
+  sign-off and in the release run. Their next state holds a 20-bit product
   (a quarter of the height times the beats of a row), which the check's prover leaves
   open.
 - The faster grade has one build only: it was closed in its first run, and no second

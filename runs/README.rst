@@ -157,3 +157,23 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4
      - ``fast_grade_closure.rst``
+   * - release run of 1.1, make signoff for each grade from one clean checkout: gmc
+     - 4bd27a7
+     - GDS, sign-off PASS
+     - +32.3
+     - 0
+     - +12.9
+     - none
+     - 0 judged
+     - 7,283.4
+     - ``release_1_1.rst``
+   * - release run of 1.1: gmc_fast
+     - 4bd27a7
+     - GDS, sign-off PASS
+     - +33.2
+     - 0
+     - +12.8
+     - none
+     - 0 judged
+     - 7,299.4
+     - ``release_1_1.rst``

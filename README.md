@@ -13,13 +13,12 @@ The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one.
 
 ## Status
 
-This is **release 1.1** (the repository has no tags). Both grades are **signed off**:
-on the layouts built at commit 03a167c, `signoff run signoff/gmc.toml` and `signoff
-run signoff/gmc_fast.toml --record` ended SIGNOFF PASS with every check passed and none
-open (lock and goals among them), and every target of `make -k checks` passed for
-both (`runs/fast_grade_closure.rst`). Later commits leave both layouts unchanged. The
-release run, `make signoff` for each grade on one clean checkout, is recorded after the
-release commit. The release notes
+This is **release 1.1**, at commit 4bd27a7 (the repository has no tags). Both grades
+are **signed off**: `make signoff` and `make signoff GRADE=gmc_fast`, each in one call
+at `THREADS=8` on one clean checkout of that commit, ended SIGNOFF PASS with 30 checks
+passed and none open (lock, goals and record among them), and every target of `make -k
+checks` passed (`runs/release_1_1.rst`). Later commits change documents and tool notes,
+and add a guard to the synthesis rule; no view changes. The release notes
 (`doc/release_notes_1.1.rst`) list what changed and every known weakness; those of 1.0
 (`doc/release_notes.rst`, commit 1ee862c) still stand for both grades.
 `signoff/pending` is empty.
@@ -58,7 +57,7 @@ The outline is the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.1
 | Equivalence, gate simulation, crossings, LVS | pass | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | same | sign-off `drc` |
 
-Each figure comes from the sign-off runs and own checks of commit 03a167c. The block is flat, so flat
+Each figure comes from the release run at commit 4bd27a7. The block is flat, so flat
 timing across a hierarchy does not apply to it. Figures through the SRAMs rest on their
 typical-only timing view with a 10% derate, and the macros' power is the specification's
 estimate (scaled by the clock for `gmc_fast`), so those are estimates. The DRC deck runs
