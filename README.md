@@ -67,6 +67,15 @@ ships no layout for them. The sign-off's RTL-to-netlist check rests some compare
 of the map-out FIFO's remaining count on random simulation rather than a proof; the
 release notes give the counts and what the project's own equivalence run proves.
 
+Open, though no check fails on them (the release notes give each in full): the
+project's own equivalence run proves the placed netlists but ends undecided on the final
+ones (`make equivalence-final`); the sign-off runs the bench at 943 ps for both grades,
+except the faster grade's power workload (`make check-bench-period` runs every bench run
+at 870 ps); the faster grade has one build, with no second seed or placement tried; and
+the weaknesses of 1.0 (mutant survivors, one lane count laid out, the reset-window
+metastability case reasoned only, typical-only SRAM views, FIFO pointers not cleared by
+`START`, hold buffers left on scan paths) stand for both grades.
+
 ## Building
 
 The build needs the synthesis, layout, simulation and equivalence tools named in
