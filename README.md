@@ -120,7 +120,7 @@ for both grades.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own measurements |
-| `signoff/` | the sign-off configuration of each grade, their shared part, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each grade, their common part, the locked limits and the open items |
 | `doc/` | the specification, interface, design review, integration notes, release notes and layout pictures |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names a particular tool |
