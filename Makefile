@@ -1,10 +1,11 @@
 # gmc block build
 
-# Speed grades: gmc (1.06 GHz, release 1.0) and gmc_fast (1.15 GHz), the same RTL in
-# the same outline. Each has its sign-off configuration signoff/GRADE.toml, which sets
-# the pixel clock period for synthesis, layout and sign-off, and a build folder of
-# its own: make GRADE=gmc_fast ...
-GRADES := gmc gmc_fast
+# Builds: the speed grades gmc (1.06 GHz, release 1.0) and gmc_fast (1.15 GHz), the same
+# two-lane RTL in the same outline, and gmc3, the three-lane derivative at 1.06 GHz. Each
+# has its sign-off configuration signoff/GRADE.toml, which sets the pixel clock period
+# for synthesis, layout and sign-off and names the design description that gives the top
+# and the lane count, and a build folder of its own: make GRADE=gmc3 ...
+GRADES := gmc gmc_fast gmc3
 GRADE ?= gmc
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not $(GRADE))
@@ -16,17 +17,25 @@ ifeq ($(PIX_CLK_PERIOD),)
 $(error $(CONFIG) gives no pixel clock period)
 endif
 export PIX_CLK_PERIOD
-GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD)
+DESIGN := $(shell python3 scripts/grade_design.py $(CONFIG) design)
+TOP := $(shell python3 scripts/grade_design.py $(CONFIG) top)
+LANES := $(shell python3 scripts/grade_design.py $(CONFIG) lanes)
+DEFINES := $(shell python3 scripts/grade_design.py $(CONFIG) defines)
+ifeq ($(TOP),)
+$(error $(CONFIG) gives no design description with a top)
+endif
+export TOP
+GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP) DEFINES=$(DEFINES)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
+PICTURE_gmc3 := doc/layout_gmc3.png
 .DEFAULT_GOAL := all
-LANES ?= 2
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv
 
 LAYOUT_STAGES := floorplan pdn place cts route eco balance
@@ -90,7 +99,7 @@ rtl-lint:
 synth: $(BUILD)/synth/gmc.v
 
 $(BUILD)/synth/gmc.v: $(BUILD)/stamps/synth.sum
-	$(call synthesize,$(BUILD)/synth,constraints/gmc_func.sdc,$(LANES),$(RTL_FILES))
+	$(call synthesize,$(BUILD)/synth,constraints/gmc_func.sdc,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 $(BUILD)/synth/gmc.sdc: $(BUILD)/synth/gmc.v
@@ -175,12 +184,12 @@ handoff: $(HANDOFF)
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/place.odb
 	$(call layout_netlist,$(BUILD)/place.odb,$(BUILD)/place.v)
-	$(call equivalence,$(BUILD)/place.v,$(BUILD)/equivalence,$(LANES),$(RTL_FILES))
+	$(call equivalence,$(BUILD)/place.v,$(BUILD)/equivalence,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
 
 # The same proof on the final netlist, after the repairs of the tree, routing and ECO
 equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
-	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES))
+	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
 
 # Sign-off
 bench:

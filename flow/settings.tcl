@@ -15,7 +15,7 @@ proc env_or {name fallback} {
 set build_dir [file normalize [env_or BUILD $root_dir/build/gmc]]
 set netlist_file [file normalize [env_or NETLIST $build_dir/synth/gmc.v]]
 set sdc_file [file normalize [env_or SDC $root_dir/constraints/gmc_func.sdc]]
-set top_module gmc
+set top_module [env_or TOP gmc]
 file mkdir $build_dir $build_dir/reports
 
 set_thread_count 4

@@ -1,7 +1,17 @@
 // Gain-map composer: the pixel units, the pass control and the register file,
 // joined with their resets and clock-domain crossings.
-module gmc #(
-  parameter int LANES = 2
+
+// Each derivative sets its lane count and the top's name at build time, so that the
+// blocks can sit in one library (gmc with two lanes, gmc3 with three).
+`ifndef GMC_LANES
+`define GMC_LANES 2
+`endif
+`ifndef GMC_TOP
+`define GMC_TOP gmc
+`endif
+
+module `GMC_TOP #(
+  parameter int LANES = `GMC_LANES
 ) (
   input  logic                pix_clk,
   input  logic                pix_rst_n,

@@ -1,5 +1,6 @@
 # gmc, the 1.06 GHz grade (release 1.0)
 include = ["signoff/gmc.limits.toml", "signoff/gmc_block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/gmc/copies.v"

@@ -2,7 +2,7 @@
 # (gmc.toml for 1.06 GHz, gmc_fast.toml for 1.15 GHz) includes this file beside its
 # locked limits, and adds its own files and modes.
 
-design = "design.json"
+
 
 # The specification gives the scan ports a budget in shift mode alone. In functional
 # mode they are idle, and the constraints give them the budget of the stream ports.

@@ -1,5 +1,6 @@
 # gmc_fast, the 1.15 GHz grade of the same block in the same outline
 include = ["signoff/gmc_fast.limits.toml", "signoff/gmc_block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/gmc_fast/copies.v"
