@@ -14,9 +14,9 @@ check-tools:
 	@eqcheck --version | head -1
 	@poppy --version | head -1
 
-# synthesis: $(call synthesize,OUT,SDC,LANES,FILES)
+# synthesis: $(call synthesize,OUT,SDC,LANES,FILES,TOP,DEFINES)
 synthesize = mkdir -p $(1) && \
-  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" \
+  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_DEFINES="$(6)" \
   PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }; \
@@ -46,7 +46,7 @@ layout_netlist = STAGE_DB=$(1) NETLIST_OUT=$(2) \
   laypnr -exit -no_splash -threads $(THREADS) -log $(2).log tools/layout_netlist.tcl > /dev/null \
   || { tail -30 $(2).log; exit 1; }
 
-# Equivalence of a netlist with the RTL: $(call equivalence,NETLIST,DIR,LANES,FILES)
+# Equivalence of a netlist with the RTL: $(call equivalence,NETLIST,DIR,LANES,FILES,TOP,DEFINES)
 # The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level below. The scan outputs are left out of
 # the reference as they are of the netlist.
@@ -58,12 +58,12 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
-  gatesyn ref --top gmc -G LANES=$(3) --remove-port scan_out \
+  gatesyn ref --top $(5) -G LANES=$(3) $(foreach define,$(6),-D $(define)) --remove-port scan_out \
     $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(4) \
     > $(2)/ref.log 2>&1 && \
   cp -r $(BUILD)/synth/stages $(2)/in/stages && \
   cp $(1) $(2)/in/net.v && \
-  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' tools/eqcheck.yaml > $(2)/job.yaml && \
+  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|@TOP@|$(5)|' tools/eqcheck.yaml > $(2)/job.yaml && \
   cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -3 eqcheck.log; exit $$status
 

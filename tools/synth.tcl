@@ -1,4 +1,4 @@
-# Synthesis of gmc at the ASAP7 slow corner, with its settings from the environment
+# Synthesis of the gmc blocks at the ASAP7 slow corner, with its settings from the environment
 set out $::env(SYNTH_OUT)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -34,7 +34,10 @@ set_dont_use {
 }
 
 # sources
-read_rtl -top gmc -parameter LANES=$::env(SYNTH_LANES) -ignore_assertions {*}$::env(SYNTH_FILES)
+foreach define $::env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
+read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) -ignore_assertions {*}$::env(SYNTH_FILES)
 
 # Stage registers keep their names, and the copies of the pipeline enable and of the
 # per-image constants are equal registers by design, so none of them is merged.
