@@ -254,20 +254,22 @@ check-sdc: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/final.v 
 
 check-scan: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
-	OUT=$(abspath $(BUILD)/checks/scan_flush) NETLIST=$(abspath $(BUILD)/final.v) $(call scan_flush,scripts/scan_flush/run.sh) \
+	OUT=$(abspath $(BUILD)/checks/scan_flush) NETLIST=$(abspath $(BUILD)/final.v) DEFINES="$(DEFINES)" \
+	  $(call scan_flush,scripts/scan_flush/run.sh) \
 	  > $(BUILD)/checks/scan_flush.txt 2>&1; \
 	  status=$$?; tail -12 $(BUILD)/checks/scan_flush.txt; exit $$status
 
 # Every bench run at the grade's pixel clock period (the sign-off runs them at 943 ps)
 check-bench-period:
 	@mkdir -p $(BUILD)/checks
-	OUT=$(abspath $(BUILD)/checks/bench_period) PERIOD_NS=$$(python3 -c 'print($(PIX_CLK_PERIOD) / 1000)') \
+	OUT=$(abspath $(BUILD)/checks/bench_period) PERIOD_NS=$$(python3 -c 'print($(PIX_CLK_PERIOD) / 1000)') DESIGN=$(DESIGN) \
 	  $(call bench_period,scripts/bench_period/run.sh) > $(BUILD)/checks/bench_period.txt 2>&1; \
 	  status=$$?; grep "^bench_period:" $(BUILD)/checks/bench_period.txt | tail -1; exit $$status
 
 check-xreset:
 	@mkdir -p $(BUILD)/checks
-	OUT=$(abspath $(BUILD)/checks/xreset) $(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset.txt 2>&1; \
+	OUT=$(abspath $(BUILD)/checks/xreset) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" $(call xreset,scripts/xreset/run.sh) \
+	  > $(BUILD)/checks/xreset.txt 2>&1; \
 	  status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements

@@ -71,7 +71,8 @@ if {[info exists ::env(DEF)]} {
   }
 } elseif {[info exists ::env(NETLIST)]} {
   set design $::env(NETLIST)
-  if {[catch {read_verilog $design} message] || [catch {link_design gmc} message]} {
+  set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "gmc"}]
+  if {[catch {read_verilog $design} message] || [catch {link_design $top} message]} {
     fail "reading $design: $message"
   }
 } else {

@@ -50,7 +50,7 @@ foreach file [corner_libraries $corner] {
     fail "reading $file: $message"
   }
 }
-if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design gmc} message]} {
+if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design $top_module} message]} {
   fail "reading $::env(NETLIST): $message"
 }
 if {[catch {read_sdc $::env(SDC)} message] || [catch {read_spef $::env(SPEF)} message]} {

@@ -41,7 +41,7 @@ foreach file [corner_libraries slow] {
     fail "reading $file: $message"
   }
 }
-if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design gmc} message]} {
+if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design $top_module} message]} {
   fail "reading $::env(NETLIST): $message"
 }
 

@@ -53,7 +53,8 @@ if {[info exists ::env(DEF)]} {
 } elseif {[info exists ::env(NETLIST)]} {
   set design $::env(NETLIST)
   set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "ideal"}]
-  if {[catch {read_verilog $design} message] || [catch {link_design gmc} message]} {
+  set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "gmc"}]
+  if {[catch {read_verilog $design} message] || [catch {link_design $top} message]} {
     fail "reading $design: $message"
   }
 } else {
@@ -87,11 +88,19 @@ if {$clocks eq "propagated"} {
 # counted but can't set a stage's slack.
 set stages [dict create]
 set unconstrained 0
+set front_lanes [dict create]
+set log2_lanes [dict create]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
+  if {[regexp {^u_front\.g_lane\[(\d+)\]\.} $name - lane]} {
+    dict set front_lanes $lane 1
+  }
   foreach {pipeline pattern} $pipelines {
     if {![regexp $pattern $name - stage]} {
       continue
+    }
+    if {$pipeline eq "log2" && [regexp {g_lane\[(\d+)\]} $name - lane]} {
+      dict lappend log2_lanes $stage $lane
     }
     set pin [get_pins -quiet -of_objects $cell -filter "name == D"]
     if {$pin eq ""} {
@@ -118,6 +127,29 @@ foreach {pipeline pattern} $pipelines {
     fail "no $pipeline stage register matched $pattern"
   }
 }
+
+# Every lane of the front in every log2 stage
+# The log2 pipelines sit in the lanes, so a stage that misses a lane means the
+# pattern has stopped matching its names.
+set lanes [lsort -integer [dict keys $front_lanes]]
+if {[llength $lanes] == 0} {
+  fail "no lane of u_front found"
+}
+if {[dict size $log2_lanes] == 0} {
+  fail "no log2 stage register lies in a lane"
+}
+dict for {stage found} $log2_lanes {
+  set missing {}
+  foreach lane $lanes {
+    if {$lane ni $found} {
+      lappend missing $lane
+    }
+  }
+  if {[llength $missing] > 0} {
+    fail "log2 stage $stage has no register in lane [join $missing {, }]"
+  }
+}
+puts "stage_balance: log2 stages [join [lsort -integer [dict keys $log2_lanes]] {, }] cover lanes [join $lanes {, }]"
 
 # Table
 # With REPORT set, the table is also written to that file, which is the

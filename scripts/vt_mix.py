@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells in a flat gmc netlist or DEF."""
+"""Share of SLVT cells in a flat netlist or DEF."""
 
 import argparse
 import re

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Every run of the testbench at a chosen pixel clock period, in the simulator.
-# The sign-off runs the bench at the design description's first clock (943 ps), and
-# the 1.15 GHz grade's power workload alone at 870 ps; this runs all of them at the
-# grade's period. The bench is the locked one, with its runs from design.json.
-# Environment: SIM (the simulator command), PERIOD_NS, OUT (folder for the logs).
+# The sign-off runs the bench at the design description's first clock; this runs
+# all of its runs at the grade's period. Sources, runs and defines come from the
+# grade's design description (DESIGN, by default design.json).
+# Environment: SIM (the simulator command), PERIOD_NS, DESIGN, TOP, OUT (folder for the logs).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,26 +15,51 @@ if [ -z "${SIM:-}" ] || [ -z "${PERIOD_NS:-}" ]; then
   echo "bench_period: FAIL: set SIM and PERIOD_NS"
   exit 1
 fi
+design=${DESIGN:-design.json}
+case $design in
+  /*) ;;
+  *) design=$root/$design ;;
+esac
 
-# Sources and runs from the design description
+# Sources, defines and runs from the design description
+# The bench's own defines name the top and its lanes. They must name the
+# description's top (and TOP, where it is set) and repeat the design's defines.
 files=$out/files.f
+defines=$out/defines.txt
 runs=$out/runs.txt
-python3 - "$root/design.json" "$files" "$runs" <<'PY' || { echo "bench_period: FAIL: can't read design.json"; exit 1; }
+python3 - "$design" "${TOP:-}" "$files" "$defines" "$runs" <<'PY' || { echo "bench_period: FAIL: can't read the bench of $design"; exit 1; }
 import json, sys
-design = json.load(open(sys.argv[1]))
+path, top, files, defines, runs = sys.argv[1:]
+design = json.load(open(path))
 bench = design["bench"]
-with open(sys.argv[2], "w") as stream:
+bench_defines = bench.get("defines") or {}
+if top and design["top"] != top:
+    sys.exit(f"{path} has top {design['top']}, not {top}")
+if bench_defines.get("GMC_TOP", "gmc") != design["top"]:
+    sys.exit(f"the bench of {path} builds {bench_defines.get('GMC_TOP', 'gmc')}, not {design['top']}")
+for name, value in (design.get("defines") or {}).items():
+    if bench_defines.get(name) != value:
+        sys.exit(f"the bench of {path} has {name}={bench_defines.get(name)}, the design {name}={value}")
+with open(files, "w") as stream:
     stream.write("\n".join(design["files"] + bench["files"]) + "\n")
-with open(sys.argv[3], "w") as stream:
+with open(defines, "w") as stream:
+    stream.write("".join(f"{name}={value}\n" for name, value in bench_defines.items()))
+with open(runs, "w") as stream:
     stream.write(bench["top"] + "\n")
     stream.write("\n".join(bench["plusargs"]) + "\n")
 PY
+define_args=()
+while read -r word; do
+  define_args+=(-D "$word")
+done < "$defines"
 top=$(head -1 "$runs")
 count=$(($(wc -l < "$runs") - 1))
 if [ "$count" -lt 1 ]; then
-  echo "bench_period: FAIL: design.json lists no bench run"
+  echo "bench_period: FAIL: $design lists no bench run"
   exit 1
 fi
+shown=$(paste -sd ' ' "$defines")
+echo "bench_period: bench of ${DESIGN:-design.json}, defines ${shown:-none}"
 
 status=0
 passed=0
@@ -42,7 +67,7 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log=$out/$name.log
   # The period comes first: the bench takes the first +period_ns it is given.
-  (cd "$root" && $SIM -f "$files" --top "$top" +period_ns=$PERIOD_NS $plusargs) > "$log" 2>&1
+  (cd "$root" && $SIM -f "$files" "${define_args[@]}" --top "$top" +period_ns=$PERIOD_NS $plusargs) > "$log" 2>&1
   code=$?
   last=$(grep -v '^\s*$' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -1,4 +1,13 @@
-// Shifts 0011 and then 1100 through every scan chain of the stitched gmc netlist
+// Shifts 0011 and then 1100 through every scan chain of a stitched netlist
+
+// The top's name and lane count, with the RTL's defaults
+`ifndef GMC_LANES
+`define GMC_LANES 2
+`endif
+`ifndef GMC_TOP
+`define GMC_TOP gmc
+`endif
+
 module scan_flush_tb;
 
   timeunit 1ps;
@@ -8,6 +17,7 @@ module scan_flush_tb;
 
   localparam int PERIOD_PS = 10000;
   localparam int WINDOW = 64;
+  localparam int LANES = `GMC_LANES;
 
   function automatic int longest();
     int result = 0;
@@ -31,23 +41,25 @@ module scan_flush_tb;
   logic clk = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+  logic [48*LANES-1:0] hdr_tdata = '0;
+  logic [36*LANES-1:0] sdr_tdata = '0;
 
   // Both clocks come from one source in shift mode
   always #(PERIOD_PS / 2) clk = ~clk;
 
-  gmc dut (
+  `GMC_TOP dut (
     .pix_clk        (clk),
     .pix_rst_n      (1'b1),
     .reg_clk        (clk),
     .reg_rst_n      (1'b1),
     .hdr_tvalid     (1'b0),
     .hdr_tready     (),
-    .hdr_tdata      ('0),
+    .hdr_tdata      (hdr_tdata),
     .hdr_tuser      (1'b0),
     .hdr_tlast      (1'b0),
     .sdr_tvalid     (1'b0),
     .sdr_tready     (),
-    .sdr_tdata      ('0),
+    .sdr_tdata      (sdr_tdata),
     .sdr_tuser      (1'b0),
     .sdr_tlast      (1'b0),
     .map_out_tvalid (),

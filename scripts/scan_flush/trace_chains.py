@@ -35,13 +35,16 @@ def cell_outputs(model_paths):
     return outputs
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     with open(path) as stream:
         text = stream.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    if len(re.findall(r"^\s*module\b", text, flags=re.M)) != 1:
+    modules = re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)
+    if len(modules) != 1:
         fail(f"{path} is not a flat netlist with one module")
+    if top and modules[0] != top:
+        fail(f"{path} holds module {modules[0]}, not {top}")
     body = text.split("endmodule")[0]
     body = body[body.index(";") + 1:]
 
@@ -74,11 +77,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--top", help="name the netlist's module must have")
     parser.add_argument("--include", help="write the chain table as SystemVerilog parameters here")
     args = parser.parse_args()
 
     outputs = cell_outputs(args.models)
-    instances, aliases = read_netlist(args.netlist)
+    instances, aliases = read_netlist(args.netlist, args.top)
 
     # Nets joined by assignments count as one
     parent = {}
@@ -178,6 +182,10 @@ def main():
             print(f"trace_chains: off every chain: {name} ({instances[name][0]})")
         fail(f"{len(missing)} of {len(sequential)} flops and latches are on no chain, such as {missing[0]}")
     print(f"trace_chains: all {len(sequential)} flops and latches are on a chain")
+
+    # Chains within one flop of each other
+    if max(lengths) - min(lengths) > 1:
+        fail(f"the chains differ by {max(lengths) - min(lengths)} flops, more than one")
 
     if args.include:
         with open(args.include, "w") as stream:

@@ -1,4 +1,13 @@
 // Both resets at their minimum length from an unknown start, then no control output may be X or Z
+
+// The top's name and lane count, with the RTL's defaults
+`ifndef GMC_LANES
+`define GMC_LANES 2
+`endif
+`ifndef GMC_TOP
+`define GMC_TOP gmc
+`endif
+
 module gmc_xreset_tb;
 
   timeunit 1ps;
@@ -12,6 +21,7 @@ module gmc_xreset_tb;
   localparam int REG_RESET_CYCLES = 8;
   localparam int PIX_IDLE_CYCLES = 200;
   localparam int REG_IDLE_CYCLES = 50;
+  localparam int LANES = `GMC_LANES;
 
   logic pix_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -28,6 +38,9 @@ module gmc_xreset_tb;
   logic [31:0]         cfg_rdata;
   logic [7:0]          scan_out;
 
+  logic [48*LANES-1:0] hdr_tdata = '0;
+  logic [36*LANES-1:0] sdr_tdata = '0;
+
   always #(PIX_PERIOD_PS / 2.0) pix_clk = ~pix_clk;
 
   initial begin
@@ -35,21 +48,21 @@ module gmc_xreset_tb;
     forever #(REG_PERIOD_PS / 2.0) reg_clk = ~reg_clk;
   end
 
-  // Inputs held idle. The parameter is left at its default of two lanes,
-  // because a netlist has none.
-  gmc dut (
+  // Inputs held idle. The lane count comes from the define and not from a
+  // parameter, because a netlist has none.
+  `GMC_TOP dut (
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
     .hdr_tvalid     (1'b0),
     .hdr_tready     (hdr_tready),
-    .hdr_tdata      ('0),
+    .hdr_tdata      (hdr_tdata),
     .hdr_tuser      (1'b0),
     .hdr_tlast      (1'b0),
     .sdr_tvalid     (1'b0),
     .sdr_tready     (sdr_tready),
-    .sdr_tdata      ('0),
+    .sdr_tdata      (sdr_tdata),
     .sdr_tuser      (1'b0),
     .sdr_tlast      (1'b0),
     .map_out_tvalid (map_out_tvalid),

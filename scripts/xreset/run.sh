@@ -12,6 +12,30 @@ if [ -z "${SIM:-}" ]; then
   exit 1
 fi
 
+# Top and defines of the grade
+# The bench takes the top's name from GMC_TOP, so a TOP that the defines don't
+# name would check another design.
+top=${TOP:-gmc}
+design=${DESIGN:-design.json}
+case $design in
+  /*) ;;
+  *) design=$root/$design ;;
+esac
+define_args=()
+named_top=gmc
+for word in ${DEFINES:-}; do
+  case $word in
+    ?*=*) ;;
+    *) echo "xreset: FAIL: define '$word' is not NAME=VALUE"; exit 1 ;;
+  esac
+  define_args+=(-D "$word")
+  [ "${word%%=*}" = GMC_TOP ] && named_top=${word#*=}
+done
+if [ "$named_top" != "$top" ]; then
+  echo "xreset: FAIL: TOP is $top but the defines name $named_top"
+  exit 1
+fi
+
 # Sources
 files=$out/files.f
 : > "$files"
@@ -20,12 +44,22 @@ if [ -n "${NETLIST:-}" ]; then
   "$root/scripts/scan_flush/cell_models.sh" "$cells" || { echo "xreset: FAIL: no cell models"; exit 1; }
   ls "$cells"/*.v >> "$files"
   echo "$NETLIST" >> "$files"
+  echo "xreset: $top, netlist $NETLIST, defines ${DEFINES:-none}"
 else
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    "$root/design.json" | sed "s|^|$root/|" >> "$files" \
-    || { echo "xreset: FAIL: can't read design.json"; exit 1; }
+  python3 - "$design" "$top" "${DEFINES:-}" "$root" >> "$files" <<'PY' || { echo "xreset: FAIL: can't take the RTL of $top from $design"; exit 1; }
+import json, os, sys
+path, top, defines, root = sys.argv[1:]
+design = json.load(open(path))
+if design["top"] != top:
+    sys.exit(f"{path} has top {design['top']}, not {top}")
+named = sorted(f"{name}={value}" for name, value in (design.get("defines") or {}).items())
+if named != sorted(defines.split()):
+    sys.exit(f"{path} has the defines '{' '.join(named)}', not '{defines}'")
+print("\n".join(os.path.join(root, name) for name in design["files"]))
+PY
   echo "$root/tb/models/ICGx1_ASAP7_75t_L.sv" >> "$files"
   echo "$root/tb/models/AO22x1_ASAP7_75t_L.sv" >> "$files"
+  echo "xreset: $top, RTL of ${DESIGN:-design.json}, defines ${DEFINES:-none}"
 fi
 echo "$root/tb/models/fakeram_256x128.sv" >> "$files"
 echo "$root/tb/models/fakeram_256x64.sv" >> "$files"
@@ -37,7 +71,7 @@ for order in pix_first pix_last; do
   plusarg=""
   [ "$order" = pix_last ] && plusarg=+pix_last
   log=$out/$order.log
-  (cd "$out" && $SIM -f "$files" --top gmc_xreset_tb $plusarg) > "$log" 2>&1
+  (cd "$out" && $SIM -f "$files" "${define_args[@]}" --top gmc_xreset_tb $plusarg) > "$log" 2>&1
   code=$?
   if [ $code -eq 0 ] && grep -q "^xreset: PASS" "$log"; then
     echo "xreset: $order $(grep '^xreset: PASS' "$log" | sed 's/^xreset: //')"
