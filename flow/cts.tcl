@@ -1,4 +1,4 @@
-# Clock trees of gmc, then timing repair at both corners.
+# Clock trees of gmc and gmc3, then timing repair at both corners.
 # Environment: as flow/settings.tcl. Reads $BUILD/place.odb, writes cts.odb and cts.def.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -87,10 +87,13 @@ puts "cts: [llength $macro_pins] macro clock pins set aside"
 
 # Pixel clock trunk
 # pix_clk enters at the south-west corner. A chain of BUFx12 runs north from
-# the pin and then east to the sink centroid, one buffer every trunk_step,
-# and the last one drives the tap net from which the tree grows.
+# the pin and then east to the sink centroid, at most trunk_step apart, and
+# the last one drives the tap net from which the tree grows. At the slow
+# corner a BUFx12 with 80 um of M6 behind it takes about 43 ps, so gmc3's
+# trunk of about 158 um is about 20 ps faster in two such steps than in
+# three shorter ones. gmc's trunk of 142 um has two buffers either way.
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set trunk_step 75.0
+set trunk_step 80.0
 set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm pix_clk] getBPins] 0] getBBox]
 set start_x [um [$pin_box xCenter]]

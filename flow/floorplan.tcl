@@ -1,4 +1,4 @@
-# Floorplan of gmc.
+# Floorplan of gmc and gmc3, keyed by the top module.
 # Environment: as flow/settings.tcl. Writes $BUILD/floorplan.odb and floorplan.def.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -69,14 +69,23 @@ foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_
 puts [format "floorplan: derived core %.2f x %.2f um (%.1f um2) for %.1f um2 wanted" \
   $core_width $core_height [expr {$core_width * $core_height}] $core_target]
 
-# Frozen outline
-# The outline was frozen with the RTL (429 rows of 3,480 sites, die 192.24 x
-# 120.15 um). A change of the RTL after the freeze must fit it, so that one is
-# built, and the derivation above only shows how far the netlist has moved.
-set frozen_core_rows 429
-set frozen_core_sites 3480
-set core_height [expr {$frozen_core_rows * $row_height}]
-set core_width [expr {$frozen_core_sites * $site_width}]
+# Frozen outlines
+# A level's outline is frozen with its RTL, as rows and sites of the core, and
+# a later change of that RTL must fit it. So a level listed here gets its
+# frozen outline, and the derivation above only shows how far the netlist has
+# moved. gmc's is 429 rows of 3,480 sites (die 192.24 x 120.15 um). A level
+# not yet frozen (gmc3) is built in the derived outline.
+set frozen_outlines {
+  gmc {rows 429 sites 3480}
+}
+if {[dict exists $frozen_outlines $top_module]} {
+  set frozen [dict get $frozen_outlines $top_module]
+  set core_height [expr {[dict get $frozen rows] * $row_height}]
+  set core_width [expr {[dict get $frozen sites] * $site_width}]
+  puts "floorplan: frozen outline of $top_module"
+} else {
+  puts "floorplan: $top_module has no frozen outline, so the derived one is built"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin
@@ -217,17 +226,20 @@ proc spread_pins {names edge layer from to} {
   }
 }
 
-# West: pixel streams, lane 0 to the south, handshakes between the lanes
+# West: pixel streams, lane 0 to the south, handshakes at mid-edge
+# The stream handshakes reach the skid buffers that serve every lane, so they
+# sit in the middle of the data pins whatever the lane count. At two lanes
+# that is between the lanes. At three it splits the HDR data of lane 1, which
+# moves no lane's pins out of its own stretch of the edge.
 set lanes [expr {[llength [ports_matching {hdr_tdata*}]] / 48}]
-set handshake_after [expr {max(1, $lanes / 2)}]
-set west_pins {}
+set data_pins {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend west_pins {*}[bus_bits hdr_tdata [expr {48 * $lane}] [expr {48 * $lane + 47}]]
-  lappend west_pins {*}[bus_bits sdr_tdata [expr {36 * $lane}] [expr {36 * $lane + 35}]]
-  if {$lane == $handshake_after - 1} {
-    lappend west_pins hdr_tvalid hdr_tready hdr_tuser hdr_tlast sdr_tvalid sdr_tready sdr_tuser sdr_tlast
-  }
+  lappend data_pins {*}[bus_bits hdr_tdata [expr {48 * $lane}] [expr {48 * $lane + 47}]]
+  lappend data_pins {*}[bus_bits sdr_tdata [expr {36 * $lane}] [expr {36 * $lane + 35}]]
 }
+set handshake_pins {hdr_tvalid hdr_tready hdr_tuser hdr_tlast sdr_tvalid sdr_tready sdr_tuser sdr_tlast}
+set middle [expr {[llength $data_pins] / 2}]
+set west_pins [concat [lrange $data_pins 0 [expr {$middle - 1}]] $handshake_pins [lrange $data_pins $middle end]]
 spread_pins $west_pins west $pin_layer_west $core_y0 $core_y1
 
 # East: map in over the north half, map out over the south half

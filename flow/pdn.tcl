@@ -1,4 +1,4 @@
-# Supply mesh of gmc on M8 and M9.
+# Supply mesh of gmc and gmc3 on M8 and M9.
 # Environment: as flow/settings.tcl. Reads $BUILD/floorplan.odb, writes pdn.odb and pdn.def.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -7,13 +7,19 @@ open_stage floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Power
-# The cells' power is that of the workload run in the sign-off of commit c051939
-# (16.9 mW at TT of 44.9 mW, the rest the macros' estimates). It is taken as a
+# Power by level
+# gmc's cells draw the power of the workload run in the sign-off of commit
+# c051939 (16.9 mW at TT of 44.9 mW, the rest the macros' estimates). gmc3 has
+# no sign-off power yet, so its figure is gmc's scaled by the synthesized cell
+# count, 58,376 against the 44,575 of that run's netlist. Either is taken as a
 # current at the slow corner's 0.63 V, which overstates the current there. The
-# macros add the specification's figures, read from the locked limits.
-set cell_power 16.9e-3
-set limits [open $root_dir/signoff/gmc.limits.toml]
+# macros add the figures of the level's own locked limits.
+set cell_powers {
+  gmc  16.9e-3
+  gmc3 22.1e-3
+}
+set cell_power [dict get $cell_powers $top_module]
+set limits [open $root_dir/signoff/$top_module.limits.toml]
 set macro_mw {}
 foreach line [split [read $limits] "\n"] {
   if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master value]} {
@@ -74,6 +80,31 @@ if {$strap_pitch > $widest_pitch} {
 puts [format "pdn: cells %.1f mW, macros %.1f mW, peak rail load %.3g A/um, stack pitch for 1.5 %% %.1f um, widest strap pitch %.2f um, straps at %.2f um" \
   [expr {1e3 * $cell_power}] [expr {1e3 * $macro_power}] $rail_current $rail_pitch $widest_pitch $strap_pitch]
 
+# Macro stacks
+# Each macro's figure is a local load on the stacks that join its M4 supply
+# pins to the M9 straps above it. With straps of a net strap_pitch apart, a
+# macro of width w has at least floor(w / pitch) of them across it, and a
+# stack stands wherever one crosses a pin, so the busiest stack carries at most
+# P / V / (pins * straps). Its drop is taken through the 30 ohm of a core
+# stack, which passes two more cut levels, and must stay within the 0.5 % of
+# the supply that the rails leave.
+set macro_budget [expr {0.005 * $supply}]
+dict for {master value} $macro_mw {
+  set cell [[ord::get_db] findMaster $master]
+  set pins 0
+  foreach mpin [[$cell findMTerm VDD] getMPins] {
+    incr pins [llength [$mpin getGeometry]]
+  }
+  set straps [expr {int(floor(double([$cell getWidth]) / $dbu / $strap_pitch))}]
+  set stack_current [expr {1e-3 * $value / $supply / ($pins * $straps)}]
+  set stack_drop [expr {$stack_current * $stack_ohms}]
+  puts [format "pdn: %s %.1f mW on %d pins x %d straps a net, %.0f uA and %.2f mV a stack (budget %.2f mV)" \
+    $master $value $pins $straps [expr {1e6 * $stack_current}] [expr {1e3 * $stack_drop}] [expr {1e3 * $macro_budget}]]
+  if {$stack_drop > $macro_budget} {
+    error "pdn: the stacks of $master drop [format %.2f [expr {1e3 * $stack_drop}]] mV, over the macros' share"
+  }
+}
+
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -96,9 +127,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.114
 
 # Macro grid
 # The core straps run on over the macros, and at most 12.96 um apart every
-# macro has one of each net across it. Stacks join them to the M4 pins. A
-# bank's 5 mW is 7 mA over 109 pins a net, so one strap a net already keeps
-# each stack under 70 uA, a few millivolts through its cuts. The stacks are
+# macro has one of each net across it. Stacks join them to the M4 pins, and
+# their load is checked under Macro stacks above. The stacks are
 # four cuts wide like the core's, because a stack as wide as the strap leaves
 # M7 pads of 1.5 um, over the 0.64 um that M7 allows across its direction.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed gmc layout and the flow settings to the floorplan and scan targets."""
+"""Hold a placed layout of gmc or gmc3 and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -37,6 +37,10 @@ EDGES = [
 ]
 CORNER_PINS = ("pix_clk", "pix_rst_n")
 CORNER_REACH = 15.0
+HANDSHAKES = ("hdr_tvalid", "hdr_tready", "hdr_tuser", "hdr_tlast",
+              "sdr_tvalid", "sdr_tready", "sdr_tuser", "sdr_tlast")
+# Eight pins at the west edge's pitch span under 5 um at two or three lanes.
+MID_EDGE_REACH = 3.0
 
 
 class Report:
@@ -286,6 +290,13 @@ def check_pins(report, layout):
             lane.setdefault(int(match.group(2)) // width, []).append(pin["y"])
     ordered = all(max(lane[index]) < min(lane[index + 1]) for index in sorted(lane)[:-1])
     report.check(len(lane) >= 1 and ordered, f"pixel lanes ordered from the south ({len(lane)} lanes)")
+
+    middle = (layout.die[1] + layout.die[3]) / 2
+    offsets = [layout.pins[name]["y"] - middle for name in HANDSHAKES
+               if name in layout.pins and layout.pins[name]["y"] is not None]
+    report.check(len(offsets) == len(HANDSHAKES) and max(abs(offset) for offset in offsets) <= MID_EDGE_REACH,
+                 f"stream handshakes within {MID_EDGE_REACH} um of the west edge's middle "
+                 f"({len(offsets)} found, {min(offsets, default=0):+.2f} to {max(offsets, default=0):+.2f} um)")
 
     north = [pin["x"] for name, pin in layout.pins.items() if side_of(pin, layout.die) == "north"]
     if north:
