@@ -289,7 +289,7 @@ tables:
 	python3 model/gen_tables.py
 
 cases:
-	python3 model/make_cases.py --lanes $(LANES)
+	python3 model/make_cases.py --lanes 2 --lanes 3
 
 model-test:
 	python3 tests/model/test_model.py
@@ -298,7 +298,7 @@ model:
 	@mkdir -p build/model-check
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
-	python3 model/make_cases.py --lanes $(LANES) --output build/model-check/cases
+	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
 	diff -r -x README.rst build/model-check/cases tests/cases
 
 clean:

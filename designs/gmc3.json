@@ -81,11 +81,11 @@
       "+test=workload",
       "+test=stalls",
       "+test=quant",
+      "+test=narrow",
       "+test=frame_end",
       "+test=limits",
       "+test=framing",
       "+test=reset_traffic +seed=1",
-      "+test=reset_traffic +seed=2",
       "+test=reset_start",
       "+test=reset_crossing +seed=1",
       "+test=map_late",

@@ -245,6 +245,11 @@ def case_list(lanes):
         ("tall_4x", lambda: natural_image(4, 512, 8), None),
         ("min_4x4", lambda: random_image(4, 4, 9), None),
         ("gain_edges", lambda: edge_image(128, 32, 11), None),
+        ("w8", lambda: random_image(8, 64, 12), None),
+        ("w12", lambda: random_image(12, 64, 13), None),
+        ("w24", lambda: random_image(24, 96, 14), None),
+        ("w36", lambda: random_image(36, 32, 16), None),
+        ("w48", lambda: natural_image(48, 32, 15), None),
     ]
     for span in TIES_RANGES:
         cases.append((f"quant_ties_{span}", lambda span=span: ties_image(span, 16, 4, span),
@@ -325,20 +330,22 @@ def write_case(directory, lanes, image, override):
 def main():
     root = Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--lanes", type=int, action="append", choices=(1, 2, 3),
+                        help="lane count of the beat files (repeatable, default 2)")
     parser.add_argument("--output", type=Path, default=root / "tests" / "cases")
     parser.add_argument("--case", action="append", help="only this case (repeatable)")
     args = parser.parse_args()
 
-    suffix = "" if args.lanes == 2 else f"_l{args.lanes}"
-    for name, make_image, override in case_list(args.lanes):
-        if args.case and name not in args.case:
-            continue
-        directory = args.output / (name + suffix)
-        result = write_case(directory, args.lanes, make_image(), override)
-        minimum, maximum = result["limits"]
-        print(f"{directory.name:16s} min {minimum:7d} max {maximum:7d} "
-              f"max_error {result['max_error']:6d} map beats {len(result['beats'])}")
+    for lanes in args.lanes or [2]:
+        suffix = "" if lanes == 2 else f"_l{lanes}"
+        for name, make_image, override in case_list(lanes):
+            if args.case and name not in args.case:
+                continue
+            directory = args.output / (name + suffix)
+            result = write_case(directory, lanes, make_image(), override)
+            minimum, maximum = result["limits"]
+            print(f"{directory.name:20s} min {minimum:7d} max {maximum:7d} "
+                  f"max_error {result['max_error']:6d} map beats {len(result['beats'])}")
     return 0
 
 

@@ -1,10 +1,22 @@
 // Self-checking top-level testbench of gmc, driven from the generated cases
+
+// lane count and top of the derivative under test, as in the RTL
+`ifndef GMC_LANES
+`define GMC_LANES 2
+`endif
+`ifndef GMC_TOP
+`define GMC_TOP gmc
+`endif
+
 module gmc_tb;
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int LANES = 2;
+  localparam int LANES = `GMC_LANES;
+
+  // Cases are written for one lane count. The two-lane folders have no suffix.
+  localparam string CASE_SUFFIX = LANES == 2 ? "" : LANES == 3 ? "_l3" : "_l1";
 
   // Pass timing constants of the RTL
   localparam int DONE_CYCLES_MEASURE = 24;
@@ -105,7 +117,7 @@ module gmc_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  gmc dut (
+  `GMC_TOP dut (
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
     .reg_clk        (reg_clk),
@@ -194,6 +206,7 @@ module gmc_tb;
   int sdr_gap_pct;
   int map_in_gap_pct;
   int map_out_gap_pct;
+  int map_out_period;
   bit streams_paused;
   int map_out_hold_from;
   int map_out_hold_map_from;
@@ -231,6 +244,12 @@ module gmc_tb;
   logic [63:0] out_prev_data;
   logic out_prev_last;
   real pass_rate;
+  bit rate_report;
+  int lost_gap;
+  int lost_map_wait;
+  int lost_stall;
+  int lost_other;
+  int encode_stalls;
 
   // register side
   bit req_seen;
@@ -503,6 +522,20 @@ module gmc_tb;
       end
     end
 
+    // Cycles of the pass window in which HDR and SDR did not both take a beat, by cause.
+    // The window's first and last beats are counted further down.
+    if (first_beat_cycle >= 0 && !last_seen && !in_reset && !(hdr_fire && sdr_fire)) begin
+      if (hdr_tvalid !== 1'b1 || sdr_tvalid !== 1'b1) begin
+        lost_gap++;
+      end else if (pass_kind == VERIFY) begin
+        lost_map_wait++;
+      end else if (pass_kind == ENCODE) begin
+        lost_stall++;
+      end else begin
+        lost_other++;
+      end
+    end
+
     // Verify beats against the map rows in. map_in_index is counted further down, so
     // here it holds only the beats taken on earlier edges.
     if (map_row_check && pass_kind == VERIFY && !in_reset) begin
@@ -628,7 +661,7 @@ module gmc_tb;
     // map_out sink
     hold_now = ((map_out_hold_from >= 0 && hdr_index >= map_out_hold_from) || (map_out_hold_map_from >= 0 && map_out_index >= map_out_hold_map_from))
                && !map_out_hold_release;
-    if (map_out_active && !hold_now && !chance(map_out_rng, map_out_gap_pct)) begin
+    if (map_out_active && !hold_now && (map_out_period > 0 ? pix_cycle % map_out_period == 0 : !chance(map_out_rng, map_out_gap_pct))) begin
       map_out_tready <= 1'b1;
     end else begin
       map_out_tready <= 1'b0;
@@ -932,7 +965,7 @@ module gmc_tb;
       string dir;
       int expected_beats;
       case_name = name;
-      dir = {"tests/cases/", name, "/"};
+      dir = {"tests/cases/", name, CASE_SUFFIX, "/"};
       for (int i = 0; i < EXPECT_WORDS; i++) begin
         expect_mem[i] = WORD_SENTINEL;
       end
@@ -993,6 +1026,10 @@ module gmc_tb;
       map_in_pause_until = -1;
       pixel_stalls = 0;
       last_beat_waits = 0;
+      lost_gap = 0;
+      lost_map_wait = 0;
+      lost_stall = 0;
+      lost_other = 0;
       hdr_rows_early = 0;
       sdr_rows_early = 0;
       hdr_active = 1'b1;
@@ -1158,11 +1195,36 @@ module gmc_tb;
       end
       pass_rate = real'(width * height) / real'(last_beat_cycle - first_beat_cycle + 1);
       pass_armed = 1'b0;
+      if (pass == ENCODE) begin
+        encode_stalls += lost_stall;
+      end
+      if (rate_report) begin
+        report_rate(pass);
+      end
 
       check_registers(where, 1'b1);
       reg_write(ADDR_STATUS, 32'h2);
       reg_read(ADDR_STATUS, value);
       check_equal({where, ", STATUS after clearing DONE"}, value, model[2]);
+    endtask
+
+    // Pixels a cycle of one pass beside the ideal for its width, and the cycles lost by
+    // cause. With the sources always valid every cycle of the window without a beat has
+    // a cause, so the causes must add up.
+    task report_rate(input int pass);
+      longint cycles;
+      real part_filled;
+      int lost;
+      cycles = last_beat_cycle - first_beat_cycle + 1;
+      part_filled = real'(beats * LANES - width * height) / real'(LANES);
+      lost = lost_map_wait + lost_stall + lost_gap + lost_other;
+      $display("%s %s: %0d pixels in %0d beats over %0d cycles, %0.4f pixels a cycle, ideal %0.4f for width %0d",
+               case_name, pass_name(pass), width * height, beats, cycles, pass_rate, real'(width) / real'(beats_per_line), width);
+      $display("%s %s: cycles lost against %0d pixels a cycle: part-filled last beats %0.2f, map row wait %0d, map-out stall %0d, input gaps %0d, other %0d",
+               case_name, pass_name(pass), LANES, part_filled, lost_map_wait, lost_stall, lost_gap, lost_other);
+      if (cycles - beats != lost) begin
+        fail($sformatf("%s %s: %0d cycles for %0d beats, but %0d lost cycles counted", case_name, pass_name(pass), cycles, beats, lost));
+      end
     endtask
 
     // Measure, encode and verify of one case; the case's own map range goes in before encode
@@ -1300,8 +1362,12 @@ module gmc_tb;
       real rate;
       set_gaps(0);
       check_registers("after power-on reset");
+      rate_report = 1'b1;
       run_case("workload", MEASURE, rate);
+      rate_report = 1'b0;
       $display("FIGURE pixels_per_cycle %0.4f", rate);
+      $display("workload: lowest pass %0.4f pixels a cycle, ideal %0.4f for %0d-pixel lines of %0d beats at %0d lanes",
+               rate, real'(width) / real'(beats_per_line), width, beats_per_line, LANES);
       check_registers("after the three passes");
     endtask
 
@@ -1464,14 +1530,56 @@ module gmc_tb;
       mid_frame_hold_pass(height / 4 - 2, 3000);
     endtask
 
-    // Frame sizes at the limits
+    // Frame sizes at the limits. At three lanes 4,000 leaves one pixel in a line's last beat.
     task test_limits();
       real rate;
       set_gaps(0);
       run_case("wide_8192", MEASURE, rate);
       run_case("tall_4x", MEASURE, rate);
       run_case("min_4x4", MEASURE, rate);
+      if (LANES == 3) begin
+        run_case("wide_4000", MEASURE, rate);
+      end
       check_registers("after the size limits");
+    endtask
+
+    // Lines of one and two accumulator words, where the next line reads a word soon after
+    // its write (at three lanes, width 8 reads it in the cycle after). At three lanes the
+    // last beat of a 36-pixel line stays in the first map word, so the upsampler drops
+    // two queued words as the next line starts. Each case runs all three passes without
+    // gaps, with gaps on every stream, and with the sources always valid against a slow
+    // sink, which must stall the pipeline in the encode pass.
+    task test_narrow();
+      string cases [$];
+      real rate;
+      cases = '{"w8", "w12", "w24", "w36", "w48"};
+      foreach (cases[i]) begin
+        set_gaps(0);
+        run_case(cases[i], MEASURE, rate);
+
+        hdr_gap_pct = 10 + random_below(50);
+        sdr_gap_pct = 10 + random_below(50);
+        map_in_gap_pct = 10 + random_below(60);
+        map_out_gap_pct = 10 + random_below(70);
+        $display("%s: gaps hdr %0d%% sdr %0d%% map_in %0d%% map_out ready low %0d%%", cases[i], hdr_gap_pct, sdr_gap_pct,
+                 map_in_gap_pct, map_out_gap_pct);
+        run_case(cases[i], MEASURE, rate);
+
+        // A sink that takes one beat in 100 to 149 cycles is slower than the map rows of
+        // every case here, so the map-out FIFO fills long before the frame end.
+        set_gaps(0);
+        map_in_gap_pct = 50 + random_below(40);
+        map_out_period = 100 + random_below(50);
+        encode_stalls = 0;
+        run_case(cases[i], MEASURE, rate);
+        $display("%s: map_in gaps %0d%%, map_out ready once in %0d cycles, pixel inputs stalled %0d cycles in encode", cases[i],
+                 map_in_gap_pct, map_out_period, encode_stalls);
+        if (encode_stalls == 0) begin
+          fail($sformatf("%s: map_out ready once in %0d cycles never stalled the encode pass", case_name, map_out_period));
+        end
+        map_out_period = 0;
+      end
+      check_registers("after the narrow frames");
     endtask
 
     task expect_command_error(input string what, input logic [31:0] ctrl);
@@ -2371,6 +2479,9 @@ module gmc_tb;
     map_beats_per_row = 1;
     out_prev_waiting = 1'b0;
     last_seen = 1'b0;
+    rate_report = 1'b0;
+    encode_stalls = 0;
+    map_out_period = 0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     pixel_offer_cycle = -1;
@@ -2436,6 +2547,7 @@ module gmc_tb;
         run.test_frame_end_sweep();
       end
       "limits": run.test_limits();
+      "narrow": run.test_narrow();
       "framing": run.test_framing();
       "reset_traffic": run.test_reset_traffic();
       "reset_start": run.test_reset_start();

@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_tables  # noqa: E402
 import gmc_model as model  # noqa: E402
+import make_cases  # noqa: E402
 
 
 def gray(value):
@@ -220,6 +221,29 @@ class HandValues(unittest.TestCase):
             model.measure(hdr, sdr, 6, 4)
         with self.assertRaises(ValueError):
             model.encode(*uniform_frame(4, 4, 1, 1), 4, 4, 0, 1 << 19)
+
+
+class Beats(unittest.TestCase):
+
+    def test_three_lanes(self):
+        # width 8 is three beats a line, the last with two pixels and a zero lane
+        row = [(x, 0x100 + x, 0x200 + x) for x in range(8)]
+        lines = make_cases.beat_lines([row], 8, 3, 16)
+        self.assertEqual(len(lines), 3)
+        for beat, line in enumerate(lines):
+            self.assertEqual(len(line), 36)
+            word = int(line, 16)
+            for lane in range(3):
+                x = 3 * beat + lane
+                pixel = (word >> (48 * lane)) & ((1 << 48) - 1)
+                expected = x | (0x100 + x) << 16 | (0x200 + x) << 32 if x < 8 else 0
+                self.assertEqual(pixel, expected, f"beat {beat} lane {lane}")
+
+    def test_sdr_lanes(self):
+        # width 4 is two beats a line, the second with one pixel
+        row = [(4095, 0, 1)] * 4
+        lines = make_cases.beat_lines([row], 4, 3, 12)
+        self.assertEqual(lines, ["001000fff" * 3, "0" * 18 + "001000fff"])
 
 
 if __name__ == "__main__":
