@@ -14,9 +14,9 @@ check-tools:
 	@eqcheck --version | head -1
 	@poppy --version | head -1
 
-# synthesis: $(call synthesize,OUT,SDC,LANES,FILES,TOP,DEFINES)
+# synthesis: $(call synthesize,OUT,SDC,LANES,FILES,TOP,INCLUDE_DIRS)
 synthesize = mkdir -p $(1) && \
-  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_DEFINES="$(6)" \
+  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_INCLUDES="$(6)" \
   PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }; \
@@ -29,8 +29,8 @@ synth_read_clock = ! grep "SDC-0" $(1) || { echo "synthesis: the constraints did
   grep -q "FLOW-040.* the clock of $(PIX_CLK_PERIOD) ps " $(1) \
   || { echo "synthesis: the netlist is not timed at $(PIX_CLK_PERIOD) ps"; exit 1; }
 
-# elaboration and lint of the RTL by the synthesis reader: $(call lint_rtl,FILES,LANES,MODELS)
-lint_rtl = gatesyn lint --top gmc --rules chip -G LANES=$(2) $(foreach model,$(3),--ours $(model)) $(1)
+# elaboration and lint of the RTL by the synthesis reader: $(call lint_rtl,FILES,LANES,MODELS,TOP,INCLUDE_DIRS)
+lint_rtl = gatesyn lint --top $(4) --rules chip -G LANES=$(2) $(foreach dir,$(5),-I $(dir)) $(foreach model,$(3),--ours $(model)) $(1)
 
 # a script of our own on a layout database: $(call layout_script,SCRIPT,LOG)
 layout_script = BUILD=$(BUILD) laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
@@ -46,7 +46,7 @@ layout_netlist = STAGE_DB=$(1) NETLIST_OUT=$(2) \
   laypnr -exit -no_splash -threads $(THREADS) -log $(2).log tools/layout_netlist.tcl > /dev/null \
   || { tail -30 $(2).log; exit 1; }
 
-# Equivalence of a netlist with the RTL: $(call equivalence,NETLIST,DIR,LANES,FILES,TOP,DEFINES)
+# Equivalence of a netlist with the RTL: $(call equivalence,NETLIST,DIR,LANES,FILES,TOP,INCLUDE_DIRS)
 # The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level below. The scan outputs are left out of
 # the reference as they are of the netlist.
@@ -58,7 +58,7 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
-  gatesyn ref --top $(5) -G LANES=$(3) $(foreach define,$(6),-D $(define)) --remove-port scan_out \
+  gatesyn ref --top $(5) -G LANES=$(3) $(foreach dir,$(6),-I $(dir)) --remove-port scan_out \
     $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(4) \
     > $(2)/ref.log 2>&1 && \
   cp -r $(BUILD)/synth/stages $(2)/in/stages && \

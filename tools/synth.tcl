@@ -34,8 +34,8 @@ set_dont_use {
 }
 
 # sources
-foreach define $::env(SYNTH_DEFINES) {
-  read_rtl -define $define
+foreach dir $::env(SYNTH_INCLUDES) {
+  read_rtl -include $dir
 }
 read_rtl -top $::env(SYNTH_TOP) -parameter LANES=$::env(SYNTH_LANES) -ignore_assertions {*}$::env(SYNTH_FILES)
 
