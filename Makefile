@@ -4,7 +4,8 @@
 # two-lane RTL in the same outline, and gmc3, the three-lane derivative at 1.06 GHz. Each
 # has its sign-off configuration signoff/GRADE.toml, which sets the pixel clock period
 # for synthesis, layout and sign-off and names the design description that gives the top
-# and the lane count, and a build folder of its own: make GRADE=gmc3 ...
+# (gmc or gmc3, which differ in their lane count alone), and a build folder of its own:
+# make GRADE=gmc3 ...
 GRADES := gmc gmc_fast gmc3
 GRADE ?= gmc
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -21,11 +22,12 @@ DESIGN := $(shell python3 scripts/grade_design.py $(CONFIG) design)
 TOP := $(shell python3 scripts/grade_design.py $(CONFIG) top)
 LANES := $(shell python3 scripts/grade_design.py $(CONFIG) lanes)
 DEFINES := $(shell python3 scripts/grade_design.py $(CONFIG) defines)
+INC_DIRS := $(shell python3 scripts/grade_design.py $(CONFIG) inc)
 ifeq ($(TOP),)
 $(error $(CONFIG) gives no design description with a top)
 endif
 export TOP
-GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP) DEFINES=$(DEFINES)
+GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
 PICTURE_gmc3 := doc/layout_gmc3.png
@@ -36,6 +38,7 @@ export FLOW_HOME
 include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES := $(foreach dir,$(INC_DIRS),$(wildcard $(dir)/*.svh))
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv
 
 LAYOUT_STAGES := floorplan pdn place cts route eco balance
@@ -59,7 +62,7 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS))
+	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS))
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
 	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -89,17 +92,17 @@ $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
 rtl-lint:
 	@for lanes in 1 2 3; do \
 	  echo "lint LANES=$$lanes"; \
-	  verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	    --top-module gmc -GLANES=$$lanes $(RTL_FILES) $(CELL_MODELS) || exit 1; \
-	  yosys -q -p "read_slang --top gmc -G LANES=$$lanes $(RTL_FILES) $(CELL_MODELS)" || exit 1; \
-	  $(call lint_rtl,$(RTL_FILES),$$lanes,$(CELL_MODELS)) || exit 1; \
+	  verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL $(addprefix -I,$(INC_DIRS)) \
+	    --top-module $(TOP) -GLANES=$$lanes $(RTL_FILES) $(CELL_MODELS) || exit 1; \
+	  yosys -q -p "read_slang --top $(TOP) -G LANES=$$lanes $(addprefix -I ,$(INC_DIRS)) $(RTL_FILES) $(CELL_MODELS)" || exit 1; \
+	  $(call lint_rtl,$(RTL_FILES),$$lanes,$(CELL_MODELS),$(TOP),$(INC_DIRS)) || exit 1; \
 	done
 
 # Synthesis
 synth: $(BUILD)/synth/gmc.v
 
 $(BUILD)/synth/gmc.v: $(BUILD)/stamps/synth.sum
-	$(call synthesize,$(BUILD)/synth,constraints/gmc_func.sdc,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
+	$(call synthesize,$(BUILD)/synth,constraints/gmc_func.sdc,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 $(BUILD)/synth/gmc.sdc: $(BUILD)/synth/gmc.v
@@ -184,12 +187,12 @@ handoff: $(HANDOFF)
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/place.odb
 	$(call layout_netlist,$(BUILD)/place.odb,$(BUILD)/place.v)
-	$(call equivalence,$(BUILD)/place.v,$(BUILD)/equivalence,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
+	$(call equivalence,$(BUILD)/place.v,$(BUILD)/equivalence,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
 # The same proof on the final netlist, after the repairs of the tree, routing and ECO
 equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
-	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(DEFINES))
+	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
 # Sign-off
 bench:

@@ -37,7 +37,9 @@
     "rtl/gmc_upsample.sv",
     "rtl/gmc_verify.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "pix_clk",

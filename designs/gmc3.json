@@ -3,7 +3,7 @@
   "files": [
     "rtl/gmc_pkg.sv",
     "rtl/gmc_tables_pkg.sv",
-    "rtl/gmc.sv",
+    "rtl/gmc3.sv",
     "rtl/gmc_accum.sv",
     "rtl/gmc_clock_gate.sv",
     "rtl/gmc_cmd_cross.sv",
@@ -37,7 +37,9 @@
     "rtl/gmc_upsample.sv",
     "rtl/gmc_verify.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "pix_clk",
@@ -116,9 +118,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": {
-    "GMC_LANES": "3",
-    "GMC_TOP": "gmc3"
   }
 }

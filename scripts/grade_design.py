@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Print one fact of the design description that a grade's sign-off configuration names.
 
-    grade_design.py signoff/GRADE.toml design|top|lanes|defines
+    grade_design.py signoff/GRADE.toml design|top|lanes|defines|inc
 
-The top module and the lane count come from the description's defines (GMC_TOP and
-GMC_LANES); without them the RTL's defaults hold, gmc with two lanes. defines prints
-them as NAME=VALUE words. Fails if the configuration names no description.
+The top is the description's. The bench's defines (GMC_TOP and GMC_LANES) name the
+top that it binds and the lane count; without them the bench's defaults hold, gmc
+with two lanes. defines prints them as NAME=VALUE words, for the project's own
+benches, and inc the include folders. Fails if the configuration names no
+description, or if the bench would bind another top.
 """
 import json
 import sys
@@ -13,8 +15,8 @@ import tomllib
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[2] not in ("design", "top", "lanes", "defines"):
-        sys.exit("usage: grade_design.py signoff/GRADE.toml design|top|lanes|defines")
+    if len(sys.argv) != 3 or sys.argv[2] not in ("design", "top", "lanes", "defines", "inc"):
+        sys.exit("usage: grade_design.py signoff/GRADE.toml design|top|lanes|defines|inc")
     with open(sys.argv[1], "rb") as stream:
         config = tomllib.load(stream)
     path = config.get("design")
@@ -22,12 +24,13 @@ def main():
         sys.exit(f"grade_design: {sys.argv[1]} names no design description")
     with open(path) as stream:
         design = json.load(stream)
-    defines = design.get("defines") or {}
+    defines = design["bench"].get("defines") or {}
     facts = {
         "design": path,
         "top": design["top"],
         "lanes": str(defines.get("GMC_LANES", 2)),
         "defines": " ".join(f"{name}={value}" for name, value in defines.items()),
+        "inc": " ".join(design.get("inc") or []),
     }
     if defines.get("GMC_TOP", "gmc") != design["top"]:
         sys.exit(f"grade_design: {path} has top {design['top']} but GMC_TOP {defines.get('GMC_TOP')}")

@@ -23,7 +23,7 @@ esac
 
 # Sources, defines and runs from the design description
 # The bench's own defines name the top and its lanes. They must name the
-# description's top (and TOP, where it is set) and repeat the design's defines.
+# description's top (and TOP, where it is set) and repeat any defines of the design.
 files=$out/files.f
 defines=$out/defines.txt
 runs=$out/runs.txt
@@ -41,6 +41,7 @@ for name, value in (design.get("defines") or {}).items():
     if bench_defines.get(name) != value:
         sys.exit(f"the bench of {path} has {name}={bench_defines.get(name)}, the design {name}={value}")
 with open(files, "w") as stream:
+    stream.write("".join(f"+incdir+{name}\n" for name in design.get("inc") or []))
     stream.write("\n".join(design["files"] + bench["files"]) + "\n")
 with open(defines, "w") as stream:
     stream.write("".join(f"{name}={value}\n" for name, value in bench_defines.items()))

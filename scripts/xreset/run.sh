@@ -52,9 +52,10 @@ path, top, defines, root = sys.argv[1:]
 design = json.load(open(path))
 if design["top"] != top:
     sys.exit(f"{path} has top {design['top']}, not {top}")
-named = sorted(f"{name}={value}" for name, value in (design.get("defines") or {}).items())
+named = sorted(f"{name}={value}" for name, value in (design["bench"].get("defines") or {}).items())
 if named != sorted(defines.split()):
-    sys.exit(f"{path} has the defines '{' '.join(named)}', not '{defines}'")
+    sys.exit(f"{path} has the bench defines '{' '.join(named)}', not '{defines}'")
+print("\n".join(f"+incdir+{os.path.join(root, name)}" for name in design.get("inc") or []))
 print("\n".join(os.path.join(root, name) for name in design["files"]))
 PY
   echo "$root/tb/models/ICGx1_ASAP7_75t_L.sv" >> "$files"
