@@ -173,6 +173,77 @@ design and were fixed. S4 was a gap in the specification.
        word.
      - bench run ``limits`` (``wide_8192`` at full rate); fault ``serializer_no_hold``; passes
 
+Review of the three-lane derivative
+-----------------------------------
+
+Before gmc3 was built, its job, its limits and the released two-lane plan, RTL and
+flow scripts were read once more, looking for what breaks when the lane count goes
+from two to three. No simulation or flow was run for the review. By that reading the
+RTL's three-lane logic holds in all three passes (the accumulator's words and split
+sums, the serializer, the map-out packing and FIFO, the upsampler's window and queue,
+the line buffers' row release, the divide by 3 at the input, the 8-cycle latency and
+the enable leaves), and the faults lay in the flow, the test list and the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The grid stage of gmc3 would derive the strap pitch from the two-lane
+       workload's cell power (16.9 mW, fixed in the script) and from gmc's limits
+       (5 and 3 mW macros), though three lanes draw about half as much again.
+     - moderate
+     - The grid stage takes the cell power and the limits file by level: gmc3 uses its
+       own limits (7.5 and 4.5 mW) and 22.1 mW of cells, gmc's figure scaled by the
+       cell count until gmc3 has a sign-off power of its own.
+     - the grid derivation in ``runs/gmc3_outline.rst``; gmc3's sign-off ``power`` and
+       ``ir`` (``runs/gmc3_first_pass.rst``)
+   * - D2
+     - Width 8 at three lanes is a one-word line of three beats, so the next line
+       reads its word one cycle after the write, and the forward covers only a read
+       and a write on the same edge. No three-lane case had a width that three
+       divides. The plan said that every one-word width takes the forward, which the
+       RTL does not do even at two lanes.
+     - moderate
+     - Bench run ``narrow`` (widths 8, 12, 24, 36 and 48 in all passes, without gaps,
+       with gaps on every stream and against a slow sink). The plan's text on the
+       forward is corrected (specification, Bank access and the serializer).
+     - bench run ``narrow`` at three lanes; passes
+   * - D3
+     - The floorplan stage fixed gmc's rows and sites, so gmc3's netlist would have
+       landed in gmc's core at about 61% (63.2% as built). At three lanes the stream
+       handshake pins fell between lanes 0 and 1, 20 um south of mid-edge.
+     - moderate
+     - The outline is looked up by level, and a level without a frozen outline is
+       built in the one derived from its netlist. The handshakes go in the middle of
+       the data pins at every lane count, and the floorplan check holds them within
+       3 um of mid-edge.
+     - ``make GRADE=gmc3 check-utilization`` (54.08%); ``make floorplan-check``;
+       gmc's floorplan byte-equal to release 1.1's
+   * - D4
+     - The throughput goal of 2.96 leaves about 22 cycles on the workload. The verify
+       pass waits about 9 cycles for the first map row at any lane count, so three
+       lanes give about 2.972 against an ideal of 2.977, and one bubble a line would
+       fail the goal.
+     - minor
+     - The bench prints each pass's ideal and its lost cycles by cause, and fails if
+       they do not add up.
+     - bench run ``workload`` at three lanes: 2.9719 against 2.9767, 9 cycles lost
+       waiting for the first map row, none in measure and encode
+   * - D5
+     - The macro figures of 7.5 and 4.5 mW scale the whole two-lane estimate by 3/2,
+       leakage and clock included, and the static analysis loads all five macros at
+       once, though the banks and the line buffers never work in the same pass.
+     - minor
+     - None needed: the figures are an upper bound, as the limits say, and the grid
+       stage checks each macro's stacks against them.
+     - gmc3's sign-off ``ir`` (``runs/gmc3_first_pass.rst``)
+
 Changes since the review
 ------------------------
 
