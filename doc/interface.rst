@@ -9,8 +9,9 @@ testbench can check it without looking inside the block.
 Ports
 -----
 
-``LANES`` is the number of pixels in a stream beat. The block is built with
-``LANES = 2``; the RTL also elaborates with 1 and 3.
+``LANES`` is the number of pixels in a stream beat. ``gmc`` has two lanes and ``gmc3``
+three; they differ in nothing else that is seen at the ports or registers. The RTL also
+elaborates with one lane.
 
 .. list-table::
    :header-rows: 1
