@@ -1,4 +1,4 @@
-# Fill, the final database and the hand-off views of gmc.
+# Fill, the final database and the hand-off views of the block.
 # Environment: as flow/settings.tcl, with FINISH_FROM and CORNER. Without
 # CORNER it reads $BUILD/$FINISH_FROM.odb (default eco) and writes final.odb,
 # final.def, final.v and final.lef. With CORNER (slow or fast) it reads
@@ -89,4 +89,5 @@ if {$stage ne "final"} {
 # The model would count the clock port's driving cell into every arc, so
 # the inputs are given an ideal driver for it.
 set_drive 0 [all_inputs]
-write_timing_model -corner $corner -library_name gmc_$corner -cell_name gmc $build_dir/final_$corner.lib
+write_timing_model -corner $corner -library_name ${top_module}_$corner -cell_name $top_module \
+  $build_dir/final_$corner.lib

@@ -160,19 +160,29 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr start $length
 }
 
-# A synchronizer's first stage never ends a chain: the last flop of that
-# clock that is not one takes its place.
+# A synchronizer's first stage never ends a chain, nor its clock's stretch of
+# one, where it would drive a lockup latch beside its second stage. The last
+# flop of that clock before it that is not a first stage moves in behind it.
 set ordered {}
 foreach members $chains {
-  set last [expr {[llength $members] - 1}]
-  if {[regexp {sync1_q} [[lindex $members end 2] getName]]} {
-    set clock [lindex $members end 0]
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set entry [lindex $members $index]
-      if {[lindex $entry 0] eq $clock && ![regexp {sync1_q} [[lindex $entry 2] getName]]} {
-        set members [concat [lreplace $members $index $index] [list $entry]]
+  for {set slot 0} {$slot < [llength $members]} {incr slot} {
+    set entry [lindex $members $slot]
+    set clock [lindex $entry 0]
+    set next [lindex $members [expr {$slot + 1}]]
+    if {![regexp {sync1_q} [[lindex $entry 2] getName]] || ($next ne "" && [lindex $next 0] eq $clock)} {
+      continue
+    }
+    set moved 0
+    for {set index [expr {$slot - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {[lindex $candidate 0] eq $clock && ![regexp {sync1_q} [[lindex $candidate 2] getName]]} {
+        set members [linsert [lreplace $members $index $index] $slot $candidate]
+        set moved 1
         break
       }
+    }
+    if {!$moved} {
+      error "scan reorder: [[lindex $entry 2] getName] ends its clock's flops in a chain, with none to follow it"
     }
   }
   lappend ordered $members
