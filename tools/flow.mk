@@ -36,8 +36,8 @@ lint_rtl = gatesyn lint --top $(4) --rules chip -G LANES=$(2) $(foreach dir,$(5)
 layout_script = BUILD=$(BUILD) laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); exit 1; }
 
-# layout stage: $(call layout,SCRIPT,LOG)
-layout = BUILD=$(BUILD) NETLIST=$(BUILD)/synth/gmc.v SDC=$(BUILD)/synth/gmc.sdc \
+# layout stage: $(call layout,SCRIPT,LOG); the placement stage sources the congestion hook
+layout = BUILD=$(BUILD) NETLIST=$(BUILD)/synth/gmc.v SDC=$(BUILD)/synth/gmc.sdc PLACE_HOOK=tools/place_congestion.tcl \
   laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); exit 1; }
 
