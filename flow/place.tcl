@@ -42,7 +42,12 @@ puts "place: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] p
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/place_setup_ends.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/place_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
-set routable [check_routability -report_file $reports/place_congestion.rpt]
-puts "place: global route estimate [expr {$routable ? "routes without overflow" : "overflows, see place_congestion.rpt"}]"
+# The congestion estimate uses a command of the layout tool, so it comes from
+# a hook of the tool notes.
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+} else {
+  puts "place: no congestion estimate, PLACE_HOOK is not set"
+}
 
 save_stage place
