@@ -73,10 +73,12 @@ puts [format "floorplan: derived core %.2f x %.2f um (%.1f um2) for %.1f um2 wan
 # A level's outline is frozen with its RTL, as rows and sites of the core, and
 # a later change of that RTL must fit it. So a level listed here gets its
 # frozen outline, and the derivation above only shows how far the netlist has
-# moved. gmc's is 429 rows of 3,480 sites (die 192.24 x 120.15 um). A level
-# not yet frozen (gmc3) is built in the derived outline.
+# moved. gmc's is 429 rows of 3,480 sites (die 192.24 x 120.15 um), gmc3's 464
+# rows of 3,760 sites (die 207.36 x 129.60 um). A level not yet frozen would be
+# built in the derived outline.
 set frozen_outlines {
-  gmc {rows 429 sites 3480}
+  gmc  {rows 429 sites 3480}
+  gmc3 {rows 464 sites 3760}
 }
 if {[dict exists $frozen_outlines $top_module]} {
   set frozen [dict get $frozen_outlines $top_module]
