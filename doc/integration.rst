@@ -37,6 +37,15 @@ Either grade drops into the same place in the ISP. They differ in their netlists
 faster one uses more SLVT cells and no RVT ones), in their timing views and in their
 power. Where the grades differ, the figures of both are given below.
 
+The three-lane derivative ``gmc3`` (``make handoff GRADE=gmc3``, in ``build/gmc3/``) is
+not released. It has had its first full layout pass (run record "gmc3 first full layout
+pass") and is not signed off, so these notes do not cover it beyond this paragraph. Its
+views name the block ``gmc3`` (LEF macro, GDS top cell, netlist module, Liberty cell
+in the libraries ``gmc3_slow`` and ``gmc3_fast``), so it can sit in one library beside
+``gmc``. Its die is 207.36 x 129.60 um, its HDR and SDR buses are 144 and 108 bits wide,
+and everything else at its boundary is as for ``gmc``, with the pins on the same edges
+in the same order and the stream handshakes at mid-edge.
+
 Views
 -----
 
