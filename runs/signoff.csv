@@ -13,6 +13,20 @@ gmc,setup_slack_ns,0.032255
 gmc,synth_cells,46661
 gmc,timed_endpoints,33716
 gmc,wire_length_um,242489
+gmc3,bench_pixels_per_cycle,2.9719
+gmc3,cell_area_um2,9354.97
+gmc3,core_area_um2,25436.9
+gmc3,die_area_um2,26873.9
+gmc3,excepted_endpoints,4640
+gmc3,exceptions,14
+gmc3,hold_slack_ns,0.01255
+gmc3,max_delays_ns,14.702
+gmc3,period_ns,0.943
+gmc3,power_mw,59.4913
+gmc3,setup_slack_ns,0.036114
+gmc3,synth_cells,60491
+gmc3,timed_endpoints,40684
+gmc3,wire_length_um,298303
 gmc_fast,bench_pixels_per_cycle,1.9978
 gmc_fast,cell_area_um2,7299.45
 gmc_fast,core_area_um2,21766.8
