@@ -28,10 +28,9 @@ cells, of which 9,871 are flops, and the floorplan stage makes the same sum as f
    die    = 207.36 x 129.60 um                   = 26,873.9 um2, aspect 1.600
 
 465 rows would give 53.85%, so the stage takes 464. The die is 7.9% wider and higher than
-gmc's 192.24 x 120.15 um, and 16.3% larger. Until gmc3's RTL is frozen the
-floorplan builds this derived outline. At the freeze its rows and sites join gmc's in
-the floorplan script's table of frozen outlines, and the die area can join the locked
-limits as a goal, as gmc's did.
+gmc's 192.24 x 120.15 um, and 16.3% larger. At gmc3's RTL freeze
+(commit 2257925) its rows and sites joined gmc's in the floorplan script's table of
+frozen outlines, and the die area can join the locked limits as a goal, as gmc's did.
 
 Macros
 ------
@@ -217,9 +216,10 @@ the three shorter ones that the old step gave. gmc's trunk has two buffers eithe
 and its tree is unchanged. On gmc's final
 layout the insertion delay is 291.5 ps and the skew 30.2 ps at the slow corner. gmc3 adds
 about 16 um of trunk and 12 um to the longest branch, a few picoseconds each, and about a
-quarter more sinks, which widen the tree's levels. We expect 300 to 310 ps of insertion
-and a skew like gmc's, against 350 ps and 80 ps. These are estimates until the tree is
-built.
+quarter more sinks, which widen the tree's levels. We expected 300 to 310 ps of
+insertion and a skew like gmc's, against 350 ps and 80 ps. The first full pass (run
+record "gmc3 first full layout pass") measured 311.5 ps of insertion and 35.2 ps of skew
+at the slow corner, and 190.2 ps and 22.3 ps at the fast one.
 
 Power grid
 ----------
@@ -273,7 +273,9 @@ crosses one of the macro's M4 supply pins:
 Both stay within the 3.15 mV (0.5% of 0.63 V) that the rails leave, and the grid stage
 now stops if a macro's stacks exceed it. gmc's grid measured 0.86% (6.0 mV) at sign-off.
 Scaled by the cell power and by the free core area, gmc3 would come to about 1%, against
-the limit of 2%. That is an estimate until gmc3's sign-off power and IR checks run.
+the limit of 2%. The sign-off of the first full pass measured 0.81% (5.67 mV) on VSS,
+with the three-lane workload drawing 22.1 mW in the cells at TT, as estimated above, and
+the five macros loaded with their limits' figures.
 
 First placement
 ---------------
@@ -342,5 +344,4 @@ The five worst paths are all short in wire and long in logic:
        line buffers' write control.
 
 None of them comes from the floorplan, and every setup endpoint passes before any
-timing repair of the tree stage. The tree stage, routing and sign-off have not been run
-on gmc3, so the clock figures and the IR drop above are estimates.
+timing repair of the tree stage.
