@@ -177,3 +177,63 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,299.4
      - ``release_1_1.rst``
+   * - gmc3 trial synthesis
+     - dd99008
+     - synthesis
+     - -156.5 (ideal clocks)
+     - -9,942
+     - 
+     - 
+     - 
+     - 8,840.8 with scan flops
+     - ``gmc3_trial_synthesis.rst``
+   * - gmc3 first placement
+     - 0e38427
+     - placement
+     - +22.2
+     - 0
+     - not run
+     - none
+     - not run
+     - 14,078 (design)
+     - ``gmc3_outline.rst``
+   * - gmc3 first full pass, first build
+     - 0e38427, flow of 1f1f6d9
+     - GDS, sign-off of layout and timing
+     - +20.5 (flow)
+     - 0
+     - +12.6
+     - none
+     - 0 judged
+     - 
+     - ``gmc3_first_pass.rst``
+   * - gmc3 first full pass, second build
+     - 9550e41
+     - GDS, sign-off of layout and timing, PARTIAL
+     - +36.1
+     - 0
+     - +12.6
+     - none
+     - 0 judged
+     - 9,355.0
+     - ``gmc3_first_pass.rst``
+   * - three builds from one clean checkout, gmc3 recorded
+     - 2257925
+     - GDS, sign-off FAIL (faults, a stale patch) for each
+     - +32.3 / +33.2 / +36.1
+     - 0
+     - +12.9 / +12.8 / +12.6
+     - none
+     - 0 judged
+     - 7,283.4 / 7,299.4 / 9,355.0
+     - ``three_builds.rst``
+   * - three builds from one clean checkout, second run
+     - 25d8ce7
+     - GDS, sign-off PASS for each; gmc3's SDC read-back misses
+     - +32.3 / +33.2 / +36.1
+     - 0
+     - +12.9 / +12.8 / +12.6
+     - none
+     - 0 judged
+     - 7,283.4 / 7,299.4 / 9,355.0
+     - ``three_builds.rst``

@@ -224,5 +224,6 @@ and the synthesis script changed during the run (gmc3's own top module by includ
 commits 0529c4b to 75302c7), and with those changes ``make`` would have synthesized again.
 So the second build ran the layout commands of the Makefile of commit 1f1f6d9 by hand
 from the tree stage on, and its stamps are stale from there. The next ``make
-GRADE=gmc3`` synthesizes the new RTL and redoes every stage, so this layout is a
-measure of the flow and the floorplan, not the layout of the current RTL.
+GRADE=gmc3`` synthesizes the new RTL and redoes every stage. It did so in the
+clean-checkout runs that followed (``three_builds.rst``), from a byte-equal netlist, and
+their final DEF and GDS equal this build's, so these figures hold for the current RTL.
