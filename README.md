@@ -6,75 +6,83 @@ the SDR image. Software runs three passes over the photo (measure, encode, verif
 at two pixels per cycle. The block is one flat ASAP7 design of about 44,700 standard
 cells around five single-port SRAMs, in two speed grades of the same RTL and outline:
 `gmc` with a 1.06 GHz pixel clock (943 ps) and `gmc_fast` with 1.15 GHz (870 ps).
+`gmc3` is a three-lane derivative at 1.06 GHz, about 58,400 cells in an outline of its
+own, which has had its first full layout pass and is not yet signed off.
 
 ![routed layout of gmc_fast](doc/layout_fast.png)
 
-The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one.
+The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one and
+`doc/layout_gmc3.png` the three-lane derivative.
 
 ## Status
 
-This is **release 1.1**, at commit 4bd27a7 (the repository has no tags). Both grades
-are **signed off**: `make signoff` and `make signoff GRADE=gmc_fast`, each in one call
-at `THREADS=8` on one clean checkout of that commit, ended SIGNOFF PASS with 30 checks
-passed and none open (lock, goals and record among them), and every target of `make -k
-checks` passed (`runs/release_1_1.rst`). Later commits change documents and tool notes,
-and add a guard to the synthesis rule; no view changes. The release notes
-(`doc/release_notes_1.1.rst`) list what changed and every known weakness; those of 1.0
-(`doc/release_notes.rst`, commit 1ee862c) still stand for both grades.
-`signoff/pending` is empty.
+**Release 1.1** is commit 4bd27a7 (the repository has no tags), and its two grades are
+**signed off**. At commit 25d8ce7, `make signoff` and `make signoff GRADE=gmc_fast`,
+each in one call at `THREADS=4` on one clean checkout, ended SIGNOFF PASS with the lock
+and record checks passed, and every target of `make -k checks` passed
+(`runs/three_builds.rst`). Their DEF, netlist, LEF, SPEF, Liberty, SDC views and slack
+reports are byte-equal to release 1.1's, and the GDS differs only in its time stamps.
+The fast grade now has a design description of its own with its 870 ps clock, so its
+sign-off runs the bench, gate simulation, coverage, mutants and power workload at its
+own period. The release notes (`doc/release_notes_1.1.rst`, and `doc/release_notes.rst`
+for 1.0) list what changed and every known weakness.
 
-- `gmc` (1.06 GHz) is the layout of release 1.0: the 1.1 flow rebuilds it with the same
-  DEF, netlist, LEF, SPEF and Liberty, byte for byte; the GDS differs only in its time
-  stamps and the functional SDC view in four comment lines.
-- `gmc_fast` (1.15 GHz) is new. It is the same RTL synthesized and laid out at 870 ps in
-  the same outline and closed by the flow of 1.0 at that period, in its first layout run
-  (`runs/fast_grade_plan.rst`, `runs/fast_grade_closure.rst`).
+**gmc3**, the three-lane derivative, is **not signed off**. It has its bench at three
+lanes, its trial synthesis, a floorplan designed for three lanes and a first full pass
+to GDS and hand-off views named `gmc3` (`runs/gmc3_trial_synthesis.rst`,
+`runs/gmc3_outline.rst`, `runs/gmc3_first_pass.rst`, `doc/gmc3_floorplan.rst`). Its
+RTL is frozen at commit 2257925 with die 207.36 x 129.60 um (26,873.9 um2), 54.08%
+starting utilization. In the same clean-checkout run, `make signoff GRADE=gmc3` got
+SIGNOFF PASS from the sign-off command (30 checks passed, lock, record and planted faults
+among them), and every own check passed but `check-sdc`, which reads the hand-off SDC
+back 1.39 ps away from the flow against its 1.0 ps tolerance. That miss stands in
+`signoff/pending`. The die area is not yet a locked goal, and closure and release are
+still to come.
 
-The outline is the one frozen with the RTL at commit 27882b7 (die 192.24 x 120.15 um,
-23,097.6 um2), and the locked limits of both grades hold it as a goal.
+| Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | `gmc3`, 943 ps | Run |
+|---|---|---|---|---|---|
+| Pixel clock, setup (func, SS) | the period | +32.3 ps | +33.2 ps | +36.1 ps | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +12.9 ps | +12.8 ps | +12.6 ps | sign-off `slack` |
+| Throughput | at least 1.98 pixels a cycle (2.96 for gmc3) | 1.9978 | 1.9978 | 2.9719 (ideal 2.9767) | bench `+test=workload` |
+| Latency, input register to accumulator | at most 12 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion `gain_latency` |
+| Cells | about 48,000 planned (limit 96,000; 112,000 for gmc3) | 44,844 after synthesis, 46,661 in the reference netlist | 44,574 and 46,380 | 58,376 and 60,491 | `make synth`, sign-off `size` |
+| Outline | 1.6:1 at 54% starting utilization, fixed at RTL freeze | die 192.24 x 120.15 um (locked goal), 54.15% | same die, 54.17% | die 207.36 x 129.60 um, 54.08% (no goal yet) | sign-off `goals`, `make check-utilization` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | same | same | sign-off `routing` |
+| SLVT share | at most 28% of cells | 1.96% | 5.78% | 2.07% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 291.5 / 30.2 ps (SS), 181.9 / 24.1 ps (FF) | 292.3 / 24.9 ps (SS), 182.1 / 19.0 ps (FF) | 311.5 / 35.2 ps (SS), 190.2 / 22.3 ps (FF) | `make check-clock` |
+| Workload power, leakage | | 44.6 mW, 0.71 mW leakage | 48.4 mW, 0.73 mW | 59.5 mW, 0.73 mW | sign-off `power` (TT) |
+| Static IR drop | 2% per rail | 0.86% (6.0 mV) | 0.98% (6.8 mV) | 0.81% (5.7 mV) | sign-off `ir` |
+| Stage balance after routing | within 60 ps | 39.7 ps | 49.8 ps | 32.4 ps | `make check-stages` |
+| Enable and constant fanout | at most 24 flops | 24 | 24 | 24 | `make check-fanout` |
+| Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017, every flop on a chain, flush passes | same | 8 chains of 1,234 to 1,235, flush passes | `make check-scan` |
+| Four-state reset | no control output unknown | met, both release orders | met | met | `make check-xreset` |
+| Hand-off constraints | readable outside this machine | read back clean, setup within 0.12 ps of the flow | within 0.10 ps | 1.39 ps from the flow, over the 1.0 ps tolerance (open) | `make check-sdc` |
+| Bench at the grade's period | | 12 of 12 runs at 943 ps | 12 of 12 runs at 870 ps | 12 of 12 runs at 943 ps | `make check-bench-period` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.6% branches; 27 of 30 (18 of 20 control) | same, at 870 ps | 12 of 12; 99.5% lines, 97.3% branches; 27 of 30 (18 of 20) | sign-off `bench`, `coverage`, `mutants` |
+| Planted faults | each caught | 6 of 6 | 6 of 6 | 6 of 6 | sign-off `faults` |
+| Equivalence, gate simulation, crossings, LVS | pass | pass | pass | pass | sign-off |
+| DRC | no class beyond a stock block's | none beyond the stock rules | same | same | sign-off `drc` |
 
-| Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | Run |
-|---|---|---|---|---|
-| Pixel clock, setup (func, SS) | the grade's period | +32.3 ps | +33.2 ps | sign-off `slack` |
-| Hold (all modes, FF and SS) | met | +12.9 ps | +12.8 ps | sign-off `slack` |
-| Throughput | at least 1.98 pixels a cycle | 1.9978 | 1.9978 | bench `+test=workload` |
-| Latency, input register to accumulator | at most 12 cycles | 8 cycles | 8 cycles | bench assertion `gain_latency` |
-| Cells | about 48,000 planned (limit 96,000) | 44,844 after synthesis, 46,661 in the reference netlist | 44,574 and 46,380 | `make synth`, sign-off `size` |
-| Outline | die 23,097.0 to 23,098.5 um2 (locked goal), 1.6:1 at 54% starting utilization | 192.24 x 120.15 um, 54.15% | same die, 54.17% | sign-off `goals`, `make check-utilization` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | as specified, 0 router violations | sign-off `routing` |
-| SLVT share | at most 28% of cells | 1.96% | 5.78% | `make check-vt` |
-| pix_clk insertion, skew | at most 350 ps, 80 ps | 291.5 / 30.2 ps (SS), 181.9 / 24.1 ps (FF) | 292.3 / 24.9 ps (SS), 182.1 / 19.0 ps (FF) | `make check-clock` |
-| Workload power, leakage | | 44.6 mW, 0.71 mW leakage | 48.4 mW, 0.73 mW leakage | sign-off `power` (TT) |
-| Static IR drop | 2% per rail | 0.86% (6.0 mV) | 0.98% (6.8 mV) | sign-off `ir` |
-| Stage balance after routing | within 60 ps | 39.7 ps | 49.8 ps | `make check-stages` |
-| Enable and constant fanout | at most 24 flops | 24 | 24 | `make check-fanout` |
-| Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017, every flop on a chain, flush passes | same | `make check-scan` |
-| Four-state reset | no control output unknown | met, both release orders | met | `make check-xreset` |
-| Hand-off constraints | readable outside this machine | read back clean, setup within 0.12 ps of the flow | within 0.10 ps | `make check-sdc` |
-| Bench at the grade's period | | 12 of 12 runs at 943 ps | 12 of 12 runs at 870 ps | `make check-bench-period` |
-| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.6% branches; 27 of 30 (18 of 20 control) | same | sign-off `bench`, `coverage`, `mutants` |
-| Planted faults | each caught | 6 of 6 | 6 of 6 | sign-off `faults` |
-| Equivalence, gate simulation, crossings, LVS | pass | pass | pass | sign-off |
-| DRC | no class beyond a stock block's | none beyond the stock rules | same | sign-off `drc` |
-
-Each figure comes from the release run at commit 4bd27a7. The block is flat, so flat
-timing across a hierarchy does not apply to it. Figures through the SRAMs rest on their
-typical-only timing view with a 10% derate, and the macros' power is the specification's
-estimate (scaled by the clock for `gmc_fast`), so those are estimates. The DRC deck runs
-on a sample of 52 of the die's 260 windows of 10 um, as the sign-off command chooses, and
+Each figure comes from the clean-checkout run at commit 25d8ce7 (`runs/three_builds.rst`);
+the figures of `gmc` and `gmc_fast` equal those of the release run of 1.1. The block is
+flat, so flat timing across a hierarchy does not apply to it. Figures through the SRAMs
+rest on their typical-only timing view with a 10% derate, and the macros' power is the
+specification's estimate (scaled by the clock for `gmc_fast`, and by 3/2 for `gmc3`,
+an upper bound), so those are estimates. The DRC deck runs on a sample of the die's 10 um
+windows (52 of 260 for `gmc`, 55 of 273 for `gmc3`), as the sign-off command chooses, and
 the SRAM macros are judged as black boxes drawn from their LEF pins, because the kit
 ships no layout for them. The sign-off's RTL-to-netlist check rests some compare points
-of the map-out FIFO's remaining count on random simulation rather than a proof; the
-release notes give the counts and what the project's own equivalence run proves.
+of the map-out FIFO's remaining count on random simulation rather than a proof (48 of
+them for `gmc3`); the release notes give the counts for the two grades and what the
+project's own equivalence run proves.
 
-Open, though no check fails on them (the release notes give each in full): the
-project's own equivalence run proves the placed netlists but ends undecided on the final
-ones (`make equivalence-final`); the sign-off runs the bench at 943 ps for both grades,
-except the faster grade's power workload (`make check-bench-period` runs every bench run
-at 870 ps); the faster grade has one build, with no second seed or placement tried; and
-the weaknesses of 1.0 (mutant survivors, one lane count laid out, the reset-window
-metastability case reasoned only, typical-only SRAM views, FIFO pointers not cleared by
-`START`, hold buffers left on scan paths) stand for both grades.
+Open, though no sign-off check fails on them: the project's own equivalence run proves
+the placed netlists but ends undecided on the final ones of the two grades (`make
+equivalence-final`, not run on `gmc3`); the faster grade has one build, with no second
+seed or placement tried; `gmc3` has one layout pass, its SDC read-back miss, no locked
+die-area goal and no closure work; and the weaknesses of 1.0 (mutant survivors, the
+reset-window metastability case reasoned only, typical-only SRAM views, FIFO pointers
+not cleared by `START`, hold buffers left on scan paths) stand for all three builds.
 
 ## Building
 
@@ -82,45 +90,50 @@ The build needs the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, Yosys, OpenROAD, KLayout, Python 3 and the machine's
 sign-off command `signoff`. The ASAP7 platform is read from `$FLOW_HOME`.
 
-Every target takes `GRADE=gmc` (the default, 1.06 GHz) or `GRADE=gmc_fast` (1.15 GHz).
-The grade's sign-off configuration, `signoff/GRADE.toml`, sets its pixel clock period;
-the build reads it from there and works in `build/GRADE/`.
+Every target takes `GRADE=gmc` (the default, 1.06 GHz), `GRADE=gmc_fast` (1.15 GHz) or
+`GRADE=gmc3` (three lanes, 1.06 GHz). The build's sign-off configuration,
+`signoff/GRADE.toml`, sets its pixel clock period and names its design description
+(`design.json`, `designs/gmc_fast.json`, `designs/gmc3.json`), which gives the top and
+the bench's lane count; the build reads both from there and works in `build/GRADE/`.
+The three builds share the RTL, the one func SDC, the flow and the own checks.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs (`make ci`, and `make ci-layout GRADE=gmc_fast`) |
+| `.ci/run` | the test command: everything CI runs, three builds side by side with four threads each: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast` |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
 | `make equivalence` | the placed netlist against the RTL |
-| `make equivalence-final` | the same on the final netlist; it ends undecided (see the release notes) |
+| `make equivalence-final` | the same on the final netlist; it ends undecided on `gmc` and `gmc_fast` (see the release notes) |
 | `make bench` | the testbench, mutants and coverage through `signoff` |
 | `make signoff` | the whole flow, the sign-off command and the own checks |
 | `make -k checks` | the own measurements on the final layout |
-| `make picture` | the layout picture, `doc/layout.png` or `doc/layout_fast.png` |
-| `make model`, `make cases` | the coefficient tables and test cases from the model |
+| `make picture` | the layout picture, `doc/layout.png`, `doc/layout_fast.png` or `doc/layout_gmc3.png` |
+| `make model`, `make cases` | the coefficient tables and test cases at two and three lanes from the model |
 
-So `make signoff` builds and signs off the 1.06 GHz grade, and `make signoff
-GRADE=gmc_fast` the 1.15 GHz one; the two can run side by side.
+So `make signoff` builds and signs off the 1.06 GHz grade, `make signoff GRADE=gmc_fast`
+the 1.15 GHz one and `make signoff GRADE=gmc3` the derivative; the three can run side
+by side.
 
 `build/` is a scratch folder and is not committed. The hand-off views land in
 `build/GRADE/` (`final.gds`, `final.lef`, `final.v`, `final_slow.lib`, `final_fast.lib`,
 `final_slow.spef`, `final_fast.spef`, `final_func.sdc`, `final_shift.sdc`,
 `final_stage_slack.rpt`, `final_port_slack.rpt`). `doc/integration.rst` describes them
-for both grades.
+for both grades; those of `gmc3` name the block `gmc3`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `gmc.sv` is the top |
+| `rtl/` | SystemVerilog, one module per file; `gmc.sv` (two lanes) and `gmc3.sv` (three) are the tops, around the shared `gmc_ports.svh` and `gmc_body.svh` |
 | `tb/` | the testbench and the macros' simulation models |
 | `model/` | the bit-exact reference model and its generators |
-| `tests/` | the model's self-test and the generated cases |
+| `tests/` | the model's self-test, the generated cases (`_l3` at three lanes) and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own measurements |
-| `signoff/` | the sign-off configuration of each grade, their common part, the locked limits and the open items |
-| `doc/` | the specification, interface, design review, integration notes, release notes and layout pictures |
+| `designs/` | the design descriptions of `gmc_fast` and `gmc3` (`gmc`'s is `design.json`) |
+| `signoff/` | the sign-off configuration of each build, their common part, the locked limits and the open items |
+| `doc/` | the specification, interface, design review, integration notes, release notes, the floorplan of `gmc3` and layout pictures |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names a particular tool |
