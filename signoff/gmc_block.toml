@@ -1,6 +1,7 @@
-# terrapin-gmc: what both speed grades of the block share. Each grade's configuration
-# (gmc.toml for 1.06 GHz, gmc_fast.toml for 1.15 GHz) includes this file beside its
-# locked limits, and adds its own files and modes.
+# terrapin-gmc: what the builds of the block share. Each build's configuration (gmc.toml
+# for 1.06 GHz, gmc_fast.toml for 1.15 GHz, gmc3.toml for the three-lane derivative)
+# includes this file beside its locked limits, and adds its design description, files
+# and modes. The names below hold at both lane counts.
 
 
 
