@@ -99,7 +99,7 @@ The three builds share the RTL, the one func SDC, the flow and the own checks.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs, three builds side by side with four threads each: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast` |
+| `.ci/run` | the test command: everything CI runs, three builds side by side with four threads each: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`; 8 minutes on this machine at commit 93a2537, against CI's aim of 20 |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
