@@ -82,3 +82,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.96
+
+# outline frozen with gmc3's RTL: die 207.36 x 129.60 um, 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26873.2
+max = 26874.7
