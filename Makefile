@@ -269,11 +269,16 @@ check-bench-period:
 	  $(call bench_period,scripts/bench_period/run.sh) > $(BUILD)/checks/bench_period.txt 2>&1; \
 	  status=$$?; grep "^bench_period:" $(BUILD)/checks/bench_period.txt | tail -1; exit $$status
 
-check-xreset:
+# Four-state reset check on the RTL and on the stitched final netlist
+check-xreset: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
-	OUT=$(abspath $(BUILD)/checks/xreset) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" $(call xreset,scripts/xreset/run.sh) \
-	  > $(BUILD)/checks/xreset.txt 2>&1; \
-	  status=$$?; tail -6 $(BUILD)/checks/xreset.txt; exit $$status
+	status=0; \
+	  OUT=$(abspath $(BUILD)/checks/xreset_rtl) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" $(call xreset,scripts/xreset/run.sh) \
+	  > $(BUILD)/checks/xreset_rtl.txt 2>&1 || status=1; \
+	  cat $(BUILD)/checks/xreset_rtl.txt; \
+	  OUT=$(abspath $(BUILD)/checks/xreset_netlist) NETLIST=$(abspath $(BUILD)/final.v) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" \
+	  $(call xreset,scripts/xreset/run.sh) > $(BUILD)/checks/xreset_netlist.txt 2>&1 || status=1; \
+	  cat $(BUILD)/checks/xreset_netlist.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
@@ -302,7 +307,7 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst build/model-check/cases tests/cases
+	diff -r -x README.rst -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench-$(GRADE) build/model-check

@@ -135,7 +135,9 @@ elaborates with one lane.
      - in, out
      - 8, 8
      - 
-     - scan chain ends
+     - scan chain ends. In functional operation each ``scan_out`` is driven from the
+       last flop of its chain. That flop is often a data register without reset, so
+       ``scan_out`` may be unknown after reset.
 
 Streams
 -------

@@ -86,7 +86,9 @@ module gmc_xreset_tb;
   );
 
   // Output groups
-  wire [12:0] pix_controls = {hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast, scan_out};
+  // map_out_tdata (data, read with map_out_tvalid) and scan_out (the last flop of a
+  // chain in a netlist) may stay X after reset, but scan_out must never be Z.
+  wire [4:0] pix_controls = {hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast};
   wire [3:0] pix_handshakes = {hdr_tready, sdr_tready, map_in_tready, map_out_tvalid};
   wire [32:0] reg_controls = {cfg_ack, cfg_rdata};
 
@@ -116,7 +118,7 @@ module gmc_xreset_tb;
     end
     if (pix_released) begin
       checks++;
-      if ($isunknown(pix_controls)) begin
+      if ($isunknown(pix_controls) || $countbits(scan_out, 1'bz) != 0) begin
         errors++;
         $error("xreset: %0t ps: hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b map_out_tlast %b scan_out %b",
                $time, hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast, scan_out);
@@ -172,6 +174,8 @@ module gmc_xreset_tb;
       repeat (PIX_IDLE_CYCLES) @(posedge pix_clk);
       repeat (REG_IDLE_CYCLES) @(posedge reg_clk);
     join
+    $display("xreset: at the end hdr_tready %b sdr_tready %b map_in_tready %b map_out_tvalid %b map_out_tlast %b cfg_ack %b cfg_rdata %h scan_out %b",
+             hdr_tready, sdr_tready, map_in_tready, map_out_tvalid, map_out_tlast, cfg_ack, cfg_rdata, scan_out);
     if (errors == 0 && checks > 0) begin
       $display("xreset: PASS (%0d cycles checked)", checks);
     end else begin

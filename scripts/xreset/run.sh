@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset check, on the RTL or on a netlist (NETLIST)
+# Four-state reset check, on the RTL or on a stitched netlist (NETLIST)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -37,9 +37,14 @@ if [ "$named_top" != "$top" ]; then
 fi
 
 # Sources
+# A netlist runs on the kit's cell models, as in the scan flush.
 files=$out/files.f
 : > "$files"
 if [ -n "${NETLIST:-}" ]; then
+  if ! grep -q "^module $top\b" "$NETLIST"; then
+    echo "xreset: FAIL: $NETLIST has no module $top"
+    exit 1
+  fi
   cells=$out/cells
   "$root/scripts/scan_flush/cell_models.sh" "$cells" || { echo "xreset: FAIL: no cell models"; exit 1; }
   ls "$cells"/*.v >> "$files"
@@ -65,6 +70,12 @@ fi
 echo "$root/tb/models/fakeram_256x128.sv" >> "$files"
 echo "$root/tb/models/fakeram_256x64.sv" >> "$files"
 echo "$root/scripts/xreset/gmc_xreset_tb.sv" >> "$files"
+
+# In functional mode (scan_en and test_mode low) every output must be known from two
+# edges after its reset ends, with two exceptions. map_out_tdata is data, which counts
+# only while map_out_tvalid is high. Each scan_out is driven from the last flop of its
+# chain, often a data register without reset, so it may stay X, but it is never Z.
+echo "xreset: every output known after reset, but map_out_tdata (data) and scan_out (X allowed, never Z)"
 
 # Two release orders: the pixel reset ends first (minimum lengths), or last
 status=0
