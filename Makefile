@@ -71,7 +71,7 @@ $(BUILD)/stamps/pdn.sum: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl tools/place_congestion.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
 	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))

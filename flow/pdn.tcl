@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 # the free core and k the ratio of the densest logic to the average. With
 # stacks of the same net L apart, the worst point drops
 #   i * L * Rs  +  i * r * L^2 / 8
-# where Rs is about 30 ohm (the kit's cuts, four a level and one on V5) and
+# where Rs is about 46 ohm (the kit's cuts, two a level and one on V5) and
 # r is 28 ohm/um (M1 and M2 rails in parallel). We give this 1.5 % of the
 # 0.63 V supply and keep the rest for the macros' stacks and the parent grid.
 # k is 25, the figure of the first placement; the workload's busiest stacks
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 # each net across it.
 set supply 0.63
 set peak 25.0
-set stack_ohms 30.0
+set stack_ohms 46.0
 set rail_ohms 28.0
 set budget [expr {0.015 * $supply}]
 set core [$block getCoreArea]
@@ -85,10 +85,12 @@ puts [format "pdn: cells %.1f mW, macros %.1f mW, peak rail load %.3g A/um, stac
 # pins to the M9 straps above it. With straps of a net strap_pitch apart, a
 # macro of width w has at least floor(w / pitch) of them across it, and a
 # stack stands wherever one crosses a pin, so the busiest stack carries at most
-# P / V / (pins * straps). Its drop is taken through the 30 ohm of a core
-# stack, which passes two more cut levels, and must stay within the 0.5 % of
-# the supply that the rails leave.
+# P / V / (pins * straps). Its drop is taken through the 30 ohm that a core
+# stack would have at the macro stacks' four cuts a level, since it passes two
+# more cut levels, and must stay within the 0.5 % of the supply that the rails
+# leave.
 set macro_budget [expr {0.005 * $supply}]
+set macro_stack_ohms 30.0
 dict for {master value} $macro_mw {
   set cell [[ord::get_db] findMaster $master]
   set pins 0
@@ -97,7 +99,7 @@ dict for {master value} $macro_mw {
   }
   set straps [expr {int(floor(double([$cell getWidth]) / $dbu / $strap_pitch))}]
   set stack_current [expr {1e-3 * $value / $supply / ($pins * $straps)}]
-  set stack_drop [expr {$stack_current * $stack_ohms}]
+  set stack_drop [expr {$stack_current * $macro_stack_ohms}]
   puts [format "pdn: %s %.1f mW on %d pins x %d straps a net, %.0f uA and %.2f mV a stack (budget %.2f mV)" \
     $master $value $pins $straps [expr {1e6 * $stack_current}] [expr {1e3 * $stack_drop}] [expr {1e3 * $macro_budget}]]
   if {$stack_drop > $macro_budget} {
@@ -113,8 +115,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, joined by via stacks to the M9 straps, which are the
-# block's supply pins. The stacks are at most four cuts wide so that they
-# take few tracks from M3 to M7.
+# block's supply pins. A stack stands on every rail of its net under a strap,
+# so it blocks the vertical tracks of M3 all along the strap. At four cuts it
+# left 4 of the 15 M3 tracks of a 0.57 um gcell, and gmc3's first global route
+# overflowed in nearly every strap column, so the stacks are two cuts wide.
 set strap_width 1.6
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_offset [expr {$strap_pitch / 4}]
@@ -123,14 +127,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # Macro grid
 # The core straps run on over the macros, and at most 12.96 um apart every
 # macro has one of each net across it. Stacks join them to the M4 pins, and
-# their load is checked under Macro stacks above. The stacks are
-# four cuts wide like the core's, because a stack as wide as the strap leaves
-# M7 pads of 1.5 um, over the 0.64 um that M7 allows across its direction.
+# their load is checked under Macro stacks above. These stacks stay four cuts
+# wide, twice the core's, since the macro's load has only its own pins, and
+# the macro blocks M3 anyway. A stack as wide as the strap would leave M7 pads
+# of 1.5 um, over the 0.64 um that M7 allows across its direction.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 

@@ -8,6 +8,9 @@ open_stage pdn
 set reports $build_dir/reports
 
 # Global placement
+# The router's capacity is set first, so that the trial route at the end of
+# this stage judges the placement against it.
+set_routing_capacity
 global_placement -timing_driven -density $place_density
 
 # Scan chains

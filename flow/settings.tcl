@@ -167,3 +167,44 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
 }
+
+# Routing capacity
+# M2 and M3 carry the cell pin access and the followpin vias, so they give up
+# the most. The upper layers keep most of their tracks for the long nets that
+# cross the macro columns. The placement's trial route and the router both
+# use these figures.
+proc set_routing_capacity {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_global_routing_layer_adjustment M2 0.35
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M5 0.20
+  set_global_routing_layer_adjustment M6-M7 0.10
+
+  # Macro pin channels
+  # A macro has all its pins on one edge on M4 (the west edge, or the east one
+  # when it is mirrored). The 4 um strip in front of that edge loses half of its
+  # M2 and M4 capacity, so that through routes keep out of the way of the pin
+  # escapes. Its M3 keeps the layer's figure: those tracks run along the edge
+  # and carry the nets that spread out from the pins, and halving them left
+  # most of gmc3's overflow in the strip before the line buffers.
+  set pin_strip [expr {round(4.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $pin_strip}]
+    } else {
+      set x0 [expr {[$box xMin] - $pin_strip}]
+      set x1 [$box xMin]
+    }
+    set region [list [expr {double($x0) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double($x1) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    foreach layer {M2 M4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+    }
+  }
+}
