@@ -45,7 +45,7 @@ LAYOUT_STAGES := floorplan pdn place cts route eco balance
 FLOW_COMMON := flow/settings.tcl
 CORNERS := slow fast
 
-.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence equivalence-final \
+.PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence equivalence-final congestion-map \
         bench early floorplan-check model-test checks ci ci-layout signoff model tables cases clean FORCE
 .DELETE_ON_ERROR:
 
@@ -197,6 +197,14 @@ equivalence-final: $(BUILD)/final.odb
 # Sign-off
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
+
+# Congestion map of the router's first pass, before its extra rounds
+congestion-map: $(BUILD)/cts.odb $(BUILD)/floorplan.def scripts/route_first_pass.tcl scripts/congestion_map.py
+	SDC=$(BUILD)/synth/gmc.sdc REPORT=$(BUILD)/reports/route_first_congestion.rpt \
+	  $(call layout_script,scripts/route_first_pass.tcl,$(BUILD)/logs/route_first_pass.log)
+	python3 scripts/congestion_map.py $(BUILD)/reports/route_first_congestion.rpt --def $(BUILD)/floorplan.def \
+	  > $(BUILD)/reports/route_first_map.txt || { cat $(BUILD)/reports/route_first_map.txt; exit 1; }
+	cat $(BUILD)/reports/route_first_map.txt
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def
