@@ -4,6 +4,7 @@
 import argparse
 import collections
 import re
+import signal
 import sys
 
 MARKER = re.compile(
@@ -28,6 +29,7 @@ def read_markers(path):
 
 
 def main():
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--tile", type=float, default=10.0)
