@@ -43,8 +43,8 @@ def kind(name, master):
         return "clock"
     if master.startswith("DLL"):
         return "lockup"
-    if "_copy" in name:
-        return "copy"
+    if "_copy" in name or re.match(r"(SDFH|DFF)", master):
+        return "register copy"
     return "repair"
 
 
