@@ -253,14 +253,53 @@ check-fanout: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def $(OPENROAD_SCRIPT) scripts/fanout.tcl > $(BUILD)/checks/fanout.txt 2>&1; \
 	  status=$$?; grep "^fanout:" $(BUILD)/checks/fanout.txt; exit $$status
 
-# Read-back of the hand-off constraints in a timer of their own, each mode alone
-check-sdc: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/final.v $(BUILD)/final_slow.spef
-	@mkdir -p $(BUILD)/checks
+# Read-back of the hand-off constraints, each mode alone
+# OpenSTA reads the SDC, which must give no warning, and lists its worst paths. The
+# router then times the final database under the flow's constraints as the final stage
+# reads them, where those paths must show the same constraint lines and required times,
+# and under the hand-off SDC alone, where every endpoint must show the same slack. The
+# data paths of the two timers differ, and that gap is printed with its cause:
+# $(call sdc_readback,MODE,SDC,FOLDER)
+SDC_CHECK_INPUTS := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/synth/gmc.sdc \
+  scripts/sdc_view.tcl scripts/sdc_timing.tcl scripts/sdc_common.tcl tools/tied_inputs_apart.tcl
+sdc_readback = mkdir -p $(3) && rm -f $(3)/paths.txt $(3)/endpoints.txt $(3)/*.log && status=0; \
+  BUILD=$(BUILD) NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_slow.spef SDC=$(2) MODE=$(1) PATHS=$(3)/paths.txt \
+    sta -exit -no_splash -threads $(THREADS) scripts/sdc_view.tcl > $(3)/standalone.log 2>&1 || status=1; \
+  ( NETLIST=$(BUILD)/final.v SDC=$(BUILD)/synth/gmc.sdc SPEF=$(BUILD)/final_slow.spef MODE=$(1) CONSTRAINTS=flow \
+    PATHS=$(3)/paths.txt ENDPOINTS=$(3)/endpoints.txt FLOW_LOG=$(BUILD)/logs/final_slow.log \
+    TIED_INPUTS_HOOK=tools/tied_inputs_apart.tcl $(call layout_script,scripts/sdc_timing.tcl,$(3)/flow.log) ) \
+    > /dev/null || status=1; \
+  ( NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_slow.spef MODE=$(1) CONSTRAINTS=handoff HANDOFF_SDC=$(2) \
+    ENDPOINTS=$(3)/endpoints.txt $(call layout_script,scripts/sdc_timing.tcl,$(3)/handoff.log) ) \
+    > /dev/null || status=1; \
+  for session in standalone flow handoff; do \
+    grep -h -E "^(sdc_view:|Error)" $(3)/$$session.log 2> /dev/null \
+    || { echo "sdc_view: $(1) $$session session gave no result FAIL"; tail -5 $(3)/$$session.log 2> /dev/null; status=1; }; \
+  done; exit $$status
+
+check-sdc: $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(SDC_CHECK_INPUTS)
 	@for mode in $(MODES); do \
-	  BUILD=$(BUILD) NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_slow.spef SDC=$(BUILD)/final_$$mode.sdc MODE=$$mode \
-	    FLOW_LOG=$(BUILD)/logs/final_slow.log sta -exit -no_splash -threads $(THREADS) scripts/sdc_view.tcl \
-	    > $(BUILD)/checks/sdc_$$mode.txt 2>&1 || status=1; \
-	  grep "^sdc_view:" $(BUILD)/checks/sdc_$$mode.txt || { tail -5 $(BUILD)/checks/sdc_$$mode.txt; status=1; }; \
+	  ( $(call sdc_readback,$$mode,$(BUILD)/final_$$mode.sdc,$(BUILD)/checks/sdc_$$mode) ) || status=1; \
+	done; exit $${status:-0}
+
+# Planted faults in the hand-off func SDC, each of which the read-back must fail on
+# for a reason that it prints (a line that ends in FAIL), not for want of a result
+SDC_FAULTS := $(sort $(wildcard tests/cases/sdc_faults/*.sed))
+.PHONY: check-sdc-faults
+check-sdc-faults: $(BUILD)/final_func.sdc $(SDC_CHECK_INPUTS) $(SDC_FAULTS)
+	@for fault in $(SDC_FAULTS); do \
+	  name=$$(basename $$fault .sed); folder=$(BUILD)/checks/sdc_faults/$$name; mkdir -p $$folder; \
+	  sed -f $$fault $(BUILD)/final_func.sdc > $$folder/final_func.sdc; \
+	  if cmp -s $$folder/final_func.sdc $(BUILD)/final_func.sdc; then \
+	    echo "sdc_fault: $$name changes nothing FAIL"; status=1; continue; \
+	  fi; \
+	  ( $(call sdc_readback,func,$$folder/final_func.sdc,$$folder) ) > $$folder/result.txt 2>&1; result=$$?; \
+	  reasons=$$(grep -v "session gave no result" $$folder/result.txt | grep -c " FAIL$$"); \
+	  if [ $$result -ne 0 ] && [ $$reasons -gt 0 ]; then \
+	    echo "sdc_fault: $$name caught by $$reasons failing lines:"; grep " FAIL$$" $$folder/result.txt; \
+	  else \
+	    echo "sdc_fault: $$name missed FAIL"; cat $$folder/result.txt; status=1; \
+	  fi; \
 	done; exit $${status:-0}
 
 check-scan: $(BUILD)/final.v
