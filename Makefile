@@ -354,7 +354,7 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
+	diff -r -x README.rst -x fanout_faults -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench-$(GRADE) build/model-check

@@ -13,8 +13,8 @@ set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)}
 
 # An enable copy is judged by the flops that it holds, through the enable logic.
 # A constant feeds arithmetic, where one operand bit reaches every higher sum bit
-# whatever the copies, so it is judged by the loads on its own net, which copies
-# made from placement do divide.
+# whatever the copies, so it is judged by the loads on its own net and behind the
+# buffers and inverters on it, which copies made from placement do divide.
 set enable_pattern {(^en_root_\w+_q|\.en_middle_q|\.en_leaf_q)}
 
 proc fail {message} {
@@ -105,6 +105,31 @@ dict for {pattern count} $matched {
   }
 }
 
+# Loads on a net, through the buffers and inverters on it
+# A buffer or inverter passes its loads on to the driver, so its own input pin
+# is not counted and the pins that it drives are. As in the copy step, a scan
+# input and the buffer of a chain's scan output are left out, because the
+# stitching order and not the logic puts them there.
+proc net_loads {net} {
+  set count 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SI" || [string match scan_out_buffer_* [get_full_name $cell]]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach next [get_nets -quiet -of_objects $output] {
+          incr count [net_loads $next]
+        }
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Loads of each register
 # The walk goes through combinational cells and stops at every timing endpoint.
 # Scan data inputs are left out, because the stitching order and not the logic
@@ -117,7 +142,7 @@ foreach cell $checked {
   set direct 0
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     foreach net [get_nets -quiet -of_objects $output] {
-      incr direct [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr direct [net_loads $net]
     }
     foreach pin [get_fanout -from $output -endpoints_only -flat -trace_arcs all] {
       set pin_name [get_full_name $pin]
