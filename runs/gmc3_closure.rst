@@ -1,0 +1,479 @@
+gmc3 closure read beside gmc
+============================
+
+We read the signed-off layouts of gmc3 and gmc from the clean-checkout build of commit
+25d8ce7 (run record "Three builds from one clean checkout") as we read gmc at its frozen
+outline, and changed nothing in the flow. Every timing figure below comes from OpenROAD
+on the final DEF with the flow's extracted SPEF and the hand-off SDC, and the power
+figures from the sign-off's power check. gmc3's layout is still to change, so each
+measurement is one command, to be run again on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Command
+   * - hold buffers by class and by path
+     - ``scripts/hold_paths.sh build/gmc3`` (and ``build/gmc``)
+   * - hold buffers by stage
+     - ``DEF=build/gmc3/cts.def NAMES_OUT=cts.txt openroad -exit -no_splash scripts/hold_buffers.tcl``,
+       then ``route.def`` with ``EARLIER=cts.txt`` and ``final.def`` with ``EARLIER`` on
+       the route names
+   * - power by kind
+     - ``python3 scripts/power_split.py build/signoff/gmc3 signoff/gmc3.limits.toml``
+   * - worst paths
+     - ``DEF=build/gmc3/final.def SPEF=build/gmc3/final_slow.spef SDC=build/gmc3/final_func.sdc CHECK=setup openroad -exit -no_splash -threads 4 scripts/worst_paths.tcl``,
+       then ``CHECK=hold`` with ``final_fast.spef``, in func and with ``final_shift.sdc``
+   * - stage spread
+     - ``make GRADE=gmc3 check-stages``
+   * - clock tree levels
+     - ``DEF=build/gmc3/final.def SPEF=build/gmc3/final_slow.spef openroad -exit -no_splash -threads 4 scripts/clock_levels.tcl``
+   * - reciprocal loads and span
+     - ``DEF=build/gmc3/final.def SPEF=build/gmc3/final_slow.spef SDC=build/gmc3/final_func.sdc DETAIL='recip_q\[[01]\]' openroad -exit -no_splash -threads 4 scripts/constant_loads.tcl``
+
+Hold buffers
+------------
+
+gmc3 holds 333 hold buffers more than gmc. ``hold_buffers.tcl`` on the final DEF and on
+the DEF of each stage gives the classes and where they came in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - gmc
+     - gmc3
+   * - scan / functional / port / mixed
+     - 494 / 1,628 / 541 / 0
+     - 493 / 1,778 / 722 / 3
+   * - total
+     - 2,663
+     - 2,996
+   * - added at the tree stage / global route / ECO
+     - 2,158 / 451 / 54
+     - 2,254 / 671 / 71
+   * - worst hold at the tree stage, before its repair
+     - -199.1 ps
+     - -183.8 ps
+
+``hold_paths.sh`` then gives each buffer to the first timing at the fast corner in which
+an endpoint's worst hold path needs it: func mode within the tree stage's 15 ps margin,
+then shift mode, then func mode with any slack. "Needs" means that the path, with all
+its hold buffers taken out, would come within the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (gmc, gmc3)
+     - func, within 15 ps
+     - shift, within 15 ps
+     - func, above 15 ps
+     - on no worst path
+   * - scan
+     - 402, 418
+     - 0, 1
+     - 92, 74
+     - 0, 0
+   * - functional
+     - 770, 703
+     - 512, 595
+     - 235, 414
+     - 111, 66
+   * - port
+     - 532, 714
+     - 0, 0
+     - 9, 5
+     - 0, 3
+
+With a margin of 0 instead of 15 ps (``MARGIN=0``) the func and shift runs find 1,692 of
+gmc's buffers and 1,913 of gmc3's on paths that would miss hold without them. A path
+keeps all its buffers in that count, even where one of them would do.
+
+Functional, the largest class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three groups hold 1,285 of the 1,778:
+
+.. code-block:: text
+
+   hold_paths: functional: 1075 buffers, 595 on an endpoint's worst hold path that needs them in this mode
+     by start and end group                       ends  bufs   slack   added  before    skew dist_um   x_um   y_um
+     u_cmd_cross -> u_pass_ctrl                     65   577    53.3   124.3   -69.6   107.7     6.9  146.9   62.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (start -> end)
+     - Mode
+     - gmc: ends, buffers
+     - gmc3: ends, buffers
+     - gmc3 medians: skew, slack without the buffers
+   * - ``u_cmd_cross`` (``reg_clk``) -> ``u_pass_ctrl`` (``pix_clk``)
+     - shift
+     - 59, 493
+     - 65, 577
+     - 107.7 ps, -69.6 ps
+   * - ``u_verify.u_compare`` -> ``u_status_cross``
+     - func, above the margin
+     - 103, 103
+     - 298, 298
+     - 16.6 ps, +28.2 ps
+   * - ``map_in_tdata`` -> ``u_verify.u_map_in``, and ``u_map_in`` -> the line buffers
+     - func
+     - 58 and 149 ends, 565
+     - 52 and 124 ends, 410
+     - 6 to 29 ps, -7 to -20 ps
+
+The command word crossing is the largest single group. Shift mode clocks ``reg_clk`` and
+``pix_clk`` from one 10 ns source in phase, and ``pix_clk``'s tree arrives about 95 ps
+later (mean arrival 168.0 ps against 73.9 ps at FF), so each of the 65 command word
+flops of the pass sequencer takes about nine buffers on its path from the register side.
+The data input of those flops is not selected while ``scan_en`` is high, so these
+buffers serve only a capture cycle that pulses both clocks on one edge. gmc3 has six
+endpoints more than gmc, and its crossing wires are shorter (6.9 against 20.8 um).
+
+The compare statistics feed the results crossing's hold registers, the compare side on
+the verify gate's tree and the crossing on the ungated tree, whose only common cell is
+the first trunk buffer. 289 of the 298 buffers came in at the global-route repair, and
+on the final extraction every one of those paths would still meet hold by 19.7 ps or
+more without its buffer (median 28.2 ps). In gmc 103 of the 456 such paths got one. The
+estimate that the global-route repair saw is not saved, so we did not find why it timed
+these paths under its 10 ps margin.
+
+The map-in paths on the east edge fell from 565 buffers to 410. A few groups grew a
+little (accumulator stage 16 to the statistics, 39 against 3), and none else changed by
+more than 60.
+
+Fixes, none tried. Delaying ``reg_clk``'s root by about 95 ps would remove the shift
+skew of the crossing, and about 600 buffers with it. The register port's budgets count
+from that clock's mean arrival and would move with it. If the test program never
+captures both clocks on one edge, a written exception can drop hold between them in
+shift instead, but the specification does not say so yet. The buffers that the
+extraction shows unneeded could be taken out in the ECO, on extracted wires, where a
+path keeps its margin without them.
+
+Port, the largest increase
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port class grew by 181, of which 167 came at the tree stage. The paths are the
+stream data inputs of the skid buffers on the west edge:
+
+.. code-block:: text
+
+   hold_paths: port: 722 buffers, 714 on an endpoint's worst hold path that needs them in this mode
+     hdr_tdata -> u_input.u_hdr_skid                143   454    31.6    37.4    -8.9    20.8     5.5    3.1   53.3
+     sdr_tdata -> u_input.u_sdr_skid                108   351    30.7    37.3    -8.3    20.1     5.6    3.1   79.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hdr_tdata`` and ``sdr_tdata`` into the skid buffers
+     - gmc
+     - gmc3
+   * - endpoints (one for each data bit)
+     - 96 + 72
+     - 143 + 108
+   * - buffers on those paths
+     - 300 + 222
+     - 454 + 351
+   * - buffers a bit
+     - 3.1
+     - 3.2
+   * - skew, capture flop against the input delay's reference (median)
+     - 23.8 ps
+     - 20.5 ps
+   * - slack without the buffers (median)
+     - -13.9 ps
+     - -8.6 ps
+
+The minimum input delay is 0 ps from the register clock pin nearest the tree's mean
+arrival, and the skid flops against the west edge clock about 20 ps after it, so each
+bit takes about three ``BUFx4`` or ``BUFx2`` (37 ps) to meet hold with the 15 ps margin.
+The need a bit is a little smaller in gmc3, and three lanes bring half as many bits
+again. Setup at these ports has 112.8 ps to spare at SS. A minimum input delay from the
+tone-mapping stage, clocking the skid entries from a leaf about 20 ps earlier, or a
+delay cell for hold repair would each cut the count. None was tried.
+
+Power
+-----
+
+The figures are the sign-off's own (TT, the three-lane workload, func mode), split by
+``power_split.py`` from its report and its instance table. Energy per cycle is the power
+times 943 ps, and energy per pixel is that over the workload's pixels a cycle (1.9978
+and 2.9719).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - gmc mW
+     - gmc3 mW
+     - gmc pJ/pixel
+     - gmc3 pJ/pixel
+   * - combinational cells
+     - 4.67
+     - 7.04
+     - 2.21
+     - 2.23
+   * - sequential cells
+     - 9.11
+     - 11.45
+     - 4.30
+     - 3.63
+   * - clock tree and gates
+     - 2.81
+     - 3.57
+     - 1.33
+     - 1.13
+   * - macros, their Liberty model
+     - 9.02
+     - 8.94
+     - 4.26
+     - 2.84
+   * - macros, the limits' figure
+     - 19.00
+     - 28.50
+     - 8.97
+     - 9.04
+   * - total
+     - 44.61
+     - 59.49
+     - 21.06
+     - 18.88
+   * - leakage in the total, macros and cells
+     - 0.64 and 0.07
+     - 0.64 and 0.09
+     - 
+     - 
+
+Per cycle the totals are 42.07 and 56.10 pJ. Over the whole workload, whose 49,152 pixel
+passes (three passes of 16,384 pixels) also take the divider and the register traffic,
+the energy is 22.76 pJ (gmc) and 21.16 pJ (gmc3) a pixel and pass.
+
+The power check adds the limits' figure to each macro instance on top of the kit's
+Liberty model, so the macros are counted twice. The model gives each 256x128 bank 1.345
+pJ per clock edge whatever the access, 5.97 mW for the two. Of gmc3's 14.88 mW over gmc,
+9.50 mW is the limits' figure scaled by 3/2 (design review, row D5), and the cells
+account for 5.46 mW (combinational 2.37, sequential 2.34, clock 0.75). So the difference
+lies between 5.4 mW, if the macros drew no more at three lanes, and the 14.9 mW
+measured. Per pixel the cells get cheaper (7.84 to 6.99 pJ), because the third lane
+shares the accumulator, verify path, control and clock tree.
+
+Timing after routing
+--------------------
+
+Setup, func mode at SS, in OpenROAD on the flow's SPEF. The first three paths lie within
+0.4 ps of each other. The flow's own final timing gives 27.6 ps on the same files, and
+the sign-off 36.1 ps on its own extraction, both with the quantizer path worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start -> end
+     - Slack (ps)
+     - Cause
+   * - ``u_verify.u_compare.tally_count_q[22]`` -> ``hist_q[322]``
+     - +29.0
+     - compare stage 14: a histogram bin plus the beat's tally, 22 gates, 17 of them
+       ``OR2`` and ``OR3`` in a ripple after one full adder, on the verify gate's tree
+   * - ``u_encode.u_quant.u_stage20.q[41]`` -> ``u_stage21.q[8]``
+     - +29.3
+     - quantizer stage 21, the correction compare after ``D*(q0 + 1)``: 25 gates with a
+       chain of 10 ``OA332`` and 4 ``AO32``, as at the first pass
+   * - ``u_verify.u_compare.tally_count_q[14]`` -> ``hist_q[214]``
+     - +29.4
+     - as the first
+   * - ``u_verify.u_upsample.stage3_q.q[66]`` -> ``stage4_q.q[41]``
+     - +31.1
+     - upsampler stage 4, the vertical blend's add, 14 full adders in a ripple
+   * - ``map_in_tvalid`` -> ``u_verify.u_map_in.ready_q``
+     - +32.1
+     - the 470 ps input delay, 14 cells of write control, and two port hold buffers
+       (43.7 ps) on the same path
+
+Hold, at FF. Func and shift give the same five paths, every one a scan link from ``QN``
+to ``SI`` between sibling leaves, with no hold buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start -> end (leaves)
+     - Slack (ps)
+     - Skew after pessimism removal (ps)
+   * - ``g_lane[1].u_log2_sdr.stage3_q[61]`` -> ``[60]`` (leaf 37 -> 38)
+     - +13.2
+     - 7.9
+   * - ``u_accum.u_current.q[58]`` -> ``q[98]`` (79 -> 74)
+     - +13.4
+     - 8.6
+   * - ``u_pack.u_stage22.q[17]`` -> ``u_fifo.ring_q[1][18]`` (117 -> 121)
+     - +13.4
+     - 4.4
+   * - ``u_encode.u_enable.en_leaf_q[22]`` -> ``u_current.q[20]`` (86 -> 87)
+     - +13.5
+     - 5.2
+   * - ``u_regfile.hist_q[14][17]`` -> ``hist_q[13][20]`` (``reg_clk`` 20 -> 18)
+     - +13.5
+     - 4.4
+
+The data path is the flop's own clock to output (about 35 ps), and each link meets the
+margins of the later repairs (10 ps at global route, 5 ps in the ECO). The sign-off
+gives +12.6 ps on its own extraction.
+
+Stage spread
+~~~~~~~~~~~~
+
+From the hand-off per-stage slack reports (worst setup slack at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - gmc
+     - gmc3
+   * - log2 3 / 4 / 5
+     - 44.6 / 67.2 / 27.4
+     - 104.2 / 91.3 / 83.1
+   * - exp2 1 / 2 / 3 / 4 / 5
+     - 37.7 / 51.8 / 47.7 / 39.7 / 33.1
+     - 96.8 / 108.4 / 80.2 / 112.6 / 84.0
+   * - spread
+     - 39.7
+     - 32.4
+
+In gmc3 no log2 or exp2 stage is within 50 ps of the block's worst path.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``clock_levels.tcl`` at SS, for the ungated tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - gmc
+     - gmc3
+   * - port net to the first trunk buffer
+     - 74.1 um
+     - 81.2 um
+   * - trunk buffer 1, its net to buffer 2, the clock gates and the statistics pads
+     - BUFx12 at (14.2, 63.0), 159.4 um, out at 44.4 ps
+     - BUFx12 at (16.0, 68.4), 158.7 um, out at 44.5 ps
+   * - trunk buffer 2, tap net to the root
+     - out at 105.1 ps, 36.1 um
+     - out at 104.8 ps, 4.6 um
+   * - tap root
+     - out at 147.7 ps
+     - out at 137.6 ps
+   * - buffer levels below the root
+     - 2 (7 cells, then 115 leaves)
+     - 3 (3, 10, then 125 leaves)
+   * - leaves (sinks, mean net, latest output)
+     - about 41, 47.6 um, 273.0 ps
+     - about 45, 53.9 um, 284.8 ps
+
+The latest sink of both builds sits behind the statistics gate (``u_encode.u_minmax``,
+40 flops). Its gate hangs on the first trunk buffer's net like the verify gate and is
+padded with ``BUFx4`` until its mean latency comes within 20 ps of the ungated tree's.
+gmc3's ungated tree has one more level and arrives about 12 ps later at its leaves, so
+the statistics gate got a sixth pad (25.7 ps at SS) where gmc has five:
+
+.. code-block:: text
+
+   clock_levels: latest sink u_encode.u_minmax.maximum_q[0]$_SDFFE_PP0P_/CLK at 311.5 ps, (140.4, 66.8) um
+     pix_clk_trunk_1_buf                      BUFx12             11.4     33.1     44.5    158.7    16.0    68.4
+     u_encode.u_minmax.u_gate.u_icg_pad_1_buf2764 BUFx4              25.2     43.1    112.7      0.1   137.5    60.3
+     ...
+     u_encode.u_minmax.u_gate.u_icg_pad_6_buf2769 BUFx4               0.1     28.3    245.1      0.3   137.3    60.1
+     u_encode.u_minmax.u_gate.u_icg           ICGx1               0.1     22.8    268.0      3.9   138.0    60.1
+     clkbuf_0__010321_                        BUFx12              0.3     40.9    309.2     51.0   136.6    61.7
+
+The 20 ps is that sixth pad less a few picoseconds in the gate and its one buffer. The
+trunk is not the cause. It takes the same 105 ps to its second buffer in both builds,
+and gmc3's root is 10 ps earlier. A shorter trunk would put the tap west of the sinks'
+centroid at (95.2, 68.2) and lengthen the branches to the east, where most flops are. A
+micron of tree costs more than a micron of trunk (147 ps from the root to the latest
+leaf, whose sinks lie up to 155 um from the centroid, against 105 ps for the trunk's 158
+um), so it would not lower the insertion. A pad step that stops at the ungated mean, or
+the statistics gate hung from a leaf-level net near its flops, would bring its group
+level with the ungated leaves, and the insertion would then be set by the verify tree
+(about 304 ps).
+
+Reciprocal fanout
+-----------------
+
+The specification now says how the fanout limit counts a register's loads (section Stall
+and enable tree): an enable copy by the flops that it reaches through any logic, a
+per-image constant by the input pins on its own net. That is what ``scripts/fanout.tcl``
+measures. It counts every input pin on the net, the inverter that the copy step adds and
+the next flop's scan input included, and nothing behind a buffer or inverter. A constant
+behind a buffer tree would therefore pass it.
+
+The loads of ``u_encode.recip_q[0]`` and ``[1]`` are the gates of the two lowest rows of
+``a*R`` in the quantizer's stage 18, as synthesis folded them into its first adder
+level. In gmc3 each bit drives 27 such gates over the register and its copy: ``OR2x2``
+(9 for bit 0 and 8 for bit 1, partial products in negative logic, since the register
+gives ``QN``), ``OA33x2`` and ``AO33x2`` (sum terms of two partial products, which take
+both reciprocal bits), ``OR4``, ``AND2`` to ``AND4`` and ``AO32``, one ``AO32`` being
+the register's own hold multiplexer. The other inputs of each gate are a bit of the
+clamped offset ``a`` from ``u_stage17`` (through an inverter or a repair buffer) or a
+term of the same column. So a gate computes a function of the reciprocal and of the
+pixel's offset and is not a copy of the constant, and copying it would not divide what
+lies behind it. Most gates reach the stage-18 flops of 4 to 7 neighbouring columns in
+both words of the carry-save pair (``q[39]`` to ``q[55]`` and ``q[64]`` to ``q[87]``), 8
+to 14 flops, and neighbouring gates reach nearly the same ones. The copy step splits the
+gates by place and bounds the pins on the net, as the rule for constants asks. It leaves
+28 to 34 flops behind each driver. Copies that took the gates column by column could
+bring that under 24, since no gate alone reaches more than 14. All the gates of both
+bits lie within 7 um of each other, around (140, 29) um in gmc3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Pins on its net
+     - Gates, flops behind
+     - HPWL, farthest gate (um)
+     - Routed (um)
+     - Worst setup slack at SS (ps)
+   * - gmc3 ``recip_q[0]``, copy
+     - 12, 8
+     - 13 and 28, 14 and 31
+     - 6.3 and 3.2, 7.6 and 3.4
+     - 10.8, 13.6
+     - +139.5, +168.9
+   * - gmc3 ``recip_q[1]``, copy
+     - 11, 11
+     - 13 and 30, 14 and 34
+     - 7.5 and 3.6, 11.3 and 6.2
+     - 15.7, 17.7
+     - +211.1, +136.7
+   * - gmc ``recip_q[0]`` (no copy)
+     - 18
+     - 24 and 40
+     - 17.2 and 14.0
+     - 40.9
+     - +168.6
+   * - gmc ``recip_q[1]``, copy
+     - 9, 12
+     - 12 and 30, 13 and 32
+     - 12.3 and 6.9, 12.0 and 5.3
+     - 26.3, 23.6
+     - +173.2, +142.5
+
+No path through the reciprocal comes near the worst slack: the lowest of all 32 bits and
+copies is +102.5 ps in gmc3 (``recip_q[4]``) and +75.3 ps in gmc (``recip_q[7]``).
+
+Not checked
+-----------
+
+No flow stage was run, and gmc_fast was not read. The slack without hold buffers takes
+each run of buffers out of the timing with its wires as extracted, and is an estimate.
+The global-route estimate behind the compare buffers could not be timed again, because
+the flow keeps no database from before that repair. The leftover buffers were timed at
+SS in func mode as well (``hold_paths.tcl`` with ``CORNER=slow``), and none of them is
+needed there. The capture protocol, on which the 577 crossing buffers depend, is not
+stated. The power rests on the sign-off's glitch-free activity and on the macros'
+estimates, so its macro part is an estimate and the limits' part an upper bound. The
+worst paths come from the flow's SPEF, not the sign-off's extraction.
