@@ -218,6 +218,38 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# Register clock against the pixel clock
+# In shift and capture the tester drives both clocks in phase. reg_clk's small
+# tree ran about 185 ps ahead of pix_clk's at the slow corner, so every path
+# from the register side into the pixel side (the command word above all)
+# took hold buffers for that time. Level trees would move the cost to the far
+# more numerous paths from the statistics into the register file, so reg_clk's
+# root is delayed by one pad buffer a round only until its mean latency is
+# within 50 ps of the pixel clock's, where those paths still need none. In
+# func mode the two clocks are asynchronous and their crossings ignore clock
+# latency.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set register_root [[[$block findBTerm reg_clk] getNet] getName]
+for {set round 1} {$round <= 12} {incr round} {
+  set pixel_mean [mean_latency pix_clk]
+  set register_mean [mean_latency reg_clk]
+  puts [format "cts: round %d mean latency pix_clk %.1f ps, reg_clk %.1f ps" $round $pixel_mean $register_mean]
+  if {$pixel_mean - $register_mean < 50.0} {
+    break
+  }
+  insert_buffer -buffer_cell $pad_master -net $register_root \
+    -buffer_name reg_clk_pad_${round}_buf -net_name reg_clk_pad_${round}_net
+  estimate_parasitics -placement
+}
+
 # Macro clock pins beside the nearest leaf of their own tree
 # Each macro gets a buffer of its own, a copy of the nearest leaf buffer on
 # the same input net, so it is clocked level with that leaf's flops. Hung on
