@@ -34,8 +34,54 @@ set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl
 
+proc behind_clock_gate {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return 0
+}
+proc outside_clock_gates {reference} {
+  # The procedure above takes the register nearest the mean clock arrival,
+  # which can sit behind a clock gate. OpenSTA passes no rising edge through
+  # a gate whose test input is held at 1, so every budget counted from such a
+  # pin would be lost there in shift mode. The register outside the gates
+  # whose early and late arrivals are nearest those of the chosen one is
+  # taken instead.
+  set at [lsearch -exact $reference -reference_pin]
+  if {$at < 0 || ![behind_clock_gate [lindex $reference $at+1]]} {
+    return $reference
+  }
+  set chosen [lindex $reference $at+1]
+  set clock [lindex $reference [expr {[lsearch -exact $reference -clock] + 1}]]
+  set late [get_property $chosen arrival_max_rise]
+  set early [get_property $chosen arrival_min_rise]
+  set ranked {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set gap [expr {max(abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
+    lappend ranked [list $gap [get_full_name $pin] $pin]
+  }
+  foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    if {![behind_clock_gate [lindex $entry 2]]} {
+      return [lreplace $reference $at+1 $at+1 [lindex $entry 2]]
+    }
+  }
+  error "outside_clock_gates: $clock reaches no register outside a clock gate"
+}
+
 # pixel-side ports
-set pixel_outside [at_mean_arrival pix_clk]
+set pixel_outside [outside_clock_gates [at_mean_arrival pix_clk]]
 set pixel_in [get_ports -filter "direction == input" {hdr_* sdr_* map_out_* map_in_*}]
 set pixel_out [get_ports -filter "direction == output" {hdr_* sdr_* map_out_* map_in_*}]
 set_input_delay {*}$pixel_outside -max 2000 $pixel_in
@@ -44,7 +90,7 @@ set_output_delay {*}$pixel_outside -max 2000 $pixel_out
 set_output_delay {*}$pixel_outside -min 0 $pixel_out
 
 # register port
-set register_outside [at_mean_arrival reg_clk]
+set register_outside [outside_clock_gates [at_mean_arrival reg_clk]]
 set cfg_in [get_ports -filter "direction == input" cfg_*]
 set cfg_out [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$register_outside -max 2000 $cfg_in

@@ -46,6 +46,39 @@ if {$command ne ""} {
   error "write_sdc: $source_file ends inside a command"
 }
 
+# A reference pin behind a clock gate
+# OpenSTA passes no rising edge through a gate whose test input is held at 1,
+# so a budget counted from such a pin would be lost there in shift mode. The
+# constraints take their pins outside the gates, and the view is written only
+# if they did.
+proc behind_gate {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  error "write_sdc: the clock path of [get_full_name $pin] has no end"
+}
+
 # Objects as SDC
 set all_ports [lmap port [get_ports *] { get_full_name $port }]
 set bus_widths {}
@@ -218,9 +251,13 @@ foreach command $commands {
       error "write_sdc: only the reference pin procedures may be sourced, not [lindex $trimmed end]"
     }
     puts $out "# Port delays count from the clock arrival at one register clock pin of each clock,"
-    puts $out "# the one nearest the mean arrival of its tree at the slow corner of this layout."
+    puts $out "# the one nearest the mean arrival of its tree at the slow corner of this layout, or,"
+    puts $out "# where that one sits behind a clock gate, the register outside the gates nearest it."
     puts $out "# We keep -reference_pin rather than a fixed latency, so that every budget moves"
     puts $out "# with the tree at whatever corner and parasitics the reader loads."
+    continue
+  }
+  if {$name eq "proc"} {
     continue
   }
   if {$name eq "set"} {
@@ -251,6 +288,9 @@ dict for {variable expression} $variables {
   set at [lsearch -exact $value -reference_pin]
   if {$at < 0} {
     error "write_sdc: $expression gave no reference pin"
+  }
+  if {[behind_gate [lindex $value $at+1]]} {
+    error "write_sdc: $mode [lindex $value 1] reference pin [get_full_name [lindex $value $at+1]] is behind a clock gate"
   }
   puts "write_sdc: $mode [lindex $value 1] reference pin [get_full_name [lindex $value $at+1]]"
 }
