@@ -224,8 +224,9 @@ at the slow corner, and 190.2 ps and 22.3 ps at the fast one.
 Power grid
 ----------
 
-The grid is gmc's: M1 and M2 followpins joined by stacks at most four cuts wide to M9
-straps of 1.6 um, M8 straps over rails of their own net, and stacks from each macro's M4
+The grid is gmc's: M1 and M2 followpins joined by stacks two cuts wide to M9 straps of
+1.6 um (four cuts until the closure at the frozen outline, see the specification,
+section Power grid), M8 straps over rails of their own net, and stacks from each macro's M4
 supply pins to M9. The grid stage derives the widest strap pitch from the level's own
 cell power and the macro figures of its own locked limits, at the slow corner's 0.63 V.
 
@@ -238,13 +239,14 @@ release sign-off), so the figure is on the high side.
 .. code-block:: text
 
    i     = 25 * 22.1 mW / 0.63 V / (25,436.9 - 4,915.7) um2 * 0.27 um   = 11.5 uA/um
-   drop  = 11.5 uA/um * (30 ohm * L + 3.5 ohm/um * L^2)                  = 9.45 mV for L = 11.6 um
+   drop  = 11.5 uA/um * (46 ohm * L + 3.5 ohm/um * L^2)                  = 9.45 mV for L = 10.1 um
 
-So the widest pitch on the 2.16 um grid is 10.8 um, as for gmc, and the straps stay at
+So the widest pitch on the 2.16 um grid is 8.64 um, as for gmc (10.8 um for both with
+the four-cut stacks at 30 ohm, L = 11.6 um), and the straps stay at
 6.48 um for the reasons given in the specification (section Power grid). At 6.48 um the
 model gives 3.9 mV for the cells (gmc: 3.7 mV).
 
-The macros are local loads on their own stacks. gmc3's limits give 7.5 mW for each bank
+The macros are local loads on their own stacks, which stay four cuts wide. gmc3's limits give 7.5 mW for each bank
 and 4.5 mW for each line buffer, gmc's figures scaled by 3/2. Scaled whole, with leakage
 and clock, and loaded on all five macros at once, although the banks and the line
 buffers never work in the same pass, they are an upper bound. With straps 6.48 um apart

@@ -477,3 +477,82 @@ needed there. The capture protocol, on which the 577 crossing buffers depend, is
 stated. The power rests on the sign-off's glitch-free activity and on the macros'
 estimates, so its macro part is an estimate and the limits' part an upper bound. The
 worst paths come from the flow's SPEF, not the sign-off's extraction.
+
+What followed
+-------------
+
+Four changes came out of this read. Each applies to all three builds, so the layouts of
+gmc and gmc_fast change with them; their figures are in the release record of 1.2.
+
+Register clock root. The capture protocol is the one that the shift constraints state:
+the tester drives both clocks in phase. The 577 crossing buffers are therefore needed,
+and their cause is the 185 ps (SS) by which reg_clk's small tree runs ahead of
+pix_clk's. The clock tree stage now delays reg_clk's root with BUFx4 pad buffers, one
+a round. Level trees are not the best point, because the paths from the statistics into
+the register file go the other way and are far more numerous. Trials on gmc3 (the flow
+of b2d8403 with the root padded, each from the placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad buffers
+     - reg_clk mean at SS (ps)
+     - pix_clk mean at SS (ps)
+     - Hold buffers
+     - Hold chains into ``u_regfile``
+   * - 0
+     - 145.9
+     - 331.7
+     - 3,012
+     - 14
+   * - 2
+     - 206.5
+     - 331.7
+     - 2,825
+     - 
+   * - 3
+     - 232.0
+     - 331.7
+     - 2,796
+     - 
+   * - 5
+     - 283.0
+     - 331.7
+     - 2,661
+     - 66
+   * - 6
+     - 308.6
+     - 331.7
+     - 3,224
+     - 525
+   * - 7
+     - 334.1
+     - 331.7
+     - 4,158
+     - 541
+
+The stage pads until the gap is under 50 ps (five buffers on gmc3, six on gmc and
+gmc_fast). Final setup and hold at the flow's end did not move
+in any trial.
+
+Reference pins. The register nearest the mean pix_clk arrival in gmc3 sits behind the
+verify clock gate, and OpenSTA passes no rising edge through a gate whose test input is
+held at 1, so the hand-off shift SDC lost every pix_clk budget there (run record
+"Hand-off SDC read-back, the two timers"). The constraints now take the register
+outside the gates whose early and late arrivals are nearest, and the SDC writer stops
+if a reference pin is behind a gate.
+
+Fanout rule. The check now counts a constant's loads through the buffers and inverters
+on its net, as the copy step does, and the specification says so (section Stall and
+enable tree). A planted netlist with 30 gates behind a buffer on ``recip_q[0]`` passed
+the old count and fails the new one.
+
+Global route. The overflow of the routing stage's first pass had its own read and fix
+(run record "gmc3 global route at its frozen outline").
+
+Left as they are: the compare buffers that the global-route repair added and that the
+extracted timing no longer needs (taking them out means an ECO of the routed layout for
+about 290 cells that cost no timing), the port buffers on the stream inputs (a 0 ps
+minimum input delay for lack of a figure from integration, so each of the 1.5 times as
+many bits takes the same buffers), and the statistics gate's sixth pad, which sets the
+insertion delay (within the limit by about 38 ps).
