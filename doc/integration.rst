@@ -6,17 +6,25 @@ tone-mapping stage. It takes the HDR and SDR streams from the west, exchanges th
 with the memory fabric on the east and is programmed from the north. These notes give
 what the ISP integrator needs at the boundary of the signed-off layout. The ports,
 registers and reset behaviour are specified in the interface description, and the
-arithmetic, pipeline and floorplan in the specification. Every figure below names the
-run that made it. "The release run" is ``make signoff`` for each grade on one clean
-checkout of the release commit of 1.1 (see its release notes), and its record is
-``runs/release_1_1.rst``.
+arithmetic, pipeline and floorplan in the specification.
 
 gmc3 is the same design at three lanes, in an outline of its own, and these notes cover
-it beside gmc. Its figures come from "the gmc3 run", ``make signoff GRADE=gmc3`` on the
-clean checkout of commit 25d8ce7 (run record "Three builds from one clean checkout",
-section "Second run, commit 25d8ce7"). That run also rebuilt both grades of gmc with the
-same bytes as the release run, so the figures that we read there for gmc are the
-release run's.
+it beside gmc.
+
+Release 1.2 gives all three builds new layouts from the same RTL, pins and outlines.
+The core's supply stacks are two cuts wide, the strips in front of the macro pins keep
+their M3 tracks, the clock tree delays the root of ``reg_clk``, and the port budgets
+count from a register outside the clock gates. Every figure below names the run that
+made it. Unless it says otherwise, a figure comes from "the recorded sign-off of
+9fce4c9", which built every view of ``gmc``, ``gmc_fast`` and ``gmc3`` from the committed
+files of commit 9fce4c9 and ran the sign-off command and our own checks on them. Each
+build ended SIGNOFF PASS there, and every one of our own checks passed. The release
+run of 1.2, at commit 7740f0c, runs the same flow.
+
+"The gmc3 run" is the earlier ``make signoff GRADE=gmc3`` on the clean checkout of
+commit 25d8ce7 (run record "Three builds from one clean checkout", section "Second run,
+commit 25d8ce7"). The RTL and the testbench have not changed since, so the checks of
+the rules for software at three lanes that were made there still stand.
 
 Speed grades
 ------------
@@ -29,30 +37,33 @@ the same pins, the same grid and the same port budgets:
 
    * - Grade
      - ``pix_clk``
-     - Released in
+     - Status
      - Build and views
    * - ``gmc``
      - 943 ps (1.06 GHz)
-     - 1.0, unchanged in 1.1
+     - released in 1.0, unchanged in 1.1, new layout signed off in the recorded
+       sign-off of 9fce4c9
      - ``make handoff``, in ``build/gmc/``
    * - ``gmc_fast``
      - 870 ps (1.15 GHz)
-     - 1.1
+     - released in 1.1, new layout signed off in the recorded sign-off of 9fce4c9
      - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
 
 Either grade drops into the same place in the ISP. They differ in their netlists (the
-faster one uses more SLVT cells and no RVT ones), in their timing views and in their
-power. Where the grades differ, the figures of both are given below.
+faster one has 2,949 SLVT and 1,640 RVT cells, the slower one 1,085 and 2,640, as
+``make check-vt`` counts them), in their timing views and in their power. Where the
+grades differ, the figures of both are given below.
 
 Three-lane derivative
 ---------------------
 
 ``gmc3`` is built from the same RTL with ``LANES = 3`` under a top module of its own
 (``make handoff GRADE=gmc3``, in ``build/gmc3/``). A beat carries three pixels, so a
-photo takes about two thirds of the cycles that ``gmc`` needs. It is not released and not
-signed off. In the gmc3 run the sign-off command ended SIGNOFF PASS, but the read-back of
-its hand-off constraints (``make check-sdc``) missed its tolerance (see SDC below), and
-that miss is still open.
+photo takes about two thirds of the cycles that ``gmc`` needs. It is signed off in the
+recorded sign-off of 9fce4c9, where the sign-off command ended SIGNOFF PASS and every
+one of our own checks passed, the read-back of its hand-off constraints
+(``make check-sdc``) included. In the gmc3 run that read-back had failed. The check
+and the reference pins of the port budgets have changed since (see SDC below).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +93,8 @@ that miss is still open.
      - 0x474D_4302
      - 0x474D_4303
    * - status
-     - signed off, released in 1.0 and 1.1
-     - not signed off, not released
+     - released in 1.0 and 1.1, signed off in the recorded sign-off of 9fce4c9
+     - signed off in the recorded sign-off of 9fce4c9
 
 Everything else at the boundary is the same: the ports but for the two bus widths, the
 registers, the clocks and resets, the port budgets and the rules for software. The pins
@@ -141,7 +152,7 @@ views. They read the sign-off installation's procedure for the mean clock arriva
 which an integrator does not have, so the views are the ones to use.
 
 Each view names the block by its top module. We read the names below from the views of
-the three builds in the clean-checkout run at commit 25d8ce7:
+the three builds in the recorded sign-off of 9fce4c9:
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +210,9 @@ The LEF has its signal pins on the layers below, on the routing tracks of their 
 0.024 um wide and 0.084 um deep (0.032 um wide and 0.07 um deep on M6). The supply pins are VDD and VSS straps
 of 1.6 um on M9 that run the full height of the core, 29 of each net, alternating at a
 pitch of 3.24 um (6.48 um between straps of one net). ``pix_clk`` and ``reg_clk`` are
-marked ``USE CLOCK``. The two grades' LEF files are the same line for line except
-that the 1.06 GHz grade's also lists the RVT implant layers over the outline as
-obstructions, since only its netlist has RVT cells.
+marked ``USE CLOCK``. The two grades' LEF files are the same line for line. Both list
+the RVT implant layers over the outline as obstructions, because both netlists now have
+RVT cells. In release 1.1 only the 1.06 GHz grade's LEF listed them.
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +240,15 @@ obstructions, since only its netlist has RVT cells.
 The LEF of ``gmc3`` has the same pin shapes on the same layers over its own outline.
 Its supply pins are 31 VDD and 32 VSS straps of 1.6 um on M9, at the same pitch, from
 y = 2.151 um to 127.449 um. It lists the RVT implant layers too, because the stage
-balance turned 780 of its cells into RVT ones. Its GDS holds the same two empty macro
+balance turned 800 of its cells into RVT ones. Its GDS holds the same two empty macro
 cells.
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The positions are the centres of the pins along their edge, in um from the die's
-south-west corner, as the DEF and LEF of the release run and of the gmc3 run give them.
+south-west corner, as the LEF views give them. The LEF of each build in the recorded
+sign-off of 9fce4c9 has the same pins as in release 1.1 (``gmc``) and the gmc3 run.
 Every bus runs from bit 0 at the south or west end. The floorplan script spreads each
 group evenly over its stretch of the edge and puts each pin on the nearest free track,
 so neighbouring pins stand one of two pitches apart.
@@ -310,34 +322,107 @@ SDC
 order and every comment stay as in the source, and every variable and filter is written
 out as port names, so the file holds only standard SDC commands and reads in any timer.
 Each exception keeps its reason as the comment above it. The clocks are propagated. The
-port delays are plain numbers against a ``-reference_pin``, the clock pin of the
-register whose clock arrival is nearest the mean of its tree at the slow corner of this
-layout (one pin for ``pix_clk`` and one for ``reg_clk``, named in the file). The budgets
-then follow the tree at whatever corner and parasitics the reader loads.
+port delays are plain numbers against a ``-reference_pin``, one pin for ``pix_clk`` and
+one for ``reg_clk``, named in the file. Each is the clock pin of the register whose
+clock arrival is nearest the mean of its tree at the slow corner of this layout. Where
+that register sits behind a clock gate, the constraints take instead the register
+outside the gates whose early and late arrivals are nearest its own, and the SDC
+writer stops if a reference pin is still behind a gate. The budgets then follow the
+tree at whatever corner and parasitics the reader loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``pix_clk`` reference pin
+     - ``reg_clk`` reference pin
+   * - ``gmc``
+     - ``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``
+     - ``u_regfile.hist_q[10][14]$_SDFFE_PP0P_/CLK``
+   * - ``gmc_fast``
+     - ``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``
+     - ``u_regfile.hist_q[0][24]$_SDFFE_PP0P_/CLK``
+   * - ``gmc3``
+     - ``u_encode.u_fifo.out_data_q[32]$_DFFE_PP_/CLK``
+     - ``u_regfile.hist_q[1][24]$_SDFFE_PP0P_/CLK``
+
+In the gmc3 run the views of ``gmc3`` counted from
+``u_verify.u_dequant.valid1_q[0]$_SDFFE_PP0P_``, behind the verify clock gate, and
+OpenSTA lost every ``pix_clk`` budget of the shift view there (see below). The reference
+pins of ``gmc`` and ``gmc_fast`` are those of release 1.1.
 
 ``make check-sdc`` reads each view back in OpenSTA, in a session of its own, with the
-final netlist, the kit's slow libraries and the slow SPEF. It fails on any warning while
-reading, such as a name that matches nothing, and holds the functional setup slack to
-within 1 ps of the flow's own final timing. In the release run both views of each grade
-loaded with no unmatched object, and the functional setup slack read back was 27.4 ps
-against the flow's 27.3 ps for ``gmc`` and 23.7 ps against 23.6 ps for ``gmc_fast``. The
-views of a grade carry its own period and setup uncertainty.
+final netlist, the kit's slow libraries and the slow SPEF, and fails on any warning
+while reading, such as a name that matches nothing. OpenSTA lists the three worst setup
+and hold paths of every path group, and the router times each of them again under the
+flow's own constraints. The lines of those paths that the constraints decide (clock
+edges, ideal latency, port delays, exceptions and uncertainty, and the required time
+less the clock tree, pessimism removal and library lines) must agree within 0.1 ps. The
+router then times the final database under the view alone, and every endpoint's setup
+and hold slack must equal the flow's within 0.1 ps. In the recorded sign-off of 9fce4c9
+both views of every build read clean and passed. The slack is that of the functional
+view at the slow corner:
 
-The views of ``gmc3`` count from the clock pins of
-``u_verify.u_dequant.valid1_q[0]$_SDFFE_PP0P_`` (``pix_clk``) and
-``u_regfile.hist_q[1][24]$_SDFFE_PP0P_`` (``reg_clk``). In the gmc3 run the sign-off's
-constraint check passed on both views at its three corners, and ``make check-sdc``
-read them back without a warning. The functional setup slack read back was 28.99 ps against
-the flow's 27.6 ps, 1.39 ps apart, so the check fails its 1 ps tolerance. The worst path
-is the same in both timers, with the same clock latency and uncertainty, and the gap
-lies in their delay calculation of that path's 30 stages (run record "gmc3, first full
-layout pass", section Own checks).
+.. list-table::
+   :header-rows: 1
 
-Different timers treat a ``-reference_pin`` on an output port differently. On the same
-views, the router's timer and OpenSTA agree on input ports and on setup, but OpenSTA
-reads the hold slack of some output ports up to about 21 ps higher (for example 105.3 ps
-against 84.4 ps on ``map_out_tdata[6]`` on the layout of commit c051939). The slack in
-the table below is OpenSTA's.
+   * - Build
+     - OpenSTA setup, hold (ps)
+     - Flow setup, hold (ps)
+     - Endpoints equal to the flow, func and shift
+   * - ``gmc``
+     - 36.27, 36.24
+     - 36.14, 36.18
+     - 17,098 and 17,100
+   * - ``gmc_fast``
+     - 19.54, 33.57
+     - 19.48, 33.58
+     - 17,095 and 17,097
+   * - ``gmc3``
+     - 56.71, 33.05
+     - 55.85, 30.94
+     - 20,613 and 20,615
+
+The views of a grade carry its own period and setup uncertainty.
+
+Reading the views in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views read clean in OpenSTA, but three differences from the router's timer remain,
+and an integrator who times the block in OpenSTA should allow for them.
+
+Clock gates in shift mode. The shift view holds ``scan_en`` and ``test_mode`` at 1, and
+OpenSTA passes no rising edge through a clock gate whose test input is held at 1. The
+registers behind the verify gate and the statistics gate therefore get no setup check in
+OpenSTA in shift mode. We counted the endpoints in OpenSTA on the layouts of the
+recorded sign-off. 10,519 of the 10,688 endpoints in the verify unit of ``gmc3`` have no
+setup check in the shift view, against 3,489 in the functional view, and 8,224 of 8,381
+against 2,720 in ``gmc`` and ``gmc_fast``. The sign-off's timer and the router time
+those paths, and they pass there. A missing check in OpenSTA must not be read as a met
+one. The port budgets are not affected, because their reference pins lie outside the
+gates.
+
+Output budgets. For the setup check of an output counted from a reference pin, OpenSTA
+takes the pin's late clock arrival with no clock reconvergence pessimism removed, while
+the router takes its early arrival and removes the clock path that the pin shares with
+the launching register. For the hold check the two swap, OpenSTA taking the early
+arrival and the router the late one less the shared path. Either way OpenSTA's required
+time is the more lenient, so it reads both slacks of an output higher. We timed every
+output of the functional views in both timers at the slow corner (``report_checks`` to
+every output port, on the final netlist or database and the slow SPEF). The required
+times differ by up to 34.4 ps for setup and 34.2 ps for hold on ``gmc3`` (22.9 ps on
+``hdr_tready``), by up to 27.8 ps on ``gmc`` and by up to 29.5 ps on ``gmc_fast``. On
+the layout of the gmc3 run the gap was 36.5 ps on ``hdr_tready`` (run record "Hand-off
+SDC read-back, the two timers"). ``make check-sdc`` does not judge this, because no port
+path is among the worst. The port slack under Port budgets is OpenSTA's, so its output
+rows read up to that much higher than the router's.
+
+Data paths. The router times the inputs of a gate that are tied to one net as switching
+together, and OpenSTA times every arc alone, and the two reduce some nets to slightly
+different loads. OpenSTA's slack is therefore a little more optimistic. In the
+read-back under SDC, OpenSTA reads the setup slack of ``gmc3`` 0.86 ps higher than the
+flow and its hold slack 2.11 ps higher, of which the tied inputs make 0.89 ps and
+2.17 ps. On ``gmc`` and ``gmc_fast`` the gaps are 0.13 ps or less.
 
 Clocks and resets
 -----------------
@@ -367,12 +452,12 @@ Clocks and resets
      - asynchronous, active low, at least 8 ``reg_clk`` cycles low
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Inside the block,
-``pix_clk`` reaches its registers 291.5 ps after the pin at the slow corner with 30.2 ps
-of skew, and 181.9 ps after it with 24.1 ps of skew at the fast corner in ``gmc``; in
-``gmc_fast`` the figures are 292.3 ps and 24.9 ps at the slow corner, 182.1 ps and
-19.0 ps at the fast one (``make check-clock`` for each grade in the release run). The
-parent's clock tree must allow for that insertion delay, which is within 1 ps the same
-for both grades.
+``pix_clk`` reaches its registers 290.6 ps after the pin at the slow corner with 28.4 ps
+of skew, and 181.4 ps after it with 23.5 ps of skew at the fast corner in ``gmc``. In
+``gmc_fast`` the figures are 292.9 ps and 27.0 ps at the slow corner, 182.7 ps and
+19.8 ps at the fast one (``make check-clock`` for each grade). The parent's clock tree
+must allow for that insertion delay, which is within about 2 ps the same for both
+grades.
 
 The tree of ``gmc3`` has a longer trunk and about a quarter more sinks, so its insertion
 delay is about 20 ps longer at the slow corner, and a parent that places ``gmc3`` must
@@ -390,40 +475,45 @@ transition.
      - ``gmc_fast``
      - ``gmc3``
    * - ``pix_clk`` insertion and skew, SS (``make check-clock``)
-     - 291.5, 30.2
-     - 292.3, 24.9
-     - 311.5, 35.2
+     - 290.6, 28.4
+     - 292.9, 27.0
+     - 312.1, 35.6
    * - ``pix_clk`` insertion and skew, FF (``make check-clock``)
-     - 181.9, 24.1
-     - 182.1, 19.0
-     - 190.2, 22.3
+     - 181.4, 23.5
+     - 182.7, 19.8
+     - 190.9, 22.6
    * - ``pix_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 255.5, 158.5
-     - 258.8, 161.7
-     - 271.3, 168.0
+     - 256.2, 158.8
+     - 258.2, 161.3
+     - 270.0, 167.1
    * - ``reg_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 111.5, 66.0
-     - 108.1, 63.6
-     - 126.0, 73.9
+     - 258.4, 151.2
+     - 254.8, 148.8
+     - 254.5, 147.6
    * - ``pix_clk`` clock tree path, slow view, min to max
-     - 233.7 to 271.4
-     - 238.3 to 272.3
-     - 246.5 to 290.6
+     - 234.6 to 270.6
+     - 236.7 to 273.0
+     - 247.1 to 291.2
    * - ``pix_clk`` clock tree path, fast view, min to max
-     - 143.7 to 172.2
-     - 148.9 to 172.5
-     - 153.1 to 180.2
+     - 143.9 to 171.8
+     - 148.8 to 173.1
+     - 153.5 to 180.8
    * - ``reg_clk`` clock tree path, slow view, min to max
-     - 104.2 to 115.9
-     - 100.4 to 113.8
-     - 113.2 to 127.7
+     - 253.5 to 266.8
+     - 248.9 to 264.5
+     - 246.4 to 262.9
    * - ``reg_clk`` clock tree path, fast view, min to max
-     - 62.4 to 71.6
-     - 58.1 to 69.4
-     - 66.9 to 77.4
+     - 149.3 to 158.4
+     - 144.6 to 156.5
+     - 142.9 to 155.0
 
-The ``gmc3`` column comes from the gmc3 run. The port budgets count from the register
-nearest the mean arrival at the slow corner (see SDC).
+``reg_clk`` now arrives 130 to 150 ps later than in release 1.1 and the gmc3 run
+(258.4 ps against 111.5 ps at SS in ``gmc``, 254.5 ps against 126.0 ps in ``gmc3``),
+because the clock tree delays its root with pad buffers until its mean latency is within 50 ps
+of that of ``pix_clk`` at the slow corner, so that the paths between the two sides,
+which the tester clocks in phase, need few hold buffers (see the specification, section
+Clocks, resets and crossings). The port budgets count from the reference pins given
+under SDC.
 
 The block synchronizes each reset on its own clock at both edges, so the resets can be
 driven from any source. Both clocks must run while a reset is low. The two resets can
@@ -433,15 +523,57 @@ running through the block's reset sees only clean transfers. A beat that moves o
 first two edges is lost with the pass. In scan test (``test_mode`` high) each reset pin
 drives its domain's reset directly, through one bypass cell a domain.
 
+Setup and hold
+--------------
+
+The sign-off command times every mode at SS, TT and FF with extracted parasitics and
+5% OCV. Its worst slack in the recorded sign-off of 9fce4c9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``gmc``
+     - ``gmc_fast``
+     - ``gmc3``
+   * - functional setup, SS
+     - 41.3
+     - 31.0
+     - 58.8
+   * - functional hold, SS
+     - 36.1
+     - 32.8
+     - 33.4
+   * - functional hold, FF
+     - 12.3
+     - 12.2
+     - 11.4
+   * - shift setup, SS
+     - 4,567.1
+     - 4,576.3
+     - 4,587.4
+   * - shift hold, FF
+     - 12.3
+     - 12.2
+     - 11.4
+
+The worst functional setup path of ``gmc`` and ``gmc3`` runs from ``map_in_tvalid`` to
+the ready register of the map-in unit, and that of ``gmc_fast`` from the width register
+of the pass sequencer into the count of the map-out FIFO. The worst hold path at FF ends
+on the scan input of a flop in every build. The sign-off command times with its own
+timer and settings, so its figures differ from the flow's final timing given under SDC.
+
 Port budgets
 ------------
 
-The budgets are the external delay of each interface, in and out, against the block's
-mean clock arrival at its registers. Each input is driven by a ``BUFx2`` and each output
-loaded with 4 fF in the constraints, and the clocks are driven by a ``BUFx8``. The slack
-is what the block leaves inside those budgets, from ``final_port_slack.rpt`` of the
-release run (of the gmc3 run for ``gmc3``): setup at the slow corner, hold at the fast
-corner. ``gmc3`` has the same budgets as ``gmc``.
+The budgets are the external delay of each interface, in and out, against the clock
+arrival at the reference pin of its clock (see SDC), which lies near the mean arrival at
+the block's registers. Each input is driven by a ``BUFx2`` and each output loaded with
+4 fF in the constraints, and the clocks are driven by a ``BUFx8``. The slack is what the
+block leaves inside those budgets, from ``final_port_slack.rpt`` of the recorded
+sign-off of 9fce4c9: setup at the slow corner, hold at the fast corner. The report is
+timed in OpenSTA, so its output rows read higher than the router's (see Reading the
+views in OpenSTA). ``gmc3`` has the same budgets as ``gmc``.
 
 .. list-table::
    :header-rows: 1
@@ -458,75 +590,75 @@ corner. ``gmc3`` has the same budgets as ``gmc``.
    * - HDR and SDR inputs
      - west, M4
      - 380 ps
-     - 81.9
+     - 86.4
+     - 17.4
+     - 116.4
+     - 19.5
+     - 100.4
      - 17.3
-     - 110.9
-     - 18.8
-     - 112.8
-     - 24.3
    * - HDR and SDR ready outputs
      - west, M4
      - 380 ps
-     - 211.3
-     - 60.4
-     - 174.3
-     - 56.7
-     - 240.1
-     - 67.1
+     - 201.7
+     - 60.0
+     - 198.4
+     - 57.5
+     - 236.1
+     - 66.8
    * - ``map_out``, ``map_in`` inputs
      - east, M6
      - 470 ps
-     - 36.4
-     - 24.8
-     - 29.5
-     - 22.9
-     - 32.1
-     - 15.1
+     - 46.9
+     - 23.4
+     - 26.2
+     - 23.1
+     - 56.7
+     - 24.3
    * - ``map_out``, ``map_in`` outputs
      - east, M6
      - 470 ps
-     - 144.7
-     - 52.6
-     - 113.7
-     - 44.9
-     - 162.2
-     - 50.5
+     - 156.7
+     - 53.3
+     - 130.5
+     - 45.2
+     - 163.1
+     - 49.4
    * - register port inputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,425.1
-     - 16.2
-     - 1,397.5
-     - 17.5
-     - 1,392.2
-     - 18.7
+     - 1,396.2
+     - 16.5
+     - 1,407.7
+     - 17.9
+     - 1,379.8
+     - 14.2
    * - register port outputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,651.8
+     - 1,649.3
      - 48.7
-     - 1,646.6
-     - 48.7
-     - 1,607.0
-     - 50.4
+     - 1,643.2
+     - 49.1
+     - 1,610.1
+     - 49.4
    * - ``scan_in``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,282.5
-     - 40.7
-     - 7,269.9
-     - 29.3
-     - 7,427.3
-     - 40.5
+     - 7,444.6
+     - 19.0
+     - 7,442.5
+     - 31.8
+     - 7,430.4
+     - 34.9
    * - ``scan_out``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,467.9
-     - 62.9
-     - 7,467.0
-     - 48.5
-     - 7,331.8
-     - 142.2
+     - 7,472.9
+     - 62.4
+     - 7,467.4
+     - 49.1
+     - 7,479.4
+     - 55.3
 
 The stream and map budgets are absolute, so they take a larger share of the faster
 period: 380 ps of 943 or 870 ps, and 470 ps of 943 or 870 ps.
@@ -540,7 +672,7 @@ Stage slack
 
 The log2 and exp2 pipelines are cut into stages of equal depth, and
 ``final_stage_slack.rpt`` gives the worst setup slack at each stage boundary at the slow
-corner. In the release run, and in the gmc3 run for ``gmc3``:
+corner. In the recorded sign-off of 9fce4c9:
 
 .. list-table::
    :header-rows: 1
@@ -555,66 +687,66 @@ corner. In the release run, and in the gmc3 run for ``gmc3``:
    * - exp2
      - 1
      - 150
-     - 37.7
-     - 80.0
+     - 49.8
+     - 65.3
      - 225
-     - 96.8
+     - 85.0
    * - exp2
      - 2
      - 98
-     - 51.8
-     - 79.6
+     - 95.0
+     - 80.7
      - 147
-     - 108.4
+     - 104.0
    * - exp2
      - 3
      - 44
-     - 47.7
-     - 67.2
+     - 59.6
+     - 59.0
      - 66
-     - 80.2
+     - 75.9
    * - exp2
      - 4
      - 134
-     - 39.7
-     - 81.6
+     - 76.5
+     - 52.3
      - 201
      - 112.6
    * - exp2
      - 5
      - 62
-     - 33.1
-     - 56.1
+     - 44.1
+     - 70.0
      - 93
-     - 84.0
+     - 90.0
    * - log2
      - 3
      - 408
-     - 44.6
-     - 56.3
+     - 60.6
+     - 58.1
      - 612
-     - 104.2
+     - 75.0
    * - log2
      - 4
      - 272
-     - 67.2
-     - 93.4
+     - 83.5
+     - 71.6
      - 408
-     - 91.3
+     - 89.6
    * - log2
      - 5
      - 212
-     - 27.4
-     - 43.5
+     - 62.3
+     - 36.0
      - 318
-     - 83.1
+     - 70.2
 
-The spread is 39.7 ps in ``gmc``, 49.8 ps in ``gmc_fast`` and 32.4 ps in ``gmc3``,
+The spread is 50.8 ps in ``gmc``, 44.7 ps in ``gmc_fast`` and 42.4 ps in ``gmc3``,
 within the 60 ps of the specification. ``gmc3`` has 1.5 times the endpoints of ``gmc``
 in every stage, because the front and the verify path are three lanes wide. Its worst
-stage keeps 80.2 ps, far more than the block's worst setup slack, whose path runs
-through the quantizer. The log2 units hold
-stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
+stage keeps 70.2 ps, more than the block's worst setup slack (55.9 ps in the flow's
+final timing), whose path runs from ``map_in_tvalid`` into the map-in unit. The log2
+units hold stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
 
 Scan
 ----
@@ -626,11 +758,12 @@ flops to ``pix_clk``'s through a lockup latch. The chains are stitched after the
 tree, leaf by leaf, and the order is in ``build/GRADE/reports/scan_chains.txt``; the
 two grades' chains have the same lengths but not the same order. Some
 chains invert, so a tester pattern must come from the netlist. ``make check-scan``
-flushes a pattern through every chain of ``final.v``.
+flushes a pattern through every chain of ``final.v``, and in the recorded sign-off of
+9fce4c9 it passed on both grades in 1,145 cycles.
 
 ``gmc3`` has eight chains of 1,234 or 1,235 flops (9,873 in all), stitched the same way,
-with one lockup latch where chain 4 passes from ``reg_clk`` to ``pix_clk``. In the gmc3
-run ``make check-scan`` flushed every chain in 1,363 cycles and passed.
+with one lockup latch where chain 4 passes from ``reg_clk`` to ``pix_clk``. In the
+recorded sign-off ``make check-scan`` flushed every chain in 1,363 cycles and passed.
 
 Macros
 ------
@@ -673,9 +806,8 @@ Power
 -----
 
 The sign-off's power check runs the testbench's workload on the final netlist at TT, at
-the grade's pixel clock period. The figures of ``gmc`` and ``gmc_fast`` are from the
-release run, and those of ``gmc3`` from the gmc3 run, where the workload runs at three
-lanes:
+the grade's pixel clock period. The figures are from the recorded sign-off of 9fce4c9,
+where the workload of ``gmc3`` runs at three lanes:
 
 .. list-table::
    :header-rows: 1
@@ -686,43 +818,49 @@ lanes:
      - ``gmc3`` (943 ps)
    * - total
      - 44.6 mW
-     - 48.4 mW
-     - 59.5 mW
+     - 48.3 mW
+     - 59.4 mW
    * - macros (estimates)
      - 28.0 mW
      - 30.3 mW
      - 37.4 mW
    * - cells: sequential, combinational, clock
      - 16.6 mW: 9.1, 4.7, 2.8
-     - 18.1 mW: 9.9, 5.1, 3.0
-     - 22.1 mW: 11.4, 7.0, 3.6
+     - 18.0 mW: 9.9, 5.1, 3.0
+     - 21.9 mW: 11.4, 7.0, 3.6
    * - of which leakage
      - 0.71 mW
      - 0.73 mW
      - 0.73 mW
    * - energy of the workload run
      - 1,119 nJ over 25.1 us
-     - 1,126 nJ over 23.3 us
-     - 1,040 nJ over 17.5 us
+     - 1,125 nJ over 23.3 us
+     - 1,038 nJ over 17.5 us
    * - static IR drop, VDD / VSS
-     - 0.86% / 0.84% (6.0 mV)
-     - 0.68% / 0.98% (6.8 mV)
-     - 0.71% / 0.81% (5.7 mV)
+     - 1.08% / 0.72% (7.6 mV)
+     - 0.92% / 1.07% (7.5 mV)
+     - 0.73% / 0.90% (6.3 mV)
    * - left to the parent grid of the 2%
-     - 1.14%
-     - 1.02%
-     - 1.19%
+     - 0.92%
+     - 0.93%
+     - 1.10%
 
 The drop is a share of 0.70 V, with the M9 straps as ideal sources, against a budget
 of 2% a rail. The macros' power is the specification's 5 and 3 mW at 1.06 GHz, scaled
 by the clock for the faster grade (5.42 and 3.25 mW). The faster grade does the same work
-for about the same energy (0.6% more) in 7.3% less time, so its power is 8.5% higher.
+for about the same energy (0.5% more) in 7.2% less time, so its power is 8.4% higher.
+
+The drop is higher than in release 1.1 (0.86% and 0.84% in ``gmc``, 0.68% and 0.98% in
+``gmc_fast``) and in the gmc3 run (0.71% and 0.81%), because the core's supply stacks
+are now two cuts wide instead of four. The narrower stacks free M3 tracks under every
+strap for the router, and each one has about 46 ohm instead of 30 (see the
+specification, section Power grid).
 
 Inside, M8 straps and the M1 and M2 followpins carry the supply to the cells, and via
 stacks carry it to the macros' M4 pins. Signals and clocks route on M2 to M7, so M8 and
 M9 over the block carry only its grid. The parent grid should meet every M9 strap. The
-block's own drop comes on top of the parent grid's drop to the straps, so the parent
-has at least 1.1% (``gmc``) or 1.0% (``gmc_fast``) of 0.70 V left within the 2% budget,
+block's own drop comes on top of the parent grid's drop to the straps, so the parent has
+at least 0.92% (``gmc``) or 0.93% (``gmc_fast``) of 0.70 V left within the 2% budget,
 and for ``gmc3`` the share in the last row of the table. The grid is derived at 0.63 V
 with the workload power in the specification's power grid section, and that of ``gmc3``,
 which has the same straps and pitch, in the document "gmc3 floorplan" (section Power
@@ -842,12 +980,13 @@ allowed width fills its last beat.
 
 The lanes of the last beat beyond the width carry no pixel. The source may put any value
 in them, and the block leaves them out of the region sums, the verify statistics and
-``PIXELS``, which counts ``WIDTH`` x ``HEIGHT`` pixels. ``tlast`` goes on the part-filled
-beat, and no pixel of the next line may be packed into it. A line then takes at least
-``ceil(WIDTH/3)`` cycles, so the ideal rate is ``WIDTH / ceil(WIDTH/3)`` pixels a cycle
-(2.977 for the 256-pixel lines of the workload, 3 where three divides the width). The
-workload measured 2.9719 in the gmc3 run, a little under its ideal because the verify
-pass waits 9 cycles for its first map row, as at two lanes.
+``PIXELS``, which counts ``WIDTH`` x ``HEIGHT`` pixels. ``tlast`` goes on the
+part-filled beat, and no pixel of the next line may be packed into it. A line then takes
+at least ``ceil(WIDTH/3)`` cycles, so the ideal rate is ``WIDTH / ceil(WIDTH/3)`` pixels
+a cycle (2.977 for the 256-pixel lines of the workload, 3 where three divides the
+width). The workload measured 2.9719 in the gmc3 run and again in the recorded sign-off
+of 9fce4c9, a little under its ideal because the verify pass waits 9 cycles for its
+first map row, as at two lanes.
 
 The map does not depend on the lane count. A photo gives the same map, ``MAP_MIN``,
 ``MAP_MAX``, ``MAX_ERROR`` and histogram on either build, so a map encoded by ``gmc``

@@ -556,3 +556,504 @@ about 290 cells that cost no timing), the port buffers on the stream inputs (a 0
 minimum input delay for lack of a figure from integration, so each of the 1.5 times as
 many bits takes the same buffers), and the statistics gate's sixth pad, which sets the
 insertion delay (within the limit by about 38 ps).
+
+On the layouts of 1.2
+---------------------
+
+We ran every command of the table at the top again on the layouts of the recorded
+sign-off of commit 9fce4c9 (release 1.2) for gmc3 and gmc, with four threads, and
+changed nothing in the flow. The columns headed 25d8ce7 repeat the figures above. Those
+headed 9fce4c9 come from these runs, except where a row names its source: the tree
+stage's worst hold and reg_clk latencies are from the clock tree stage's log of that
+build, the stage spread is from its per-stage slack report, and the sign-off figures are
+from the recorded sign-off itself.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``hold_buffers.tcl`` on the final DEF and on the DEF of each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - gmc, 25d8ce7
+     - gmc, 9fce4c9
+     - gmc3, 25d8ce7
+     - gmc3, 9fce4c9
+   * - scan / functional / port / mixed
+     - 494 / 1,628 / 541 / 0
+     - 461 / 1,698 / 546 / 0
+     - 493 / 1,778 / 722 / 3
+     - 447 / 1,374 / 690 / 5
+   * - total
+     - 2,663
+     - 2,705
+     - 2,996
+     - 2,516
+   * - added at the tree stage / global route / ECO
+     - 2,158 / 451 / 54
+     - 1,691 / 904 / 110
+     - 2,254 / 671 / 71
+     - 1,860 / 615 / 41
+   * - worst hold at the tree stage, before its repair (the stage's log)
+     - -199.1 ps
+     - -59.1 ps
+     - -183.8 ps
+     - -61.1 ps
+
+``hold_paths.sh``, each buffer given to the first run that needs it as in the table of
+section Hold buffers (each cell gives 25d8ce7, then 9fce4c9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Build
+     - func, within 15 ps
+     - shift, within 15 ps
+     - func, above 15 ps
+     - on no worst path
+   * - scan
+     - gmc
+     - 402, 371
+     - 0, 0
+     - 92, 89
+     - 0, 1
+   * - scan
+     - gmc3
+     - 418, 388
+     - 1, 2
+     - 74, 57
+     - 0, 0
+   * - functional
+     - gmc
+     - 770, 778
+     - 512, 41
+     - 235, 852
+     - 111, 27
+   * - functional
+     - gmc3
+     - 703, 590
+     - 595, 281
+     - 414, 470
+     - 66, 33
+   * - port
+     - gmc
+     - 532, 546
+     - 0, 0
+     - 9, 0
+     - 0, 0
+   * - port
+     - gmc3
+     - 714, 684
+     - 0, 0
+     - 5, 6
+     - 3, 0
+
+gmc3's five mixed buffers all sit on func paths within the margin, from accumulator
+stage 16 to the statistics. With a margin of 0 (``hold_paths.tcl`` with ``MARGIN=0``, func
+and then shift) the runs find 1,145 of gmc's buffers and 1,344 of gmc3's on paths that
+would miss hold without them, against 1,692 and 1,913 at 25d8ce7. Of these, shift mode
+takes none in gmc and 187 in gmc3.
+
+The largest groups (ends, then buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (start -> end), run
+     - gmc, 25d8ce7
+     - gmc, 9fce4c9
+     - gmc3, 25d8ce7
+     - gmc3, 9fce4c9
+   * - ``u_cmd_cross`` -> ``u_pass_ctrl``, shift
+     - 59, 493
+     - 13, 35
+     - 65, 577
+     - 69, 272
+   * - ``u_verify.u_compare`` -> ``u_status_cross``, func above the margin
+     - 103, 103
+     - 44, 44
+     - 298, 298
+     - 291, 291
+   * - ``u_regfile.hist_q`` -> ``u_regfile.hist_q``, func above the margin
+     - not listed
+     - 481, 602
+     - not listed
+     - 47, 47
+   * - ``map_in_tdata`` -> ``u_map_in``, and ``u_map_in`` -> the line buffers, func
+     - 58 and 149, 565
+     - 60 and 160, 557
+     - 52 and 124, 410
+     - 55 and 132, 472
+   * - ``hdr_tdata`` and ``sdr_tdata`` -> the skid buffers, func
+     - 96 + 72, 300 + 222
+     - 96 + 72, 319 + 221
+     - 143 + 108, 454 + 351
+     - 144 + 108, 366 + 276
+
+.. code-block:: text
+
+   hold_paths: functional: 784 buffers, 281 on an endpoint's worst hold path that needs them in this mode
+     by start and end group                                ends  bufs   slack   added  before    skew dist_um   x_um   y_um
+     u_cmd_cross -> u_pass_ctrl                              69   272    42.1    42.9    -1.1    38.7     6.9  145.4   61.8
+
+The command word crossing lost most of its buffers, as intended. The clock tree stage
+now pads reg_clk's root with five ``BUFx4`` on gmc3 and six on gmc (tree stage log,
+reg_clk's mean at SS from 145.9 to 283.0 ps against pix_clk's 331.7 on gmc3, from 125.4
+to 282.0 against 317.1 on gmc). The median shift skew of gmc3's crossing fell from 107.7
+to 38.7 ps, and its slack without the buffers from -69.6 to -1.1 ps, so each flop takes
+about four buffers where it took nine. On gmc only 13 crossing ends still need any. The
+whole tree stage repair starts from a worst hold of about -60 ps in both builds instead
+of -184 and -199 ps.
+
+gmc3 holds 480 buffers fewer in all. gmc holds 42 more, although its crossing lost 458,
+because its global-route repair added 904 buffers where it added 451. 602 of them sit
+between neighbouring ``hist_q`` registers of the register file on one leaf (median skew
+0.6 ps), and on the final extraction each such path would still meet hold by 39.5 ps
+(median) without its buffer. The compare buffers of gmc3 are the same story as before
+(287 of the 291 came at global route, median 28.8 ps without them). As the global-route
+estimate is not saved, we still do not know why that repair sees these paths under its
+10 ps margin.
+
+The stream inputs of gmc3 need as much as before (slack without the buffers -8.0 ps,
+median skew 20.2 ps, against -8.9 and 20.5), but the repair reached the margin with 28.4
+ps a path instead of 37.4, so each bit takes 2.5 buffers instead of 3.2. We did not look
+into why.
+
+The buffers on no worst path (33 in gmc3, 28 in gmc) were timed at SS in func mode as
+well (``hold_paths.tcl`` with ``CORNER=slow``), and none of them is needed there.
+
+Power
+~~~~~
+
+The sign-off's power check (TT, the three-lane workload, func mode), split by
+``power_split.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - gmc mW, 25d8ce7 and 9fce4c9
+     - gmc3 mW, 25d8ce7 and 9fce4c9
+     - gmc pJ/pixel, 25d8ce7 and 9fce4c9
+     - gmc3 pJ/pixel, 25d8ce7 and 9fce4c9
+   * - combinational cells
+     - 4.67, 4.67
+     - 7.04, 6.96
+     - 2.21, 2.21
+     - 2.23, 2.21
+   * - sequential cells
+     - 9.11, 9.11
+     - 11.45, 11.41
+     - 4.30, 4.30
+     - 3.63, 3.62
+   * - clock tree and gates
+     - 2.81, 2.81
+     - 3.57, 3.56
+     - 1.33, 1.33
+     - 1.13, 1.13
+   * - macros, their Liberty model
+     - 9.02, 9.02
+     - 8.94, 8.94
+     - 4.26, 4.26
+     - 2.84, 2.84
+   * - macros, the limits' figure
+     - 19.00, 19.00
+     - 28.50, 28.50
+     - 8.97, 8.97
+     - 9.04, 9.04
+   * - total
+     - 44.61, 44.61
+     - 59.49, 59.37
+     - 21.06, 21.05
+     - 18.88, 18.84
+
+Over the whole workload the energy is 22.76 pJ a pixel and pass for gmc at both commits,
+and 21.16 then 21.12 pJ for gmc3. No kind moved by more than 0.08 mW. gmc3's total fell
+by 0.12 mW, most of it in combinational cells, which fits its 480 fewer hold buffers. The
+reg_clk pad buffers cost too little to show in the clock figure.
+
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+Setup, func mode at SS, in OpenROAD on the flow's SPEF (``worst_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gmc3 start -> end
+     - 25d8ce7 (ps)
+     - 9fce4c9 (ps)
+     - Cause
+   * - ``map_in_tvalid`` -> ``u_verify.u_map_in.ready_q``
+     - +32.1
+     - +56.7
+     - as before, the 470 ps input delay and 14 cells, now with one hold buffer (31.6 ps)
+   * - ``u_input.stage0_q[236]`` -> ``g_lane[2].u_lane.u_luma_sdr.stage1_q[12]``
+     - 
+     - +57.0
+     - luma stage 1, 10 cells, launched 37 ps after the capture flop's clock
+   * - ``u_verify.u_upsample.stage3_q.q[66]`` -> ``stage4_q.q[27]``
+     - +31.1 (to ``q[41]``)
+     - +57.4
+     - as before, the vertical blend's add
+   * - ``map_in_tvalid`` -> ``u_verify.u_map_in.write_data_q[25]``
+     - 
+     - +57.8
+     - 13 cells and five hold buffers (142.9 ps), see below
+   * - ``u_input.stage0_q[221]`` -> ``g_lane[2].u_lane.u_luma_sdr.stage1_q[15]``
+     - 
+     - +58.3
+     - as the second, 16 cells
+   * - worst path to ``u_verify.u_compare.hist_q[322]``
+     - +29.0
+     - +70.9
+     - no longer among the five
+   * - worst path to ``u_encode.u_quant.u_stage21.q[8]``
+     - +29.3
+     - +96.1
+     - no longer among the five
+
+The last two rows are from ``report_checks -to`` those endpoints on the same files,
+because ``worst_paths.tcl`` with ``COUNT=400`` crashed in OpenROAD (signal 11 in
+``sta::Path::pin``) on both builds. The sign-off gives +58.8 ps on its own extraction
+(+36.1 at 25d8ce7). The five paths now lie within 1.6 ps of each other, and none of them
+is the compare or quantizer logic that led at 25d8ce7. We did not trace why those two
+gained 42 and 67 ps.
+
+The fourth path shows a cost of the map-in hold buffers. ``map_in_tvalid`` reaches the
+write data register through the ``AO32`` that also takes ``map_in_tdata``, and the four
+buffers that hold the data bit sit between that gate and the D pin. A fifth sits on the
+write enable net. They hold 142.9 ps of the valid's setup path, which still meets with
+57.8 ps to spare.
+
+gmc, where the read at 25d8ce7 listed no paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gmc start -> end
+     - 9fce4c9 (ps)
+     - Cause
+   * - ``u_input.stage0_q[27]`` -> ``g_lane[0].u_lane.u_luma_hdr.stage1_q[15]``
+     - +36.3
+     - luma stage 1, 13 cells, launched 36 ps after the capture flop's clock
+   * - ``u_input.stage0_q[27]`` -> ``g_lane[0].u_lane.u_luma_hdr.stage1_q[16]``
+     - +39.2
+     - as the first, 12 cells
+   * - ``u_encode.u_quant.u_stage19.q[36]`` -> ``u_stage20.q[59]``
+     - +40.6
+     - quantizer stage 20, 21 cells
+   * - ``u_encode.u_quant.u_stage19.q[35]`` -> ``u_stage20.q[65]``
+     - +41.9
+     - as the third, 24 cells
+   * - ``u_verify.u_exp2.stage4_q.q[62]`` -> ``stage5_q.q[0]``
+     - +44.1
+     - exp2 stage 5, 20 cells
+
+The sign-off gives gmc +41.3 ps (+32.3 at 25d8ce7).
+
+Hold, at FF. gmc3's five paths are again the same in func and shift, every one a scan
+link from ``QN`` to ``SI`` with no hold buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gmc3 start -> end
+     - 25d8ce7 (ps)
+     - 9fce4c9 (ps)
+   * - ``u_accum.u_current.q[58]`` -> ``q[98]``
+     - +13.4
+     - +11.9
+   * - ``g_lane[1].u_log2_sdr.stage3_q[61]`` -> ``[60]``
+     - +13.2
+     - +13.0
+   * - ``g_lane[1].u_log2_hdr.stage3_q[3]`` -> ``g_lane[1].u_enable_tree.en_leaf_q[8]``
+     - 
+     - +13.3
+   * - ``g_lane[2].u_log2_hdr.stage4_q[3]`` -> ``stage5_q[14]``
+     - 
+     - +13.6
+   * - ``u_encode.u_enable.en_leaf_q[22]`` -> ``u_current.q[20]``
+     - +13.5
+     - +13.6
+
+gmc's worst hold is also a scan link, ``u_status_cross.hist_q[43]`` -> ``hist_q[232]``
+at +12.4 ps in both modes, followed by four more between +13.3 and +14.3 ps. The
+sign-off gives +11.4 ps for gmc3 (+12.6 at 25d8ce7) and +12.3 ps for gmc (+12.9).
+
+Stage spread
+~~~~~~~~~~~~
+
+From the flow's per-stage slack report of each build (worst setup slack at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - gmc, 25d8ce7
+     - gmc, 9fce4c9
+     - gmc3, 25d8ce7
+     - gmc3, 9fce4c9
+   * - log2 3 / 4 / 5
+     - 44.6 / 67.2 / 27.4
+     - 60.6 / 83.5 / 62.3
+     - 104.2 / 91.3 / 83.1
+     - 75.0 / 89.6 / 70.2
+   * - exp2 1 / 2 / 3 / 4 / 5
+     - 37.7 / 51.8 / 47.7 / 39.7 / 33.1
+     - 49.8 / 95.0 / 59.6 / 76.5 / 44.1
+     - 96.8 / 108.4 / 80.2 / 112.6 / 84.0
+     - 85.0 / 104.0 / 75.9 / 112.6 / 90.0
+   * - spread
+     - 39.7
+     - 50.8
+     - 32.4
+     - 42.4
+
+The spreads grew by 11 and 10 ps and stay within the specification's 60 ps. In gmc every
+stage gained, exp2 stage 2 most (51.8 to 95.0 ps), and it is now the best. In gmc3 the block's worst path came up to 56.7 ps, so
+log2 stage 5 (70.2 ps) is now within 14 ps of it. The statement of section Stage spread
+that no log2 or exp2 stage of gmc3 is within 50 ps of the worst path holds at 25d8ce7
+only.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``clock_levels.tcl`` at SS, for the ungated tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - gmc, 25d8ce7
+     - gmc, 9fce4c9
+     - gmc3, 25d8ce7
+     - gmc3, 9fce4c9
+   * - port net to the first trunk buffer
+     - 74.1 um
+     - 74.0 um
+     - 81.2 um
+     - 81.2 um
+   * - trunk buffer 1 (BUFx12), its net, its output
+     - (14.2, 63.0), 159.4 um, 44.4 ps
+     - (14.2, 63.0), 160.5 um, 44.2 ps
+     - (16.0, 68.4), 158.7 um, 44.5 ps
+     - (16.0, 68.4), 158.5 um, 44.4 ps
+   * - trunk buffer 2 output, tap net
+     - 105.1 ps, 36.1 um
+     - 104.9 ps, 36.1 um
+     - 104.8 ps, 4.6 um
+     - 105.5 ps, 4.6 um
+   * - tap root output
+     - 147.7 ps
+     - 147.9 ps
+     - 137.6 ps
+     - 138.3 ps
+   * - buffer levels below the root
+     - 2 (7, then 115 leaves)
+     - 2 (7, then 115 leaves)
+     - 3 (3, 10, then 125 leaves)
+     - 3 (3, 10, then 125 leaves)
+   * - leaves (sinks, mean net, latest output)
+     - about 41, 47.6 um, 273.0 ps
+     - about 41, 47.4 um, 272.9 ps
+     - about 45, 53.9 um, 284.8 ps
+     - about 45, 53.7 um, 284.4 ps
+   * - statistics gate pads
+     - 5
+     - 5
+     - 6
+     - 6
+   * - latest sink
+     - behind the statistics gate
+     - ``u_map_in.g_buffer[0]`` clock pin, 290.6 ps
+     - behind the statistics gate, 311.5 ps
+     - behind the statistics gate, 312.1 ps
+   * - reg_clk root pads, reg_clk and pix_clk means at SS (tree stage log)
+     - none
+     - 6, 282.0 and 317.1 ps
+     - none
+     - 5, 283.0 and 331.7 ps
+
+pix_clk's trees are the same to within about a picosecond and a micron or two. Only
+reg_clk's root changed. In gmc the latest sink is now the clock pin of a line buffer behind
+the verify gate, 1.8 ps after the output of the statistics gate's buffer (288.8 ps). gmc3's insertion is still set
+by the statistics gate's sixth pad.
+
+Reciprocal fanout
+~~~~~~~~~~~~~~~~~
+
+``constant_loads.tcl`` at SS, the driver and then its copy where there is one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Pins on its net
+     - Gates, flops behind
+     - HPWL, farthest gate (um)
+     - Routed (um)
+     - Worst setup slack at SS (ps)
+   * - gmc3 ``recip_q[0]``, copy, 25d8ce7
+     - 12, 8
+     - 13 and 28, 14 and 31
+     - 6.3 and 3.2, 7.6 and 3.4
+     - 10.8, 13.6
+     - +139.5, +168.9
+   * - gmc3 ``recip_q[0]``, copy, 9fce4c9
+     - 12, 8
+     - 13 and 28, 14 and 31
+     - 6.3 and 3.2, 7.7 and 3.4
+     - 11.6, 13.6
+     - +135.0, +169.2
+   * - gmc3 ``recip_q[1]``, copy, 25d8ce7
+     - 11, 11
+     - 13 and 30, 14 and 34
+     - 7.5 and 3.6, 11.3 and 6.2
+     - 15.7, 17.7
+     - +211.1, +136.7
+   * - gmc3 ``recip_q[1]``, copy, 9fce4c9
+     - 11, 11
+     - 13 and 30, 14 and 34
+     - 7.5 and 3.6, 11.3 and 6.2
+     - 15.6, 17.6
+     - +223.0, +135.0
+   * - gmc ``recip_q[0]`` (no copy), 25d8ce7
+     - 18
+     - 24 and 40
+     - 17.2 and 14.0
+     - 40.9
+     - +168.6
+   * - gmc ``recip_q[0]`` (no copy), 9fce4c9
+     - 18
+     - 24 and 40
+     - 16.8 and 13.9
+     - 37.6
+     - +174.7
+   * - gmc ``recip_q[1]``, copy, 25d8ce7
+     - 9, 12
+     - 12 and 30, 13 and 32
+     - 12.3 and 6.9, 12.0 and 5.3
+     - 26.3, 23.6
+     - +173.2, +142.5
+   * - gmc ``recip_q[1]``, copy, 9fce4c9
+     - 9, 12
+     - 12 and 30, 13 and 32
+     - 12.1 and 7.0, 11.2 and 5.5
+     - 25.8, 20.5
+     - +165.7, +144.0
+
+The loads and their span are unchanged, as expected, since none of the changes touched the
+quantizer or the copy step. The lowest slack over all 32 bits and copies is +87.2 ps in
+gmc3 (``recip_q[7]``, +102.5 at 25d8ce7 on ``recip_q[4]``) and +76.9 ps in gmc
+(``recip_q[10]``, +75.3 on ``recip_q[7]``), still far from the worst path.
+
+Not run
+~~~~~~~
+
+The 400-path setup list crashed, as said above, so only the named endpoints were timed
+beyond the five. gmc_fast was not read. The power rests on the same activity
+and macro estimates as before, and the worst paths on the flow's SPEF.
