@@ -277,7 +277,8 @@ now stops if a macro's stacks exceed it. gmc's grid measured 0.86% (6.0 mV) at s
 Scaled by the cell power and by the free core area, gmc3 would come to about 1%, against
 the limit of 2%. The sign-off of the first full pass measured 0.81% (5.67 mV) on VSS,
 with the three-lane workload drawing 22.1 mW in the cells at TT, as estimated above, and
-the five macros loaded with their limits' figures.
+the five macros loaded with their limits' figures. With the two-cut stacks the recorded
+sign-off of 9fce4c9 measured 0.90% (6.28 mV).
 
 First placement
 ---------------

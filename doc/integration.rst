@@ -19,7 +19,8 @@ made it. Unless it says otherwise, a figure comes from "the recorded sign-off of
 9fce4c9", which built every view of ``gmc``, ``gmc_fast`` and ``gmc3`` from the committed
 files of commit 9fce4c9 and ran the sign-off command and our own checks on them. Each
 build ended SIGNOFF PASS there, and every one of our own checks passed. The release
-run of 1.2, at commit 7740f0c, runs the same flow.
+run of 1.2, at commit 7740f0c, ran the same flow and gave the same bytes in every view
+but the GDS time stamps (run record "Release 1.2"), so its figures are these.
 
 "The gmc3 run" is the earlier ``make signoff GRADE=gmc3`` on the clean checkout of
 commit 25d8ce7 (run record "Three builds from one clean checkout", section "Second run,
@@ -41,12 +42,11 @@ the same pins, the same grid and the same port budgets:
      - Build and views
    * - ``gmc``
      - 943 ps (1.06 GHz)
-     - released in 1.0, unchanged in 1.1, new layout signed off in the recorded
-       sign-off of 9fce4c9
+     - released in 1.0, unchanged in 1.1, new layout released in 1.2
      - ``make handoff``, in ``build/gmc/``
    * - ``gmc_fast``
      - 870 ps (1.15 GHz)
-     - released in 1.1, new layout signed off in the recorded sign-off of 9fce4c9
+     - released in 1.1, new layout released in 1.2
      - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
 
 Either grade drops into the same place in the ISP. They differ in their netlists (the
@@ -59,10 +59,10 @@ Three-lane derivative
 
 ``gmc3`` is built from the same RTL with ``LANES = 3`` under a top module of its own
 (``make handoff GRADE=gmc3``, in ``build/gmc3/``). A beat carries three pixels, so a
-photo takes about two thirds of the cycles that ``gmc`` needs. It is signed off in the
-recorded sign-off of 9fce4c9, where the sign-off command ended SIGNOFF PASS and every
-one of our own checks passed, the read-back of its hand-off constraints
-(``make check-sdc``) included. In the gmc3 run that read-back had failed. The check
+photo takes about two thirds of the cycles that ``gmc`` needs. It is released in 1.2:
+in the recorded sign-off of 9fce4c9 and in the release run the sign-off command ended
+SIGNOFF PASS and every one of our own checks passed, the read-back of its hand-off
+constraints (``make check-sdc``) included. In the gmc3 run that read-back had failed. The check
 and the reference pins of the port budgets have changed since (see SDC below).
 
 .. list-table::
@@ -93,8 +93,8 @@ and the reference pins of the port budgets have changed since (see SDC below).
      - 0x474D_4302
      - 0x474D_4303
    * - status
-     - released in 1.0 and 1.1, signed off in the recorded sign-off of 9fce4c9
-     - signed off in the recorded sign-off of 9fce4c9
+     - released in 1.0, 1.1 and 1.2
+     - released in 1.2
 
 Everything else at the boundary is the same: the ports but for the two bus widths, the
 registers, the clocks and resets, the port budgets and the rules for software. The pins

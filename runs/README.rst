@@ -237,3 +237,73 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4 / 7,299.4 / 9,355.0
      - ``three_builds.rst``
+   * - hand-off SDC read-back, the two timers
+     - 25d8ce7 (layouts), checks of 47a489e
+     - own check on the final layouts
+     - +27.4 / +23.7 / +29.0 (OpenSTA)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``sdc_readback.rst``
+   * - three checks never run before (reorder, netlist reset check, gmc3 final equivalence)
+     - 25d8ce7 (layouts)
+     - own checks; equivalence INCONCLUSIVE
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``unexercised_checks.rst``
+   * - gmc3 closure read
+     - 25d8ce7 (layouts)
+     - measurements on the final layouts
+     - +29.0 (OpenROAD, flow SPEF)
+     - 0
+     - +13.2
+     - 
+     - 
+     - 9,355.0
+     - ``gmc3_closure.rst``
+   * - gmc3 first global-route pass, trials
+     - f27872a to b2d8403
+     - routing (flow), gmc3
+     - +38.1 after repair on the global routes
+     - 0
+     - +12.4
+     - first pass 702 tracks on 633 edges, then 33 on 33
+     - 0 router violations
+     - 
+     - ``gmc3_global_route.rst``
+   * - gmc3 reg_clk root pads, 0 to 7
+     - b2d8403 with trial pads
+     - GDS (flow), gmc3
+     - +36.5 in every trial
+     - 0
+     - +12.9 in every trial
+     - 
+     - 
+     - 3,012 to 4,158 hold buffers
+     - ``gmc3_closure.rst``
+   * - recorded sign-off of the three builds
+     - 9fce4c9
+     - GDS, sign-off PASS for each (``--record``)
+     - +41.3 / +31.0 / +58.8
+     - 0
+     - +12.3 / +12.2 / +11.4
+     - first pass 85 / 69 / 34 tracks, none at the end
+     - 0 judged
+     - 7,276.6 / 7,266.6 / 9,270.8
+     - ``release_1_2.rst``
+   * - release 1.2, three builds from one clean checkout
+     - 7740f0c
+     - GDS, sign-off PASS for each, all own checks
+     - +41.3 / +31.0 / +58.8
+     - 0
+     - +12.3 / +12.2 / +11.4
+     - none at the end
+     - 0 judged
+     - 7,276.6 / 7,266.6 / 9,270.8
+     - ``release_1_2.rst``
