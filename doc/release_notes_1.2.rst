@@ -240,8 +240,9 @@ release shows. They hold for all three builds unless a build is named.
 New in 1.2:
 
 - The equivalence run on ``gmc3``'s final netlist (``make equivalence-final
-  GRADE=gmc3``) ended INCONCLUSIVE (exit 2) after 10 minutes, as it does for the two
-  grades: no point was compared and no difference found. The final netlists rest on the
+  GRADE=gmc3``) ended INCONCLUSIVE (exit 2) after 10 to 12 minutes, on the layout of
+  25d8ce7 and on the release layout, as it does for the two grades: no point was
+  compared and no difference found. The final netlists rest on the
   sign-off's netlist-to-netlist check. The likely cause is the register copies made in
   the clock tree stage, which are equal only because they leave reset together; the run
   names no reset. That was not tried.

@@ -149,6 +149,9 @@ gained the reference-pin procedures.
      - 292.3 / 24.9
      - 292.9 / 27.0
 
-Not run in this release: ``make equivalence-final`` on the layouts of 1.2 (it ended
-undecided on gmc3's layout of 25d8ce7 and on the two grades in 1.1), and a second seed
-or placement of any build.
+After the release run, ``make equivalence-final GRADE=gmc3`` ran on a copy of its gmc3
+build (11 min 29 s at four threads) and ended INCONCLUSIVE (exit 2), no relation found
+between the registers, as on the layout of 25d8ce7 (run record "Three checks on the
+release layouts"; the checker's lines are in ``tools/``). It is a listed miss. Not run
+in this release: the same on the two grades' layouts of 1.2 (it ended undecided on both
+in 1.1), and a second seed or placement of any build.

@@ -67,7 +67,7 @@ remaining count on random simulation rather than a proof (43 for `gmc`, 48 for `
 
 Open, though no check of `make signoff` fails on them: the project's own equivalence
 run proves the placed netlists but ended undecided on the final ones wherever it was run
-(`make equivalence-final`: the two grades at 1.1, gmc3 at 25d8ce7); the router's first global-route pass still leaves 34 tracks
+(`make equivalence-final`: the two grades at 1.1, gmc3 at 25d8ce7 and at 1.2); the router's first global-route pass still leaves 34 tracks
 over capacity on gmc3 (85 on gmc), which its extra rounds clear; the SDC read-back shows
 the two timers' own clock-tree lines without judging them; the fast grade has one build;
 and the weaknesses of 1.0 (mutant survivors, the reset-window metastability case
@@ -89,7 +89,7 @@ The three builds share the RTL, the one func SDC, the flow and the own checks.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs, three builds side by side with four threads each: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`; 8 min 36 s on this machine at commit 9fce4c9, against CI's aim of 20 |
+| `.ci/run` | the test command: everything CI runs, three builds side by side with four threads each: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`; 10 min 3 s on this machine at commit 89b839d (8 min 36 s at 9fce4c9 with nothing beside it), against CI's aim of 20 |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
