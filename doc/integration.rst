@@ -890,10 +890,31 @@ pass, because the divider runs first. A beat offered earlier simply waits.
 Start of a pass and the map-out FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every map beat of an encode pass must be taken from ``map_out`` before the next
-``START``. A new pass does not empty the map-out FIFO or clear its pointers, so beats
-left in it would leave in the next encode pass, ahead of its own map. A reset of the
-pixel side (``pix_rst_n``) does empty it.
+In release 1.3 (``gmc_eco``, ``gmc_fast_eco``, ``gmc3_eco``) a measure or encode command
+drops the map beats of an earlier pass that still wait in the map-out FIFO. The beat that
+``map_out`` already presents stays until the sink takes it, because AXI4-Stream does not
+allow a source to withdraw a beat. ``STATUS.MAP_HELD`` (bit 6) shows that beat, and an
+encode ``START`` is refused with ``CMD_ERR`` while it reads 1, so no stale beat can lead
+a new map. A verify command drops nothing, and a measure command never waits for the sink.
+The interface description gives the cycle rules (section "The map-out FIFO at a new pass").
+
+For software this means:
+
+- A photo given up after its encode pass is started again in the usual order. The measure
+  ``START`` is accepted whatever ``map_out`` holds.
+- If the encode ``START`` of the next photo sets ``CMD_ERR``, the sink has not taken the
+  held beat yet. Let the memory fabric take it (the beat belongs to the photo given up and
+  is thrown away there), wait for ``MAP_HELD`` to read 0, clear ``CMD_ERR`` and write the
+  ``START`` again.
+- The tail of an encode pass's map can still leave during the verify pass of the same
+  photo, and it arrives whole.
+- After a reset of the register side alone during an encode pass, start the photo again
+  with a measure pass.
+
+In release 1.2 (``gmc``, ``gmc_fast``, ``gmc3``) a new pass does not empty the map-out
+FIFO or clear its pointers, so every map beat of an encode pass must be taken from
+``map_out`` before the next ``START``. On every release a reset of the pixel side
+(``pix_rst_n``) empties it.
 
 Frame done
 ~~~~~~~~~~

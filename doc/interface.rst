@@ -164,7 +164,9 @@ are zero on ``map_out`` and ignored on ``map_in``.
 
 ``hdr_tready`` and ``sdr_tready`` are high only during a measure, encode or verify pass,
 and only until the frame's last beat has been taken. ``map_in_tready`` is high only during
-a verify pass while a line buffer is free, and ``map_out_tvalid`` only in an encode pass.
+a verify pass while a line buffer is free. ``map_out_tvalid`` is high while a map beat of
+an encode pass waits in the map-out FIFO: during that pass, after it, and in the builds of
+release 1.3 for one beat at most into a later pass (see "The map-out FIFO at a new pass").
 The block accepts no beat beyond the frame.
 
 In a verify pass the pixel streams wait for the map. A beat of line ``y`` enters the
@@ -229,6 +231,83 @@ later than the bound returns ``DONE`` and the new results, for every phase of th
 and with a metastable synchronizer stage. Software that needs the results at a fixed
 time after the last beat must wait the whole window.
 
+The map-out FIFO at a new pass
+------------------------------
+
+This section describes the builds of release 1.3 (``gmc_eco``, ``gmc_fast_eco`` and
+``gmc3_eco``). The layouts of release 1.2 (``gmc``, ``gmc_fast`` and ``gmc3``) keep every
+beat in the FIFO across a new pass, and their software must take every map beat of an
+encode pass before the next ``START``.
+
+The map-out FIFO holds up to 8 beats: one in the output register that drives
+``map_out_tdata``, ``map_out_tlast`` and ``map_out_tvalid``, and up to 7 behind it. An
+encode pass's last beats can still be waiting there when the pass ends, and they leave
+as fast as the sink takes them, during the verify pass of the same photo too.
+
+A measure or an encode command empties the FIFO behind its output register. This happens
+on the ``pix_clk`` edge at which the pixel side takes the command from the crossing. That
+edge is not seen at the ports. It comes between the ``START`` write and the pass's first
+beat, at no fixed distance from either, since the command crosses from ``reg_clk``: a few
+``reg_clk`` edges after the write, and 2 ``pix_clk`` edges before the pass starts
+for measure (about 35 for encode, after the divider). A verify command empties nothing,
+because the tail of the same photo's map may still be leaving.
+
+On the edge that takes a measure or encode command:
+
+- A beat in the output register that is taken on that edge (``map_out_tready`` high)
+  leaves normally, and ``map_out_tvalid`` falls after it. No beat behind it moves up.
+- A beat in the output register that is not taken on that edge stays, because an
+  AXI4-Stream source may not withdraw a beat once ``tvalid`` is high. It leaves when the
+  sink takes it, in whatever pass is running then, and ``map_out_tvalid`` then falls.
+  Only ``pix_rst_n`` removes it otherwise.
+- Every beat behind the output register is dropped and never appears on ``map_out``.
+
+So after a measure or encode command the sink sees, of the beats that were waiting, those
+taken before the command's edge and at most one more, in their order.
+
+``STATUS.MAP_HELD`` (bit 6) is high while ``map_out_tvalid`` is high, as seen through a
+synchronizer on ``reg_clk``. It rises and falls two or three ``reg_clk`` edges after
+``map_out_tvalid`` does. It is read-only, and writes to it are ignored. During an encode
+pass it shows that pass's own beats; once ``BUSY`` is low it shows beats of an earlier
+pass that still wait for the sink.
+
+A ``START`` of an encode pass is refused, and ``CMD_ERR`` set, when ``MAP_HELD`` reads 1
+on the ``reg_clk`` edge of the write, so that no beat of an earlier pass can lead a new
+map. A measure or verify ``START`` is never refused for ``MAP_HELD``, and neither pass
+waits on ``map_out``: a measure pass runs and ends whether the sink takes the beat held
+in the output register or not, and a verify pass leaves the FIFO as it is. The last map
+beat of an encode pass enters the FIFO before that pass's results start to cross, so
+``MAP_HELD`` is valid for the pass's beats by the time ``DONE`` rises.
+
+A photo that is given up after its encode pass, with beats still waiting, is therefore
+started again in the usual order. The measure ``START`` is accepted and drops the beats
+behind the output register. If the sink does not take the held beat, the encode ``START``
+that follows the measure pass is refused with ``CMD_ERR`` until it does, and software
+reads ``MAP_HELD`` to see when to write it again.
+
+Cases at the edges:
+
+- A command taken on the edge of a pop: the popped beat leaves and the output register
+  stays empty. One edge later, the beat that moved up on the pop is the held beat. One
+  edge earlier, the held beat is the one that the pop then takes, and the FIFO is empty
+  after it.
+- No beat is pushed on an edge that takes a command, because a command is taken only while
+  no pass runs, and an encode pass pushes its last beat before its results cross.
+- Back-to-back commands: a verify command after a measure command leaves a held beat as
+  it is. A second measure command finds nothing behind the output register and changes
+  nothing.
+- ``pix_rst_n`` at any point, a command's edge included, empties the FIFO and the output
+  register, as in every release. ``MAP_HELD`` reads 0 two or three ``reg_clk`` edges after
+  ``map_out_tvalid`` falls in the reset.
+- ``reg_rst_n`` clears ``MAP_HELD`` with the rest of ``STATUS``. It reads the FIFO again
+  from the third ``reg_clk`` edge after the register side leaves reset.
+
+One case is not covered by the refusal. After a register-side reset during an encode
+pass, ``BUSY`` reads 0 while that pass still runs, and an encode ``START`` written while
+its FIFO happens to be empty is accepted and waits in the crossing. The pass it starts can
+then find a beat of the old pass in the output register. Software that resets the
+register side alone during an encode pass must start the photo again with a measure pass.
+
 Register port
 -------------
 
@@ -262,7 +341,8 @@ address acknowledges: unused ones read zero and ignore writes.
      - R, W1C
      - 0
      - [0] ``BUSY``; [1] ``DONE`` (W1C); [2] ``CMD_ERR`` (W1C); [3] ``ABORT`` (W1C);
-       [5:4] pass of the last results; [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
+       [5:4] pass of the last results; [6] ``MAP_HELD`` (release 1.3 only; reads 0 in
+       1.2); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
        [10] ``SDR_SOF_ERR``; [11] ``SDR_EOL_ERR``; [12] ``MAP_IN_EOL_ERR``
    * - 0x010
      - ``WIDTH``
@@ -305,9 +385,9 @@ Writes and reads during a pass
 
 - Unused bits read zero. ``MAP_MIN`` and ``MAP_MAX`` read back sign-extended to 32 bits.
 - A write to ``CTRL`` with ``START`` set starts pass ``PASS`` when ``BUSY`` is low,
-  ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192.
-  Otherwise nothing starts and ``CMD_ERR`` is set. ``START`` also clears ``DONE`` and
-  ``ABORT``.
+  ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192. In
+  release 1.3 an encode ``START`` also needs ``MAP_HELD`` low. Otherwise nothing starts
+  and ``CMD_ERR`` is set. ``START`` also clears ``DONE`` and ``ABORT``.
 - While ``BUSY`` is high, writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``MAP_MIN`` and
   ``MAP_MAX`` are ignored (a ``CTRL`` write with ``START`` also sets ``CMD_ERR``).
   The configuration of a pass is fixed at its start.
