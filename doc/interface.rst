@@ -165,8 +165,9 @@ are zero on ``map_out`` and ignored on ``map_in``.
 ``hdr_tready`` and ``sdr_tready`` are high only during a measure, encode or verify pass,
 and only until the frame's last beat has been taken. ``map_in_tready`` is high only during
 a verify pass while a line buffer is free. ``map_out_tvalid`` is high while a map beat of
-an encode pass waits in the map-out FIFO: during that pass, after it, and in the builds of
-release 1.3 for one beat at most into a later pass (see "The map-out FIFO at a new pass").
+an encode pass waits in the map-out FIFO: during that pass, after it, during a verify pass,
+and in the builds of release 1.3 for one beat at most into a later measure or encode pass
+(see "The map-out FIFO at a new pass").
 The block accepts no beat beyond the frame.
 
 In a verify pass the pixel streams wait for the map. A beat of line ``y`` enters the
@@ -248,9 +249,9 @@ A measure or an encode command empties the FIFO behind its output register. This
 on the ``pix_clk`` edge at which the pixel side takes the command from the crossing. That
 edge is not seen at the ports. It comes between the ``START`` write and the pass's first
 beat, at no fixed distance from either, since the command crosses from ``reg_clk``: a few
-``reg_clk`` edges after the write, and 2 ``pix_clk`` edges before the pass starts
-for measure (about 35 for encode, after the divider). A verify command empties nothing,
-because the tail of the same photo's map may still be leaving.
+``reg_clk`` edges after the write, and 2 ``pix_clk`` edges before the pass starts for
+measure (36 for encode and verify, which run the divider first). A verify command empties
+nothing, because the tail of the same photo's map may still be leaving.
 
 On the edge that takes a measure or encode command:
 
@@ -265,15 +266,18 @@ On the edge that takes a measure or encode command:
 So after a measure or encode command the sink sees, of the beats that were waiting, those
 taken before the command's edge and at most one more, in their order.
 
-``STATUS.MAP_HELD`` (bit 6) is high while ``map_out_tvalid`` is high, as seen through a
-synchronizer on ``reg_clk``. It rises and falls two or three ``reg_clk`` edges after
-``map_out_tvalid`` does. It is read-only, and writes to it are ignored. During an encode
-pass it shows that pass's own beats; once ``BUSY`` is low it shows beats of an earlier
-pass that still wait for the sink.
+``STATUS.MAP_HELD`` (bit 6) is high while the FIFO's output register holds a beat, as
+seen through a two-flop synchronizer on ``reg_clk``. Its new value is seen by a read or a
+``START`` on the third ``reg_clk`` edge after ``map_out_tvalid`` changes, or the fourth when
+a synchronizer stage goes metastable; on the edges before it the old value holds. It is
+read-only, and writes to it are ignored. During an encode pass it shows that pass's own
+beats; once ``BUSY`` is low it shows beats of an earlier pass that still wait for the sink.
 
 A ``START`` of an encode pass is refused, and ``CMD_ERR`` set, when ``MAP_HELD`` reads 1
 on the ``reg_clk`` edge of the write, so that no beat of an earlier pass can lead a new
-map. A measure or verify ``START`` is never refused for ``MAP_HELD``, and neither pass
+map. The output register is refilled from the FIFO while beats wait, so before a measure
+command has dropped them an encode ``START`` is refused until the sink has taken every
+waiting beat, up to 8, and after a measure command until it has taken the one held beat. A measure or verify ``START`` is never refused for ``MAP_HELD``, and neither pass
 waits on ``map_out``: a measure pass runs and ends whether the sink takes the beat held
 in the output register or not, and a verify pass leaves the FIFO as it is. The last map
 beat of an encode pass enters the FIFO before that pass's results start to cross, so
@@ -297,10 +301,13 @@ Cases at the edges:
   it is. A second measure command finds nothing behind the output register and changes
   nothing.
 - ``pix_rst_n`` at any point, a command's edge included, empties the FIFO and the output
-  register, as in every release. ``MAP_HELD`` reads 0 two or three ``reg_clk`` edges after
-  ``map_out_tvalid`` falls in the reset.
-- ``reg_rst_n`` clears ``MAP_HELD`` with the rest of ``STATUS``. It reads the FIFO again
-  from the third ``reg_clk`` edge after the register side leaves reset.
+  register, as in every release. ``map_out_tvalid`` falls on edge 2 of that reset and the
+  output register is cleared on edge 4 (see Resets), so ``MAP_HELD`` reads 0 from two to
+  four ``reg_clk`` edges after ``map_out_tvalid`` falls, one more with a metastable stage.
+- ``reg_rst_n`` sets ``MAP_HELD`` to 1, so that an encode ``START`` in the first edges after
+  that reset is refused. It reads the FIFO again from the third ``reg_clk`` edge after the
+  register side leaves reset (the fourth with a metastable stage), and ``STATUS`` reads
+  0x40 until then.
 
 One case is not covered by the refusal. After a register-side reset during an encode
 pass, ``BUSY`` reads 0 while that pass still runs, and an encode ``START`` written while
@@ -339,10 +346,10 @@ address acknowledges: unused ones read zero and ignore writes.
    * - 0x008
      - ``STATUS``
      - R, W1C
-     - 0
+     - 0 (0x40 in release 1.3)
      - [0] ``BUSY``; [1] ``DONE`` (W1C); [2] ``CMD_ERR`` (W1C); [3] ``ABORT`` (W1C);
-       [5:4] pass of the last results; [6] ``MAP_HELD`` (release 1.3 only; reads 0 in
-       1.2); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
+       [5:4] pass of the last results; [6] ``MAP_HELD`` (release 1.3 only, 1 in reset
+       and until the FIFO is read; reads 0 in 1.2); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
        [10] ``SDR_SOF_ERR``; [11] ``SDR_EOL_ERR``; [12] ``MAP_IN_EOL_ERR``
    * - 0x010
      - ``WIDTH``
