@@ -250,8 +250,10 @@ on the ``pix_clk`` edge at which the pixel side takes the command from the cross
 edge is not seen at the ports. It comes between the ``START`` write and the pass's first
 beat, at no fixed distance from either, since the command crosses from ``reg_clk``: a few
 ``reg_clk`` edges after the write, and 2 ``pix_clk`` edges before the pass starts for
-measure (36 for encode and verify, which run the divider first). A verify command empties
-nothing, because the tail of the same photo's map may still be leaving.
+measure (36 for encode and verify, which run the divider first). It is found from the
+ports as the third ``pix_clk`` edge before the one on which ``hdr_tready`` and ``sdr_tready``
+rise for the pass, or the 37th for encode and verify. A verify command empties nothing,
+because the tail of the same photo's map may still be leaving.
 
 On the edge that takes a measure or encode command:
 
