@@ -97,15 +97,7 @@
    input  logic              encode,
    input  logic [13:0]       width,
    input  logic [13:0]       height,
-@@ -103,13 +106,16 @@
-   assign push = en[LEAF_POINTERS] & push_raw;
-   assign bypass = en[LEAF_POINTERS] & bypass_raw;
-   assign to_ring = en[LEAF_POINTERS] & to_ring_raw;
--  assign count_next = count_q + 4'(push) - 4'(pop);
-+  assign count_next = drop ? {3'd0, out_valid_q & ~tready} : count_q + 4'(push) - 4'(pop);
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
+@@ -110,6 +113,9 @@
        write_q <= '0;
        read_q <= '0;
        stored_q <= '0;
@@ -129,6 +121,23 @@
      end else if (out_free) begin
        out_valid_q <= from_ring | bypass;
      end
+@@ -149,12 +159,15 @@
+   end
+ 
+   // fill level and stall
++  // On a drop the stall and room flags still take the old fill level, for one edge.
++  // That is harmless: the frame-end hold of the pass before masks the stall, and the
++  // next pass start clears the room flag. It keeps the drop off their paths from tready.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       count_q <= '0;
+       stall_q <= 1'b0;
+     end else begin
+-      count_q <= count_next;
++      count_q <= drop ? {3'd0, out_valid_q & ~tready} : count_next;
+       stall_q <= count_next >= 4'(STALL_LEVEL);
+     end
+   end
 --- a/rtl/gmc_regfile.sv
 +++ b/rtl/gmc_regfile.sv
 @@ -18,6 +18,7 @@
