@@ -57,13 +57,15 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
+# the job; tools/eqcheck_reset.yaml names both resets and holds them for 16 cycles
+EQ_JOB ?= tools/eqcheck.yaml
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   gatesyn ref --top $(5) -G LANES=$(3) $(foreach dir,$(6),-I $(dir)) --remove-port scan_out \
     $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(4) \
     > $(2)/ref.log 2>&1 && \
   cp -r $(BUILD)/synth/stages $(2)/in/stages && \
   cp $(1) $(2)/in/net.v && \
-  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|@TOP@|$(5)|' tools/eqcheck.yaml > $(2)/job.yaml && \
+  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|@TOP@|$(5)|' $(EQ_JOB) > $(2)/job.yaml && \
   cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -3 eqcheck.log; exit $$status
 
