@@ -244,6 +244,128 @@ the enable leaves), and the faults lay in the flow, the test list and the limits
        stage checks each macro's stacks against them.
      - gmc3's sign-off ``ir`` (``runs/gmc3_first_pass.rst``)
 
+Review of the functional ECO on the map-out FIFO
+------------------------------------------------
+
+Before the change of release 1.3 was specified, its plan, the requirements and the
+released specification, integration notes and RTL of the pass sequencer, map-out FIFO
+and encode unit were read again, looking for what breaks when a new pass drops the
+FIFO's contents (rows E1 to E6). No simulation or flow was run for that reading. Once the
+specification was written, a second reader with no part in it worked cases through it
+against the released RTL and then against the draft RTL patch, cycle by cycle, and
+simulated the one case that failed (rows E7 to E11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Photo A's encode pass ends with the sink holding ``map_out_tready`` low and the
+       FIFO full, and software starts photo B. A command that waits for an empty output
+       register never starts B's measure pass. A drop that keeps the presented beat
+       makes it the first beat that the sink takes in B's encode pass, so every beat of
+       B's map is shifted by one.
+     - serious
+     - A presented beat leaves only to the sink or in a pixel reset. ``STATUS.MAP_HELD``
+       shows it, and an encode ``START`` while it reads 1 is refused with ``CMD_ERR``. A
+       measure command never waits on ``map_out``.
+     - run ``map_held``: the sink let go during the measure pass, after a refused encode
+       ``START`` and after the measure pass; fails on the released RTL
+   * - E2
+     - ``pass_start`` comes 2 edges after a measure command is taken and 36 after an
+       encode command. A drop there finds the ring's head already moved up by a pop in
+       between, and a drop that leaves the output register's refill alone loads a stale
+       beat on the edge of the drop.
+     - serious
+     - The drop acts on the edge that takes the command and blocks the refill of the
+       output register from the ring on that edge.
+     - run ``map_drop_edge``: a pop stepped across the take edge, from two edges before
+       it to two after; fails on the released RTL
+   * - E3
+     - An encode pass ends while the sink holds ``tready`` low for 300 cycles, and the
+       verify command follows ``DONE``. A drop at every command would lose the map's
+       last beats, which release 1.2 delivers whole.
+     - serious
+     - A verify command drops nothing. Only measure and encode commands drop the ring.
+     - run ``map_verify_tail``: the whole map leaves during the verify pass; the run then
+       starts the next photo with beats waiting, which fails on the released RTL
+   * - E4
+     - A fix in ``rtl/`` would make the released levels' ``rtl`` check compare their
+       rebuilt 1.2 layouts with the new RTL, and fail.
+     - serious
+     - ``rtl/`` and the released flow stay at 1.2. The change is a patch in ``eco/``
+       applied to a copy, read by the ECO levels' own configurations.
+     - ``make signoff`` of the three released and the three ECO levels from one clean
+       checkout (``runs/release_1_3.rst``)
+   * - E5
+     - A fresh synthesis of the patched RTL as the ``equiv`` reference lacks the
+       layout's enable-copy reassignment and scan chains, so registers behind moved
+       leaves stay undecided. Cones copied from it would tie the FIFO to the RTL's leaf
+       rather than the layout's.
+     - serious
+     - The patch is applied to each build's reference netlist after the reassignment
+       and the scan stitch (``copies.v``), which becomes the ECO level's reference.
+       ``rtl`` relates the final netlist to the patched RTL.
+     - each ECO level's ``equiv`` and ``rtl`` checks; ``make check-fanout`` on the ECO
+       layouts
+   * - E6
+     - The router moves neighbouring wires and clock trunks when it routes the ECO's
+       nets, in the east rows where ``pix_clk``'s branches end and hold slack is 11 to
+       12 ps.
+     - minor
+     - After the ECO route the whole block is extracted, timed and repaired in both
+       modes at both corners, and the nets routed again are counted as measured.
+     - each ECO level's ``slack`` check and the record's count of rerouted nets
+   * - E7
+     - With the ``MAP_HELD`` synchronizer cleared by the register-side reset, an encode
+       ``START`` written as the first access after ``reg_rst_n`` sees 0 although a beat
+       of the earlier photo is held, is accepted, and that beat leads the new map (seen
+       in simulation: 58 beats taken, the stale one ahead of the new photo's 32).
+     - serious
+     - The synchronizer takes 1 in reset, so ``MAP_HELD`` reads 1 until it has sampled
+       the FIFO, and the encode ``START`` is refused.
+     - run ``map_held_reg_reset``; fails with the synchronizer reset to 0 (planted fault
+       ``eco_held_reset_zero``)
+   * - E8
+     - The synchronizer samples the FIFO's valid register, which clears on edge 4 of a
+       pixel reset, while ``map_out_tvalid`` falls on edge 2. The draft text gave two or
+       three ``reg_clk`` edges from ``map_out_tvalid`` for ``MAP_HELD`` in a pixel reset.
+     - minor
+     - The specification gives two to four edges in a pixel reset, one more with a
+       metastable stage. The RTL samples the register, not the gated port.
+     - run ``map_drop_reset``, whose check of every ``STATUS`` read allows that window
+   * - E9
+     - The draft text said when ``MAP_HELD`` changes but not from which edge a read or a
+       ``START`` sees it, so a bench written from it could expect an encode ``START`` on
+       the second edge after the last pop to be accepted.
+     - minor
+     - The specification gives the edge from which the new value is seen, in the terms of
+       the ``DONE`` window.
+     - run ``map_held``: the held beat taken from 3 ``reg_clk`` cycles before to 3 after
+       the encode ``START``, with refusal and acceptance both seen
+   * - E10
+     - The plan gave about 35 edges from an encode command to its pass. The count is 36,
+       for verify too, and E2's run needs it.
+     - minor
+     - The specification gives 36, and the take edge as seen from the ports (3 and 37
+       edges before ``hdr_tready`` rises).
+     - run ``map_drop_edge``
+   * - E11
+     - The draft text allowed a presented beat into a later pass for one beat at most,
+       but a verify pass keeps up to 8 beats. It also let an encode command drop beats,
+       though an encode ``START`` is accepted only with the output register empty, and
+       the ring refills it while beats wait.
+     - minor
+     - The specification limits the one held beat to a later measure or encode pass, and
+       says that before a measure command an encode ``START`` waits for every waiting
+       beat, up to 8.
+     - runs ``map_verify_tail`` and ``map_held``
+
 Changes since the review
 ------------------------
 
