@@ -6,13 +6,26 @@
 # for synthesis, layout and sign-off and names the design description that gives the top
 # (gmc or gmc3, which differ in their lane count alone), and a build folder of its own:
 # make GRADE=gmc3 ...
-GRADES := gmc gmc_fast gmc3
+#
+# The ECO levels gmc_eco, gmc_fast_eco and gmc3_eco (release 1.3) are functional ECOs
+# on the routed databases of the released levels. An ECO level takes its base, the
+# released level of the same name less _eco, from the same checkout: build/gmc for
+# gmc_eco, made by a make of that level if it is missing or stale. So run the
+# released levels' make signoff first and the ECO levels' after them, never both on
+# one base at once. gmc_respin takes the ECO's patched RTL through the whole flow of
+# gmc and is no release level.
+GRADES := gmc gmc_fast gmc3 gmc_respin
+ECO_LEVELS := gmc_eco gmc_fast_eco gmc3_eco
 GRADE ?= gmc
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE must be one of $(GRADES), not $(GRADE))
+ifeq ($(filter $(GRADE),$(GRADES) $(ECO_LEVELS)),)
+$(error GRADE must be one of $(GRADES) $(ECO_LEVELS), not $(GRADE))
 endif
 CONFIG := signoff/$(GRADE).toml
 BUILD := build/$(GRADE)
+ECO := $(filter $(GRADE),$(ECO_LEVELS))
+BASE_GRADE := $(GRADE:_eco=)
+BASE := build/$(BASE_GRADE)
+PATCHED_SOURCES := $(filter $(GRADE),$(ECO_LEVELS) gmc_respin)
 PIX_CLK_PERIOD := $(shell python3 scripts/grade_period.py $(CONFIG))
 ifeq ($(PIX_CLK_PERIOD),)
 $(error $(CONFIG) gives no pixel clock period)
@@ -31,6 +44,10 @@ GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
 PICTURE_gmc3 := doc/layout_gmc3.png
+PICTURE_gmc_eco := doc/layout_gmc_eco.png
+PICTURE_gmc_fast_eco := doc/layout_gmc_fast_eco.png
+PICTURE_gmc3_eco := doc/layout_gmc3_eco.png
+PICTURE_gmc_respin := doc/layout_gmc_respin.png
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -44,6 +61,8 @@ CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 LAYOUT_STAGES := floorplan pdn place cts route eco balance
 FLOW_COMMON := flow/settings.tcl
 CORNERS := slow fast
+CORNER_TAG_slow := ss
+CORNER_TAG_fast := ff
 
 .PHONY: all check-tools rtl-lint synth floorplan pdn place cts route eco balance final handoff picture equivalence equivalence-final congestion-map \
         bench early floorplan-check model-test checks ci ci-layout signoff model tables cases clean FORCE
@@ -61,8 +80,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth.sum: FORCE
+$(BUILD)/stamps/synth.sum: FORCE | $(if $(PATCHED_SOURCES),eco-source)
 	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS))
+
+ifeq ($(ECO),)
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
 	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -84,6 +105,51 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)
 
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+
+else
+# ECO level
+# The patch comes from a synthesis of the patched RTL. It is applied to the base's
+# reference netlist, which becomes this level's, and to the base's final database,
+# where the patched layout is saved as this level's balance.odb, so that the final
+# stage below reads it as it reads a released level's last routed database.
+.PHONY: base
+base:
+	$(MAKE) GRADE=$(BASE_GRADE) BUILD=$(BASE) THREADS=$(THREADS) final $(BASE)/copies.v
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/copies.v $(BASE)/floorplan.def: | base ;
+
+# The patch script reads the base's placement to place the new cells and to choose
+# their clock leaves and scan chain positions, and the base's final netlist to take
+# only the base nets that the final layout still carries.
+$(BUILD)/stamps/eco_patch.sum: $(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v FORCE
+	$(call stamp,$(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v scripts/eco_patch.py,$(GRADE_SETTINGS))
+
+$(BUILD)/eco_patch.tcl: $(BUILD)/stamps/eco_patch.sum
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/eco_patch.py --base $(BASE)/copies.v --final $(BASE)/final.v --new $(BUILD)/synth/gmc.v --top $(TOP) \
+	  --liberty-dir $(LIB_DIR) --def $(BASE)/final.def --threads $(THREADS) --out $@ \
+	  > $(BUILD)/logs/eco_patch.log 2>&1 || { tail -30 $(BUILD)/logs/eco_patch.log; exit 1; }
+
+$(BUILD)/stamps/copies.sum: $(BUILD)/eco_patch.tcl FORCE
+	$(call stamp,$(BUILD)/eco_patch.tcl $(BASE)/copies.v flow/eco_reference.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+
+$(BUILD)/copies.v: $(BUILD)/stamps/copies.sum
+	BASE_NETLIST=$(BASE)/copies.v ECO_PATCH=$(BUILD)/eco_patch.tcl \
+	  $(call layout_script,flow/eco_reference.tcl,$(BUILD)/logs/eco_reference.log)
+
+$(BUILD)/stamps/balance.sum: $(BUILD)/eco_patch.tcl $(BASE)/final.odb FORCE
+	$(call stamp,$(BUILD)/eco_patch.tcl $(BASE)/final.odb flow/eco_layout.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+
+# Patch and route, extraction at each corner, then repair and route: a session each
+$(BUILD)/balance.odb: $(BUILD)/stamps/balance.sum
+	@mkdir -p $(BUILD)/logs
+	BASE_DB=$(BASE)/final.odb ECO_PATCH=$(BUILD)/eco_patch.tcl ECO_STEP=route \
+	  $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_layout.log)
+	for corner in $(CORNERS); do \
+	  ECO_STEP=extract CORNER=$$corner $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_extract_$$corner.log) || exit 1; \
+	done
+	ECO_STEP=repair $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_repair.log)
+endif
 
 $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
 	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -134,8 +200,11 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final.sum
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
 
 # Timing views and parasitics of the final database, one corner a session
+# An ECO level's libraries are named by level and corner (gmc_eco_ss, gmc_eco_ff), so
+# that no library name is also the name of a build.
 $(BUILD)/final_%.lib: $(BUILD)/final.odb
 	CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/final_$*.log)
+	$(if $(ECO),python3 scripts/view_names.py liberty $@ $(GRADE)_$(CORNER_TAG_$*))
 
 $(BUILD)/final_%.spef: $(BUILD)/final_%.lib ;
 
@@ -156,6 +225,7 @@ MODES := func shift
 
 $(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v flow/write_sdc.tcl constraints/gmc_%.sdc
 	NETLIST=$(BUILD)/final.v MODE=$* $(call layout_script,flow/write_sdc.tcl,$(BUILD)/logs/write_sdc_$*.log)
+	$(if $(ECO),python3 scripts/view_names.py sdc $@ $(GRADE))
 
 # Per-stage slack report. A spread over the limit still gives the report,
 # and check-stages judges it.
@@ -194,8 +264,57 @@ equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
 	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
+# Patched sources of the ECO levels
+# The released rtl/, tb/ and model/ are copied and the patches in eco/ applied to the
+# copy. A file of the copy is replaced only when its content changes, so that ECO
+# levels that share the copy see no new date on a file that they read.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(ECO_SRC) && work=$$(mktemp -d build/eco/copy.XXXXXX) && \
+	  cp -r rtl tb model $$work/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $$work < $$patch || { rm -rf $$work; exit 1; }; done && \
+	  find $$work -name '*.orig' -delete && \
+	  ( cd $$work && find . -type f ) | while read file; do \
+	    mkdir -p $$(dirname $(ECO_SRC)/$$file); \
+	    cmp -s $$work/$$file $(ECO_SRC)/$$file || cp $$work/$$file $(ECO_SRC)/$$file; \
+	  done && rm -rf $$work
+
+# Patch derivation on a small hand-written case
+# The patch is derived, applied to the case's reference netlist, and its changed
+# points, enable copies, new cells and swept cells are compared with the expected
+# list. The patched netlist must then equal the new netlist at every point. The case
+# is small, so its enable copies are held to 2 flops instead of 24.
+ECO_PATCH_CASE := tests/cases/eco_patch
+ECO_PATCH_NEW := $(ECO_PATCH_CASE)/new.v
+ECO_PATCH_TEST := build/eco-patch-test
+.PHONY: eco-patch-test
+eco-patch-test: override BUILD = $(ECO_PATCH_TEST)
+eco-patch-test:
+	@rm -rf $(ECO_PATCH_TEST) && mkdir -p $(ECO_PATCH_TEST)
+	python3 scripts/eco_patch.py --base $(ECO_PATCH_CASE)/base.v --final $(ECO_PATCH_CASE)/final.v \
+	  --def $(ECO_PATCH_CASE)/final.def --new $(ECO_PATCH_NEW) --top eco_case --liberty-dir $(LIB_DIR) --threads 1 \
+	  --fanout-limit 2 --out $(ECO_PATCH_TEST)/eco_patch.tcl > $(ECO_PATCH_TEST)/eco_patch.log 2>&1 \
+	  || { cat $(ECO_PATCH_TEST)/eco_patch.log; exit 1; }
+	TOP=eco_case BASE_NETLIST=$(ECO_PATCH_CASE)/base.v ECO_PATCH=$(ECO_PATCH_TEST)/eco_patch.tcl \
+	  $(call layout_script,flow/eco_reference.tcl,$(ECO_PATCH_TEST)/eco_reference.log)
+	@cd $(ECO_PATCH_TEST) && \
+	  sed -n 's/^eco_patch: changed /changed /p; s/^eco_patch: added /added /p; s/^eco_patch: .*enable copies behind the patch: /enable /p' \
+	    eco_patch.log > summary.txt && \
+	  awk '$$1 == "eco_cell" { print "new", $$3 }' eco_patch.tcl | sort >> summary.txt && \
+	  awk '$$1 ~ /_ASAP7_75t_/ { print $$2 }' $(CURDIR)/$(ECO_PATCH_CASE)/base.v | sort > base_cells.txt && \
+	  awk '$$1 ~ /_ASAP7_75t_/ { print $$2 }' copies.v | sort > patched_cells.txt && \
+	  comm -23 base_cells.txt patched_cells.txt | sed 's/^/swept /' >> summary.txt && \
+	  diff -u $(CURDIR)/$(ECO_PATCH_CASE)/expected.txt summary.txt \
+	  || { echo "eco-patch-test: FAIL: the derived patch differs from $(ECO_PATCH_CASE)/expected.txt"; exit 1; }
+	python3 scripts/eco_patch.py --compare --base $(ECO_PATCH_TEST)/copies.v --new $(ECO_PATCH_NEW) --top eco_case \
+	  --liberty-dir $(LIB_DIR) --threads 1 > $(ECO_PATCH_TEST)/compare.log 2>&1 \
+	  || { cat $(ECO_PATCH_TEST)/compare.log; echo "eco-patch-test: FAIL: the patched netlist differs from the new one"; exit 1; }
+	@echo "eco-patch-test: PASS"
+
 # Sign-off
-bench:
+bench: $(if $(PATCHED_SOURCES),eco-source)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
 
 # Congestion map of the router's first pass, before its extra rounds
@@ -221,13 +340,16 @@ floorplan-check: $(BUILD)/place.odb
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
 CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc \
-  check-bench-period
+  check-bench-period $(if $(ECO),check-eco-runs)
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
-check-utilization: $(BUILD)/floorplan.def
+# An ECO level keeps its base's floorplan.
+FLOORPLAN_DEF := $(if $(ECO),$(BASE),$(BUILD))/floorplan.def
+
+check-utilization: $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD)/checks
-	DEF=$(BUILD)/floorplan.def $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1; \
+	DEF=$(FLOORPLAN_DEF) $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1; \
 	  status=$$?; grep "^utilization:" $(BUILD)/checks/utilization.txt; exit $$status
 
 check-vt: $(BUILD)/final.def
@@ -316,6 +438,17 @@ check-bench-period:
 	  $(call bench_period,scripts/bench_period/run.sh) > $(BUILD)/checks/bench_period.txt 2>&1; \
 	  status=$$?; grep "^bench_period:" $(BUILD)/checks/bench_period.txt | tail -1; exit $$status
 
+# The runs of an ECO level's extra bench, which the sign-off's bench check leaves out.
+# They run on the patched copy as it stands in build/eco/src, so that a fault planted
+# there is seen: make eco-source first.
+.PHONY: check-eco-runs
+check-eco-runs:
+	@test -n "$(ECO)" || { echo "eco_runs: FAIL: $(GRADE) is no ECO level"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	@OUT=$(abspath $(BUILD)/checks/eco_runs) CONFIG=$(CONFIG) $(call eco_runs,scripts/eco_runs/run.sh) \
+	  > $(BUILD)/checks/eco_runs.txt 2>&1; \
+	  status=$$?; grep "^eco_runs:" $(BUILD)/checks/eco_runs.txt; exit $$status
+
 # Four-state reset check on the RTL and on the stitched final netlist
 check-xreset: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
@@ -328,13 +461,20 @@ check-xreset: $(BUILD)/final.v
 	  cat $(BUILD)/checks/xreset_netlist.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
+ifeq ($(ECO),)
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
+endif
 
-signoff: $(HANDOFF) $(BUILD)/copies.v
+signoff: $(HANDOFF) $(BUILD)/copies.v | $(if $(PATCHED_SOURCES),eco-source)
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) -k checks
 
 ci: model-test bench ci-layout
+
+# The ECO part of CI: the patched bench with its mutants and coverage, the directed runs
+# on the patched copy, and the test of the patch script
+.PHONY: eco-ci
+eco-ci: bench check-eco-runs eco-patch-test
 
 # The layout part of CI, which .ci/run repeats for the faster grade
 ci-layout: place equivalence early floorplan-check
@@ -354,7 +494,7 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst -x fanout_faults -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
+	diff -r -x README.rst -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench-$(GRADE) build/model-check

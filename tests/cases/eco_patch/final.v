@@ -1,0 +1,42 @@
+// Final netlist of the base layout: repair replaced the inverter _11_ by _20_
+module eco_case (clk, a, b, c, enable, scan_en, scan_in, scan_out, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input enable;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  output y;
+  wire leaf0_qn;
+  wire leaf1_qn;
+  wire enable0;
+  wire enable1;
+  wire r1_d;
+  wire net20;
+  wire r1_qn;
+  wire r2_d;
+  wire r2_qn;
+  wire r3_d;
+  wire r3_qn;
+  wire r4_d;
+  wire r4_qn;
+
+  INVx1_ASAP7_75t_L _15_ (.A(leaf0_qn), .Y(enable0));
+  INVx1_ASAP7_75t_L _16_ (.A(leaf1_qn), .Y(enable1));
+  AND3x1_ASAP7_75t_L _10_ (.A(a), .B(b), .C(enable0), .Y(r1_d));
+  INVx1_ASAP7_75t_L _11_ (.A(r1_qn), .Y());
+  INVx2_ASAP7_75t_L _20_ (.A(r1_qn), .Y(net20));
+  XOR2x2_ASAP7_75t_L _12_ (.A(net20), .B(c), .Y(r2_d));
+  AND3x1_ASAP7_75t_L _13_ (.A(r1_qn), .B(r2_qn), .C(enable0), .Y(r3_d));
+  AND2x2_ASAP7_75t_L _17_ (.A(c), .B(enable1), .Y(r4_d));
+  NAND2x1_ASAP7_75t_L _14_ (.A(r3_qn), .B(r4_qn), .Y(y));
+  SDFHx1_ASAP7_75t_L \r1_q$_DFF_P_  (.CLK(clk), .D(r1_d), .SE(scan_en), .SI(scan_in[0]), .QN(r1_qn));
+  SDFHx1_ASAP7_75t_L \r2_q$_DFF_P_  (.CLK(clk), .D(r2_d), .SE(scan_en), .SI(r1_qn), .QN(r2_qn));
+  SDFHx1_ASAP7_75t_L \r3_q$_DFF_P_  (.CLK(clk), .D(r3_d), .SE(scan_en), .SI(r2_qn), .QN(r3_qn));
+  SDFHx1_ASAP7_75t_L \r4_q$_DFF_P_  (.CLK(clk), .D(r4_d), .SE(scan_en), .SI(r3_qn), .QN(r4_qn));
+  SDFHx1_ASAP7_75t_L \u_enable.en_leaf_q[0]$_DFF_P_  (.CLK(clk), .D(enable), .SE(scan_en), .SI(r4_qn), .QN(leaf0_qn));
+  SDFHx1_ASAP7_75t_L \u_enable.en_leaf_q[1]$_DFF_P_  (.CLK(clk), .D(enable), .SE(scan_en), .SI(leaf0_qn), .QN(leaf1_qn));
+  BUFx2_ASAP7_75t_L scan_out_buffer_0 (.A(leaf1_qn), .Y(scan_out[0]));
+endmodule

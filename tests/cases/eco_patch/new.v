@@ -1,0 +1,42 @@
+// Synthesis of the changed design: r2 takes (r1 | c) & enable instead of r1 ^ c
+module eco_case (clk, a, b, c, enable, scan_en, scan_in, scan_out, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input enable;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  output y;
+  wire e0;
+  wire e0n;
+  wire e1;
+  wire e1n;
+  wire n1;
+  wire n2;
+  wire n2a;
+  wire n3;
+  wire n4;
+  wire q1;
+  wire q1n;
+  wire q2n;
+  wire q3n;
+  wire q4n;
+
+  INVx1_ASAP7_75t_L g6 (.A(e0n), .Y(e0));
+  INVx1_ASAP7_75t_L g7 (.A(e1n), .Y(e1));
+  AND3x1_ASAP7_75t_L g1 (.A(a), .B(b), .C(e0), .Y(n1));
+  INVx1_ASAP7_75t_L g2 (.A(q1n), .Y(q1));
+  OR2x2_ASAP7_75t_L g3 (.A(q1), .B(c), .Y(n2a));
+  AND2x2_ASAP7_75t_L g8 (.A(n2a), .B(e0), .Y(n2));
+  AND3x1_ASAP7_75t_L g4 (.A(q1n), .B(q2n), .C(e0), .Y(n3));
+  AND2x2_ASAP7_75t_L g9 (.A(c), .B(e1), .Y(n4));
+  NAND2x1_ASAP7_75t_L g5 (.A(q3n), .B(q4n), .Y(y));
+  DFFHQNx1_ASAP7_75t_L \r1_q$_DFF_P_  (.CLK(clk), .D(n1), .QN(q1n));
+  DFFHQNx1_ASAP7_75t_L \r2_q$_DFF_P_  (.CLK(clk), .D(n2), .QN(q2n));
+  DFFHQNx1_ASAP7_75t_L \r3_q$_DFF_P_  (.CLK(clk), .D(n3), .QN(q3n));
+  DFFHQNx1_ASAP7_75t_L \r4_q$_DFF_P_  (.CLK(clk), .D(n4), .QN(q4n));
+  DFFHQNx1_ASAP7_75t_L \u_enable.en_leaf_q[0]$_DFF_P_  (.CLK(clk), .D(enable), .QN(e0n));
+  DFFHQNx1_ASAP7_75t_L \u_enable.en_leaf_q[1]$_DFF_P_  (.CLK(clk), .D(enable), .QN(e1n));
+endmodule
