@@ -197,6 +197,47 @@ The SDC views hold no design name. Their first comment line, taken from the sour
 reads "gmc functional mode" or "gmc scan shift mode" in every build, and what ties a
 view to its build is the pin names that it holds, such as its reference pins.
 
+Views of the ECO builds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is three ECO builds on the layouts of 1.2: ``gmc_eco``, ``gmc_fast_eco`` and
+``gmc3_eco``. Each is its released build's routed database with the map-out FIFO change
+patched in (run record "Functional ECO of release 1.3"). ``make handoff GRADE=gmc_eco``
+writes the same views as above into ``build/gmc_eco/``, and so on. An ECO build takes its
+base from ``build/gmc``, ``build/gmc_fast`` or ``build/gmc3`` of the same checkout.
+
+The sign-off's ``frozen`` check holds each ECO build's ports, pin shapes, pin order, die
+and core, the place of every base cell and the clock trees equal to its base. The LEF of
+each ECO build is byte for byte its base's (release run "Release 1.3"), so it drops into
+the place of the 1.2 build as it is. The clock trees gain only the two new flops on
+``reg_clk``. The netlist, Liberty, SPEF, SDC and GDS are new.
+
+The names in the views are those of the base, with two changes, so that a 1.3 view can
+stand in one library beside a 1.2 view of another build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``gmc_eco``
+     - ``gmc_fast_eco``
+     - ``gmc3_eco``
+   * - GDS top cell, LEF ``MACRO``, netlist module, Liberty ``cell``, DEF and SPEF design
+     - ``gmc``
+     - ``gmc``
+     - ``gmc3``
+   * - Liberty ``library``, slow and fast
+     - ``gmc_eco_ss``, ``gmc_eco_ff``
+     - ``gmc_fast_eco_ss``, ``gmc_fast_eco_ff``
+     - ``gmc3_eco_ss``, ``gmc3_eco_ff``
+   * - SDC first line
+     - ``# gmc_eco functional mode ...``, ``# gmc_eco scan shift mode ...``
+     - ``# gmc_fast_eco ...``
+     - ``# gmc3_eco ...``
+
+No library name of 1.3 is also the name of a build. The cell keeps the module name, so
+a 1.3 view replaces the 1.2 view of its build and must not sit beside it.
+
 GDS and LEF
 ~~~~~~~~~~~
 
