@@ -307,3 +307,33 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,276.6 / 7,266.6 / 9,270.8
      - ``release_1_2.rst``
+   * - ECO of gmc, first round of scripts
+     - before 203eb2a
+     - GDS (scratch), gmc_eco, sign-off of logic and timing
+     - -205.7 (``map_out_tready`` to ``room_q``)
+     - 
+     - +12.3
+     - 
+     - 
+     - 
+     - ``eco_1_3.rst``
+   * - ECO development runs, three builds
+     - 203eb2a
+     - GDS (scratch), every check but lock and record passed
+     - +35.5 / +14.4 / +19.1
+     - 0
+     - +12.3 / +12.2 / +11.4
+     - 
+     - 0 judged
+     - 7,288.8 / 7,273.7 / 9,276.9
+     - ``eco_1_3.rst``
+   * - re-spin of gmc from the patched RTL
+     - 35f7733's RTL patch
+     - GDS, 28 of 28 checks run passed (no lock, record)
+     - +48.0
+     - 0
+     - +12.1
+     - 
+     - 0 judged
+     - 7,285.1
+     - ``eco_1_3.rst``
