@@ -10,9 +10,9 @@
 # The ECO levels gmc_eco, gmc_fast_eco and gmc3_eco (release 1.3) are functional ECOs
 # on the routed databases of the released levels. An ECO level takes its base, the
 # released level of the same name less _eco, from the same checkout: build/gmc for
-# gmc_eco, made by a make of that level if it is missing or stale. So run the
-# released levels' make signoff first and the ECO levels' after them, never both on
-# one base at once. gmc_respin takes the ECO's patched RTL through the whole flow of
+# gmc_eco, made by a make of that level if it is missing or stale. So start an ECO
+# level's make only once its base's layout stands (the released level's make signoff
+# has begun its sign-off run, or has ended), and never two makes that build one base. gmc_respin takes the ECO's patched RTL through the whole flow of
 # gmc and is no release level.
 GRADES := gmc gmc_fast gmc3 gmc_respin
 ECO_LEVELS := gmc_eco gmc_fast_eco gmc3_eco
