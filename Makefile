@@ -55,7 +55,9 @@ export FLOW_HOME
 include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-RTL_INCLUDES := $(foreach dir,$(INC_DIRS),$(wildcard $(dir)/*.svh))
+# The include files are listed by the shell when the stamp is made, since the patched
+# copy of an ECO level may not exist yet when make reads this file.
+RTL_INCLUDES := $(addsuffix /*.svh,$(INC_DIRS))
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv
 
 LAYOUT_STAGES := floorplan pdn place cts route eco balance
