@@ -203,6 +203,39 @@ netlist from 203eb2a's scripts it ended the same way after 1,022 s. Naming the r
 not the missing piece, and the run still points at ``u_regfile.rdata_q[0]`` as a register
 that may have to be the reference's complement.
 
+Directed runs on the released RTL
+---------------------------------
+
+The five directed runs were run with the patched bench on the released RTL, in the
+simulator, at two and three lanes. Each fails, first on the missing ``MAP_HELD``:
+
+.. code-block:: text
+
+   BENCH FAIL [293608 ps] map_drop_edge: STATUS.MAP_HELD read 0, but map_out_tvalid was 1 on the second and third reg_clk edges before the read
+
+and the same line in ``map_held``, ``map_drop_reset`` (293608 ps), ``map_verify_tail``
+(7804090 ps) and ``map_held_reg_reset`` (380065 ps). With that check switched off in a
+scratch copy of the bench, four runs show the stale beats themselves:
+
+.. code-block:: text
+
+   map_drop_edge: map_out beat outside an encode pass with no earlier beat left to leave (2 of the earlier map taken): 6de5ad5448839774
+   map_held: ... (1 of the earlier map taken): 78a6375e324cff55
+   map_verify_tail: ... (124 of the earlier map taken): 2e2c282c2b2b2d28
+   map_drop_reset: back-to-back commands, sink let go: map_out_tvalid still high with 3 beats of the earlier map seen
+
+``map_held_reg_reset`` also fails on the patched RTL with the synchronizer reset to 0
+(fault ``eco_held_reset_zero``):
+
+.. code-block:: text
+
+   BENCH FAIL [3120376 ps] map_held_reg_reset: encode START 0 cycles after reg_rst_n, a beat of the earlier pass held: STATUS 00000045 after the three START writes, expected 00000044 (CMD_ERR and MAP_HELD): the encode pass starts behind the held beat
+
+No existing run changed: none checks a behaviour that the ECO changes. The sign-off's
+first run of ``gmc_respin`` failed ``reset_traffic`` (seed 2) on ``STATUS 00000040`` after a
+register-side reset, on a bench from before ``MAP_HELD`` was modelled there; the bench
+patch of 074ca34 covers it, and the re-spin's sign-off above ran on that bench.
+
 Not done
 --------
 
