@@ -10,8 +10,9 @@ testbench, constraints and flow of 1.2 stay as they were, and ``make`` still reb
 a copy of the sources.
 
 The release is commit df227c3; the repository has no tag for it. Its figures come from
-one clean checkout of that commit beside the locked limits, where ``make signoff`` ran
-for the three 1.2 builds and the three ECO builds (run record "Release 1.3").
+the recorded sign-off of the ECO builds and from one clean checkout of df227c3 beside the
+locked limits, where ``make signoff`` ran for the three 1.2 builds and the three ECO
+builds (run record "Release 1.3").
 
 What software sees
 ------------------
@@ -73,9 +74,12 @@ the base's layout stands. The Liberty libraries are named by build and corner
 Signed-off figures
 ------------------
 
-The sign-off command ended SIGNOFF PASS for all six builds, and every target of
-``make -k checks`` passed. The 1.2 builds came out byte for byte as in release 1.2, so
-their figures are those of the release notes of 1.2.
+The ECO builds ended SIGNOFF PASS in their recorded sign-off (bc149a3), on the
+development layouts, and every target of ``make -k checks`` passed on those layouts. The
+release run rebuilt their views byte for byte, but it did not finish every sign-off: the
+out-of-memory killer stopped four of the six, which ran side by side, and ``gmc_eco``'s
+was not run again (run record "Release 1.3"). The 1.2 builds came out byte for byte as in
+release 1.2, so their figures are those of the release notes of 1.2.
 
 .. list-table::
    :header-rows: 1

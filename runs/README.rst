@@ -337,3 +337,23 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,285.1
      - ``eco_1_3.rst``
+   * - recorded sign-off of the three ECO builds
+     - bc149a3 (203eb2a's scripts)
+     - GDS, sign-off PASS for each (``--record``)
+     - +35.5 / +14.4 / +19.1
+     - 0
+     - +12.3 / +12.2 / +11.4
+     - 
+     - 0 judged
+     - 7,288.8 / 7,273.7 / 9,276.9
+     - ``release_1_3.rst``
+   * - release 1.3, six builds from one clean checkout
+     - df227c3
+     - GDS for all six; sign-off PASS for gmc and gmc_fast, the rest in the record
+     - as recorded (views byte-equal)
+     - 0
+     - as recorded
+     - 
+     - 0 judged
+     - 
+     - ``release_1_3.rst``
