@@ -9,10 +9,10 @@ testbench, constraints and flow of 1.2 stay as they were, and ``make`` still reb
 1.2 layouts byte for byte. The change is a patch in ``eco/`` that the build applies to
 a copy of the sources.
 
-The release is commit df227c3; the repository has no tag for it. Its figures come from
-the recorded sign-off of the ECO builds and from one clean checkout of df227c3 beside the
-locked limits, where ``make signoff`` ran for the three 1.2 builds and the three ECO
-builds (run record "Release 1.3").
+The release is commit 97a99cb; the repository has no tag for it. Its figures come from
+one clean checkout of 97a99cb beside the locked limits, where ``make signoff`` ran once
+for each of the three 1.2 builds and the three ECO builds, and every one ended SIGNOFF
+PASS with all own checks passing (run record "Release 1.3").
 
 What software sees
 ------------------
@@ -74,12 +74,14 @@ the base's layout stands. The Liberty libraries are named by build and corner
 Signed-off figures
 ------------------
 
-The ECO builds ended SIGNOFF PASS in their recorded sign-off (bc149a3), on the
-development layouts, and every target of ``make -k checks`` passed on those layouts. The
-release run rebuilt their views byte for byte, but it did not finish every sign-off: the
-out-of-memory killer stopped four of the six, which ran side by side, and ``gmc_eco``'s
-was not run again (run record "Release 1.3"). The 1.2 builds came out byte for byte as in
-release 1.2, so their figures are those of the release notes of 1.2.
+The ECO builds ended SIGNOFF PASS in the release run of 97a99cb, each in one call of
+``make signoff`` with 31 checks (lock, frozen, equiv, rtl, goals, faults and record among
+them), and every own check passed there. Their figures equal those of their recorded
+sign-off (bc149a3) on the development layouts, whose views the release run rebuilt byte
+for byte. The 1.2 builds ended SIGNOFF PASS in the same run and came out byte for byte as
+in release 1.2, so their figures are those of the release notes of 1.2. A first release
+run of df227c3, with six sign-offs side by side, lost four of them to the out-of-memory
+killer (run record "Release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +219,11 @@ New in 1.3:
   (``tools/equivalence_final_reset.txt``).
 - At df227c3 the synthesis stamp of an ECO build was written without the include files
   on its first make in a fresh checkout, so a second call synthesized again and found
-  the rest unchanged. 1c5aa01, after the release, fixes the Makefile.
-- Six sign-offs at once need more than the machine's 47 GB: in the release run the
-  out-of-memory killer stopped two of them, which were run again (run record).
+  the rest unchanged. 1c5aa01 fixes the Makefile; the release run of 97a99cb made each
+  build in one call.
+- Six sign-offs at once need more than the machine's 47 GB (6 to 8 GB each): in the
+  first release run the out-of-memory killer stopped four of them. The release run ran
+  at most three at once.
 - The 1.2 builds keep their view names, so ``gmc_fast`` is still both a build and the
   fast-corner library of the 1.2 views, and the SDC views of ``gmc3`` keep the title
   "gmc functional mode".

@@ -347,13 +347,23 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,288.8 / 7,273.7 / 9,276.9
      - ``release_1_3.rst``
-   * - release 1.3, six builds from one clean checkout
+   * - first release run of 1.3, six builds side by side
      - df227c3
-     - GDS for all six; sign-off PASS for gmc and gmc_fast, the rest in the record
+     - GDS for all six; sign-off PASS for gmc and gmc_fast in one call, four stopped by the out-of-memory killer
      - as recorded (views byte-equal)
      - 0
      - as recorded
      - 
      - 0 judged
      - 
+     - ``release_1_3.rst``
+   * - release 1.3, six builds from one clean checkout, one call each
+     - 97a99cb
+     - GDS for all six; sign-off PASS for all six, every own check passed
+     - +41.3 / +31.0 / +58.8 / +35.5 / +14.4 / +19.1
+     - 0
+     - +12.3 / +12.2 / +11.4 / +12.3 / +12.2 / +11.4
+     - 
+     - 0 judged
+     - 7,276.6 / 7,266.6 / 9,270.8 / 7,288.8 / 7,273.7 / 9,276.9
      - ``release_1_3.rst``

@@ -18,27 +18,21 @@ The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one and
 
 ## Status
 
-**Release 1.3** is commit df227c3 (the repository has no tags). Its deliverables are the
+**Release 1.3** is commit 97a99cb (the repository has no tags). Its deliverables are the
 three ECO builds `gmc_eco`, `gmc_fast_eco` and `gmc3_eco`: the routed layouts of release
 1.2 with the map-out FIFO change of `eco/rtl.patch` patched into their databases, with
-the same pins, outline, cell places and clock trees. Each of the six builds has a
-SIGNOFF PASS on exactly its release views, but the release run did not give all six in
-one go:
+the same pins, outline, cell places and clock trees. All six builds are closed:
 
-- The ECO builds ended **SIGNOFF PASS** (30 checks, lock, frozen, equiv, rtl and goals
-  among them) in their recorded sign-off of the development layouts (bc149a3), and every
-  own check passed there. The release run rebuilt their views byte for byte (the stage
-  slack report but for a file name in its first line).
-- From one clean checkout of df227c3 beside the locked limits, `make signoff` at
-  `THREADS=4` ended SIGNOFF PASS, with every own check passing, for `gmc` and `gmc_fast`,
-  and SIGNOFF PASS for `gmc3` and `gmc_fast_eco` on a second call (31 checks for
-  `gmc_fast_eco`, the record among them), whose own checks were still running when these
-  notes were written. `gmc3_eco`'s second call had passed 25 checks, none failed.
-- The out-of-memory killer stopped four of the six sign-offs, which ran side by side
-  with CI; `gmc_eco`'s had passed 25 checks, `frozen`, `equiv`, `rtl`, `slack`, `drc` and
-  `lvs` among them, and was not run again for want of time (`runs/release_1_3.rst`).
+- From one clean checkout of 97a99cb beside the locked limits, `make signoff` at
+  `THREADS=4` ended **SIGNOFF PASS** for each of the six builds in one call, with every
+  own check passing and exit 0: `gmc`, `gmc_fast` and `gmc3` with 30 checks, `gmc_eco`,
+  `gmc_fast_eco` and `gmc3_eco` with 31 (lock, frozen, equiv, rtl, goals, faults and record
+  among them). Each ECO build started after its base's call had ended
+  (`runs/release_1_3.rst`, 1 h 56 min in all).
 - The 1.2 builds came out byte for byte as in release 1.2 (the GDS but for its time
-  stamps).
+  stamps), and the ECO builds' views equal those of their recorded sign-off (bc149a3).
+- A first release run of df227c3, six sign-offs side by side, lost four of them to the
+  out-of-memory killer; it is kept in the same record.
 
 `signoff/pending` is empty. The release notes (`doc/release_notes_1.3.rst`, with those of
 1.2, 1.1 and 1.0) list what changed and every known weakness.
@@ -73,9 +67,10 @@ register, a beat already presented stays until the sink takes it and shows as
 | Equivalence, gate simulation, crossings, LVS | pass | pass, `equiv` against the patched reference netlist and `rtl` against the patched RTL | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | same | same | sign-off `drc` |
 
-Each figure comes from the recorded sign-off of the ECO builds (bc149a3, on views that
-the release run at df227c3 rebuilt byte for byte) and their own checks in the
-development runs (`runs/eco_1_3.rst`). The block is flat, so flat timing across
+Each figure comes from the release run of 97a99cb (`runs/release_1_3.rst`): its
+sign-off and the own checks that each `make signoff` ran there, which gave the same
+figures as the recorded sign-off of the ECO builds (bc149a3) and the development runs
+(`runs/eco_1_3.rst`) on the same views. The block is flat, so flat timing across
 a hierarchy does not apply to it. Figures through the SRAMs rest on their typical-only
 timing view with a 10% derate, and the macros' power is the specification's estimate
 (scaled by the clock for `gmc_fast`, and by 3/2 for `gmc3`, an upper bound), so those are
@@ -91,8 +86,7 @@ The 1.2 builds, rebuilt byte for byte in the release run, keep the figures of re
 | `gmc_fast`, 870 ps | +31.0 ps | +12.2 ps | 48.3 mW | 1.07% | 46,386 |
 | `gmc3`, 943 ps | +58.8 ps | +11.4 ps | 59.4 mW | 0.90% | 60,496 |
 
-Open: the release run did not end with all six sign-offs (above). Open, though no check
-of `make signoff` fails on them: the ECO's setup margin is below the 1.2 builds' (the copied cones between the command word and the FIFO, see
+Open, though no check of `make signoff` fails on them: the ECO's setup margin is below the 1.2 builds' (the copied cones between the command word and the FIFO, see
 `runs/eco_1_3.rst`), and its patch copies the command word's capture muxes whole, about
 200 gates a build where a cut at the acceptance net would take far fewer; the project's
 own equivalence run proves the placed netlists but ends undecided on the final ones,
@@ -127,7 +121,7 @@ no release build.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs, four builds side by side: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`, four threads each, and `make eco-ci GRADE=gmc_eco` (the patched bench with mutants and coverage, the directed runs and the patch script's test) at three. It was not timed at 1.3: a run beside the release run was stopped to free memory after its benches passed, and the ECO job's directed runs and patch test then passed alone in a clean clone. At 89b839d, without the ECO job, it took 10 min 3 s against CI's aim of 20 |
+| `.ci/run` | the test command: everything CI runs, four builds side by side: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`, four threads each, and `make eco-ci GRADE=gmc_eco` (the patched bench with mutants and coverage, the directed runs and the patch script's test) at three. CI's run on 97a99cb passed in 10 min 54 s (654 s), against CI's aim of 20 min; at 89b839d, without the ECO job, it took 10 min 3 s |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
