@@ -269,3 +269,20 @@ the time stamps are blanked. The hashes of the release views:
 
 Figures of the ECO builds are in the README and the release notes, and the ECO's
 changes to each base in ``runs/eco_1_3.rst``.
+
+Timing views and the ports' driving cells
+-----------------------------------------
+
+The timing view of each corner is written in a session with that corner alone. Before
+writing it, the view script sets an ideal drive on every input, so that the model does
+not count the clock ports' BUFx8 and the data inputs' BUFx2 driving cells of the
+constraints into its arcs. The router's log warns at that line that the ports keep their
+driving cells, so whether the ideal drive takes effect was measured after the release
+run. In
+a scratch session on the release run's ``gmc`` and ``gmc_eco`` databases, the views of
+both corners were written again from a copy of the build's SDC with its
+``set_driving_cell`` lines removed, and every table's first entry was compared with the
+release views': all 1,584 entries of each view (clock to output, setup and hold
+constraints, pulse width, period and clock tree paths) agree within 0.01 ps. The released
+views therefore hold no driving-cell delay. The scratch script is not part of the
+repository, and ``gmc_fast``, ``gmc3`` and their ECO builds were not compared.
