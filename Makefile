@@ -7,25 +7,17 @@
 # (gmc or gmc3, which differ in their lane count alone), and a build folder of its own:
 # make GRADE=gmc3 ...
 #
-# The ECO levels gmc_eco, gmc_fast_eco and gmc3_eco (release 1.3) are functional ECOs
-# on the routed databases of the released levels. An ECO level takes its base, the
-# released level of the same name less _eco, from the same checkout: build/gmc for
-# gmc_eco, made by a make of that level if it is missing or stale. So start an ECO
-# level's make only once its base's layout stands (the released level's make signoff
-# has begun its sign-off run, or has ended), and never two makes that build one base. gmc_respin takes the ECO's patched RTL through the whole flow of
-# gmc and is no release level.
-GRADES := gmc gmc_fast gmc3 gmc_respin
-ECO_LEVELS := gmc_eco gmc_fast_eco gmc3_eco
+# The ECO flow that made release 1.3 on the routed 1.2 databases stays as scripts
+# (scripts/eco_patch.py, flow/eco_reference.tcl, flow/eco_layout.tcl) with its test on
+# small netlists, make eco-patch-test. Releases 1.2 and 1.3 build from their release
+# commits, as the README says.
+GRADES := gmc gmc_fast gmc3
 GRADE ?= gmc
-ifeq ($(filter $(GRADE),$(GRADES) $(ECO_LEVELS)),)
-$(error GRADE must be one of $(GRADES) $(ECO_LEVELS), not $(GRADE))
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
 endif
 CONFIG := signoff/$(GRADE).toml
 BUILD := build/$(GRADE)
-ECO := $(filter $(GRADE),$(ECO_LEVELS))
-BASE_GRADE := $(GRADE:_eco=)
-BASE := build/$(BASE_GRADE)
-PATCHED_SOURCES := $(filter $(GRADE),$(ECO_LEVELS) gmc_respin)
 PIX_CLK_PERIOD := $(shell python3 scripts/grade_period.py $(CONFIG))
 ifeq ($(PIX_CLK_PERIOD),)
 $(error $(CONFIG) gives no pixel clock period)
@@ -44,10 +36,6 @@ GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
 PICTURE_gmc3 := doc/layout_gmc3.png
-PICTURE_gmc_eco := doc/layout_gmc_eco.png
-PICTURE_gmc_fast_eco := doc/layout_gmc_fast_eco.png
-PICTURE_gmc3_eco := doc/layout_gmc3_eco.png
-PICTURE_gmc_respin := doc/layout_gmc_respin.png
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -55,8 +43,7 @@ export FLOW_HOME
 include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-# The include files are listed by the shell when the stamp is made, since the patched
-# copy of an ECO level may not exist yet when make reads this file.
+# The include files are listed by the shell when the stamp is made.
 RTL_INCLUDES := $(addsuffix /*.svh,$(INC_DIRS))
 CELL_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv
 
@@ -82,10 +69,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth.sum: FORCE | $(if $(PATCHED_SOURCES),eco-source)
+$(BUILD)/stamps/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS))
-
-ifeq ($(ECO),)
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
 	$(call stamp,$(BUILD)/synth/gmc.v $(BUILD)/synth/gmc.sdc flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -107,51 +92,6 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)
 
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-
-else
-# ECO level
-# The patch comes from a synthesis of the patched RTL. It is applied to the base's
-# reference netlist, which becomes this level's, and to the base's final database,
-# where the patched layout is saved as this level's balance.odb, so that the final
-# stage below reads it as it reads a released level's last routed database.
-.PHONY: base
-base:
-	$(MAKE) GRADE=$(BASE_GRADE) BUILD=$(BASE) THREADS=$(THREADS) final $(BASE)/copies.v
-
-$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/copies.v $(BASE)/floorplan.def: | base ;
-
-# The patch script reads the base's placement to place the new cells and to choose
-# their clock leaves and scan chain positions, and the base's final netlist to take
-# only the base nets that the final layout still carries.
-$(BUILD)/stamps/eco_patch.sum: $(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v FORCE
-	$(call stamp,$(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v scripts/eco_patch.py,$(GRADE_SETTINGS))
-
-$(BUILD)/eco_patch.tcl: $(BUILD)/stamps/eco_patch.sum
-	@mkdir -p $(BUILD)/logs
-	python3 scripts/eco_patch.py --base $(BASE)/copies.v --final $(BASE)/final.v --new $(BUILD)/synth/gmc.v --top $(TOP) \
-	  --liberty-dir $(LIB_DIR) --def $(BASE)/final.def --threads $(THREADS) --out $@ \
-	  > $(BUILD)/logs/eco_patch.log 2>&1 || { tail -30 $(BUILD)/logs/eco_patch.log; exit 1; }
-
-$(BUILD)/stamps/copies.sum: $(BUILD)/eco_patch.tcl FORCE
-	$(call stamp,$(BUILD)/eco_patch.tcl $(BASE)/copies.v flow/eco_reference.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-
-$(BUILD)/copies.v: $(BUILD)/stamps/copies.sum
-	BASE_NETLIST=$(BASE)/copies.v ECO_PATCH=$(BUILD)/eco_patch.tcl \
-	  $(call layout_script,flow/eco_reference.tcl,$(BUILD)/logs/eco_reference.log)
-
-$(BUILD)/stamps/balance.sum: $(BUILD)/eco_patch.tcl $(BASE)/final.odb FORCE
-	$(call stamp,$(BUILD)/eco_patch.tcl $(BASE)/final.odb flow/eco_layout.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-
-# Patch and route, extraction at each corner, then repair and route: a session each
-$(BUILD)/balance.odb: $(BUILD)/stamps/balance.sum
-	@mkdir -p $(BUILD)/logs
-	BASE_DB=$(BASE)/final.odb ECO_PATCH=$(BUILD)/eco_patch.tcl ECO_STEP=route \
-	  $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_layout.log)
-	for corner in $(CORNERS); do \
-	  ECO_STEP=extract CORNER=$$corner $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_extract_$$corner.log) || exit 1; \
-	done
-	ECO_STEP=repair $(call layout,flow/eco_layout.tcl,$(BUILD)/logs/eco_repair.log)
-endif
 
 $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
 	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -202,11 +142,11 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final.sum
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
 
 # Timing views and parasitics of the final database, one corner a session
-# An ECO level's libraries are named by level and corner (gmc_eco_ss, gmc_eco_ff), so
-# that no library name is also the name of a build.
-$(BUILD)/final_%.lib: $(BUILD)/final.odb
+# Each build's libraries are named by build and corner (gmc_ss, gmc_fast_ff, gmc3_ss),
+# so that no library name is also the name of a build.
+$(BUILD)/final_%.lib: $(BUILD)/final.odb scripts/view_names.py
 	CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/final_$*.log)
-	$(if $(ECO),python3 scripts/view_names.py liberty $@ $(GRADE)_$(CORNER_TAG_$*))
+	python3 scripts/view_names.py liberty $@ $(GRADE)_$(CORNER_TAG_$*)
 
 $(BUILD)/final_%.spef: $(BUILD)/final_%.lib ;
 
@@ -225,9 +165,10 @@ picture: $(BUILD)/final.png
 # Constraints of each mode with the names and reference pins of the final layout
 MODES := func shift
 
-$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v flow/write_sdc.tcl constraints/gmc_%.sdc
+# The first line of each SDC view names its build.
+$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v flow/write_sdc.tcl constraints/gmc_%.sdc scripts/view_names.py
 	NETLIST=$(BUILD)/final.v MODE=$* $(call layout_script,flow/write_sdc.tcl,$(BUILD)/logs/write_sdc_$*.log)
-	$(if $(ECO),python3 scripts/view_names.py sdc $@ $(GRADE))
+	python3 scripts/view_names.py sdc $@ $(GRADE)
 
 # Per-stage slack report. A spread over the limit still gives the report,
 # and check-stages judges it.
@@ -266,23 +207,6 @@ equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
 	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
-# Patched sources of the ECO levels
-# The released rtl/, tb/ and model/ are copied and the patches in eco/ applied to the
-# copy. A file of the copy is replaced only when its content changes, so that ECO
-# levels that share the copy see no new date on a file that they read.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-source
-eco-source:
-	@mkdir -p $(ECO_SRC) && work=$$(mktemp -d build/eco/copy.XXXXXX) && \
-	  cp -r rtl tb model $$work/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $$work < $$patch || { rm -rf $$work; exit 1; }; done && \
-	  find $$work -name '*.orig' -delete && \
-	  ( cd $$work && find . -type f ) | while read file; do \
-	    mkdir -p $$(dirname $(ECO_SRC)/$$file); \
-	    cmp -s $$work/$$file $(ECO_SRC)/$$file || cp $$work/$$file $(ECO_SRC)/$$file; \
-	  done && rm -rf $$work
-
 # Patch derivation on a small hand-written case
 # The patch is derived, applied to the case's reference netlist, and its changed
 # points, enable copies, new cells and swept cells are compared with the expected
@@ -316,7 +240,7 @@ eco-patch-test:
 	@echo "eco-patch-test: PASS"
 
 # Sign-off
-bench: $(if $(PATCHED_SOURCES),eco-source)
+bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
 
 # Congestion map of the router's first pass, before its extra rounds
@@ -342,12 +266,11 @@ floorplan-check: $(BUILD)/place.odb
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
 CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc \
-  check-bench-period $(if $(ECO),check-eco-runs)
+  check-bench-period check-directed-runs
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
-# An ECO level keeps its base's floorplan.
-FLOORPLAN_DEF := $(if $(ECO),$(BASE),$(BUILD))/floorplan.def
+FLOORPLAN_DEF := $(BUILD)/floorplan.def
 
 check-utilization: $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD)/checks
@@ -440,16 +363,23 @@ check-bench-period:
 	  $(call bench_period,scripts/bench_period/run.sh) > $(BUILD)/checks/bench_period.txt 2>&1; \
 	  status=$$?; grep "^bench_period:" $(BUILD)/checks/bench_period.txt | tail -1; exit $$status
 
-# The runs of an ECO level's extra bench, which the sign-off's bench check leaves out.
-# They run on the patched copy as it stands in build/eco/src, so that a fault planted
-# there is seen: make eco-source first.
-.PHONY: check-eco-runs
-check-eco-runs:
-	@test -n "$(ECO)" || { echo "eco_runs: FAIL: $(GRADE) is no ECO level"; exit 1; }
+# The directed runs of the extra bench, which the sign-off's bench check leaves out, at
+# the build's lane count and pixel clock period: on the RTL, then on the final netlist
+# unless DIRECTED_NETLIST=none (as the planted faults, which change the RTL alone, run it).
+DIRECTED_NETLIST ?= $(BUILD)/final.v
+.PHONY: check-directed-runs
+check-directed-runs:
 	@mkdir -p $(BUILD)/checks
-	@OUT=$(abspath $(BUILD)/checks/eco_runs) CONFIG=$(CONFIG) $(call eco_runs,scripts/eco_runs/run.sh) \
-	  > $(BUILD)/checks/eco_runs.txt 2>&1; \
-	  status=$$?; grep "^eco_runs:" $(BUILD)/checks/eco_runs.txt; exit $$status
+	@status=0; period=$$(python3 -c 'print($(PIX_CLK_PERIOD) / 1000)'); \
+	  OUT=$(abspath $(BUILD)/checks/directed_runs_rtl) CONFIG=$(CONFIG) PERIOD_NS=$$period \
+	  $(call directed_runs,scripts/directed_runs/run.sh) > $(BUILD)/checks/directed_runs_rtl.txt 2>&1 || status=1; \
+	  grep "^directed_runs:" $(BUILD)/checks/directed_runs_rtl.txt; \
+	  if [ "$(DIRECTED_NETLIST)" != none ]; then \
+	    OUT=$(abspath $(BUILD)/checks/directed_runs_netlist) CONFIG=$(CONFIG) PERIOD_NS=$$period \
+	    NETLIST=$(abspath $(DIRECTED_NETLIST)) $(call directed_runs,scripts/directed_runs/run.sh) \
+	    > $(BUILD)/checks/directed_runs_netlist.txt 2>&1 || status=1; \
+	    grep "^directed_runs:" $(BUILD)/checks/directed_runs_netlist.txt; \
+	  fi; exit $$status
 
 # Four-state reset check on the RTL and on the stitched final netlist
 check-xreset: $(BUILD)/final.v
@@ -463,20 +393,19 @@ check-xreset: $(BUILD)/final.v
 	  cat $(BUILD)/checks/xreset_netlist.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
-ifeq ($(ECO),)
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
-endif
 
-signoff: $(HANDOFF) $(BUILD)/copies.v | $(if $(PATCHED_SOURCES),eco-source)
+signoff: $(HANDOFF) $(BUILD)/copies.v
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) -k checks
 
-ci: model-test bench ci-layout
+# CI of a build: the model, the bench with its mutants and coverage, the directed runs
+# on the RTL and the layout part
+ci: model-test bench ci-directed ci-layout
 
-# The ECO part of CI: the patched bench with its mutants and coverage, the directed runs
-# on the patched copy, and the test of the patch script
-.PHONY: eco-ci
-eco-ci: bench check-eco-runs eco-patch-test
+.PHONY: ci-directed
+ci-directed:
+	$(MAKE) check-directed-runs DIRECTED_NETLIST=none
 
 # The layout part of CI, which .ci/run repeats for the faster grade
 ci-layout: place equivalence early floorplan-check

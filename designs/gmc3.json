@@ -64,6 +64,10 @@
       "sync": false
     }
   ],
+  "defines": {
+    "GMC_LANES": "3",
+    "GMC_TOP": "gmc3"
+  },
   "bench": {
     "top": "gmc_tb",
     "files": [

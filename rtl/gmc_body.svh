@@ -65,6 +65,7 @@
   logic [19:0] result_max;
   logic [23:0] result_max_error;
   logic [431:0] result_hist;
+  logic        map_held;
 
   gmc_regfile #(
     .LANES (LANES)
@@ -78,6 +79,7 @@
     .cfg_ack          (regfile_ack),
     .cfg_rdata        (regfile_rdata),
     .pix_reset_seen   (pix_reset_seen),
+    .map_held         (map_held),
     .cmd_send         (cmd_send),
     .cmd_pass         (cmd_send_pass),
     .cmd_width        (cmd_send_width),
@@ -323,9 +325,15 @@
   end
 
   // encode
+  // A measure or encode command drops the map beats of an earlier pass on the edge
+  // that takes it. A verify command keeps them, since the tail of the same photo's
+  // map can still be leaving.
   logic        map_out_valid;
+  logic        map_drop;
   logic [19:0] stat_min;
   logic [19:0] stat_max;
+
+  assign map_drop = cmd_take & (cmd_pass != gmc_pkg::PASS_VERIFY);
 
   gmc_encode #(
     .LANES (LANES)
@@ -336,6 +344,7 @@
     .test_enable    (scan_en),
     .pass           (pass),
     .pass_start     (pass_start),
+    .map_drop       (map_drop),
     .pass_active    (pass_active),
     .width          (width),
     .height         (height),
@@ -359,6 +368,18 @@
   );
 
   assign map_out_tvalid = map_out_valid & pix_ports_open;
+
+  // map beat held, seen from the register clock
+  // It reads as held while the register side is in reset and until its first samples
+  // arrive, so that an encode START in the first edges after that reset is refused.
+  gmc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_map_held_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_sync_n),
+    .d     (map_out_valid),
+    .q     (map_held)
+  );
 
   // verify
   logic         map_in_ready;

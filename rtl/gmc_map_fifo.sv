@@ -1,5 +1,7 @@
 // Map-out FIFO. The head beat sits in the output register and the rest in a
-// small ring, so the stream outputs come straight from flops.
+// small ring, so the stream outputs come straight from flops. A measure or encode
+// command drops the ring, while a beat already presented stays until the sink
+// takes it, because a raised tvalid may not be withdrawn.
 module gmc_map_fifo #(
   localparam int RING = 7,
   localparam int ENTRY_BITS = 65,
@@ -10,6 +12,7 @@ module gmc_map_fifo #(
   input  logic              rst_n,
   input  logic [LEAVES-1:0] en,
   input  logic              pass_start,
+  input  logic              drop,
   input  logic              encode,
   input  logic [13:0]       width,
   input  logic [13:0]       height,
@@ -110,6 +113,9 @@ module gmc_map_fifo #(
       write_q <= '0;
       read_q <= '0;
       stored_q <= '0;
+    end else if (drop) begin
+      read_q <= write_q;
+      stored_q <= '0;
     end else begin
       if (to_ring) begin
         write_q <= (write_q == 3'(RING - 1)) ? 3'd0 : write_q + 3'd1;
@@ -122,9 +128,13 @@ module gmc_map_fifo #(
   end
 
   // output register
+  // On a drop the data may still load from the ring, but the valid bit keeps only a
+  // beat that the sink has not taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+    end else if (drop) begin
+      out_valid_q <= out_valid_q & ~tready;
     end else if (out_free) begin
       out_valid_q <= from_ring | bypass;
     end
@@ -149,12 +159,15 @@ module gmc_map_fifo #(
   end
 
   // fill level and stall
+  // On a drop the stall and room flags still take the old fill level, for one edge.
+  // That is harmless: the frame-end hold of the pass before masks the stall, and the
+  // next pass start clears the room flag. It keeps the drop off their paths from tready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
       stall_q <= 1'b0;
     end else begin
-      count_q <= count_next;
+      count_q <= drop ? {3'd0, out_valid_q & ~tready} : count_next;
       stall_q <= count_next >= 4'(STALL_LEVEL);
     end
   end

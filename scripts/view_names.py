@@ -4,7 +4,7 @@
     view_names.py liberty FILE LIBRARY   the library group's name
     view_names.py sdc FILE BUILD         the first line's build name
 
-The released views keep the names that their flow wrote. Fails when the line to
+Every build names its views so. Fails when the line to
 rename is not where the view's writer puts it.
 """
 import re

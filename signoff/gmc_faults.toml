@@ -1,6 +1,5 @@
-# terrapin-gmc: the planted faults of the released levels, each a patch of rtl/ in a copy
-# of the project. The ECO levels plant the same faults in their own file, since their
-# bench reads the patched copy of the RTL.
+# terrapin-gmc: the planted faults of the three builds, each a patch of rtl/ in a copy
+# of the project.
 
 # Faults of the second plan review, each planted by its patch in a copy of the project.
 # Each must fail the bench run that was written to show it.
@@ -29,3 +28,104 @@ fails = "bench:run/test=limits"
 [[fault]]
 patch = "tests/faults/fifo_room_at_start.patch"
 fails = "bench:run/test=frame_end"
+
+# Faults of the map-out FIFO's drop at a new pass, the refusal behind a held beat and
+# STATUS.MAP_HELD (the release 1.3 change), each planted in rtl/ of a copy of the
+# project. The directed runs are not judged by the bench check, so each fault must fail
+# the named run of make check-directed-runs on the RTL, which runs at two lanes here for
+# every build.
+[[fault]]
+name = "drop_on_verify"
+patch = "tests/faults/drop_on_verify.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_verify_tail FAIL"
+
+[[fault]]
+name = "encode_keeps_ring"
+patch = "tests/faults/encode_keeps_ring.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held_reg_reset FAIL"
+
+[[fault]]
+name = "ring_kept"
+patch = "tests/faults/ring_kept.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "read_pointer_kept"
+patch = "tests/faults/read_pointer_kept.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_drop_edge FAIL"
+
+[[fault]]
+name = "stored_kept"
+patch = "tests/faults/stored_kept.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "held_beat_withdrawn"
+patch = "tests/faults/held_beat_withdrawn.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "taken_beat_kept"
+patch = "tests/faults/taken_beat_kept.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_drop_edge FAIL"
+
+[[fault]]
+name = "refill_on_drop"
+patch = "tests/faults/refill_on_drop.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_drop_edge FAIL"
+
+[[fault]]
+name = "count_not_dropped"
+patch = "tests/faults/count_not_dropped.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "count_held_lost"
+patch = "tests/faults/count_held_lost.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held_reg_reset FAIL"
+
+[[fault]]
+name = "count_taken_kept"
+patch = "tests/faults/count_taken_kept.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held_reg_reset FAIL"
+
+[[fault]]
+name = "refusal_removed"
+patch = "tests/faults/refusal_removed.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "refusal_every_pass"
+patch = "tests/faults/refusal_every_pass.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "status_bit7"
+patch = "tests/faults/status_bit7.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held FAIL"
+
+[[fault]]
+name = "held_reset_zero"
+patch = "tests/faults/held_reset_zero.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held_reg_reset FAIL"
+
+[[fault]]
+name = "held_first_stage_zero"
+patch = "tests/faults/held_first_stage_zero.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=map_held_reg_reset FAIL"

@@ -23,6 +23,12 @@ module gmc_tb;
   localparam int DONE_CYCLES_ENCODE = 28;
   localparam int DONE_CYCLES_VERIFY = 20;
 
+  // pix_clk edges from the edge that takes a command from the crossing to the edge
+  // that raises hdr_tready in a pass started from idle (encode and verify run the
+  // divider first)
+  localparam int TAKE_TO_READY_MEASURE = 3;
+  localparam int TAKE_TO_READY_DIVIDED = 37;
+
   localparam int REG_PERIOD_PS = 3759;
   localparam int PIX_RESET_CYCLES = 16;
   localparam int PIX_RESET_REG_CYCLES = 4;
@@ -46,6 +52,7 @@ module gmc_tb;
   localparam int STATUS_DONE = 1;
   localparam int STATUS_CMD_ERR = 2;
   localparam int STATUS_ABORT = 3;
+  localparam int STATUS_MAP_HELD = 6;
   localparam int ERR_HDR_SOF = 8;
   localparam int ERR_HDR_EOL = 9;
   localparam int ERR_SDR_SOF = 10;
@@ -251,6 +258,32 @@ module gmc_tb;
   int lost_other;
   int encode_stalls;
 
+  // map beats of an earlier encode pass that may still leave on map_out
+  logic [63:0] old_map_mem [MAP_DEPTH];
+  longint old_take_cycle [MAP_DEPTH];
+  int old_beats_per_row;
+  int old_index;
+  int old_limit;
+  bit old_drop_pending;
+  bit map_complete;
+  int complete_beats;
+  int complete_beats_per_row;
+  bit ready_seen;
+  longint command_cycle;
+  int map_out_force;
+  longint map_out_pop_cycle;
+
+  // map_out_tvalid as the register side samples it, by reg_clk edge
+  localparam int HELD_SAMPLES = 16;
+  longint held_edge [HELD_SAMPLES];
+  bit held_may_be_0 [HELD_SAMPLES];
+  bit held_may_be_1 [HELD_SAMPLES];
+  bit tvalid_settled;
+  int held_reset_edges;
+  bit map_held_seen;
+  bit map_held_at_write;
+  int encode_refusals;
+
   // register side
   bit req_seen;
   bit prev_ack;
@@ -397,6 +430,61 @@ module gmc_tb;
     end
   end
 
+  // STATUS.MAP_HELD follows map_out_tvalid through a synchronizer. A read or write on
+  // reg_clk edge A sees the value sampled on edge A - 2, or A - 3 when the first stage
+  // goes metastable. Samples in the register-side reset, up to the third edge after the
+  // pin rises, read 1, so that an encode START in the first edges after that reset is
+  // refused. Where a pix_clk edge falls in the same time step, either value of
+  // map_out_tvalid may be sampled.
+  always @(negedge pix_clk) begin
+    tvalid_settled = map_out_tvalid === 1'b1;
+  end
+
+  always @(posedge reg_clk) begin
+    longint edge_number;
+    int slot;
+    bit sampled;
+    bit coincident;
+    edge_number = ($time - reg_origin_ps) / REG_PERIOD_PS;
+    slot = int'(edge_number % HELD_SAMPLES);
+    coincident = ($time - pix_origin_ps) % pix_period_ps == 0;
+    sampled = coincident ? tvalid_settled : map_out_tvalid === 1'b1;
+    if (reg_rst_n !== 1'b1) begin
+      held_reset_edges = 4;
+    end else if (held_reset_edges > 0) begin
+      held_reset_edges--;
+    end
+    #1;
+    held_edge[slot] = edge_number;
+    if (reg_rst_n !== 1'b1 || held_reset_edges > 0 || $time <= 1) begin
+      held_may_be_0[slot] = 1'b0;
+      held_may_be_1[slot] = 1'b1;
+    end else begin
+      held_may_be_0[slot] = !sampled || (coincident && map_out_tvalid !== 1'b1) || $isunknown(map_out_tvalid);
+      held_may_be_1[slot] = sampled || (coincident && map_out_tvalid === 1'b1) || $isunknown(map_out_tvalid);
+    end
+  end
+
+  // The values of MAP_HELD allowed on the reg_clk edge at at_ps, as bit 0 (may be 0)
+  // and bit 1 (may be 1)
+  function automatic bit [1:0] map_held_allowed(input longint at_ps);
+    longint edge_number;
+    bit [1:0] allowed;
+    edge_number = (at_ps - reg_origin_ps) / REG_PERIOD_PS;
+    allowed = 2'b00;
+    for (longint back = 2; back <= 3; back++) begin
+      int slot;
+      slot = int'((edge_number - back) % HELD_SAMPLES);
+      if (edge_number - back < 0 || held_edge[slot] != edge_number - back) begin
+        allowed = 2'b11;
+      end else begin
+        allowed[0] |= held_may_be_0[slot];
+        allowed[1] |= held_may_be_1[slot];
+      end
+    end
+    return allowed;
+  endfunction
+
   // Reset window bookkeeping
   always @(negedge pix_rst_n) begin
     pix_reset_low_ps = $time;
@@ -488,7 +576,7 @@ module gmc_tb;
       if (map_in_tready === 1'b1 && !((pass_armed || pass_maybe) && pass_kind == VERIFY && map_in_index < map_beats)) begin
         fail($sformatf("map_in_tready high outside a verify pass or after the map (pass %s, beat %0d of %0d)", pass_name(pass_kind), map_in_index, map_beats));
       end
-      if (map_out_tvalid === 1'b1 && !((pass_armed || pass_maybe) && pass_kind == ENCODE && map_out_index < map_beats)) begin
+      if (map_out_tvalid === 1'b1 && old_index >= old_limit && !(map_complete && map_out_index < complete_beats) && !((pass_armed || pass_maybe) && pass_kind == ENCODE && map_out_index < map_beats)) begin
         fail($sformatf("map_out_tvalid high outside an encode pass or after the map (pass %s, beat %0d of %0d)", pass_name(pass_kind), map_out_index, map_beats));
       end
     end
@@ -574,7 +662,28 @@ module gmc_tb;
     if (in_fire) begin
       map_in_index++;
     end
-    if (out_fire) begin
+    if (out_fire && old_index < old_limit) begin
+      if (map_out_tdata !== old_map_mem[old_index]) begin
+        fail($sformatf("map_out beat %0d of the earlier map (row %0d): data %h, expected %h", old_index,
+                       old_index / old_beats_per_row, map_out_tdata, old_map_mem[old_index]));
+      end
+      if (map_out_tlast !== (old_index % old_beats_per_row == old_beats_per_row - 1)) begin
+        fail($sformatf("map_out beat %0d of the earlier map: tlast %b", old_index, map_out_tlast));
+      end
+      old_take_cycle[old_index] = pix_cycle;
+      old_index++;
+    end else if (out_fire && map_complete && map_out_index < complete_beats && !(pass_armed || pass_maybe)) begin
+      // after its pass, before the next one is armed
+      if (map_out_tdata !== old_map_mem[map_out_index] || map_out_tlast !== (map_out_index % complete_beats_per_row == complete_beats_per_row - 1)) begin
+        fail($sformatf("map_out beat %0d after its encode pass: data %h last %b, expected %h", map_out_index, map_out_tdata, map_out_tlast,
+                       old_map_mem[map_out_index]));
+      end
+      old_take_cycle[map_out_index] = pix_cycle;
+      map_out_index++;
+    end else if (out_fire && !((pass_armed || pass_maybe) && pass_kind == ENCODE)) begin
+      fail($sformatf("map_out beat outside an encode pass with no earlier beat left to leave (%0d of the earlier map taken): %h",
+                     old_index, map_out_tdata));
+    end else if (out_fire) begin
       if (map_out_index >= map_beats || map_out_index >= MAP_DEPTH) begin
         fail($sformatf("map_out beat %0d beyond the map of %0d beats: %h", map_out_index, map_beats, map_out_tdata));
       end else begin
@@ -588,6 +697,39 @@ module gmc_tb;
       end
       map_out_index++;
     end
+
+    // A measure or encode command drops what waits behind the output register on the
+    // edge that takes it, found from the rise of hdr_tready. The sink may take the beats
+    // that it took before that edge and one more.
+    if ((pass_armed || pass_maybe) && !ready_seen && hdr_tready === 1'b1 && !in_reset) begin
+      ready_seen = 1'b1;
+      command_cycle = pix_cycle - 1 - (pass_kind == MEASURE ? TAKE_TO_READY_MEASURE : TAKE_TO_READY_DIVIDED);
+      if (old_drop_pending) begin
+        int taken_before;
+        taken_before = 0;
+        for (int i = 0; i < old_index; i++) begin
+          if (old_take_cycle[i] < command_cycle) begin
+            taken_before = i + 1;
+          end
+        end
+        if (taken_before + 1 < old_limit) begin
+          old_limit = taken_before + 1;
+        end
+        if (old_index > old_limit) begin
+          fail($sformatf("%s command taken on cycle %0d: %0d beats of the earlier map left after it, at most %0d may", pass_name(pass_kind),
+                         command_cycle, old_index - taken_before, old_limit - taken_before));
+        end
+        old_drop_pending = 1'b0;
+      end
+    end
+
+    // a pixel reset empties the FIFO and the output register
+    if (pix_low_edges >= 3) begin
+      old_limit = old_index;
+      old_drop_pending = 1'b0;
+      map_complete = 1'b0;
+    end
+
     if (!last_seen && beats > 0 && hdr_index >= beats && sdr_index >= beats && (hdr_fire || sdr_fire)) begin
       last_seen = 1'b1;
       last_beat_ps = $time;
@@ -661,7 +803,11 @@ module gmc_tb;
     // map_out sink
     hold_now = ((map_out_hold_from >= 0 && hdr_index >= map_out_hold_from) || (map_out_hold_map_from >= 0 && map_out_index >= map_out_hold_map_from))
                && !map_out_hold_release;
-    if (map_out_active && !hold_now && (map_out_period > 0 ? pix_cycle % map_out_period == 0 : !chance(map_out_rng, map_out_gap_pct))) begin
+    if (map_out_pop_cycle == pix_cycle + 1) begin
+      map_out_tready <= 1'b1;
+    end else if (map_out_force >= 0) begin
+      map_out_tready <= map_out_force == 1;
+    end else if (map_out_active && !hold_now && (map_out_period > 0 ? pix_cycle % map_out_period == 0 : !chance(map_out_rng, map_out_gap_pct))) begin
       map_out_tready <= 1'b1;
     end else begin
       map_out_tready <= 1'b0;
@@ -796,6 +942,19 @@ module gmc_tb;
         if (cfg_ack === 1'b1) begin
           rdata = cfg_rdata;
           access_ack_ps = $time - REG_PERIOD_PS;
+
+          // MAP_HELD is checked here against map_out_tvalid and left out of STATUS,
+          // so that the register model compares the rest
+          if (!we && (addr & 12'hFFC) == ADDR_STATUS) begin
+            bit [1:0] allowed;
+            allowed = map_held_allowed(access_ack_ps);
+            if (!allowed[rdata[STATUS_MAP_HELD]]) begin
+              fail($sformatf("STATUS.MAP_HELD read %b, but the register side sampled %b on the second and third reg_clk edges before the read (map_out_tvalid, or 1 in its reset)",
+                             rdata[STATUS_MAP_HELD], !rdata[STATUS_MAP_HELD]));
+            end
+            map_held_seen = rdata[STATUS_MAP_HELD];
+            rdata[STATUS_MAP_HELD] = 1'b0;
+          end
           access_latency = waited;
           cfg_req <= 1'b0;
           cfg_we <= 1'b0;
@@ -818,6 +977,19 @@ module gmc_tb;
       logic [31:0] unused;
       bit ok;
       cfg_access(1'b1, addr, data, unused, ok);
+      map_held_at_write = 1'b0;
+      if (ok && (addr & 12'hFFC) == ADDR_CTRL && (data & CTRL_START) && data[1:0] == ENCODE && !model_busy()) begin
+        bit [1:0] allowed;
+        logic [31:0] status;
+        allowed = map_held_allowed(access_ack_ps);
+        map_held_at_write = allowed[1];
+        // On the edge where the synchronizer may show either value, STATUS tells
+        if (allowed == 2'b11) begin
+          reg_read(ADDR_STATUS, status);
+          map_held_at_write = !status[STATUS_BUSY];
+          $display("encode START on the reg_clk edge where MAP_HELD may read either value: %s", map_held_at_write ? "refused" : "accepted");
+        end
+      end
       if (ok) begin
         model_write(addr, data);
       end else begin
@@ -873,7 +1045,7 @@ module gmc_tb;
             model[2][STATUS_ABORT] = 1'b0;
             model[1] = {30'h0, data[1:0]};
             ctrl_known = 1'b1;
-            if (data[1:0] != 0 && size_ok(model[4]) && size_ok(model[5])) begin
+            if (data[1:0] != 0 && size_ok(model[4]) && size_ok(model[5]) && !(data[1:0] == ENCODE && map_held_at_write)) begin
               model[2][STATUS_BUSY] = 1'b1;
             end else begin
               model[2][STATUS_CMD_ERR] = 1'b1;
@@ -1011,6 +1183,17 @@ module gmc_tb;
 
     task arm_streams(input int pass);
       @(negedge pix_clk);
+
+      // the map of an encode pass that ended with beats still waiting
+      if (map_complete && map_out_index < complete_beats) begin
+        old_beats_per_row = complete_beats_per_row;
+        old_index = map_out_index;
+        old_limit = complete_beats;
+      end
+      map_complete = 1'b0;
+      old_drop_pending = old_index < old_limit && (pass == MEASURE || pass == ENCODE);
+      ready_seen = 1'b0;
+      command_cycle = -1;
       pass_kind = pass;
       hdr_index = 0;
       sdr_index = 0;
@@ -1093,6 +1276,21 @@ module gmc_tb;
       reg_write(ADDR_CTRL, CTRL_START | pass);
     endtask
 
+    // At DONE an encode pass has its whole map in the FIFO or gone. The bench keeps it
+    // for the beats that may leave in a later pass.
+    task keep_map();
+      if (old_index < old_limit) begin
+        fail("an encode pass ran with beats of an earlier map still waiting");
+      end
+      for (int i = 0; i < map_beats; i++) begin
+        old_map_mem[i] = map_mem[i];
+        old_take_cycle[i] = 0;
+      end
+      complete_beats = map_beats;
+      complete_beats_per_row = map_beats_per_row;
+      map_complete = 1'b1;
+    endtask
+
     // STATUS is read back to back until DONE. The reads give the bounds on DONE
     // from the pass's last accepted beat.
     task wait_done(input int pass, output bit done, input bit expect_busy = 1'b1);
@@ -1118,6 +1316,9 @@ module gmc_tb;
         end
         if (value[STATUS_DONE]) begin
           done = 1'b1;
+          if (pass == ENCODE) begin
+            keep_map();
+          end
           break;
         end
         if (expect_busy && !value[STATUS_BUSY]) begin
@@ -1159,13 +1360,26 @@ module gmc_tb;
     endtask
 
     // One whole pass of the current case, with every result checked
-    task run_pass(input int pass, input string label = "", input longint phase_target = -1, input int poll_class = 0);
+    task run_pass(input int pass, input string label = "", input longint phase_target = -1, input int poll_class = 0,
+                  input bit leave_map = 1'b0, input bit retry_refused = 1'b0);
       bit done;
       longint limit;
       string where;
       logic [31:0] value;
       where = $sformatf("%s %s%s", case_name, pass_name(pass), label);
       start_pass(pass);
+
+      // a refused encode START is written again once MAP_HELD reads 0
+      if (retry_refused && pass == ENCODE && !model_busy()) begin
+        encode_refusals++;
+        pass_armed = 1'b0;
+        stop_streams();
+        reg_read(ADDR_STATUS, value);
+        check_equal({where, ", STATUS after the refused START"}, value, model[2]);
+        reg_write(ADDR_STATUS, 32'h4);
+        wait_map_free(where);
+        start_pass(pass);
+      end
       if (phase_target >= 0) begin
         align_last_beat(phase_target, poll_class);
       end
@@ -1176,7 +1390,7 @@ module gmc_tb;
       model_results(pass, expected_frame_errors(pass));
 
       // map beats may still be leaving
-      if (pass == ENCODE) begin
+      if (pass == ENCODE && !leave_map) begin
         limit = pix_cycle + 20 * map_beats + 5000;
         while (map_out_index < map_beats && pix_cycle < limit) begin
           @(posedge pix_clk);
@@ -1190,7 +1404,7 @@ module gmc_tb;
       if (pass == VERIFY && map_in_index != map_beats) begin
         fail($sformatf("%s: %0d map_in beats taken, expected %0d", where, map_in_index, map_beats));
       end
-      if (pass == ENCODE && map_out_index != map_beats) begin
+      if (pass == ENCODE && !leave_map && map_out_index != map_beats) begin
         fail($sformatf("%s: %0d map_out beats, expected %0d", where, map_out_index, map_beats));
       end
       pass_rate = real'(width * height) / real'(last_beat_cycle - first_beat_cycle + 1);
@@ -2432,6 +2646,722 @@ module gmc_tb;
       repeat (wait_cycles) @(posedge reg_clk);
     endtask
 
+
+    // Map-out FIFO at a new pass
+
+    // The sink takes one beat on the given pix_clk edge, counted as pix_cycle counts
+    // them, and is otherwise held as map_out_force says
+    task pop_at(input longint cycle);
+      map_out_pop_cycle = cycle;
+      while (pix_cycle < cycle) begin
+        @(posedge pix_clk);
+      end
+      @(negedge pix_clk);
+    endtask
+
+    task pop_beats(input int count);
+      for (int i = 0; i < count; i++) begin
+        @(negedge pix_clk);
+        pop_at(pix_cycle + 2);
+      end
+    endtask
+
+    // STATUS read for MAP_HELD alone, which cfg_access checks against map_out_tvalid
+    task read_map_held(output bit held);
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value);
+      held = map_held_seen;
+    endtask
+
+    task expect_map_held(input string where, input bit want);
+      bit held;
+      read_map_held(held);
+      if (held !== want) begin
+        fail($sformatf("%s: MAP_HELD reads %b, expected %b", where, held, want));
+      end
+    endtask
+
+    // Poll MAP_HELD until it reads 0, at most 40 reads
+    task wait_map_free(input string where);
+      bit held;
+      int reads;
+      reads = 0;
+      do begin
+        read_map_held(held);
+        reads++;
+      end while (held && reads < 40);
+      if (held) begin
+        fail($sformatf("%s: MAP_HELD still reads 1 after %0d reads, map_out_tvalid %b", where, reads, map_out_tvalid));
+      end
+    endtask
+
+    // Encode of a case with the sink held from the first beat, so that its whole map
+    // waits in the FIFO at DONE, then the sink takes the given number of beats
+    task fill_map_fifo(input string name, input int taken);
+      load_case(name);
+      clear_injections();
+      set_gaps(0);
+      configure(ENCODE);
+      map_out_force = 0;
+      run_pass(ENCODE, ", sink held", -1, 0, 1'b1);
+      if (map_out_index != 0 || map_beats > 8) begin
+        fail($sformatf("%s encode with the sink held: %0d map beats taken, %0d made", case_name, map_out_index, map_beats));
+      end
+      pop_beats(taken);
+    endtask
+
+    // Beats of the earlier map seen in all, against those the rules allow
+    task expect_old_beats(input string where, input int want, input int allowed = -1);
+      allowed = allowed < 0 ? want : allowed;
+      repeat (4) @(posedge pix_clk);
+      if (old_index != want || old_limit != allowed) begin
+        fail($sformatf("%s: %0d beats of the earlier map seen and %0d allowed, expected %0d and %0d", where, old_index, old_limit,
+                       want, allowed));
+      end
+      if (want == allowed && map_out_tvalid === 1'b1 && !(pass_armed && pass_kind == ENCODE)) begin
+        fail($sformatf("%s: map_out_tvalid still high with %0d beats of the earlier map seen", where, old_index));
+      end
+    endtask
+
+    // An encode START that MAP_HELD must refuse: CMD_ERR, BUSY stays low and no pixel
+    // port opens
+    task expect_encode_refused(input string where);
+      logic [31:0] value;
+      reg_write(ADDR_STATUS, 32'h4);
+      reg_write(ADDR_CTRL, CTRL_START | ENCODE);
+      if (model_busy()) begin
+        fail($sformatf("%s: MAP_HELD did not read 1 on the edge of the encode START", where));
+        finish_run();
+      end
+      repeat (60) @(posedge pix_clk);
+      reg_read(ADDR_STATUS, value);
+      check_equal({where, ", STATUS after the refused encode START"}, value, model[2]);
+      if (!value[STATUS_CMD_ERR] || value[STATUS_BUSY]) begin
+        fail($sformatf("%s: STATUS %08h, expected CMD_ERR without BUSY", where, value));
+      end
+      reg_write(ADDR_STATUS, 32'h4);
+    endtask
+
+    // A command taken on the edge of a single pop, and up to several edges on either
+    // side. The sink holds a photo's whole map, takes 0 to 2 beats, then one more on
+    // an edge that steps across the take of a measure command. The take edge is found
+    // from the rise of hdr_tready. Beats taken before the take edge, plus at most the
+    // one in the output register there, may leave; with the pop before the take edge
+    // that is the beat moved up by the pop, on or after it the popped beat alone.
+    task test_map_drop_edge();
+      int covered [int];
+      int distance;
+      int trial;
+      int last_target;
+      int misses;
+      distance = 8;
+      trial = 0;
+      last_target = 99;
+      misses = 0;
+      while (trial < 30 && (trial < 9 || covered.size() < 5)) begin
+        int prior;
+        int target;
+        int offset;
+        longint request_cycle;
+        longint pop_cycle;
+        int relative;
+        int want;
+        string where;
+
+        // the next edge still missing from -2 to 2, then one either side
+        target = 3 - trial % 7;
+        for (int candidate = 2; candidate >= -2; candidate--) begin
+          if (!covered.exists(candidate)) begin
+            target = candidate;
+          end
+        end
+        // The distance from the request to the take edge moves with the phase of the
+        // clocks, so a target missed before is aimed one edge either side in turn.
+        misses = target == last_target ? misses + 1 : 0;
+        last_target = target;
+        prior = trial % 3;
+        offset = distance + target + (misses % 3 == 1 ? -1 : misses % 3 == 2 ? 1 : 0);
+        offset = offset < 2 ? 2 : offset;
+        fill_map_fifo("small_64x16", prior);
+        load_case("w64");
+        configure(MEASURE);
+        map_out_force = 0;
+        pop_cycle = -1;
+        fork
+          run_pass(MEASURE, $sformatf(", one pop %0d cycles after the START request", offset));
+          begin
+            wait (cfg_req === 1'b1 && pass_armed);
+            @(negedge pix_clk);
+            request_cycle = pix_cycle;
+            pop_cycle = pix_cycle + offset;
+            pop_at(pop_cycle);
+            wait (ready_seen);
+            @(negedge pix_clk);
+            map_out_force = 1;
+          end
+        join
+        distance = int'(command_cycle - request_cycle);
+        relative = int'(pop_cycle - command_cycle);
+        want = prior + (relative < 0 ? 2 : 1);
+        where = $sformatf("measure command %0d edges after a pop, %0d beats taken before", -relative, prior);
+        $display("map_drop_edge: pop %0d edges after the take edge, %0d beats taken before: %0d of 8 beats of the earlier map seen",
+                 relative, prior, old_index);
+        expect_old_beats(where, want);
+        expect_map_held(where, 1'b0);
+        if (relative >= -2 && relative <= 2) begin
+          covered[relative] = 1;
+        end
+
+        // the next map leaves whole and alone
+        map_out_force = -1;
+        run_pass(ENCODE, ", after a drop on a pop");
+        trial++;
+      end
+      for (int relative = -2; relative <= 2; relative++) begin
+        if (!covered.exists(relative)) begin
+          fail($sformatf("map_drop_edge: no command was taken %0d edges from a pop", relative));
+        end
+      end
+    endtask
+
+    // A photo's encode pass ends with its whole map held by the sink. The next photo's
+    // measure START is accepted and drops all but the presented beat. The sink is let go
+    // during the measure pass, after it, after a refused encode START, or a few reg_clk
+    // cycles either side of the encode START. While MAP_HELD reads 1 an encode START is
+    // refused with CMD_ERR, and the next map must be exact with no stale beat ahead of it.
+    task test_map_held();
+      int refusals_seen;
+      int acceptances_seen;
+      refusals_seen = 0;
+      acceptances_seen = 0;
+      for (int variant = 0; variant < 3; variant++) begin
+        string where;
+        int prior;
+        prior = variant == 2 ? 3 : 0;
+        fill_map_fifo("small_64x16", prior);
+        where = $sformatf("map_held variant %0d", variant);
+        expect_map_held({where, ", after DONE with the map held"}, 1'b1);
+        reg_write(ADDR_STATUS, 32'h40);
+        expect_map_held({where, ", after a write of 1 to MAP_HELD"}, 1'b1);
+
+        load_case("w64");
+        configure(MEASURE);
+        if (variant == 0) begin
+          // let go in the measure pass
+          fork
+            run_pass(MEASURE, ", sink let go in the pass");
+            begin
+              wait (ready_seen);
+              repeat (50) @(posedge pix_clk);
+              @(negedge pix_clk);
+              map_out_force = 1;
+            end
+          join
+          expect_old_beats({where, ", sink let go in the measure pass"}, prior + 1);
+          wait_map_free(where);
+        end else begin
+          run_pass(MEASURE, ", sink held");
+          expect_map_held({where, ", after the measure pass with the sink held"}, 1'b1);
+          configure(ENCODE);
+          if (variant == 1) begin
+            expect_encode_refused(where);
+            @(negedge pix_clk);
+            map_out_force = 1;
+            wait_map_free(where);
+          end else if (variant == 2) begin
+            @(negedge pix_clk);
+            map_out_force = 1;
+            wait_map_free(where);
+          end
+          expect_old_beats(where, prior + 1);
+        end
+
+        // the next photo's map
+        map_out_force = -1;
+        configure(ENCODE);
+        run_pass(ENCODE, ", after the held beat left");
+        run_pass(VERIFY, ", after the held beat left");
+      end
+
+      // The sink takes the held beat from three reg_clk cycles before to three after the
+      // request of the encode START. A refused START is written again once MAP_HELD
+      // reads 0, and the map that follows must be exact.
+      for (int lead = -3; lead <= 3; lead++) begin
+        string where;
+        int refused;
+        fill_map_fifo("small_64x16", 0);
+        where = $sformatf("map_held, held beat taken %0d reg_clk cycles after the encode START request", lead);
+        load_case("w64");
+        configure(MEASURE);
+        run_pass(MEASURE, ", sink held");
+        configure(ENCODE);
+        map_out_force = 0;
+        refused = encode_refusals;
+        if (lead < 0) begin
+          @(negedge pix_clk);
+          pop_at(pix_cycle + 2);
+          map_out_force = -1;
+          repeat (-lead) @(posedge reg_clk);
+          run_pass(ENCODE, ", held beat taken before the START", -1, 0, 1'b0, 1'b1);
+        end else begin
+          fork
+            run_pass(ENCODE, ", held beat taken after the START request", -1, 0, 1'b0, 1'b1);
+            begin
+              wait (pass_armed && cfg_req === 1'b1 && cfg_addr == ADDR_CTRL);
+              repeat (lead) @(posedge reg_clk);
+              @(negedge pix_clk);
+              pop_at(pix_cycle + 2);
+              map_out_force = -1;
+            end
+          join
+        end
+        map_out_force = -1;
+        $display("%s: START %s", where, encode_refusals > refused ? "refused, then written again" : "accepted");
+        if (encode_refusals > refused) begin
+          refusals_seen++;
+        end else begin
+          acceptances_seen++;
+        end
+        expect_old_beats(where, 1);
+        run_pass(VERIFY, ", after the held beat left");
+      end
+      if (refusals_seen == 0 || acceptances_seen == 0) begin
+        fail($sformatf("map_held: around the encode START, %0d refusals and %0d acceptances; both were to be seen", refusals_seen, acceptances_seen));
+      end
+    endtask
+
+    // The sink holds map_out low from the last map row of the workload's encode pass
+    // until 300 cycles after its last pixel beat. The verify START follows DONE at once,
+    // so the command is taken with the last row still waiting, and every beat must
+    // still leave. In the second round the sink takes only three beats in the verify
+    // pass, and the next photo's measure START drops all but the presented one.
+    task test_map_verify_tail();
+      for (int round = 0; round < 2; round++) begin
+        string where;
+        int waiting;
+        int verify_taken;
+        where = $sformatf("map_verify_tail round %0d", round);
+        load_case("workload");
+        clear_injections();
+        set_gaps(0);
+        configure(ENCODE);
+        map_out_force = -1;
+        map_out_hold_map_from = map_beats - map_beats_per_row;
+        waiting = -1;
+        verify_taken = -1;
+        fork
+          begin
+            bit done;
+            start_pass(ENCODE);
+            wait_done(ENCODE, done);
+            if (!done) begin
+              finish_run();
+            end
+            model_results(ENCODE, 5'h0);
+            run_pass(VERIFY, ", verify START at DONE of the encode pass");
+          end
+          begin
+            wait (pass_armed && pass_kind == ENCODE);
+            wait (last_seen);
+            repeat (300) @(posedge pix_clk);
+            @(negedge pix_clk);
+            if (!(pass_armed && pass_kind == VERIFY && ready_seen)) begin
+              fail($sformatf("%s: verify command not yet taken 300 cycles after the last encode beat", where));
+            end
+            waiting = old_limit - old_index;
+            if (round == 0) begin
+              map_out_force = 1;
+            end else begin
+              map_out_force = 0;
+              pop_beats(3);
+            end
+            verify_taken = old_index;
+          end
+        join
+        $display("%s: %0d of %0d map beats still waiting when the sink was let go in the verify pass, %0d seen in all",
+                 where, waiting, old_limit, old_index);
+        if (waiting < 7) begin
+          fail($sformatf("%s: only %0d map beats waited for the verify pass", where, waiting));
+        end
+        if (round == 0) begin
+          expect_old_beats(where, complete_beats);
+        end else begin
+          expect_old_beats({where, ", three beats taken in the verify pass"}, complete_beats - waiting + 3, complete_beats);
+
+          // the next photo: its measure command drops the rest but the presented beat
+          load_case("w64");
+          configure(MEASURE);
+          run_pass(MEASURE, ", beats of the last photo waiting");
+          map_out_force = 1;
+          expect_old_beats({where, ", after the next measure pass"}, complete_beats - waiting + 4);
+          wait_map_free(where);
+          map_out_force = -1;
+          configure(ENCODE);
+          run_pass(ENCODE, ", after the last photo's beats");
+        end
+        map_out_force = -1;
+        clear_injections();
+      end
+    endtask
+
+    // Pixel resets with a held beat and near a command's take edge, and commands back
+    // to back with a beat held
+    task test_map_drop_reset();
+      logic [31:0] value;
+
+      // held beat present: in the measure pass, and once it has ended
+      for (int variant = 0; variant < 2; variant++) begin
+        string where;
+        where = $sformatf("map_drop_reset variant %0d", variant);
+        fill_map_fifo("small_64x16", 1);
+        load_case("w64");
+        configure(MEASURE);
+        if (variant == 0) begin
+          start_pass(MEASURE);
+          wait (hdr_index >= beats / 2);
+          #(random_below(pix_period_ps));
+          apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+          model_abort();
+        end else begin
+          run_pass(MEASURE, ", sink held");
+          @(negedge pix_clk);
+          #(random_below(pix_period_ps));
+          apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+        end
+        pass_armed = 1'b0;
+        stop_streams();
+        map_out_force = 1;
+        repeat (6) @(posedge reg_clk);
+        check_registers({where, ", after pix_rst_n with a held beat"});
+        expect_map_held(where, 1'b0);
+        expect_old_beats(where, old_index);
+        if (old_index > 2) begin
+          fail($sformatf("%s: %0d beats of the earlier map seen, at most 2", where, old_index));
+        end
+        reg_write(ADDR_STATUS, 32'hA);
+        map_out_force = -1;
+        configure(ENCODE);
+        run_pass(ENCODE, ", after pix_rst_n with a held beat");
+      end
+
+      // pix_rst_n falls 0 to 19 pix_clk cycles after the measure START request, across
+      // the take edge, with the sink held or always ready. The command or its pass is
+      // dropped with ABORT either way, and nothing of the earlier map leaves after the
+      // reset.
+      for (int step = 0; step < 20; step++) begin
+        string where;
+        int seen;
+        where = $sformatf("pix_rst_n %0d pix_clk cycles after a measure START request", step);
+        fill_map_fifo("small_64x16", 0);
+        load_case("w64");
+        configure(MEASURE);
+        reg_write(ADDR_STATUS, 32'hE);
+        map_out_force = step % 2;
+        fork
+          start_pass(MEASURE);
+          begin
+            wait (pass_armed && cfg_req === 1'b1 && cfg_addr == ADDR_CTRL);
+            repeat (step) @(posedge pix_clk);
+            #(random_below(pix_period_ps));
+            apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+          end
+        join
+        model_abort();
+        pass_armed = 1'b0;
+        stop_streams();
+        seen = old_index;
+        map_out_force = 1;
+        repeat (8) @(posedge reg_clk);
+        reg_read(ADDR_STATUS, value);
+        check_equal({where, ", STATUS"}, value, model[2]);
+        expect_map_held(where, 1'b0);
+        expect_old_beats(where, seen);
+        $display("%s: command %s, %0d beats of the earlier map seen", where, ready_seen ? "taken" : "dropped", seen);
+        reg_write(ADDR_STATUS, 32'hA);
+        map_out_force = -1;
+        configure(ENCODE);
+        run_pass(ENCODE, ", after pix_rst_n near a command");
+      end
+
+      // measure, verify and measure again with a beat held, then the sink is let go
+      fill_map_fifo("small_64x16", 2);
+      load_case("w64");
+      configure(MEASURE);
+      run_pass(MEASURE, ", back to back, sink held");
+      expect_old_beats("after the first measure command", 2, 3);
+      configure(VERIFY);
+      run_pass(VERIFY, ", back to back, sink held");
+      configure(MEASURE);
+      run_pass(MEASURE, ", back to back again, sink held");
+      expect_map_held("after measure, verify and measure with a beat held", 1'b1);
+      @(negedge pix_clk);
+      map_out_force = 1;
+      expect_old_beats("back-to-back commands, sink let go", 3);
+      wait_map_free("back-to-back commands");
+      map_out_force = -1;
+      configure(ENCODE);
+      run_pass(ENCODE, ", after back-to-back commands");
+      run_pass(VERIFY, ", after back-to-back commands");
+      check_registers("after the pixel resets and back-to-back commands");
+    endtask
+
+
+    // MAP_HELD after a register-side reset. The reset sets it to 1, and it reads the FIFO
+    // again from the third edge after the register side leaves reset, so the first
+    // access after the reset sees STATUS 0x40 whether a beat is held or not. Accesses
+    // run back to back, three cycles apart, from the first cycle after the reset and
+    // from three and four cycles later, so that together they reach every edge up to
+    // the first sample of map_out_tvalid and beyond it. An access is placed on the
+    // reg_clk edge that raises cfg_ack, counted from the pin's rise.
+    task test_map_held_reg_reset();
+      logic [31:0] value;
+      bit ok;
+
+      // STATUS reads back to back, nothing held and then a beat held
+      for (int trial = 0; trial < 6; trial++) begin
+        string where;
+        bit held;
+        int delay;
+        int access_edge;
+        held = trial >= 3;
+        delay = trial % 3 == 0 ? 0 : trial % 3 + 2;
+        where = $sformatf("STATUS read %0d cycles after reg_rst_n, %s", delay, held ? "a beat held" : "nothing held");
+        if (held && delay == 0) begin
+          fill_map_fifo("small_64x16", 0);
+        end
+        apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+        model_reset();
+        repeat (delay) @(posedge reg_clk);
+        for (int read = 0; read < 3; read++) begin
+          cfg_access(1'b0, ADDR_STATUS, 32'h0, value, ok, 6);
+          if (!ok) begin
+            fail({where, ": not served"});
+          end
+          access_edge = reg_edge_number(reg_reset_high_ps, access_ack_ps);
+          check_equal($sformatf("%s, STATUS with cfg_ack on reg_clk edge %0d after the pin rose", where, access_edge), value, model[2]);
+          $display("%s: MAP_HELD %b with cfg_ack on reg_clk edge %0d after the pin rose", where, map_held_seen, access_edge);
+          if (read == 0 && delay == 0 && map_held_seen !== 1'b1) begin
+            fail($sformatf("%s: STATUS %08h on the first access, expected 00000040", where, value | (32'(map_held_seen) << STATUS_MAP_HELD)));
+          end
+        end
+        repeat (4) @(posedge reg_clk);
+        expect_map_held({where, ", four cycles later"}, held);
+      end
+      map_out_force = 1;
+      wait_map_free("after the STATUS reads behind reg_rst_n");
+      map_out_force = -1;
+
+      // Photo A's encode pass ends with its map held by the sink, and photo B's measure
+      // pass drops all but the presented beat. With nothing running, reg_rst_n is pulsed
+      // at its minimum length, and an encode START is then the first access, from the
+      // first cycle or three or four cycles later, and is written twice more back to
+      // back. Every one
+      // must be refused with CMD_ERR. Once the sink has taken the held beat, B's encode
+      // and verify must be exact, with no beat of A ahead of B's map.
+      for (int trial = 0; trial < 3; trial++) begin
+        string where;
+        int delay;
+        delay = trial == 0 ? 0 : trial + 2;
+        where = $sformatf("encode START %0d cycles after reg_rst_n, a beat of the earlier pass held", delay);
+        fill_map_fifo("small_64x16", 0);
+        load_case("w64");
+        configure(MEASURE);
+        run_pass(MEASURE, ", sink held");
+        expect_old_beats({where, ", after the measure pass"}, 0, 1);
+        apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+        model_reset();
+        repeat (delay) @(posedge reg_clk);
+        for (int write = 0; write < 3; write++) begin
+          bit [1:0] allowed;
+          int access_edge;
+          cfg_access(1'b1, ADDR_CTRL, CTRL_START | ENCODE, value, ok, 6);
+          if (!ok) begin
+            fail({where, ": not served"});
+          end
+          access_edge = reg_edge_number(reg_reset_high_ps, access_ack_ps);
+          allowed = map_held_allowed(access_ack_ps);
+          if (allowed != 2'b10) begin
+            fail($sformatf("%s: MAP_HELD may read 0 with cfg_ack on reg_clk edge %0d after the pin rose (allowed %b)", where, access_edge, allowed));
+          end
+          map_held_at_write = 1'b1;
+          model_write(ADDR_CTRL, CTRL_START | ENCODE);
+          $display("%s: START with cfg_ack on reg_clk edge %0d after the pin rose", where, access_edge);
+        end
+        reg_read(ADDR_STATUS, value);
+        if (value[STATUS_BUSY] || !value[STATUS_CMD_ERR] || !map_held_seen) begin
+          fail($sformatf("%s: STATUS %08h after the three START writes, expected 00000044 (CMD_ERR and MAP_HELD): the encode pass starts behind the held beat",
+                         where, value | (32'(map_held_seen) << STATUS_MAP_HELD)));
+          finish_run();
+        end
+        check_equal({where, ", STATUS after the refused START writes"}, value, model[2]);
+        repeat (60) @(posedge pix_clk);
+        reg_read(ADDR_STATUS, value);
+        check_equal({where, ", STATUS 60 pix_clk cycles later"}, value, model[2]);
+        reg_write(ADDR_STATUS, 32'h4);
+
+        // B's map once the held beat has left
+        @(negedge pix_clk);
+        map_out_force = 1;
+        expect_old_beats({where, ", sink let go"}, 1);
+        wait_map_free(where);
+        map_out_force = -1;
+        configure(ENCODE);
+        run_pass(ENCODE, ", after the held beat left");
+        run_pass(VERIFY, ", after the held beat left");
+      end
+
+      // An encode START as the first access after reg_rst_n with nothing held is refused
+      // as well. Once MAP_HELD reads 0 the default 64 x 64 frame starts, and a pixel
+      // reset then drops it.
+      apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+      model_reset();
+      cfg_access(1'b1, ADDR_CTRL, CTRL_START | ENCODE, value, ok, 6);
+      if (!ok) begin
+        fail("encode START as the first access after reg_rst_n: not served");
+      end
+      if (map_held_allowed(access_ack_ps) != 2'b10) begin
+        fail($sformatf("encode START as the first access after reg_rst_n: MAP_HELD may read 0 with cfg_ack on reg_clk edge %0d after the pin rose",
+                       reg_edge_number(reg_reset_high_ps, access_ack_ps)));
+      end
+      map_held_at_write = 1'b1;
+      model_write(ADDR_CTRL, CTRL_START | ENCODE);
+      reg_read(ADDR_STATUS, value);
+      check_equal("encode START as the first access after reg_rst_n, nothing held, STATUS", value, model[2]);
+      wait_map_free("encode START as the first access after reg_rst_n, nothing held");
+      reg_write(ADDR_STATUS, 32'h4);
+      reg_write(ADDR_CTRL, CTRL_START | ENCODE);
+      if (!model_busy()) begin
+        fail("encode START after MAP_HELD read 0 behind reg_rst_n: refused");
+      end
+      apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+      model_abort();
+      repeat (6) @(posedge reg_clk);
+      check_registers("after the encode START behind reg_rst_n");
+      reg_write(ADDR_STATUS, 32'hE);
+      load_case("w64");
+      run_case("w64", MEASURE, pass_rate);
+      encode_behind_reg_reset();
+    endtask
+
+    // reg_rst_n in an encode pass A clears BUSY while A still runs, so the encode START
+    // of B is accepted once MAP_HELD reads 0 and waits in the crossing. The sink is held
+    // from A's last map row, so that row waits in the FIFO when B's command is taken,
+    // and the take drops all but the presented beat, which then leads B's map. B is the
+    // same frame. The first trial finds the distance from A's last pixel beat to B's
+    // take edge, and the later ones pop a single beat on that edge, until one lands on
+    // it. B's sink is then held for 3,000 cycles from region row 2, and from its last map
+    // row until 300 cycles after its last pixel beat, so that a fill level that the drop
+    // left wrong shows in B's map or as an input stall. The register side's results of
+    // A and B are not checked here.
+    task encode_behind_reg_reset();
+      int distance;
+      int misses;
+      bit on_take;
+      distance = 0;
+      misses = 0;
+      on_take = 1'b0;
+      for (int trial = 0; trial < 8 && !on_take; trial++) begin
+        string where;
+        int tries;
+        longint a_last;
+        longint pop_cycle;
+        int relative;
+        longint limit;
+        where = $sformatf("encode START accepted after reg_rst_n in an encode pass, trial %0d", trial);
+        load_case("workload");
+        clear_injections();
+        set_gaps(0);
+        configure(ENCODE);
+        map_out_force = -1;
+        start_pass(ENCODE);
+        wait (hdr_index >= beats / 4);
+        apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+        model_reset();
+        repeat (6) @(posedge reg_clk);
+        configure(ENCODE);
+        tries = 0;
+        while (!model_busy() && tries < 20) begin
+          reg_write(ADDR_CTRL, CTRL_START | ENCODE);
+          if (!model_busy()) begin
+            reg_write(ADDR_STATUS, 32'h4);
+          end
+          tries++;
+        end
+        if (!model_busy()) begin
+          fail($sformatf("%s: the START was refused %0d times", where, tries));
+          finish_run();
+        end
+        map_out_hold_map_from = map_beats - map_beats_per_row;
+
+        // B's streams once A's last map beat is in the FIFO
+        wait (last_seen);
+        a_last = last_beat_cycle;
+        repeat (DONE_CYCLES_ENCODE + 4) @(posedge pix_clk);
+        @(negedge pix_clk);
+        map_out_force = 0;
+        keep_map();
+        arm_streams(ENCODE);
+        input_watch_from = (height - 4) * beats_per_line;
+        input_stalls = 0;
+        pop_cycle = -1;
+        if (trial > 0) begin
+          pop_cycle = a_last + distance + (misses % 3 == 1 ? -1 : misses % 3 == 2 ? 1 : 0);
+          pop_at(pop_cycle);
+        end
+        wait (ready_seen);
+        @(negedge pix_clk);
+        map_out_force = 1;
+        distance = int'(command_cycle - a_last);
+        relative = int'(pop_cycle - command_cycle);
+        if (trial > 0) begin
+          on_take = relative == 0;
+          misses = on_take ? 0 : misses + 1;
+        end
+        $display("%s: START written %0d times, B taken %0d cycles after A's last pixel beat, %s, %0d of A's %0d beats allowed",
+                 where, tries, distance, trial == 0 ? "sink held" : $sformatf("one pop %0d edges after the take edge", relative),
+                 old_limit, complete_beats);
+
+        // B under a held sink in mid-frame and at its frame end
+        wait (hdr_index >= 8 * beats_per_line);
+        @(negedge pix_clk);
+        map_out_force = 0;
+        repeat (3000) @(posedge pix_clk);
+        @(negedge pix_clk);
+        map_out_force = -1;
+        limit = pix_cycle + 2 * beats + 5000;
+        while (!last_seen && pix_cycle < limit) begin
+          @(posedge pix_clk);
+        end
+        repeat (300) @(posedge pix_clk);
+        @(negedge pix_clk);
+        map_out_hold_release = 1'b1;
+        limit = pix_cycle + 20 * map_beats + 5000;
+        while (map_out_index < map_beats && pix_cycle < limit) begin
+          @(posedge pix_clk);
+        end
+        if (!last_seen || map_out_index != map_beats) begin
+          fail($sformatf("%s: B took %0d of %0d pixel beats and gave %0d of %0d map beats", where, hdr_index, beats, map_out_index,
+                         map_beats));
+        end
+        if (input_stalls != 0) begin
+          fail($sformatf("%s: B's inputs stalled %0d cycles in the last region row while map_out was held", where, input_stalls));
+        end
+        expect_old_beats(where, old_limit);
+
+        // both resets bring the block back to a known state
+        map_out_force = -1;
+        apply_reset(1'b1, 1'b1, pix_reset_min_ps(), reg_reset_min_ps());
+        model_reset();
+        stop_streams();
+        clear_injections();
+        repeat (8) @(posedge reg_clk);
+        check_registers({where, ", after both resets"});
+      end
+      if (!on_take) begin
+        fail("encode START accepted after reg_rst_n in an encode pass: no pop landed on the take edge");
+      end
+    endtask
+
   endclass
 
   gmc_tb_procedures run;
@@ -2482,6 +3412,22 @@ module gmc_tb;
     rate_report = 1'b0;
     encode_stalls = 0;
     map_out_period = 0;
+    old_index = 0;
+    old_limit = 0;
+    old_beats_per_row = 1;
+    old_drop_pending = 1'b0;
+    map_complete = 1'b0;
+    ready_seen = 1'b0;
+    command_cycle = -1;
+    map_out_force = -1;
+    map_out_pop_cycle = -1;
+    held_reset_edges = 0;
+    map_held_seen = 1'b0;
+    map_held_at_write = 1'b0;
+    encode_refusals = 0;
+    for (int i = 0; i < HELD_SAMPLES; i++) begin
+      held_edge[i] = -1;
+    end
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     pixel_offer_cycle = -1;
@@ -2555,6 +3501,11 @@ module gmc_tb;
       "map_late": run.test_map_late();
       "frame_end_sweep": run.test_frame_end_sweep();
       "status_phase": run.test_status_phase();
+      "map_drop_edge": run.test_map_drop_edge();
+      "map_held": run.test_map_held();
+      "map_verify_tail": run.test_map_verify_tail();
+      "map_drop_reset": run.test_map_drop_reset();
+      "map_held_reg_reset": run.test_map_held_reg_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
