@@ -151,92 +151,41 @@ faster grade). The constraints in ``constraints/`` are the source of the SDC
 views. They read the sign-off installation's procedure for the mean clock arrival,
 which an integrator does not have, so the views are the ones to use.
 
-Each view names the block by its top module. We read the names below from the views of
-the three builds in the recorded sign-off of 9fce4c9:
+Each view names the block by its top module, and the Liberty libraries and the first
+line of each SDC view also name the build, so that no library name is also the name of a
+build and views of two builds can stand in one library:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Where the name stands
-     - ``gmc`` and ``gmc_fast``
-     - ``gmc3``
-   * - GDS
-     - top cell
      - ``gmc``
+     - ``gmc_fast``
      - ``gmc3``
-   * - LEF
-     - ``MACRO`` and ``FOREIGN``
+   * - GDS, LEF, netlist, DEF, SPEF
+     - top cell, ``MACRO`` and ``FOREIGN``, ``module``, ``DESIGN``, ``*DESIGN``
+     - ``gmc``
      - ``gmc``
      - ``gmc3``
    * - Liberty
      - ``library`` of the slow and fast views, and ``cell``
-     - ``gmc_slow``, ``gmc_fast``, cell ``gmc``
-     - ``gmc3_slow``, ``gmc3_fast``, cell ``gmc3``
-   * - netlist
-     - ``module``
-     - ``gmc``
-     - ``gmc3``
-   * - DEF
-     - ``DESIGN``
-     - ``gmc``
-     - ``gmc3``
-   * - SPEF
-     - ``*DESIGN``, both corners
-     - ``gmc``
-     - ``gmc3``
+     - ``gmc_ss``, ``gmc_ff``, cell ``gmc``
+     - ``gmc_fast_ss``, ``gmc_fast_ff``, cell ``gmc``
+     - ``gmc3_ss``, ``gmc3_ff``, cell ``gmc3``
    * - SDC
-     - no design name, only the ports and pins of the netlist
-     - 
-     - 
+     - first comment line; otherwise only the ports and pins of the netlist
+     - ``# gmc functional mode ...``, ``# gmc scan shift mode ...``
+     - ``# gmc_fast functional mode ...``
+     - ``# gmc3 functional mode ...``
 
-The two speed grades carry the same names because either one drops into the same place,
-so their views must not be mixed in one library. Note that ``gmc_fast`` is also the
-library name of the fast-corner view of either grade, not a name of the faster grade.
-The SDC views hold no design name. Their first comment line, taken from the source,
-reads "gmc functional mode" or "gmc scan shift mode" in every build, and what ties a
-view to its build is the pin names that it holds, such as its reference pins.
+The two speed grades keep the cell name ``gmc`` because either one drops into the same
+place, so a view of one grade replaces the other's and must not sit beside it.
 
-Views of the ECO builds
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is three ECO builds on the layouts of 1.2: ``gmc_eco``, ``gmc_fast_eco`` and
-``gmc3_eco``. Each is its released build's routed database with the map-out FIFO change
-patched in (run record "Functional ECO of release 1.3"). ``make handoff GRADE=gmc_eco``
-writes the same views as above into ``build/gmc_eco/``, and so on. An ECO build takes its
-base from ``build/gmc``, ``build/gmc_fast`` or ``build/gmc3`` of the same checkout.
-
-The sign-off's ``frozen`` check holds each ECO build's ports, pin shapes, pin order, die
-and core, the place of every base cell and the clock trees equal to its base. The LEF of
-each ECO build is byte for byte its base's (release run "Release 1.3"), so it drops into
-the place of the 1.2 build as it is. The clock trees gain only the two new flops on
-``reg_clk``. The netlist, Liberty, SPEF, SDC and GDS are new.
-
-The names in the views are those of the base, with two changes, so that a 1.3 view can
-stand in one library beside a 1.2 view of another build:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - ``gmc_eco``
-     - ``gmc_fast_eco``
-     - ``gmc3_eco``
-   * - GDS top cell, LEF ``MACRO``, netlist module, Liberty ``cell``, DEF and SPEF design
-     - ``gmc``
-     - ``gmc``
-     - ``gmc3``
-   * - Liberty ``library``, slow and fast
-     - ``gmc_eco_ss``, ``gmc_eco_ff``
-     - ``gmc_fast_eco_ss``, ``gmc_fast_eco_ff``
-     - ``gmc3_eco_ss``, ``gmc3_eco_ff``
-   * - SDC first line
-     - ``# gmc_eco functional mode ...``, ``# gmc_eco scan shift mode ...``
-     - ``# gmc_fast_eco ...``
-     - ``# gmc3_eco ...``
-
-No library name of 1.3 is also the name of a build. The cell keeps the module name, so
-a 1.3 view replaces the 1.2 view of its build and must not sit beside it.
+Up to release 1.3 the libraries were named ``gmc_slow`` and ``gmc_fast`` (``gmc3_slow``
+and ``gmc3_fast``), so ``gmc_fast`` was both a library and a build, and every SDC view's
+first line read ``gmc``. The ECO builds of 1.3 already used the names by build and corner
+(``gmc_eco_ss`` and so on).
 
 GDS and LEF
 ~~~~~~~~~~~
@@ -931,8 +880,8 @@ pass, because the divider runs first. A beat offered earlier simply waits.
 Start of a pass and the map-out FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.3 (``gmc_eco``, ``gmc_fast_eco``, ``gmc3_eco``) a measure or encode command
-drops the map beats of an earlier pass that still wait in the map-out FIFO. The beat that
+Since release 1.3 (its ECO builds ``gmc_eco``, ``gmc_fast_eco`` and ``gmc3_eco``, and the RTL
+of every build from 1.4) a measure or encode command drops the map beats of an earlier pass that still wait in the map-out FIFO. The beat that
 ``map_out`` already presents stays until the sink takes it, because AXI4-Stream does not
 allow a source to withdraw a beat. ``STATUS.MAP_HELD`` (bit 6) shows that beat, and an
 encode ``START`` is refused with ``CMD_ERR`` while it reads 1, so no stale beat can lead

@@ -235,8 +235,8 @@ time after the last beat must wait the whole window.
 The map-out FIFO at a new pass
 ------------------------------
 
-This section describes the builds of release 1.3 (``gmc_eco``, ``gmc_fast_eco`` and
-``gmc3_eco``). The layouts of release 1.2 (``gmc``, ``gmc_fast`` and ``gmc3``) keep every
+This section describes every build from release 1.4, and the ECO builds of release 1.3
+(``gmc_eco``, ``gmc_fast_eco`` and ``gmc3_eco``). The layouts of release 1.2 keep every
 beat in the FIFO across a new pass, and their software must take every map beat of an
 encode pass before the next ``START``.
 
