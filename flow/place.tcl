@@ -30,6 +30,19 @@ foreach port {scan_en test_mode} {
     -location $location -buffer_name ${port}_port_buf -net_name ${port}_port_net
 }
 
+# The setup repairs remove buffers on paths short of slack, and took the port
+# buffers of cfg_we and cfg_addr[5] on gmc3, so each port's net and buffer are
+# kept from every repair from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  [[lindex $iterms 0] getInst] setDoNotTouch 1
+}
+
 # Buffering and legal places
 # scan_en reaches every scan flop, so repair_design builds its buffer tree here.
 estimate_parasitics -placement
