@@ -395,8 +395,11 @@ check-xreset: $(BUILD)/final.v
 # Sign-off of the final layout, then the project's own measurements
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the
+# record check of later runs compares with.
+SIGNOFF_ARGS ?=
 signoff: $(HANDOFF) $(BUILD)/copies.v
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k checks
 
 # CI of a build: the model, the bench with its mutants and coverage, the directed runs
