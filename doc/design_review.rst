@@ -366,6 +366,180 @@ simulated the one case that failed (rows E7 to E11).
        beat, up to 8.
      - runs ``map_verify_tail`` and ``map_held``
 
+Review of the release 1.4 spin
+------------------------------
+
+Before the clock gates of release 1.4 were specified, their plan, the requirements and
+the released specification, RTL, clock tree and routing scripts and sign-off
+configuration were read again, looking for what breaks between the new gates, the fold
+of the 1.3 change into ``rtl/`` and the rest of the design. No simulation or flow was
+run for that reading. By that reading the unit gates hold through a verify pass and the
+measure pass after it, a pixel reset in mid-pass, scan shift and the four-state reset
+check, because the front's valid bits travel in its ungated sideband, the log2
+pipelines and the gain hold only data, and the accumulator clears its control state at
+``pass_start`` while its gate is open. A bank's gate holds through stalls and the width-4
+forward, since its ``ce`` already includes the accumulator's control leaf. At about 1.5
+accesses a bank in 24 cycles the two banks' 5.97 mW falls below 1 mW, which alone covers
+gmc's saving target of 4.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the gate inside the SRAM wrapper, the clock tree stage looks for the nearest
+       leaf buffer behind the macro's first gate upstream, which is now the macro's own
+       gate. It finds none and stops on every build. Left on the pin, an ICGx1 driving
+       the 25 fF clock pin takes about 146 ps and gives about 300 ps of slew at SS,
+       against 44 ps for the BUFx8 copy. gmc's latest sink moves from 290.6 to about
+       390 ps and its skew from 28 to about 130 ps, the slew leaves the macro's
+       characterized range (227 ps), and at FF about 525 macro input pins need more
+       hold, which undoes the hold-buffer recovery.
+     - serious
+     - The macro gate is the macro's leaf. It hangs where the copied buffer was, on the
+       input net of the nearest leaf of its group, with a leaf buffer's drive (a larger
+       gate, or the gate and the copied buffer after it). The gated macro nets stay out
+       of the tree builder. Insertion, skew, clock slew and hold at FF are measured with
+       the gates in place (specification, Clock gates in the tree).
+     - ``make check-clock`` and the sign-off ``clocks`` and ``slack`` checks at SS and FF
+       on each build; hold buffers counted by class before and after; not yet run
+   * - P2
+     - After the fold, the released levels' sign-off still carried the faults of 1.2.
+       ``frame_end_guard_old.patch`` looks for ``count_q <= count_next;`` under "fill
+       level and stall", which the folded FIFO no longer has, so it does not apply and
+       ``faults`` fails. The ``MAP_HELD`` crossing was declared for the ECO levels only,
+       so ``crossings`` meets a path with no entry, and the 16 faults on the patched
+       lines patch a copy that main no longer makes.
+     - minor
+     - The fold (commit 141a39e) moves the ``MAP_HELD`` crossing into the common
+       sign-off part and writes the frame-end fault and the faults on the patched lines
+       against the folded ``rtl/``.
+     - the sign-off ``crossings`` and ``faults`` checks of each build at the spin's
+       baseline; not yet run
+   * - P3
+     - A gate held open changes no output. A mutant that ties a gate's enable to 1, or
+       takes the verify term out of a unit gate's enable, survives every run of the
+       locked bench. gmc catches 27 of 30 mutants against a bar of 26, so two such
+       mutants in one draw fail ``mutants``.
+     - minor
+     - Every gate has an assertion in the RTL that its gated clock rises only with its
+       enable or its test pin. For a macro, the clock pin does not rise without ``ce``
+       (specification, Gate assertions and timing).
+     - sign-off ``mutants``; a planted fault that holds one gate open must fail the
+       bench through the assertion; not yet run
+
+Fault hunt between the clock-gate specification and the RTL
+-----------------------------------------------------------
+
+Before the gates' RTL was taken, the specification above (the plan's section on clock
+gates and rows P1 to P3) and the RTL were read side by side, hunting cases where a gate
+changes what the ports show, loses state, misses a reset, breaks scan or fails timing by
+construction. That hunt ran the bench with every gate forced open, with ``scan_en`` forced
+high and with the lane gates forced shut, the pixel and register resets inside a verify
+pass, the four-state reset check on the RTL and on a synthesized netlist, the bench on a
+synthesized netlist, scratch mutants of each enable, and Verilator from a random start
+state (seeds 1 to 40). No layout step ran. It found no case in which a gate changes the
+ports' behaviour. The rows below are what it added. Where a row names an assertion, it
+was seen to fire on the fault in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P4
+     - The RTL has each macro's gate in its wrapper, but the clock-tree stage still looks
+       for a leaf whose first gate upstream is the macro's own, finds none and stops on
+       every build. It would also hand the five macro clock nets to the tree builder.
+     - serious
+     - The clock-tree stage sets each macro gate's clock pin aside before the trees are
+       built, keeps the gated macro nets out of the builder, and afterwards hangs the gate,
+       sized to ICGx5, on the input net of the nearest leaf of the group upstream (the
+       accumulator gate for the banks, the verify gate for the line buffers) (P1).
+     - every build's clock-tree stage; ``make check-clock``; sign-off ``clocks`` and
+       ``slack``
+   * - P5
+     - The specification named the lane gates ``u_front.g_lane[k].u_lane.u_clock_gate`` and
+       the accumulator gate ``u_encode.u_accum.u_clock_gate``; the RTL has
+       ``u_front.g_lane[k].u_clock_gate`` and ``u_encode.u_accum_clock_gate``.
+     - minor
+     - The specification takes the RTL's names.
+     - the synthesized netlist's instance names
+   * - P6
+     - The verify and statistics gates had no assertion of their own. With the statistics
+       gate held open every run passed.
+     - minor
+     - ``verify_clock_stopped`` and ``statistics_clock_stopped`` state each gate's rule
+       from pass state, update and reset, outside scan.
+     - the gate forced open in the workload run fires each
+   * - P7
+     - The lane gates' assertion read the same inputs as their enable, so a wrong pass input
+       to the front (``pass_active`` tied low) kept the lane gates open for ever unseen.
+     - minor
+     - ``gain_clock_stopped`` stands in the top body and reads the pass controller's own
+       outputs.
+     - that mutant fires it in the workload run
+   * - P8
+     - The ``pass_start`` and reset terms of the unit gates' enables could be dropped
+       unseen, since the assertions only held the clock still where it must be.
+     - minor
+     - ``gain_clock_running`` and ``accum_clock_running``: the gated clock must rise on
+       every pass-start edge and on every edge in reset, outside scan.
+     - each term dropped fires them (workload, ``reset_traffic`` seed 1)
+   * - P9
+     - The macro assertion checked the macro clock against ``ce`` itself, so a line buffer
+       with ``ce`` tied high (8,193 reads in place of 352) passed every run.
+     - minor
+     - ``line_buffer_access`` states a line buffer's access from state: a write that is due
+       or a fetch that advances.
+     - ``ce`` of buffer 0 tied high fires it
+   * - P10
+     - With the gates a macro's output holds its last word, so a capture taken a cycle late
+       goes unseen, where the macro model had shown an unknown word.
+     - minor
+     - None in the RTL, which may hold no simulation-only mask. The capture in the cycle
+       after the read stays a rule of the RTL, and a masked scratch run of every bench run
+       passed.
+     - listed as a weakness
+   * - P11
+     - Assertions guarded by ``rst_n`` fired at time 0 from a random start state, where
+       that flop can start at 1 (``row_ready_exact`` and three older ones).
+     - minor
+     - Each module's assertions wait for a flop that is set in reset and read by
+       assertions alone, so synthesis drops it.
+     - Verilator from random start states, seeds 1 to 40, no assertion fires
+   * - P12
+     - The plan's reset table still said that every clock gate passes an edge in reset,
+       and a macro gate does not. At power-on a macro clock pin sees a few edges while
+       ``ce`` is still unknown.
+     - minor
+     - The plan and interface say "each clock gate with flops behind it" and state the
+       power-on edges, which no result depends on.
+     - reading
+   * - P13
+     - The upsampler's assertions from 1.3 fired in scan shift (``scan_en`` forced high).
+     - minor
+     - They skip while the test pin is high.
+     - ``scan_en`` forced high, every run passes with no assertion
+   * - P14
+     - In the sign-off's mutants the RTL runs without its assertions, so no assertion kills
+       a mutant of a gate's enable there. Such a mutant changes no output and is replaced
+       when the sign-off proves that, or stays a survivor where the proof does not finish.
+     - minor
+     - None in the design. The assertions kill these faults in the bench, as the planted
+       faults show.
+     - sign-off ``mutants``; the planted faults ``bank_gate_open`` and
+       ``accum_gate_in_verify``
+
 Changes since the review
 ------------------------
 

@@ -472,7 +472,7 @@ the reset.
      - Reason
    * - ``pix_rst_n``
      - 16 ``pix_clk`` cycles and 4 ``reg_clk`` cycles
-     - synchronizer, pipeline enable tree, one edge through each clock gate, and
+     - synchronizer, pipeline enable tree, one edge through each clock gate with flops behind it, and
        sampling by the register side
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
