@@ -9,6 +9,7 @@ module gmc_accum #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic [LEAVES-1:0]   en,
   input  logic                pass_start,
   input  logic                active,
@@ -236,24 +237,44 @@ module gmc_accum #(
   logic               read_pending_q;
   logic               read_bank_q;
 
+  // assertions only, set by the first reset
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // The chip enable also opens the macro's clock gate, so it is formed from flops
+  // alone. The read term leaves out ~forward: a forward needs a write of the same word,
+  // so its bank has ce from the write anyway.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic bank_write;
-    logic bank_read;
+    logic bank_access;
 
     assign bank_write = write_back & (stage14_q.word[0] == 1'(b));
-    assign bank_read = read & (stage13_q.word[0] == 1'(b));
-    assign bank_ce[b] = en_control & (bank_write | bank_read);
+    assign bank_access = stage13_ready_q & (stage13_q.phase != 2'd0) & (stage13_q.word[0] == 1'(b));
+    assign bank_ce[b] = en_control & (bank_write | bank_access);
     assign bank_we[b] = bank_write;
     assign bank_addr[b] = bank_write ? stage14_q.word[8:1] : stage13_q.word[8:1];
 
     gmc_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata ({8'd0, total}),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (bank_ce[b]),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       ({8'd0, total}),
+      .rdata       (bank_rdata[b])
     );
+
+    // same chip enable as with the read term in full
+    always_ff @(posedge clk) begin
+      if (reset_seen_q && rst_n) begin
+        bank_enable_exact: assert (bank_ce[b] == (en_control & (bank_write | (read & (stage13_q.word[0] == 1'(b))))));
+      end
+    end
   end
 
   // The macro output is valid only in the cycle after the read, so it is taken then

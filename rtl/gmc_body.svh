@@ -263,12 +263,19 @@
   logic                g_eol;
   logic                g_eof;
 
+  logic [LANES-1:0]    lane_gain_clk;
+
   gmc_front #(
     .LANES (LANES)
   ) u_front (
     .clk           (pix_clk),
     .rst_n         (pix_rst_sync_n),
+    .test_enable   (scan_en),
+    .pass          (pass),
+    .pass_start    (pass_start),
+    .pass_active   (pass_active),
     .en_root       (en_root_front_q),
+    .gain_clk      (lane_gain_clk),
     .s0_valid      (s0_valid),
     .s0_hdr        (s0_hdr),
     .s0_sdr        (s0_sdr),
@@ -287,6 +294,46 @@
     .g_eol         (g_eol),
     .g_eof         (g_eof)
   );
+
+  // Lane gates against the pass control. The checks read the pass controller's
+  // outputs here rather than the inputs of u_front, so a wrong pass input to the
+  // front is caught. The reset flag is read only by assertions.
+  logic pix_reset_once_q = 1'b0;
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst_sync_n) begin
+      pix_reset_once_q <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_check
+    logic toggle_q = 1'b0;
+    logic toggle_last_q = 1'b0;
+    logic edge_due_q = 1'b0;
+
+    always_ff @(posedge lane_gain_clk[k]) begin
+      if (pix_reset_once_q && !scan_en) begin
+        gain_clock_stopped: assert (!pix_rst_sync_n || pass_start || !(pass_active && pass == gmc_pkg::PASS_VERIFY));
+      end
+    end
+
+    // The gain clock must also rise on every pass start and every edge in reset,
+    // which the toggle on the gated clock shows one free edge later.
+    always_ff @(posedge lane_gain_clk[k]) begin
+      toggle_q <= ~toggle_q;
+    end
+
+    always_ff @(posedge pix_clk) begin
+      toggle_last_q <= toggle_q;
+      edge_due_q <= pix_reset_once_q && !scan_en && (pass_start || !pix_rst_sync_n);
+    end
+
+    always_ff @(posedge pix_clk) begin
+      if (edge_due_q) begin
+        gain_clock_running: assert (toggle_q != toggle_last_q);
+      end
+    end
+  end
 
   // Latency bound. These registers feed only the assertion: they follow the enable
   // through the same root, middle and leaf depth and shift the stage-0 valid bit on
@@ -312,14 +359,14 @@
   end
 
   always_ff @(posedge pix_clk) begin
-    if (pix_rst_sync_n) begin
+    if (pix_reset_once_q && pix_rst_sync_n) begin
       gain_latency: assert (g_valid == latency_history_q[GAIN_STAGE-1]);
     end
   end
 
   // Nothing may stall once the frame's last beat is in.
   always_ff @(posedge pix_clk) begin
-    if (pix_rst_sync_n && pass_active && last_accepted) begin
+    if (pix_reset_once_q && pix_rst_sync_n && pass_active && last_accepted) begin
       no_stall_after_last: assert (latency_leaf_q);
     end
   end

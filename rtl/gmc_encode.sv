@@ -78,6 +78,60 @@ module gmc_encode #(
     end
   end
 
+  // accumulator clock, stopped in a verify pass except on its start edge
+  // The start edge clears every valid bit and position of the accumulator, which
+  // then holds that cleared state, as it would with the clock running, since no
+  // beat reaches it in a verify pass. The enable tree stays on clk.
+  logic accum_verify;
+  logic accum_clk;
+
+  assign accum_verify = pass_active & (pass == gmc_pkg::PASS_VERIFY);
+
+  gmc_clock_gate u_accum_clock_gate (
+    .clk         (clk),
+    .enable      (~accum_verify | pass_start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (accum_clk)
+  );
+
+  // Read only by assertions, so synthesis removes it. It starts at 0 to keep the
+  // assertions quiet in a random start state until the domain's reset arrives.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge accum_clk) begin
+    if (reset_seen_q && rst_n && !test_enable) begin
+      accum_clock_stopped: assert (pass_start || !(pass_active && pass == gmc_pkg::PASS_VERIFY));
+    end
+  end
+
+  // The accumulator clock must also rise on every pass start and every edge in
+  // reset. A flop on accum_clk toggles, and the free clock checks the toggle one
+  // edge later.
+  logic accum_toggle_q = 1'b0;
+  logic accum_toggle_last_q = 1'b0;
+  logic accum_edge_due_q = 1'b0;
+
+  always_ff @(posedge accum_clk) begin
+    accum_toggle_q <= ~accum_toggle_q;
+  end
+
+  always_ff @(posedge clk) begin
+    accum_toggle_last_q <= accum_toggle_q;
+    accum_edge_due_q <= reset_seen_q && !test_enable && (pass_start || !rst_n);
+  end
+
+  always_ff @(posedge clk) begin
+    if (accum_edge_due_q) begin
+      accum_clock_running: assert (accum_toggle_q != accum_toggle_last_q);
+    end
+  end
+
   // region sums
   logic        sum_valid;
   logic [19:0] sum;
@@ -85,8 +139,9 @@ module gmc_encode #(
   logic        frame_summed;
 
   gmc_accum #(.LANES(LANES), .LEAVES(ACCUM_LEAVES)) u_accum (
-    .clk           (clk),
+    .clk           (accum_clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .en            (en[LEAF_ACCUM +: ACCUM_LEAVES]),
     .pass_start    (pass_start),
     .active        (pass_active & (measure | encode)),

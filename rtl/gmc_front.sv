@@ -1,13 +1,19 @@
 // Front end: one gmc_lane per pixel lane, with the valid bit, lane mask and
 // line and frame flags carried alongside in registers of the same enable.
 // Root copy en_root[k] serves lane k and en_root[LANES] the sideband. Luma
-// leaves at stage 2 (y_*) and the gain at stage 7 (g_*).
+// leaves at stage 2 (y_*) and the gain at stage 7 (g_*). A verify pass uses the
+// luma alone, so each lane's logarithms and gain are clock gated during it.
 module gmc_front #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic [1:0]          pass,
+  input  logic                pass_start,
+  input  logic                pass_active,
   input  logic [LANES:0]      en_root,
+  output logic [LANES-1:0]    gain_clk,
 
   input  logic                s0_valid,
   input  logic [48*LANES-1:0] s0_hdr,
@@ -33,10 +39,27 @@ module gmc_front #(
   localparam int STAGE_GAIN = 7;
   localparam int SIDE_BITS = LANES + 3;
 
+  // gain clock, stopped in a verify pass except on its start edge
+  // Only data registers sit behind the gate. Valid bits, flags and the enable tree
+  // stay on clk, so a lane resumes with stale data that no valid bit marks.
+  logic verify_active;
+  logic gain_clock_on;
+
+  assign verify_active = pass_active & (pass == gmc_pkg::PASS_VERIFY);
+  assign gain_clock_on = ~verify_active | pass_start | ~rst_n;
+
   // lanes
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    gmc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gain_clock_on),
+      .test_enable (test_enable),
+      .gated_clk   (gain_clk[k])
+    );
+
     gmc_lane u_lane (
       .clk(clk),
+      .gain_clk(gain_clk[k]),
       .en_root(en_root[k]),
       .hdr(s0_hdr[48*k+47:48*k]),
       .sdr(s0_sdr[36*k+35:36*k]),

@@ -306,8 +306,17 @@ module gmc_input #(
     last_accepted_q <= rst_n && !pass_start && last_accepted;
   end
 
+  // assertions only, set by the first reset
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !pass_start && last_accepted_q) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n && !pass_start && last_accepted_q) begin
       last_take: assert (taken_q);
     end
   end

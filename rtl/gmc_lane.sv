@@ -1,8 +1,11 @@
 // One pixel lane of the front end: HDR and SDR luma at stage 2, their
 // logarithms at stages 3 to 5, and the gain at stage 7. The lane carries data
 // only; valid bits and flags travel in the sideband registers of gmc_front.
+// The logarithms and the gain run on gain_clk, which stops in a verify pass, while
+// the luma registers and the enable tree stay on clk.
 module gmc_lane (
   input  logic        clk,
+  input  logic        gain_clk,
   input  logic        en_root,
   input  logic [47:0] hdr,
   input  logic [35:0] sdr,
@@ -62,7 +65,7 @@ module gmc_lane (
   gmc_log2 #(
     .Y_BITS(17)
   ) u_log2_hdr (
-    .clk(clk),
+    .clk(gain_clk),
     .en_leaf(en_leaf[LOG2_SDR_BASE-1:LOG2_HDR_BASE]),
     .y(y_hdr),
     .l_sum(hdr_sum),
@@ -73,7 +76,7 @@ module gmc_lane (
   gmc_log2 #(
     .Y_BITS(13)
   ) u_log2_sdr (
-    .clk(clk),
+    .clk(gain_clk),
     .en_leaf(en_leaf[GAIN_LEAF-1:LOG2_SDR_BASE]),
     .y(y_sdr),
     .l_sum(sdr_sum),
@@ -83,7 +86,7 @@ module gmc_lane (
 
   // gain
   gmc_gain u_gain (
-    .clk(clk),
+    .clk(gain_clk),
     .en_leaf(en_leaf[GAIN_LEAF+2:GAIN_LEAF]),
     .hdr_sum(hdr_sum),
     .hdr_carry(hdr_carry),

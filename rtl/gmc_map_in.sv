@@ -7,6 +7,7 @@
 module gmc_map_in (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic            start,
   input  logic            active,
   input  logic [11:0]     row_count,
@@ -19,6 +20,7 @@ module gmc_map_in (
   input  logic            map_in_tlast,
 
   output logic [11:0]     rows_written,
+  output logic [11:0]     rows_written_next,
   output logic [11:0]     rows_loaded,
   output logic            map_in_eol_err,
 
@@ -109,28 +111,48 @@ module gmc_map_in (
 
   assign map_in_ready = ready_q;
   assign rows_written = rows_written_q;
+  assign rows_written_next = rows_written_q + 12'(write_valid_q && write_last_q);
   // Hide the previous pass's count in the start cycle itself.
   assign rows_loaded = start ? 12'd0 : rows_loaded_q;
   assign map_in_eol_err = eol_err_q;
 
+  // assertions only, set by the first reset
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // line buffers
   for (genvar b = 0; b < 3; b++) begin : g_buffer
     logic write_hit;
+    logic buffer_clk;
 
     assign write_hit = write_valid_q && (write_buffer_q == 2'(b));
 
     gmc_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (write_hit | read_enable[b]),
-      .we    (write_hit),
-      .addr  (write_hit ? write_address_q : read_address),
-      .wdata (write_data_q),
-      .rdata (read_data[b])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (write_hit | read_enable[b]),
+      .we          (write_hit),
+      .addr        (write_hit ? write_address_q : read_address),
+      .wdata       (write_data_q),
+      .rdata       (read_data[b]),
+      .macro_clk   (buffer_clk)
     );
+
+    // The buffer is clocked only for a write that is due or a fetch that advances.
+    always_ff @(posedge buffer_clk) begin
+      if (reset_seen_q && !test_enable) begin
+        line_buffer_access: assert (write_valid_q && write_buffer_q == 2'(b) || read_enable[b]);
+      end
+    end
 
     // The free rule keeps reads and writes of one buffer apart.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen_q && rst_n) begin
         assert (!(write_hit && read_enable[b]));
       end
     end

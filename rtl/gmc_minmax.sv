@@ -53,4 +53,21 @@ module gmc_minmax (
   assign minimum = minimum_q;
   assign maximum = maximum_q;
 
+  // Read only by assertions, so synthesis removes it. It starts at 0 to keep the
+  // assertions quiet in a random start state until the domain's reset arrives.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // statistics clock only for an update, a pass start or in reset
+  always_ff @(posedge gated_clk) begin
+    if (reset_seen_q && !test_enable) begin
+      statistics_clock_stopped: assert (!rst_n || pass_start || update);
+    end
+  end
+
 endmodule

@@ -12,6 +12,7 @@ module gmc_upsample #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic [LEAVES-1:0]       en,
   input  logic                    start,
   input  logic [10:0]             column_last,
@@ -20,6 +21,7 @@ module gmc_upsample #(
   input  logic [12:0]             line_last,
 
   input  logic [11:0]             rows_written,
+  input  logic [11:0]             rows_written_next,
   output logic [11:0]             row_release,
   output logic [2:0]              read_enable,
   output logic [7:0]              read_address,
@@ -65,9 +67,26 @@ module gmc_upsample #(
   logic         issue;
   logic [1:0]   pop;
   logic [127:0] push_data;
+  logic         row_ready_q;
+  logic         row1_advance;
+  logic [10:0]  fetch_row1_next;
 
-  assign issue = !fetch_done_q && !start && ({1'b0, fetch_row1_q} < rows_written) &&
+  // A read also opens the line buffers' clock gates, so issue is formed from flops
+  // within a few gates. The row comparison is therefore made a cycle ahead, on the
+  // next values of both counts, and kept in row_ready_q.
+  assign issue = !fetch_done_q && !start && row_ready_q &&
                  ({1'b0, queue_count_q} + {1'b0, 1'b0, read_pending_q} < 3'(DEPTH));
+
+  assign row1_advance = issue && (fetch_word_q == word_last) && (fetch_phase_q == 2'd3) && (fetch_row1_q != row_last);
+  assign fetch_row1_next = fetch_row1_q + 11'(row1_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      row_ready_q <= 1'b0;
+    end else begin
+      row_ready_q <= {1'b0, fetch_row1_next} < rows_written_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -371,12 +390,34 @@ module gmc_upsample #(
     end
   end
 
+  // assertions only, set by the first reset
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n) begin
       assert (!busy || (&en));
+    end
+  end
+
+  // Scan opens every clock gate, so the queue checks are skipped while it is on.
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n && !test_enable) begin
       assert (!(|valid1_q) || queue_count_q >= 2'd1);
       assert (!window_far || queue_count_q >= 2'd2);
       assert (int'(pop) <= int'(queue_count_q));
+    end
+  end
+
+  // the row flag made ahead equals the comparison of the counts
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n) begin
+      row_ready_exact: assert (row_ready_q == ({1'b0, fetch_row1_q} < rows_written));
     end
   end
 

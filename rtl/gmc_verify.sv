@@ -80,6 +80,23 @@ module gmc_verify #(
     .gated_clk   (gated_clk)
   );
 
+  // Read only by assertions, so synthesis removes it. It starts at 0 to keep the
+  // assertions quiet in a random start state until the domain's reset arrives.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // verify clock only in a verify pass, at its start and in reset
+  always_ff @(posedge gated_clk) begin
+    if (reset_seen_q && !test_enable) begin
+      verify_clock_stopped: assert (!rst_n || (pass == gmc_pkg::PASS_VERIFY && (pass_active || pass_start)));
+    end
+  end
+
   // enable tree
   logic [LEAVES-1:0] en_leaf;
 
@@ -109,6 +126,7 @@ module gmc_verify #(
 
   // map rows
   logic [11:0]       rows_written;
+  logic [11:0]       rows_written_next;
   logic [11:0]       row_release;
   logic [2:0]        read_enable;
   logic [7:0]        read_address;
@@ -117,6 +135,7 @@ module gmc_verify #(
   gmc_map_in u_map_in (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .start          (verify_start),
     .active         (verify_active),
     .row_count      (row_count_q),
@@ -127,6 +146,7 @@ module gmc_verify #(
     .map_in_tdata   (map_in_tdata),
     .map_in_tlast   (map_in_tlast),
     .rows_written   (rows_written),
+    .rows_written_next (rows_written_next),
     .rows_loaded    (rows_loaded),
     .map_in_eol_err (map_in_eol_err),
     .read_enable    (read_enable),
@@ -142,6 +162,7 @@ module gmc_verify #(
   gmc_upsample #(.LANES(LANES)) u_upsample (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .en                (en_leaf[UPSAMPLE_LEAF +: UPSAMPLE_LEAVES]),
     .start             (verify_start),
     .column_last       (column_last_q),
@@ -149,6 +170,7 @@ module gmc_verify #(
     .word_last         (word_last_q),
     .line_last         (line_last_q),
     .rows_written      (rows_written),
+    .rows_written_next (rows_written_next),
     .row_release       (row_release),
     .read_enable       (read_enable),
     .read_address      (read_address),
@@ -255,10 +277,10 @@ module gmc_verify #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rst_n && verify_active) begin
+    if (reset_seen_q && rst_n && verify_active) begin
       assert (beat_delay_q[1] == {y_valid, y_valid ? y_lane_valid : '0, y_valid & y_eol, y_valid & y_eof});
     end
-    if (rst_n && verify_start) begin
+    if (reset_seen_q && rst_n && verify_start) begin
       assert (width[1:0] == 2'd0 && height[1:0] == 2'd0);
     end
   end

@@ -29,6 +29,17 @@ fails = "bench:run/test=limits"
 patch = "tests/faults/fifo_room_at_start.patch"
 fails = "bench:run/test=frame_end"
 
+# A clock gate held open changes no output, so each of these is caught by the gate's own
+# assertion alone: a bank's macro clock rising without an access, and the accumulator's
+# clock rising inside a verify pass.
+[[fault]]
+patch = "tests/faults/bank_gate_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/accum_gate_in_verify.patch"
+fails = "bench:run/test=workload"
+
 # Faults of the map-out FIFO's drop at a new pass, the refusal behind a held beat and
 # STATUS.MAP_HELD (the release 1.3 change), each planted in rtl/ of a copy of the
 # project. The directed runs are not judged by the bench check, so each fault must fail
