@@ -70,20 +70,35 @@ foreach pin [all_registers -clock pix_clk -clock_pins] {
 set centre_x [um [expr {$sum_x / $sink_count}]]
 set centre_y [um [expr {$sum_y / $sink_count}]]
 
-# Macro clock pins
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops. Their pins leave their clock nets here and join the
-# nearest leaf of the same tree once the tree stands.
-set macro_pins {}
+# Macro clock gates
+# Each macro is clocked through its own clock gate, opened by its access. The
+# gate is the macro's leaf: its clock input leaves its net here, so that the
+# tree builder sees neither the gate nor the macro, and joins the input net of
+# the nearest leaf of the same group once the tree stands. Built by the tree
+# builder, the gate would get a tree of its own clocked well ahead of the
+# flops, and an ICGx1 alone on the macro pin would put the macro sinks about
+# 100 ps past the others.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend macro_pins [list $iterm [clock_source [$iterm getNet]]]
-  $iterm disconnect
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "cts: the clock of [$inst getName] comes from no clock gate of its own"
+  }
+  set clock [$gate findITerm CLK]
+  lappend macro_gates [list $gate $pin [clock_source [$clock getNet]]]
+  $clock disconnect
 }
-puts "cts: [llength $macro_pins] macro clock pins set aside"
+set macro_gate_names [lmap entry $macro_gates {[lindex $entry 0] getName}]
+puts "cts: [llength $macro_gates] macro clock gates set aside"
 
 # Pixel clock trunk
 # pix_clk enters at the south-west corner. A chain of BUFx12 runs north from
@@ -161,7 +176,7 @@ puts [format "cts: trunk of %d buffers over %.1f um to (%.1f, %.1f), %d sinks" \
 # balanced below.
 set tree_nets [list [$tap_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -207,8 +222,9 @@ for {set round 1} {$round <= 8} {incr round} {
         -buffer_name pix_clk_pad_${round}_buf -net_name pix_clk_pad_${round}_net
     } else {
       set gate [$block findInst $key]
+      regsub -all {[][\\]} $key _ stem
       insert_buffer -buffer_cell $pad_master -load_pins [list "[$gate getName]/CLK"] \
-        -buffer_name ${key}_pad_${round}_buf -net_name ${key}_pad_${round}_net
+        -buffer_name ${stem}_pad_${round}_buf -net_name ${stem}_pad_${round}_net
     }
     incr padded
   }
@@ -250,10 +266,11 @@ for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
 }
 
-# Macro clock pins beside the nearest leaf of their own tree
-# Each macro gets a buffer of its own, a copy of the nearest leaf buffer on
-# the same input net, so it is clocked level with that leaf's flops. Hung on
-# the leaf net itself, two macro pins took a leaf's slew over the limit.
+# Macro clock gates beside the nearest leaf of their own group
+# Each gate hangs on the input net of the nearest leaf buffer of its group and
+# takes a leaf buffer's drive, so the macro is clocked level with that leaf's
+# flops. An ICGx5 driving the macro pin at SS takes about 49 ps against a
+# BUFx8's 42 ps, where an ICGx1 takes about 131 ps.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -274,9 +291,10 @@ foreach inst [$block getInsts] {
     lappend leaves [list [$box xCenter] [$box yCenter] $inst [clock_source $out]]
   }
 }
-foreach entry $macro_pins {
-  lassign $entry iterm source
-  lassign [$iterm getAvgXY] - pin_x pin_y
+set macro_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach entry $macro_gates {
+  lassign $entry gate pin source
+  lassign [$pin getAvgXY] - pin_x pin_y
   set best ""
   foreach leaf $leaves {
     lassign $leaf x y inst leaf_source
@@ -290,18 +308,14 @@ foreach entry $macro_pins {
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf of $source for [[$iterm getInst] getName]"
+    error "cts: no leaf of $source for [$gate getName]"
   }
-  set name "[[$iterm getInst] getName]_clock"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buf]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s beside %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [um $best]]
+  $gate swapMaster $macro_gate_master
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s beside %s, %.1f um away" [$gate getName] [$nearest getName] [um $best]]
 }
 detailed_placement
 
