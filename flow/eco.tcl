@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # are locked for it.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -163,6 +163,26 @@ proc add_shift_mode {} {
   set_mode func
 }
 
+# Hold repair with a margin
+# The margin is held as extra hold uncertainty, and the repair itself aims just
+# under zero. At a margin of zero or more the router's repair also pads ends
+# that already meet it (on gmc about 850 buffers at global route and 750 in the
+# timing ECO, where almost no end was short of the margin). The uncertainty is
+# the constraints' figure for both clocks in both modes.
+set hold_uncertainty 8.0
+
+proc repair_hold {margin} {
+  foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+  }
+  repair_timing -hold -hold_margin -0.1
+  foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  }
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
