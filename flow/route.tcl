@@ -31,6 +31,12 @@ puts "route: global, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+
+# Area and power on paths with slack
+# Cells on paths with slack to spare are sized down or moved to a higher
+# threshold, keeping 15 ps of setup slack in hand for the extracted wires.
+repair_timing -recover_power 100 -setup_margin 15
+report_design_area
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect
