@@ -341,11 +341,15 @@ puts "cts: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 1] 
 
 # Repair
 # Setup is judged at the slow corner and hold at the fast one, in both modes.
-# The margin on hold covers the gap between placement estimates and extracted
-# wires.
+# The placement estimates give the clock arrivals at FF within about 2 ps of the
+# extraction, so hold is repaired to 5 ps here and the timing ECO finishes it on
+# extracted wires. A margin of 15 ps padded every end of the statistics crossing,
+# which meets by 4 to 15 ps. The hold buffers must leave 30 ps of setup slack,
+# because a pair of them on a shared net of the accumulator adder became the worst
+# path at routing, where the sizing pass stalled on it and left other paths unrepaired.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5 -setup_margin 30
 detailed_placement
 global_connect
 check_placement -verbose
