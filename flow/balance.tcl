@@ -31,7 +31,8 @@ foreach corner {slow fast} {
 # so no wire moves, and they leak less. Cells with the most slack go first, in
 # small batches, until the stage sits within balance_margin of the worst one; a
 # batch that would make it the worst stage, or cut the block's worst slack, is
-# undone. RVT is slower at both corners, so hold can only gain, in either mode.
+# undone and the next batch is tried. RVT is slower at both corners, so hold can
+# only gain, in either mode.
 set balance_margin 45.0
 set balance_floor 10.0
 set balance_batch 20
@@ -130,7 +131,7 @@ dict for {key pins} $groups {
       foreach entry $undo {
         [lindex $entry 0] swapMaster [lindex $entry 1]
       }
-      break
+      continue
     }
     incr swapped [llength $undo]
   }
