@@ -407,7 +407,9 @@ gmc's saving target of 4.5 mW.
        of the tree builder. Insertion, skew, clock slew and hold at FF are measured with
        the gates in place (specification, Clock gates in the tree).
      - ``make check-clock`` and the sign-off ``clocks`` and ``slack`` checks at SS and FF
-       on each build; hold buffers counted by class before and after; not yet run
+       on each build: passed in the release run of 1.4 (insertion at most 334.4 ps and
+       skew at most 46.5 ps at SS); hold buffers by class fell from 2,849, 2,586 and 3,211
+       at the baseline to 1,672, 1,119 and 1,723 (run record "Release 1.4 spin")
    * - P2
      - After the fold, the released levels' sign-off still carried the faults of 1.2.
        ``frame_end_guard_old.patch`` looks for ``count_q <= count_next;`` under "fill
@@ -420,7 +422,7 @@ gmc's saving target of 4.5 mW.
        sign-off part and writes the frame-end fault and the faults on the patched lines
        against the folded ``rtl/``.
      - the sign-off ``crossings`` and ``faults`` checks of each build at the spin's
-       baseline; not yet run
+       baseline: both passed on all three builds (6a9aa07, 22 of 22 faults caught)
    * - P3
      - A gate held open changes no output. A mutant that ties a gate's enable to 1, or
        takes the verify term out of a unit gate's enable, survives every run of the
@@ -430,8 +432,9 @@ gmc's saving target of 4.5 mW.
      - Every gate has an assertion in the RTL that its gated clock rises only with its
        enable or its test pin. For a macro, the clock pin does not rise without ``ce``
        (specification, Gate assertions and timing).
-     - sign-off ``mutants``; a planted fault that holds one gate open must fail the
-       bench through the assertion; not yet run
+     - sign-off ``mutants``: 27, 27 and 28 of 30 in the release run of 1.4; the planted
+       faults ``bank_gate_open`` and ``accum_gate_in_verify`` fail the workload run
+       through their assertions (sign-off ``faults``, 24 of 24)
 
 Fault hunt between the clock-gate specification and the RTL
 -----------------------------------------------------------

@@ -4,28 +4,49 @@ Integration of gmc and gmc3
 gmc is a flat ASAP7 block, built with ``LANES = 2``, that the ISP places beside its
 tone-mapping stage. It takes the HDR and SDR streams from the west, exchanges the gain map
 with the memory fabric on the east and is programmed from the north. These notes give
-what the ISP integrator needs at the boundary of the signed-off layout. The ports,
+what the ISP integrator needs at the boundary of the released layouts. The ports,
 registers and reset behaviour are specified in the interface description, and the
 arithmetic, pipeline and floorplan in the specification.
 
 gmc3 is the same design at three lanes, in an outline of its own, and these notes cover
 it beside gmc.
 
-Release 1.2 gives all three builds new layouts from the same RTL, pins and outlines.
-The core's supply stacks are two cuts wide, the strips in front of the macro pins keep
-their M3 tracks, the clock tree delays the root of ``reg_clk``, and the port budgets
-count from a register outside the clock gates. Every figure below names the run that
-made it. Unless it says otherwise, a figure comes from "the recorded sign-off of
-9fce4c9", which built every view of ``gmc``, ``gmc_fast`` and ``gmc3`` from the committed
-files of commit 9fce4c9 and ran the sign-off command and our own checks on them. Each
-build ended SIGNOFF PASS there, and every one of our own checks passed. The release
-run of 1.2, at commit 7740f0c, ran the same flow and gave the same bytes in every view
-but the GDS time stamps (run record "Release 1.2"), so its figures are these.
+Release 1.4 gives all three builds new layouts. The RTL of every build now holds the
+map-out FIFO change that release 1.3 shipped as ECOs (see Start of a pass and the
+map-out FIFO), and new clock gates stop the SRAM macros' clocks between accesses and the
+lanes' logarithms, the gain and the accumulator during a verify pass (see Clock gates).
+The pins, the outlines, the periods and the behaviour at the ports are those of 1.3. The
+Liberty libraries are now named by build and corner, and the first line of every SDC
+view names its build (see Views).
+
+Every figure below names the run that made it. Unless it says otherwise, a figure comes
+from "the release run of 153b712", which built every view of ``gmc``, ``gmc_fast`` and
+``gmc3`` from a clean checkout of commit 153b712 and ran the sign-off command, recorded,
+and our own checks on them, in one ``make signoff GRADE=... THREADS=4
+SIGNOFF_ARGS=--record`` call for each build. ``gmc3`` ended SIGNOFF PASS with every one of
+our own checks passing. ``gmc_fast`` ended SIGNOFF OPEN, its port budgets failing the
+``sdc`` check as ``signoff/pending`` lists it (see Port budgets), and its starting
+utilization is its second open item. ``gmc`` ended SIGNOFF PASS there, but its stage
+spread missed the 60 ps limit by 0.3 ps. The balance step was mended (7e0798e), and
+``gmc`` was built and signed off again in a clean checkout of 7e0798e ("the gmc run of
+7e0798e"), where only the balance step's RVT swaps differ; its figures below come from
+that run where they changed (Stage slack, Power), and are otherwise those of the release
+run. Where we ran one of our own checks on the run's views for these notes, the text
+says so.
+
+Release 1.2 gave all three builds new layouts from the same RTL, pins and outlines: the
+core's supply stacks became two cuts wide, the strips in front of the macro pins kept
+their M3 tracks, the clock tree delayed the root of ``reg_clk``, and the port budgets
+came to count from a register outside the clock gates. Its figures came from "the
+recorded sign-off of 9fce4c9", in which each build ended SIGNOFF PASS with every one of
+our own checks passing, and they are quoted below only where a passage compares with
+that release.
 
 "The gmc3 run" is the earlier ``make signoff GRADE=gmc3`` on the clean checkout of
 commit 25d8ce7 (run record "Three builds from one clean checkout", section "Second run,
-commit 25d8ce7"). The RTL and the testbench have not changed since, so the checks of
-the rules for software at three lanes that were made there still stand.
+commit 25d8ce7"). The RTL has changed since, by the map-out FIFO change and the clock
+gates of 1.4, but neither changes the packing of the pixel streams or the map, so the
+checks of the rules for software at three lanes that were made there still stand.
 
 Speed grades
 ------------
@@ -42,16 +63,18 @@ the same pins, the same grid and the same port budgets:
      - Build and views
    * - ``gmc``
      - 943 ps (1.06 GHz)
-     - released in 1.0, unchanged in 1.1, new layout released in 1.2
+     - released in 1.0, unchanged in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3
      - ``make handoff``, in ``build/gmc/``
    * - ``gmc_fast``
      - 870 ps (1.15 GHz)
-     - released in 1.1, new layout released in 1.2
+     - released in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3, two open items in 1.4
+       (see Port budgets)
      - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
 
 Either grade drops into the same place in the ISP. They differ in their netlists (the
-faster one has 2,949 SLVT and 1,640 RVT cells, the slower one 1,085 and 2,640, as
-``make check-vt`` counts them), in their timing views and in their power. Where the
+faster one has 1,340 SLVT and 720 RVT cells, the slower one 1,103 and 2,520, as the
+script of ``make check-vt`` counts them in the release run's layouts), in their timing
+views and in their power. Where the
 grades differ, the figures of both are given below.
 
 Three-lane derivative
@@ -59,11 +82,11 @@ Three-lane derivative
 
 ``gmc3`` is built from the same RTL with ``LANES = 3`` under a top module of its own
 (``make handoff GRADE=gmc3``, in ``build/gmc3/``). A beat carries three pixels, so a
-photo takes about two thirds of the cycles that ``gmc`` needs. It is released in 1.2:
-in the recorded sign-off of 9fce4c9 and in the release run the sign-off command ended
-SIGNOFF PASS and every one of our own checks passed, the read-back of its hand-off
-constraints (``make check-sdc``) included. In the gmc3 run that read-back had failed. The check
-and the reference pins of the port budgets have changed since (see SDC below).
+photo takes about two thirds of the cycles that ``gmc`` needs. It was first released in
+1.2, when the sign-off command ended SIGNOFF PASS and every one of our own checks passed,
+the read-back of its hand-off constraints (``make check-sdc``) included, which had failed
+in the gmc3 run. In 1.4 it has a new layout like the two grades, and the state of
+its release run is given at the top of these notes.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +116,8 @@ and the reference pins of the port budgets have changed since (see SDC below).
      - 0x474D_4302
      - 0x474D_4303
    * - status
-     - released in 1.0, 1.1 and 1.2
-     - released in 1.2
+     - released in 1.0 to 1.3, new layout in 1.4
+     - released in 1.2 and 1.3, new layout in 1.4
 
 Everything else at the boundary is the same: the ports but for the two bus widths, the
 registers, the clocks and resets, the port budgets and the rules for software. The pins
@@ -126,7 +149,7 @@ are the same for every build, so the views of ``gmc3`` are ``build/gmc3/final.gd
        M9 supply straps as pins, and obstructions on M1 to M9
    * - Liberty
      - ``final_slow.lib``, ``final_fast.lib``
-     - timing model at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) corners,
+     - timing model at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners,
        each written in a session with only its own corner loaded
    * - netlist
      - ``final.v``
@@ -179,6 +202,11 @@ build and views of two builds can stand in one library:
      - ``# gmc_fast functional mode ...``
      - ``# gmc3 functional mode ...``
 
+In the release run of 153b712 the ``library`` line and the cell of each Liberty view
+and the first line of each SDC view of the three builds read as in the table (both
+modes' first lines name the build, for example ``# gmc3 scan shift mode (times in ps,
+loads in fF)``).
+
 The two speed grades keep the cell name ``gmc`` because either one drops into the same
 place, so a view of one grade replaces the other's and must not sit beside it.
 
@@ -230,15 +258,16 @@ RVT cells. In release 1.1 only the 1.06 GHz grade's LEF listed them.
 The LEF of ``gmc3`` has the same pin shapes on the same layers over its own outline.
 Its supply pins are 31 VDD and 32 VSS straps of 1.6 um on M9, at the same pitch, from
 y = 2.151 um to 127.449 um. It lists the RVT implant layers too, because the stage
-balance turned 800 of its cells into RVT ones. Its GDS holds the same two empty macro
+balance turned 3,120 of its cells into RVT ones. Its GDS holds the same two empty macro
 cells.
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The positions are the centres of the pins along their edge, in um from the die's
-south-west corner, as the LEF views give them. The LEF of each build in the recorded
-sign-off of 9fce4c9 has the same pins as in release 1.1 (``gmc``) and the gmc3 run.
+south-west corner, as the LEF views give them. The LEF of each build in the release run
+of 153b712 has the same pins as in release 1.2, and those of ``gmc`` and ``gmc3`` as in
+release 1.1 and the gmc3 run.
 Every bus runs from bit 0 at the south or west end. The floorplan script spreads each
 group evenly over its stretch of the edge and puts each pin on the nearest free track,
 so neighbouring pins stand one of two pitches apart.
@@ -327,19 +356,24 @@ tree at whatever corner and parasitics the reader loads.
      - ``pix_clk`` reference pin
      - ``reg_clk`` reference pin
    * - ``gmc``
-     - ``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``
-     - ``u_regfile.hist_q[10][14]$_SDFFE_PP0P_/CLK``
+     - ``u_front.g_lane[1].u_lane.u_enable_tree.en_leaf_q[10]$_DFF_P_/CLK``
+     - ``pix_running_reg_q$_DFF_P_/CLK``
    * - ``gmc_fast``
-     - ``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``
-     - ``u_regfile.hist_q[0][24]$_SDFFE_PP0P_/CLK``
+     - ``u_encode.u_enable.en_leaf_q[68]$_DFF_P_/CLK``
+     - ``u_regfile.hist_q[0][10]$_SDFFE_PP0P_/CLK``
    * - ``gmc3``
-     - ``u_encode.u_fifo.out_data_q[32]$_DFFE_PP_/CLK``
-     - ``u_regfile.hist_q[1][24]$_SDFFE_PP0P_/CLK``
+     - ``u_encode.u_enable.en_leaf_q[0]$_DFF_P_/CLK``
+     - ``u_regfile.hist_q[0][10]$_SDFFE_PP0P_/CLK``
 
-In the gmc3 run the views of ``gmc3`` counted from
-``u_verify.u_dequant.valid1_q[0]$_SDFFE_PP0P_``, behind the verify clock gate, and
-OpenSTA lost every ``pix_clk`` budget of the shift view there (see below). The reference
-pins of ``gmc`` and ``gmc_fast`` are those of release 1.1.
+The pin is picked in the flow's final timing, without extracted parasitics, so on the
+extracted wires it can sit a few picoseconds off the mean. In ``gmc_fast`` it sits
+4.75 ps off, which is one of that build's open items (see Port budgets).
+
+In release 1.2 ``gmc`` and ``gmc_fast`` counted from the clock pin of accumulator bank 0
+(``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``). In 1.4 that pin lies behind its
+bank gate, so it can no longer be a reference. In the gmc3 run the views of ``gmc3``
+counted from ``u_verify.u_dequant.valid1_q[0]$_SDFFE_PP0P_``, behind the verify clock
+gate, and OpenSTA lost every ``pix_clk`` budget of the shift view there (see below).
 
 ``make check-sdc`` reads each view back in OpenSTA, in a session of its own, with the
 final netlist, the kit's slow libraries and the slow SPEF, and fails on any warning
@@ -349,9 +383,10 @@ flow's own constraints. The lines of those paths that the constraints decide (cl
 edges, ideal latency, port delays, exceptions and uncertainty, and the required time
 less the clock tree, pessimism removal and library lines) must agree within 0.1 ps. The
 router then times the final database under the view alone, and every endpoint's setup
-and hold slack must equal the flow's within 0.1 ps. In the recorded sign-off of 9fce4c9
-both views of every build read clean and passed. The slack is that of the functional
-view at the slow corner:
+and hold slack must equal the flow's within 0.1 ps. We ran this read-back for these
+notes on the views of the release run, with the run's own scripts and commands at one
+thread, and the run's own ``make check-sdc`` then gave the same result. Both views of every
+build read clean and passed. The slack is that of the functional view at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +396,17 @@ view at the slow corner:
      - Flow setup, hold (ps)
      - Endpoints equal to the flow, func and shift
    * - ``gmc``
-     - 36.27, 36.24
-     - 36.14, 36.18
-     - 17,098 and 17,100
+     - 5.96, 22.52
+     - 5.91, 22.48
+     - 17,113 and 17,115
    * - ``gmc_fast``
-     - 19.54, 33.57
-     - 19.48, 33.58
-     - 17,095 and 17,097
+     - 14.00, 23.44
+     - 13.99, 23.41
+     - 17,132 and 17,134
    * - ``gmc3``
-     - 56.71, 33.05
-     - 55.85, 30.94
-     - 20,613 and 20,615
+     - 16.26, 24.47
+     - 16.16, 18.16
+     - 20,622 and 20,624
 
 The views of a grade carry its own period and setup uncertainty.
 
@@ -383,14 +418,15 @@ and an integrator who times the block in OpenSTA should allow for them.
 
 Clock gates in shift mode. The shift view holds ``scan_en`` and ``test_mode`` at 1, and
 OpenSTA passes no rising edge through a clock gate whose test input is held at 1. The
-registers behind the verify gate and the statistics gate therefore get no setup check in
-OpenSTA in shift mode. We counted the endpoints in OpenSTA on the layouts of the
-recorded sign-off. 10,519 of the 10,688 endpoints in the verify unit of ``gmc3`` have no
-setup check in the shift view, against 3,489 in the functional view, and 8,224 of 8,381
-against 2,720 in ``gmc`` and ``gmc_fast``. The sign-off's timer and the router time
-those paths, and they pass there. A missing check in OpenSTA must not be read as a met
-one. The port budgets are not affected, because their reference pins lie outside the
-gates.
+registers and macros behind every clock gate therefore get no setup check in OpenSTA in
+shift mode. In 1.4 that covers the lanes' logarithms and gain, the accumulator and all
+five macros as well as the verify unit and the statistics, and the count on ``gmc`` is
+given under Clock gates. On the layouts of release 1.2 only the verify and statistics
+gates existed, and 8,224 of the 8,381 endpoints in the verify unit of ``gmc`` had no
+setup check in the shift view (10,519 of 10,688 in ``gmc3``). The sign-off's timer and
+the router time those paths in shift, and in the release run they pass there (see Setup
+and hold). A missing check in OpenSTA must not be read as a met one. The port budgets
+are not affected, because their reference pins lie outside the gates.
 
 Output budgets. For the setup check of an output counted from a reference pin, OpenSTA
 takes the pin's late clock arrival with no clock reconvergence pessimism removed, while
@@ -398,21 +434,23 @@ the router takes its early arrival and removes the clock path that the pin share
 the launching register. For the hold check the two swap, OpenSTA taking the early
 arrival and the router the late one less the shared path. Either way OpenSTA's required
 time is the more lenient, so it reads both slacks of an output higher. We timed every
-output of the functional views in both timers at the slow corner (``report_checks`` to
-every output port, on the final netlist or database and the slow SPEF). The required
-times differ by up to 34.4 ps for setup and 34.2 ps for hold on ``gmc3`` (22.9 ps on
-``hdr_tready``), by up to 27.8 ps on ``gmc`` and by up to 29.5 ps on ``gmc_fast``. On
-the layout of the gmc3 run the gap was 36.5 ps on ``hdr_tready`` (run record "Hand-off
-SDC read-back, the two timers"). ``make check-sdc`` does not judge this, because no port
-path is among the worst. The port slack under Port budgets is OpenSTA's, so its output
-rows read up to that much higher than the router's.
+output of the functional views of the release run in both timers at the slow corner
+(``report_checks`` to every output port, on the final netlist or database and the slow
+SPEF). The required times differ by up to 34.1 ps for setup (``scan_out[5]``) and
+33.9 ps for hold (``map_in_tready``) on ``gmc3``, by up to 31.3 and 31.2 ps on ``gmc``
+and by up to 31.5 and 31.4 ps on ``gmc_fast``. On ``hdr_tready`` the setup gap is 6.5 ps
+on ``gmc``, 15.5 ps on ``gmc_fast`` and 0.6 ps on ``gmc3``. On the layout of the gmc3 run
+it was 36.5 ps there (run record "Hand-off SDC read-back, the two timers").
+``make check-sdc`` does not judge this, because no port path is among the worst. The
+port slack under Port budgets is OpenSTA's, so its output rows read up to that much
+higher than the router's.
 
 Data paths. The router times the inputs of a gate that are tied to one net as switching
 together, and OpenSTA times every arc alone, and the two reduce some nets to slightly
 different loads. OpenSTA's slack is therefore a little more optimistic. In the
-read-back under SDC, OpenSTA reads the setup slack of ``gmc3`` 0.86 ps higher than the
-flow and its hold slack 2.11 ps higher, of which the tied inputs make 0.89 ps and
-2.17 ps. On ``gmc`` and ``gmc_fast`` the gaps are 0.13 ps or less.
+read-back under SDC, OpenSTA reads the hold slack of ``gmc3`` 6.30 ps higher than the
+flow (24.47 against 18.16 ps), and the tied inputs make 6.35 ps of that. Its setup slack
+reads 0.10 ps higher. On ``gmc`` and ``gmc_fast`` the gaps are 0.05 ps or less.
 
 Clocks and resets
 -----------------
@@ -442,20 +480,22 @@ Clocks and resets
      - asynchronous, active low, at least 8 ``reg_clk`` cycles low
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Inside the block,
-``pix_clk`` reaches its registers 290.6 ps after the pin at the slow corner with 28.4 ps
-of skew, and 181.4 ps after it with 23.5 ps of skew at the fast corner in ``gmc``. In
-``gmc_fast`` the figures are 292.9 ps and 27.0 ps at the slow corner, 182.7 ps and
-19.8 ps at the fast one (``make check-clock`` for each grade). The parent's clock tree
-must allow for that insertion delay, which is within about 2 ps the same for both
-grades.
+``pix_clk`` reaches its registers and the macros' clock pins after the insertion delay
+in the table below (``make check-clock``, measured with the clock gates in place). In
+every build of 1.4 the latest sink at the slow corner is a macro clock pin, behind its
+ICGx5 gate. The parent's clock tree must allow for that insertion delay, which differs
+by about 4 ps between the two grades (317.4 and 313.7 ps at the slow corner).
 
 The tree of ``gmc3`` has a longer trunk and about a quarter more sinks, so its insertion
-delay is about 20 ps longer at the slow corner, and a parent that places ``gmc3`` must
+delay is about 17 ps longer at the slow corner, and a parent that places ``gmc3`` must
 allow for its own figures. The table gives the latency as the checks of the final
 layout measure it and as the Liberty views give it to the parent's timer. The views
 carry it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
 pin, against the transition at the pin, and the table takes the rising edge at a 20 ps
-transition.
+transition. The ``make check-clock`` figures are those of the release run's own checks.
+The mean arrivals are those of the sign-off's ``clocks``
+check, the mean of the arrivals that its timer lists for every clock sink of the mode
+(``timing/func/CORNER/sta.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -465,45 +505,45 @@ transition.
      - ``gmc_fast``
      - ``gmc3``
    * - ``pix_clk`` insertion and skew, SS (``make check-clock``)
-     - 290.6, 28.4
-     - 292.9, 27.0
-     - 312.1, 35.6
+     - 317.4, 31.1
+     - 313.7, 46.5
+     - 334.4, 31.9
    * - ``pix_clk`` insertion and skew, FF (``make check-clock``)
-     - 181.4, 23.5
-     - 182.7, 19.8
-     - 190.9, 22.6
+     - 194.6, 25.6
+     - 188.1, 24.5
+     - 201.0, 18.3
    * - ``pix_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 256.2, 158.8
-     - 258.2, 161.3
-     - 270.0, 167.1
+     - 277.8, 170.0
+     - 262.3, 162.6
+     - 294.3, 182.3
    * - ``reg_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 258.4, 151.2
-     - 254.8, 148.8
-     - 254.5, 147.6
+     - 287.4, 168.1
+     - 268.5, 157.1
+     - 305.3, 178.6
    * - ``pix_clk`` clock tree path, slow view, min to max
-     - 234.6 to 270.6
-     - 236.7 to 273.0
-     - 247.1 to 291.2
+     - 252.1 to 295.6
+     - 240.2 to 292.8
+     - 268.2 to 311.8
    * - ``pix_clk`` clock tree path, fast view, min to max
-     - 143.9 to 171.8
-     - 148.8 to 173.1
-     - 153.5 to 180.8
+     - 153.0 to 184.2
+     - 149.3 to 178.2
+     - 166.2 to 190.3
    * - ``reg_clk`` clock tree path, slow view, min to max
-     - 253.5 to 266.8
-     - 248.9 to 264.5
-     - 246.4 to 262.9
+     - 280.3 to 297.3
+     - 262.9 to 278.5
+     - 300.4 to 313.4
    * - ``reg_clk`` clock tree path, fast view, min to max
-     - 149.3 to 158.4
-     - 144.6 to 156.5
-     - 142.9 to 155.0
+     - 163.8 to 175.8
+     - 154.8 to 165.6
+     - 176.7 to 185.8
 
-``reg_clk`` now arrives 130 to 150 ps later than in release 1.1 and the gmc3 run
-(258.4 ps against 111.5 ps at SS in ``gmc``, 254.5 ps against 126.0 ps in ``gmc3``),
-because the clock tree delays its root with pad buffers until its mean latency is within 50 ps
-of that of ``pix_clk`` at the slow corner, so that the paths between the two sides,
-which the tester clocks in phase, need few hold buffers (see the specification, section
-Clocks, resets and crossings). The port budgets count from the reference pins given
-under SDC.
+Since release 1.2 ``reg_clk`` arrives 130 to 150 ps later than in release 1.1 and the
+gmc3 run (in 1.2, 258.4 ps against 111.5 ps at SS in ``gmc``, 254.5 ps against 126.0 ps
+in ``gmc3``), because the clock tree delays its root with pad buffers until its mean
+latency is within 50 ps of that of ``pix_clk`` at the slow corner, so that the paths
+between the two sides, which the tester clocks in phase, need few hold buffers (see the
+specification, section Clocks, resets and crossings). The port budgets count from the
+reference pins given under SDC.
 
 The block synchronizes each reset on its own clock at both edges, so the resets can be
 driven from any source. Both clocks must run while a reset is low. The two resets can
@@ -513,11 +553,167 @@ running through the block's reset sees only clean transfers. A beat that moves o
 first two edges is lost with the pass. In scan test (``test_mode`` high) each reset pin
 drives its domain's reset directly, through one bypass cell a domain.
 
+Clock gates
+-----------
+
+Release 1.4 adds clock gates inside the block, and none of them changes a pin, a port or
+the constraints at the boundary. The parent has nothing to drive for them. Every gate is
+an ICG cell on ``pix_clk`` behind ``gmc_clock_gate``, with its test pin on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Open
+   * - bank
+     - 2, new in 1.4
+     - the clock pin of one accumulator bank
+     - on the cycles in which the bank is read or written
+   * - line buffer
+     - 3, new in 1.4
+     - the clock pin of one map line buffer
+     - on the cycles in which the line buffer is read or written
+   * - lane
+     - one a lane, new in 1.4
+     - the lane's two log2 pipelines and its gain
+     - outside a verify pass, on every pass start, and in reset
+   * - accumulator
+     - 1, new in 1.4
+     - the region accumulator, the bank gates included
+     - outside a verify pass, on every pass start, and in reset
+   * - verify
+     - 1
+     - the verify unit, the line-buffer gates included
+     - in a verify pass and its start cycle, and in reset
+   * - statistics
+     - 1
+     - the minimum and maximum of the measure pass
+     - for an update, on a pass start, and in reset
+
+In scan test ``scan_en`` opens every gate, the new ones included. In shift each macro is
+therefore clocked on every cycle as before, and the scan procedure is the same as in
+1.3 (see Scan).
+
+The macro clock pins are now driven by their gates at leaf level. Each macro's gate is an
+ICGx5 placed at the macro's clock pin, fed from the input net of the nearest leaf buffer
+of its group, where release 1.3 had a copy of that leaf buffer. The macro pins are part
+of the insertion and skew figures under Clocks and resets.
+
+Outside scan a macro sees clock edges only for an access. An accumulator bank is
+accessed about 1.5 times in 24 cycles of a measure or encode pass and never in a verify
+pass, and a line buffer is accessed only in a verify pass, a few times in 16 cycles. The
+block's average current is lower than in 1.3, but each access is now a step in the
+current at its macro, where the 1.3 macros drew the same charge on every cycle. By the
+macros' Liberty model a clocked cycle costs 2.69 pJ (1.345 pJ an edge), about 2.9 mW or
+4 mA at 0.7 V for that one 943 ps cycle, and nothing on the cycles between. The lane and
+accumulator gates change the block's current in one step where a verify pass starts and
+again where it ends. The model is an abstract one, so these steps are estimates, and the
+parent's grid and decoupling near the macros should be sized for the steps rather than
+the average.
+
+The workload power of ``gmc`` by kind, in release 1.2 (the recorded sign-off of 9fce4c9)
+and in the release run of 1.4 (see Power for how it was read):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.2 (mW)
+     - 1.4 (mW)
+   * - macros, fixed figure of the limits
+     - 19.0
+     - 19.00
+   * - macros, Liberty model (clock edges and leakage)
+     - 9.0
+     - 1.00
+   * - clock tree and gates
+     - 2.8
+     - 2.71
+   * - other standard cells
+     - 13.8
+     - 12.34
+   * - total
+     - 44.6
+     - 35.06
+
+The fixed figure stands for the macros' real power, which the kit does not model, and the
+power and IR checks count it as a constant load whatever the macros' clocks do. Their
+figures therefore hold no step at an access.
+
+OpenSTA's shift view gives no setup check to the registers and macros behind any clock
+gate, because OpenSTA passes no rising edge through a gate whose test input is held at 1
+(see Reading the views in OpenSTA). With the gates of 1.4 that covers more than half of
+the block's endpoints. We counted the endpoints on the views of ``gmc`` from the release
+run in OpenSTA, with the final netlist, the kit's slow libraries and the slow SPEF, and
+grouped them by the nearest clock gate upstream of each register's or macro's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocked through
+     - Endpoints
+     - Without a setup check, func view
+     - Without a setup check, shift view
+   * - verify gate
+     - 8,166
+     - 2,723
+     - 8,009
+   * - line-buffer gates (3)
+     - 222
+     - 0
+     - 222
+   * - lane gates (2)
+     - 2,946
+     - 982
+     - 2,946
+   * - accumulator gate
+     - 2,107
+     - 703
+     - 2,080
+   * - bank gates (2)
+     - 292
+     - 32
+     - 292
+   * - statistics gate
+     - 120
+     - 40
+     - 80
+   * - every gate
+     - 13,853
+     - 4,480
+     - 13,629
+   * - ``pix_clk`` outside the gates
+     - 9,034
+     - 3,013
+     - 3,014
+   * - ``reg_clk``
+     - 2,050
+     - 683
+     - 683
+   * - outputs and others
+     - 111
+     - 1
+     - 6
+   * - total
+     - 25,048
+     - 8,177
+     - 17,332
+
+Each scan flop has three endpoints (``D``, ``SI`` and ``SE``), and the functional view
+holds ``scan_en`` at 0, so about a third of each group of registers has no setup check
+in func. In shift almost every endpoint behind a gate loses its check, behind the gates
+of 1.3 and the new ones alike, while the registers outside the gates keep theirs. We did
+not count ``gmc_fast`` and ``gmc3``, whose gates are the same (one lane gate more in
+``gmc3``).
+
 Setup and hold
 --------------
 
 The sign-off command times every mode at SS, TT and FF with extracted parasitics and
-5% OCV. Its worst slack in the recorded sign-off of 9fce4c9:
+5% OCV. Its worst slack in the release run of 153b712, as its ``slack`` check's path
+reports give it (``timing/MODE/CORNER`` in the sign-off's output), is:
 
 .. list-table::
    :header-rows: 1
@@ -527,31 +723,34 @@ The sign-off command times every mode at SS, TT and FF with extracted parasitics
      - ``gmc_fast``
      - ``gmc3``
    * - functional setup, SS
-     - 41.3
-     - 31.0
-     - 58.8
+     - 23.4
+     - 23.2
+     - 23.7
    * - functional hold, SS
-     - 36.1
-     - 32.8
-     - 33.4
+     - 22.0
+     - 22.8
+     - 25.0
    * - functional hold, FF
-     - 12.3
-     - 12.2
-     - 11.4
+     - 6.6
+     - 5.6
+     - 7.4
    * - shift setup, SS
-     - 4,567.1
-     - 4,576.3
-     - 4,587.4
+     - 4,554.8
+     - 4,555.3
+     - 4,537.6
    * - shift hold, FF
-     - 12.3
-     - 12.2
-     - 11.4
+     - 6.6
+     - 5.6
+     - 7.4
 
-The worst functional setup path of ``gmc`` and ``gmc3`` runs from ``map_in_tvalid`` to
-the ready register of the map-in unit, and that of ``gmc_fast`` from the width register
-of the pass sequencer into the count of the map-out FIFO. The worst hold path at FF ends
-on the scan input of a flop in every build. The sign-off command times with its own
-timer and settings, so its figures differ from the flow's final timing given under SDC.
+The ``slack`` check passed on every build. The worst functional setup path of ``gmc``
+runs from the width register of the pass sequencer into the remaining-beats count of the
+map-out FIFO, that of ``gmc_fast`` from ``map_out_tready`` into the FIFO's room flag, and
+that of ``gmc3`` between stages 3 and 4 of the upsampler. The worst hold path at FF ends
+in the histogram registers in ``gmc``, on a line buffer's input pins in ``gmc_fast``
+(an estimate, see Macros) and in the encode unit's enable leaves in ``gmc3``. The
+sign-off command times with its own timer and settings, so its figures differ from the
+flow's final timing given under SDC.
 
 Port budgets
 ------------
@@ -560,8 +759,8 @@ The budgets are the external delay of each interface, in and out, against the cl
 arrival at the reference pin of its clock (see SDC), which lies near the mean arrival at
 the block's registers. Each input is driven by a ``BUFx2`` and each output loaded with
 4 fF in the constraints, and the clocks are driven by a ``BUFx8``. The slack is what the
-block leaves inside those budgets, from ``final_port_slack.rpt`` of the recorded
-sign-off of 9fce4c9: setup at the slow corner, hold at the fast corner. The report is
+block leaves inside those budgets, from ``final_port_slack.rpt`` of the release run of
+153b712: setup at the slow corner, hold at the fast corner. The report is
 timed in OpenSTA, so its output rows read higher than the router's (see Reading the
 views in OpenSTA). ``gmc3`` has the same budgets as ``gmc``.
 
@@ -580,78 +779,98 @@ views in OpenSTA). ``gmc3`` has the same budgets as ``gmc``.
    * - HDR and SDR inputs
      - west, M4
      - 380 ps
-     - 86.4
-     - 17.4
-     - 116.4
-     - 19.5
-     - 100.4
-     - 17.3
+     - 71.6
+     - 10.5
+     - 75.6
+     - 6.4
+     - 91.7
+     - 10.1
    * - HDR and SDR ready outputs
      - west, M4
      - 380 ps
-     - 201.7
-     - 60.0
-     - 198.4
-     - 57.5
-     - 236.1
-     - 66.8
+     - 209.6
+     - 65.9
+     - 150.8
+     - 72.9
+     - 211.5
+     - 67.0
    * - ``map_out``, ``map_in`` inputs
      - east, M6
      - 470 ps
-     - 46.9
-     - 23.4
-     - 26.2
-     - 23.1
-     - 56.7
+     - 22.9
+     - 15.7
      - 24.3
+     - 7.2
+     - 22.4
+     - 16.0
    * - ``map_out``, ``map_in`` outputs
      - east, M6
      - 470 ps
-     - 156.7
-     - 53.3
-     - 130.5
-     - 45.2
-     - 163.1
-     - 49.4
+     - 105.0
+     - 48.3
+     - 67.1
+     - 48.6
+     - 78.8
+     - 53.7
    * - register port inputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,396.2
-     - 16.5
-     - 1,407.7
-     - 17.9
-     - 1,379.8
-     - 14.2
+     - 1,293.1
+     - 7.0
+     - 1,309.6
+     - 7.3
+     - 1,201.4
+     - 8.4
    * - register port outputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,649.3
-     - 48.7
-     - 1,643.2
-     - 49.1
-     - 1,610.1
-     - 49.4
+     - 1,547.7
+     - 52.1
+     - 1,590.5
+     - 50.4
+     - 1,481.2
+     - 49.5
    * - ``scan_in``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,444.6
-     - 19.0
-     - 7,442.5
-     - 31.8
-     - 7,430.4
-     - 34.9
+     - 7,476.4
+     - 24.1
+     - 7,467.8
+     - 28.1
+     - 7,435.7
+     - 33.3
    * - ``scan_out``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,472.9
-     - 62.4
-     - 7,467.4
-     - 49.1
-     - 7,479.4
-     - 55.3
+     - 7,454.9
+     - 64.3
+     - 7,428.9
+     - 76.6
+     - 7,403.5
+     - 61.3
 
 The stream and map budgets are absolute, so they take a larger share of the faster
 period: 380 ps of 943 or 870 ps, and 470 ps of 943 or 870 ps.
+
+The budgets of ``gmc_fast`` carry one of its two open items in this release, both listed
+in ``signoff/pending``. Its reference register for ``pix_clk``
+(``u_encode.u_enable.en_leaf_q[68]``) is chosen in the flow's final timing, without
+extracted parasitics, and on the extracted wires its clock arrives 4.75 ps off the mean
+arrival at the registers. Counted from that mean, the budgets of both modes are
+therefore shifted by 4.75 ps at the slow corner, and the sign-off's ``sdc`` check of
+``gmc_fast`` stands open in the release run on four items (input and output delays of
+both modes, 17 of 21 items passed). It reads the inputs' window as -4.75 to 375.2 ps
+after the mean arrival for the streams (-4.75 to 465.2 ps for the map inputs), where
+the maximum must be at least 380 ps (470 ps), and the outputs' window as 4.75 to
+384.8 ps (4.75 to 474.8 ps), where the minimum must be at most 0. Until this is closed,
+a parent that times ``gmc_fast`` against the mean clock arrival should deliver its
+inputs 4.75 ps earlier than the budget says (by 375.2 ps instead of 380 ps for the
+streams) and allow 4.75 ps more hold margin where it takes the block's outputs. The
+slack in the table above is counted from the reference pin, not from the mean. The
+other open item is the starting utilization of ``gmc_fast``, 54.21% in its frozen
+outline against the check's band of 54.0 +- 0.2%, which changes nothing at the
+boundary. ``gmc`` and
+``gmc3`` have neither item, and their ``sdc`` checks passed.
 
 Every stream output comes from flops, gated only by the reset synchronizer's port gate,
 itself a flop, or by its own valid bit. The scan ports carry the stream ports' budget in
@@ -662,7 +881,7 @@ Stage slack
 
 The log2 and exp2 pipelines are cut into stages of equal depth, and
 ``final_stage_slack.rpt`` gives the worst setup slack at each stage boundary at the slow
-corner. In the recorded sign-off of 9fce4c9:
+corner. In the release run of 153b712 (``gmc``: the gmc run of 7e0798e):
 
 .. list-table::
    :header-rows: 1
@@ -677,65 +896,66 @@ corner. In the recorded sign-off of 9fce4c9:
    * - exp2
      - 1
      - 150
-     - 49.8
-     - 65.3
+     - 60.3
+     - 26.8
      - 225
-     - 85.0
+     - 35.7
    * - exp2
      - 2
      - 98
-     - 95.0
-     - 80.7
+     - 55.1
+     - 61.1
      - 147
-     - 104.0
+     - 71.9
    * - exp2
      - 3
      - 44
-     - 59.6
-     - 59.0
+     - 72.8
+     - 40.1
      - 66
-     - 75.9
+     - 71.6
    * - exp2
      - 4
      - 134
-     - 76.5
-     - 52.3
+     - 68.4
+     - 69.1
      - 201
-     - 112.6
+     - 64.1
    * - exp2
      - 5
      - 62
-     - 44.1
-     - 70.0
+     - 46.3
+     - 34.5
      - 93
-     - 90.0
+     - 58.6
    * - log2
      - 3
      - 408
-     - 60.6
-     - 58.1
+     - 41.9
+     - 18.8
      - 612
-     - 75.0
+     - 47.1
    * - log2
      - 4
      - 272
-     - 83.5
-     - 71.6
+     - 82.4
+     - 61.9
      - 408
-     - 89.6
+     - 78.7
    * - log2
      - 5
      - 212
-     - 62.3
-     - 36.0
+     - 40.9
+     - 18.5
      - 318
-     - 70.2
+     - 41.2
 
-The spread is 50.8 ps in ``gmc``, 44.7 ps in ``gmc_fast`` and 42.4 ps in ``gmc3``,
-within the 60 ps of the specification. ``gmc3`` has 1.5 times the endpoints of ``gmc``
-in every stage, because the front and the verify path are three lanes wide. Its worst
-stage keeps 70.2 ps, more than the block's worst setup slack (55.9 ps in the flow's
-final timing), whose path runs from ``map_in_tvalid`` into the map-in unit. The log2
+The spread is 41.4 ps in ``gmc``, 50.6 ps in ``gmc_fast`` and 43.0 ps in ``gmc3``. In the
+release run itself ``gmc``'s exp2 stage 4 kept 101.2 ps, a spread of 60.3 ps, because the
+balance step stopped that stage at the first batch of swaps that cut the block's worst
+slack; it now tries the next batch (7e0798e). ``gmc3`` has 1.5 times the endpoints of ``gmc`` in every stage, because the
+front and the verify path are three lanes wide. Its worst stage keeps 35.7 ps, more
+than the block's worst setup slack (16.2 ps in the flow's final timing). The log2
 units hold stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
 
 Scan
@@ -743,17 +963,21 @@ Scan
 
 Eight chains of 1,016 or 1,017 flops run from ``scan_in[k]`` to ``scan_out[k]`` in shift
 mode (``scan_en`` and ``test_mode`` high, both clocks from the tester in phase at up to
-100 MHz). Every flop of the netlist is on a chain. One chain passes from ``reg_clk``'s
-flops to ``pix_clk``'s through a lockup latch. The chains are stitched after the clock
-tree, leaf by leaf, and the order is in ``build/GRADE/reports/scan_chains.txt``; the
-two grades' chains have the same lengths but not the same order. Some
-chains invert, so a tester pattern must come from the netlist. ``make check-scan``
-flushes a pattern through every chain of ``final.v``, and in the recorded sign-off of
-9fce4c9 it passed on both grades in 1,145 cycles.
+100 MHz). Every flop of the netlist is on a chain, 8,134 in ``gmc`` and 8,135 in
+``gmc_fast``. One chain passes from ``reg_clk``'s flops to ``pix_clk``'s through a
+lockup latch (chain 4 in ``gmc``, chain 5 in ``gmc_fast``). The chains are stitched after
+the clock tree, leaf by leaf, and the order is in ``build/GRADE/reports/scan_chains.txt``,
+so the two grades' chains differ in order and, by that one flop, in length. Some chains
+invert, so a tester pattern must come from the netlist. ``make check-scan`` flushes a
+pattern through every chain of ``final.v``. Its script passed on both grades' netlists
+of the release run in 1,145 cycles, in the run's own ``make check-scan``.
 
-``gmc3`` has eight chains of 1,234 or 1,235 flops (9,873 in all), stitched the same way,
-with one lockup latch where chain 4 passes from ``reg_clk`` to ``pix_clk``. In the
-recorded sign-off ``make check-scan`` flushed every chain in 1,363 cycles and passed.
+``gmc3`` has eight chains of 1,234 or 1,235 flops (9,876 in all), stitched the same way,
+with one lockup latch where chain 4 passes from ``reg_clk`` to ``pix_clk``. The same
+flush passed on its netlist in 1,363 cycles.
+
+In shift ``scan_en`` holds every clock gate open, those of 1.4 included, so every chain
+shifts on every cycle (see Clock gates).
 
 Macros
 ------
@@ -784,8 +1008,10 @@ The macros ship a typical Liberty view only. The constraints derate their delays
 and grow their setup checks by the same share at both corners. What rests on that view
 is an estimate: every slack on a path into or out of a macro (the accumulator's
 read-modify-write loop, the line buffers' read data), the macros' share of the Liberty
-views of the block, and the macros' power. The macros have no power model of their own,
-so the power and IR figures use the requirements' figures in the table.
+views of the block, and the macros' power. The macros have no power model of their own.
+Their Liberty view charges a fixed energy on each edge of the clock pin, which the clock
+gates of 1.4 reduce, and the power and IR figures add the requirements' figures in the
+table to that for every macro, whatever its clock does.
 
 ``gmc3`` holds the same five macros in the same four columns, placed in its wider core
 as the document "gmc3 floorplan" gives them (section Macros). Its macro figures are
@@ -796,8 +1022,9 @@ Power
 -----
 
 The sign-off's power check runs the testbench's workload on the final netlist at TT, at
-the grade's pixel clock period. The figures are from the recorded sign-off of 9fce4c9,
-where the workload of ``gmc3`` runs at three lanes:
+the grade's pixel clock period, and the workload of ``gmc3`` runs at three lanes. The
+figures are the sign-off reports' of the release run of 153b712 (``gmc``: of the gmc run
+of 7e0798e), with the workload's energy.
 
 .. list-table::
    :header-rows: 1
@@ -807,54 +1034,74 @@ where the workload of ``gmc3`` runs at three lanes:
      - ``gmc_fast`` (870 ps)
      - ``gmc3`` (943 ps)
    * - total
-     - 44.6 mW
-     - 48.3 mW
-     - 59.4 mW
-   * - macros (estimates)
-     - 28.0 mW
-     - 30.3 mW
-     - 37.4 mW
-   * - cells: sequential, combinational, clock
-     - 16.6 mW: 9.1, 4.7, 2.8
-     - 18.0 mW: 9.9, 5.1, 3.0
-     - 21.9 mW: 11.4, 7.0, 3.6
-   * - of which leakage
+     - 35.06 mW
+     - 38.02 mW
+     - 49.46 mW
+   * - target of 1.4 (1.3 figure less 10%)
+     - at most 40.1 mW
+     - at most 43.4 mW
+     - at most 53.4 mW
+   * - macros (estimates): fixed figure of the limits, Liberty model
+     - 20.00 mW: 19.00, 1.00
+     - 21.62 mW: 20.59, 1.03
+     - 29.66 mW: 28.50, 1.16
+   * - standard cells
+     - 15.06 mW
+     - 16.40 mW
+     - 19.81 mW
+   * - of which the clock tree and gates
+     - 2.71 mW
+     - 3.09 mW
+     - 3.34 mW
+   * - sequential and combinational cells
+     - 8.22 and 4.12 mW
+     - 8.87 and 4.45 mW
+     - 10.28 and 6.19 mW
+   * - leakage, the macros' Liberty model included
+     - 0.71 mW
      - 0.71 mW
      - 0.73 mW
-     - 0.73 mW
    * - energy of the workload run
-     - 1,119 nJ over 25.1 us
-     - 1,125 nJ over 23.3 us
-     - 1,038 nJ over 17.5 us
+     - 879 nJ over 25.1 us
+     - 885 nJ over 23.3 us
+     - 865 nJ over 17.5 us
    * - static IR drop, VDD / VSS
-     - 1.08% / 0.72% (7.6 mV)
-     - 0.92% / 1.07% (7.5 mV)
-     - 0.73% / 0.90% (6.3 mV)
+     - 0.94% / 0.55% (6.6 mV)
+     - 0.59% / 0.72% (5.0 mV)
+     - 0.56% / 0.54% (3.9 mV)
    * - left to the parent grid of the 2%
-     - 0.92%
-     - 0.93%
-     - 1.10%
+     - 1.06%
+     - 1.28%
+     - 1.44%
 
-The drop is a share of 0.70 V, with the M9 straps as ideal sources, against a budget
-of 2% a rail. The macros' power is the specification's 5 and 3 mW at 1.06 GHz, scaled
-by the clock for the faster grade (5.42 and 3.25 mW). The faster grade does the same work
-for about the same energy (0.5% more) in 7.2% less time, so its power is 8.4% higher.
+The drop is a share of 0.70 V, with the M9 straps as ideal sources, against a budget of
+2% a rail. The macros' fixed figure is the specification's 5 and 3 mW at 1.06 GHz,
+scaled by the clock for the faster grade (5.42 and 3.25 mW) and by 3/2 for ``gmc3`` (7.5
+and 4.5 mW), and it is the same as in 1.3. Every change of 1.4 shows in the rest. In 1.3
+the macros' Liberty model drew 9.0 mW in ``gmc``, because it charges every clock edge,
+and with the macro gates it draws 1.00 mW, of which 0.64 mW is the five macros' leakage.
+The faster grade does the same work for about the same energy (0.6% more) in 7.2% less
+time, so its power is 8.5% higher. Every build is below its power target of 1.4.
 
-The drop is higher than in release 1.1 (0.86% and 0.84% in ``gmc``, 0.68% and 0.98% in
-``gmc_fast``) and in the gmc3 run (0.71% and 0.81%), because the core's supply stacks
-are now two cuts wide instead of four. The narrower stacks free M3 tracks under every
-strap for the router, and each one has about 46 ohm instead of 30 (see the
-specification, section Power grid).
+The power by unit (``scripts/power_units.py`` on the sign-off's instance table) puts the
+two accumulator banks of ``gmc`` at 0.49 mW and the three line buffers at 0.51 mW, the
+log2 pipelines of both lanes at 1.20 mW and the accumulator's own cells at 0.68 mW.
+
+In release 1.2 the drop rose above that of release 1.1 (0.86% and 0.84% in ``gmc``,
+0.68% and 0.98% in ``gmc_fast``) and of the gmc3 run (0.71% and 0.81%), because the
+core's supply stacks became two cuts wide instead of four. The narrower stacks free M3
+tracks under every strap for the router, and each one has about 46 ohm instead of 30
+(see the specification, section Power grid). In 1.4 the drop is lower on every build, on
+the same straps, because the block draws less power.
 
 Inside, M8 straps and the M1 and M2 followpins carry the supply to the cells, and via
 stacks carry it to the macros' M4 pins. Signals and clocks route on M2 to M7, so M8 and
 M9 over the block carry only its grid. The parent grid should meet every M9 strap. The
 block's own drop comes on top of the parent grid's drop to the straps, so the parent has
-at least 0.92% (``gmc``) or 0.93% (``gmc_fast``) of 0.70 V left within the 2% budget,
-and for ``gmc3`` the share in the last row of the table. The grid is derived at 0.63 V
-with the workload power in the specification's power grid section, and that of ``gmc3``,
-which has the same straps and pitch, in the document "gmc3 floorplan" (section Power
-grid).
+the share in the last row of the table left within the 2% budget. The grid is derived at
+0.63 V with the workload power in the specification's power grid section, and that of
+``gmc3``, which has the same straps and pitch, in the document "gmc3 floorplan" (section
+Power grid).
 
 ISP sequencer
 -------------
@@ -995,9 +1242,9 @@ in them, and the block leaves them out of the region sums, the verify statistics
 part-filled beat, and no pixel of the next line may be packed into it. A line then takes
 at least ``ceil(WIDTH/3)`` cycles, so the ideal rate is ``WIDTH / ceil(WIDTH/3)`` pixels
 a cycle (2.977 for the 256-pixel lines of the workload, 3 where three divides the
-width). The workload measured 2.9719 in the gmc3 run and again in the recorded sign-off
-of 9fce4c9, a little under its ideal because the verify pass waits 9 cycles for its
-first map row, as at two lanes.
+width). The workload measured 2.9719 in the gmc3 run, in the recorded sign-off of
+9fce4c9 and again in the release run of 153b712, a little under its ideal because the
+verify pass waits 9 cycles for its first map row, as at two lanes.
 
 The map does not depend on the lane count. A photo gives the same map, ``MAP_MIN``,
 ``MAP_MAX``, ``MAX_ERROR`` and histogram on either build, so a map encoded by ``gmc``
@@ -1023,7 +1270,8 @@ We checked these rules as follows:
    * - Rule
      - Check
    * - packing, and the lanes beyond the width ignored
-     - The 12 runs of the bench at three lanes passed in the gmc3 run, on widths whose
+     - The 12 runs of the bench at three lanes passed in the gmc3 run (and the sign-off's
+       ``bench`` check of ``gmc3`` passed again in the release run of 153b712), on widths whose
        last beat holds one pixel (4, 64, 256, 4,000), two (8, 32, 68, 128, 8,192) or
        three (12, 24, 36, 48). The case files put zeros in the unused lanes. In a copy of
        the testbench we filled those lanes with random data, and the workload, narrow,

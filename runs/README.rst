@@ -117,7 +117,7 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4
      - ``release.rst``
-   * - 1.0 layout timed at 870 ps (plan of the 1.15 GHz grade), no layout change
+   * - 1.0 layout timed at 870 ps (plan of the 1.15 6.6z grade), no layout change
      - 1ee862c layout, 230c11a scripts
      - timing only
      - -43.4
@@ -367,3 +367,43 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,276.6 / 7,266.6 / 9,270.8 / 7,288.8 / 7,273.7 / 9,276.9
      - ``release_1_3.rst``
+   * - first 1.4 baseline, the folded RTL, three builds side by side
+     - 21b6142
+     - GDS for all three; gmc and gmc_fast failed ``record`` alone (1.3's figures), gmc3 ``electrical`` (two port buffers removed)
+     - 
+     - 
+     - 
+     - 
+     - 0 judged
+     - 
+     - ``spin_1_4.rst``
+   * - 1.4 baseline, recorded, one call each
+     - 6a9aa07
+     - GDS for all three; sign-off PASS for each (``--record``); every own check passed but gmc_fast's utilization (54.22%)
+     - +53.4 / +29.3 / +15.5
+     - 0
+     - +10.3 / +12.3 / +10.1
+     - 
+     - 0 judged
+     - 7,290.6 / 7,298.1 / 9,347.0
+     - ``spin_1_4.rst``
+   * - release run of 1.4, three builds from one clean checkout, one call each (``--record``)
+     - 153b712
+     - GDS for all three; sign-off PASS for gmc and gmc3, OPEN for gmc_fast (``sdc``, pending); own checks: gmc's stage spread 60.3 ps and gmc_fast's utilization failed
+     - +23.4 / +23.2 / +23.7
+     - 0
+     - +6.6 / +5.6 / +7.4
+     - 
+     - 0 judged
+     - 7,188.6 / 7,178.3 / 9,210.1
+     - ``spin_1_4.rst``
+   * - gmc of 1.4 after the balance step's fix, one clean checkout, one call (``--record``)
+     - 7e0798e
+     - GDS; sign-off PASS (``--record``); every own check passed, stage spread 41.4 ps
+     - +23.4
+     - 0
+     - +6.6
+     - 
+     - 0 judged
+     - 7,188.6
+     - ``spin_1_4.rst``

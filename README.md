@@ -3,99 +3,93 @@
 gmc is the gain-map composer of a phone camera ISP. For each still photo it reads the
 HDR and SDR renders of the scene and writes the 8-bit gain map that is stored beside
 the SDR image. Software runs three passes over the photo (measure, encode, verify), each
-at two pixels per cycle. The block is one flat ASAP7 design of about 44,800 standard
+at two pixels per cycle. The block is one flat ASAP7 design of about 44,600 standard
 cells around five single-port SRAMs, in two speed grades of the same RTL and outline:
-`gmc` with a 1.06 GHz pixel clock (943 ps) and `gmc_fast` with 1.15 GHz (870 ps).
-`gmc3` is the three-lane derivative at 1.06 GHz, three pixels per cycle in about 58,400
-cells and an outline of its own. Release 1.3 delivers all three as functional ECOs on
-their 1.2 layouts, `gmc_eco`, `gmc_fast_eco` and `gmc3_eco`, in which a new pass drops
-the map beats that an earlier pass left in the map-out FIFO.
+`gmc` with a 1.06 6.6z pixel clock (943 ps) and `gmc_fast` with 1.15 6.6z (870 ps).
+`gmc3` is the three-lane derivative at 1.06 6.6z, three pixels per cycle in about 58,400
+cells and an outline of its own. Release 1.4 is a new spin of all three: the map-out
+FIFO change of 1.3 is in the RTL, and clock gates stop each SRAM's clock between its
+accesses and the units that a verify pass does not use.
 
 ![routed layout of gmc_fast](doc/layout_fast.png)
 
-The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one and
+The picture is the 1.15 6.6z grade; `doc/layout.png` is the 1.06 6.6z one and
 `doc/layout_gmc3.png` the three-lane derivative.
 
 ## Status
 
-**Release 1.3** is commit 97a99cb (the repository has no tags). Its deliverables are the
-three ECO builds `gmc_eco`, `gmc_fast_eco` and `gmc3_eco`: the routed layouts of release
-1.2 with the map-out FIFO change of `eco/rtl.patch` patched into their databases, with
-the same pins, outline, cell places and clock trees. All six builds are closed:
+**Release 1.4** is commit RELHASH (the repository has no tags). It is a new spin of the
+three builds from one RTL, which now holds the map-out FIFO change of 1.3, with clock
+gates on every SRAM and on the units that a verify pass does not use, a new hold repair
+and an area recovery step. Pins, outline, periods and behaviour at the ports are those
+of 1.3.
 
-- From one clean checkout of 97a99cb beside the locked limits, `make signoff` at
-  `THREADS=4` ended **SIGNOFF PASS** for each of the six builds in one call, with every
-  own check passing and exit 0: `gmc`, `gmc_fast` and `gmc3` with 30 checks, `gmc_eco`,
-  `gmc_fast_eco` and `gmc3_eco` with 31 (lock, frozen, equiv, rtl, goals, faults and record
-  among them). Each ECO build started after its base's call had ended
-  (`runs/release_1_3.rst`, 1 h 56 min in all).
-- The 1.2 builds came out byte for byte as in release 1.2 (the GDS but for its time
-  stamps), and the ECO builds' views equal those of their recorded sign-off (bc149a3).
-- A first release run of df227c3, six sign-offs side by side, lost four of them to the
-  out-of-memory killer; it is kept in the same record.
+- Release run: one clean checkout of 153b712 beside the locked limits, `make signoff
+  GRADE=<build> THREADS=4 SIGNOFF_ARGS=--record` once for each build, side by side
+  (`runs/spin_1_4.rst`). `gmc` ended SIGNOFF PASS there but its stage spread missed
+  60 ps by 0.3 ps; after the balance step was mended (7e0798e) it was built and signed
+  off again, in one call, in a clean checkout of 7e0798e, whose `gmc_fast` and `gmc3`
+  balance stages give DEFs byte-equal to the release run's. The release commit adds only
+  those runs' recorded figures and these docs.
+- `gmc` and `gmc3` are closed: **SIGNOFF PASS** with every own check passing.
+- `gmc_fast` is **not closed**: the sign-off ended **SIGNOFF OPEN**, its one failing
+  check (`sdc`, port budgets 4.75 ps short of the mean clock arrival at SS) on the
+  pending list, and its own utilization check fails (54.21% in the frozen outline,
+  0.01 points over the band). Both stand in `signoff/pending`.
+- Power at TT, sign-off `power`, is 35.06 / 38.02 / 49.46 mW against 1.3's 44.6 /
+  48.3 / 59.4 mW and the targets of 40.1 / 43.4 / 53.4 mW; standard-cell area is
+  7,188.6 / 7,178.3 / 9,210.1 um2 against 1.3's 7,288.8 / 7,273.7 / 9,276.9.
 
-`signoff/pending` is empty. The release notes (`doc/release_notes_1.3.rst`, with those of
-1.2, 1.1 and 1.0) list what changed and every known weakness.
+The release notes (`doc/release_notes_1.4.rst`, with those of 1.3 to 1.0) list what
+changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on 153b712 in 1,698 s, with the release run beside it at a higher priority; CI's own run on landing gives the time of the release commit.
 
-In 1.3 a measure or encode command drops the map beats left behind the FIFO's output
-register, a beat already presented stays until the sink takes it and shows as
-`STATUS.MAP_HELD`, and an encode `START` behind it is refused with `CMD_ERR`. The rule of
-1.2 that software must take every map beat before the next `START` is gone.
-
-| Target | Specification | `gmc_eco`, 943 ps | `gmc_fast_eco`, 870 ps | `gmc3_eco`, 943 ps | Run |
+| Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | `gmc3`, 943 ps | Run |
 |---|---|---|---|---|---|
-| Pixel clock, setup (func, SS) | the period | +35.5 ps | +14.4 ps | +19.1 ps | sign-off `slack` |
-| Hold (all modes, FF and SS) | met | +12.3 ps | +12.2 ps | +11.4 ps | sign-off `slack` |
+| Pixel clock, setup (func, SS) | the period | +23.4 ps | +23.2 ps | +23.7 ps | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +6.6 ps | +5.6 ps | +7.4 ps | sign-off `slack` |
+| Workload power at TT (1.3; target) | at least 10% below 1.3 | **35.06 mW** (44.6; at most 40.1) | **38.02 mW** (48.3; 43.4) | **49.46 mW** (59.4; 53.4) | sign-off `power` |
+| Power by kind: sequential, combinational, clock, macros (Liberty + fixed estimate), leakage | | 8.22, 4.12, 2.72, 20.00 (1.00 + 19.0), 0.71 | 8.87, 4.45, 3.09, 21.62 (1.03 + 20.59), 0.71 | 10.28, 6.19, 3.34, 29.65 (1.15 + 28.5), 0.73 | sign-off `power`, `scripts/power_units.py` |
+| Standard-cell area (1.3) | no more than 1.3's | 7,188.6 um2 (7,288.8) | 7,178.3 um2 (7,273.7) | 9,210.1 um2 (9,276.9) | sign-off `size` |
+| Hold buffers: scan, functional, port (1.4 baseline) | | 1,672: 28, 1,140, 504 (2,849) | 1,119: 29, 666, 424 (2,586) | 1,723: 33, 905, 785 (3,211) | `scripts/hold_buffers.tcl` |
 | Throughput | at least 1.98 pixels a cycle (2.96 for gmc3) | 1.9978 | 1.9978 | 2.9719 (ideal 2.9767) | bench `+test=workload` |
 | Latency, input register to accumulator | at most 12 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion `gain_latency` |
-| Cells | about 48,000 planned (limit 96,000; 112,000 for gmc3) | 46,735 in the reference netlist | 46,458 | 60,563 | sign-off `size` |
-| ECO against the 1.2 layout | ports, pins, outline, placement and clock trees kept | 280 cells added (80 of them hold buffers), 132 removed, 9 resized, 0 moved; 835 nets routed again | 219, 138, 3, 0; 705 nets | 200, 128, 1, 0; 664 nets | sign-off `frozen` |
-| Outline | 1.6:1 at 54% starting utilization, fixed at RTL freeze | die 192.24 x 120.15 um (locked goal), 54.15%, LEF byte-equal to 1.2 | same die, 54.17%, same LEF | die 207.36 x 129.60 um (locked goal), 54.08%, same LEF | sign-off `goals`, `make check-utilization` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | as specified, 0 router violations | same | same | sign-off `routing` |
-| SLVT share | at most 28% of cells | 2.20% | 6.03% | 2.18% | `make check-vt` |
-| pix_clk insertion, skew | at most 350 ps, 80 ps | 291.5 / 29.1 ps (SS), 181.5 / 23.5 ps (FF) | 292.4 / 26.1 ps, 182.9 / 19.8 ps | 313.8 / 37.1 ps, 192.0 / 23.7 ps | `make check-clock` |
-| Workload power, leakage | | 44.6 mW, 0.71 mW leakage | 48.3 mW, 0.73 mW | 59.4 mW, 0.73 mW | sign-off `power` (TT) |
-| Static IR drop | 2% per rail | 1.08% | 1.08% | 0.90% | sign-off `ir` |
-| Stage balance after routing | within 60 ps | 50.8 ps | 45.1 ps | 42.3 ps | `make check-stages` |
+| Cells | about 48,000 planned (limit 96,000; 112,000 for gmc3) | 46,526 in the reference netlist | 46,233 | 60,443 | sign-off `size` |
+| Outline | 1.6:1 at 54% starting utilization, fixed at RTL freeze | die 192.24 x 120.15 um (locked goal), 54.11% | same die, **54.21%, over the check's 54.0 +- 0.2 (pending)** | die 207.36 x 129.60 um (locked goal), 54.10% | sign-off `goals`, `make check-utilization` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | as specified | same | same | sign-off `routing` |
+| SLVT share | at most 28% of cells | 2.29% | 2.83% | 2.62% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 317.4 / 31.1 ps (SS), 194.6 / 25.6 ps (FF) | 313.7 / 46.5 ps (SS), 188.1 / 24.5 ps (FF) | 334.4 / 31.9 ps, 201.0 / 18.3 ps | `make check-clock` |
+| Static IR drop | 2% per rail | 0.94% | 0.72% | 0.56% | sign-off `ir` |
+| Stage balance after routing | within 60 ps | 41.4 ps | 50.6 ps | 43.0 ps | `make check-stages` |
 | Enable and constant fanout | at most 24 flops | 24 | 24 | 24 | `make check-fanout` |
-| Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017 with the two new flops, flush passes | same | 8 chains of 1,234 to 1,235, flush passes | `make check-scan` |
-| Four-state reset | no control output unknown | met on the patched RTL and the final netlist | met | met | `make check-xreset` |
-| Hand-off constraints | readable outside this machine | OpenSTA reads both modes clean; every endpoint within 0.1 ps of the flow in the router | same | same | `make check-sdc` |
-| Bench at the build's period | | 12 of 12 runs at 943 ps, and the 5 directed runs | 12 of 12 at 870 ps, and the 5 | 12 of 12 at 943 ps, and the 5 | `make check-bench-period`, `make check-eco-runs` |
-| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12 and 5 directed runs; 99.2% lines, 96.7% branches; 27 of 30 (18 of 20 control) | same, at 870 ps | 12 of 12 and 5; 99.5% lines, 97.3% branches; 28 of 30 (18 of 20) | sign-off `bench`, `coverage`, `mutants` |
-| Planted faults | each caught | 22 of 22 (16 on the patched lines) | 22 of 22 | 22 of 22 | sign-off `faults` |
-| Equivalence, gate simulation, crossings, LVS | pass | pass, `equiv` against the patched reference netlist and `rtl` against the patched RTL | pass | pass | sign-off |
+| Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017, flush passes | same | 8 chains of 1,234 to 1,235, flush passes | `make check-scan` |
+| Four-state reset | no control output unknown | met on the RTL and the final netlist | met | met | `make check-xreset` |
+| Hand-off constraints | readable outside this machine; budgets against the mean arrival | OpenSTA reads both modes clean; every endpoint within 0.1 ps of the flow | **budgets 4.75 ps short at SS (sign-off `sdc`, pending)** | as `gmc` | `make check-sdc`, sign-off `sdc` |
+| Bench at the build's period | | 12 of 12 runs at 943 ps, and the 5 directed runs on RTL and netlist | 12 of 12 at 870 ps, and the 5 | 12 of 12 at 943 ps, and the 5 | `make check-bench-period`, `make check-directed-runs` |
+| Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.7% branches; 27 of 30 (19 of 20 control) | 12 of 12; 99.2%, 96.7%; 27 of 30 (19 of 20 control) | 12 of 12; 99.6%, 97.3%; 28 of 30 (18 of 20) | sign-off `bench`, `coverage`, `mutants` |
+| Planted faults | each caught | 24 of 24 | 24 of 24 | 24 of 24 | sign-off `faults` |
+| Equivalence, gate simulation, crossings, LVS | pass | pass | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | same | same | sign-off `drc` |
 
-Each figure comes from the release run of 97a99cb (`runs/release_1_3.rst`): its
-sign-off and the own checks that each `make signoff` ran there, which gave the same
-figures as the recorded sign-off of the ECO builds (bc149a3) and the development runs
-(`runs/eco_1_3.rst`) on the same views. The block is flat, so flat timing across
-a hierarchy does not apply to it. Figures through the SRAMs rest on their typical-only
-timing view with a 10% derate, and the macros' power is the specification's estimate
-(scaled by the clock for `gmc_fast`, and by 3/2 for `gmc3`, an upper bound), so those are
-estimates. The DRC deck runs on a sample of the die's 10 um windows, as the sign-off
-command chooses, and the SRAM macros are judged as black boxes drawn from their LEF pins,
-because the kit ships no layout for them.
+Each figure comes from the release run of 153b712 (`runs/spin_1_4.rst`), `gmc`'s from its
+run at 7e0798e: their sign-off and the own checks that each `make signoff` ran there. The 1.3 figures are those of its
+release run (97a99cb). The block is flat, so flat timing across a hierarchy does not
+apply to it. Figures through the SRAMs rest on their typical-only timing view with a 10%
+derate, and the macros' power is their Liberty model plus the specification's fixed
+estimate (scaled by the clock for `gmc_fast`, and by 3/2 for `gmc3`, an upper bound),
+so those are estimates. The DRC deck runs on a sample of the die's 10 um windows, as the
+sign-off command chooses, and the SRAM macros are judged as black boxes drawn from their
+LEF pins, because the kit ships no layout for them.
 
-The 1.2 builds, rebuilt byte for byte in the release run, keep the figures of release 1.2:
-
-| Build | Setup, SS | Hold | Power | IR drop | Cells, reference netlist |
-|---|---|---|---|---|---|
-| `gmc`, 943 ps | +41.3 ps | +12.3 ps | 44.6 mW | 1.08% | 46,667 |
-| `gmc_fast`, 870 ps | +31.0 ps | +12.2 ps | 48.3 mW | 1.07% | 46,386 |
-| `gmc3`, 943 ps | +58.8 ps | +11.4 ps | 59.4 mW | 0.90% | 60,496 |
-
-Open, though no check of `make signoff` fails on them: the ECO's setup margin is below the 1.2 builds' (the copied cones between the command word and the FIFO, see
-`runs/eco_1_3.rst`), and its patch copies the command word's capture muxes whole, about
-200 gates a build where a cut at the acceptance net would take far fewer; the project's
-own equivalence run proves the placed netlists but ends undecided on the final ones,
-with the resets named too (`make equivalence-final`); the router's first global-route
-pass still leaves 34 tracks over capacity on gmc3 (85 on gmc), which its extra rounds
-clear; the SDC read-back shows the two timers' own clock-tree lines without judging them;
-the fast grade has one build; the 1.2 builds keep view names in which `gmc_fast` is also a
-library; and the weaknesses of 1.0 (mutant survivors, the reset-window metastability case
-reasoned only, typical-only SRAM views, hold buffers left on scan paths) stand.
+Open: `gmc_fast`'s two rows in `signoff/pending`; the SDC reference pin is chosen
+without parasitics, which the sign-off judges with them; about 600 of the hold buffers
+are needed by the final timing, with the accumulator's clock group left up to 19 ps
+early and the line buffers' gates 6 to 15 ps late; the sign-off's mutants run without
+assertions, so the gates' assertions kill their enable mutants only in the bench; a
+macro's held read data would hide a capture a cycle late; the five directed runs stand
+in a second bench, which the sign-off's bench check does not judge; the project's own
+equivalence run proves the placed netlists but ends undecided on the final ones (the
+complement lead tried once); and the weaknesses of 1.0 to 1.3 that the release notes
+list stand.
 
 ## Building
 
@@ -103,25 +97,16 @@ The build needs the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, Yosys, OpenROAD, KLayout, Python 3 and the machine's
 sign-off command `signoff`. The ASAP7 platform is read from `$FLOW_HOME`.
 
-Every target takes `GRADE=gmc` (the default, 1.06 GHz), `GRADE=gmc_fast` (1.15 GHz) or
-`GRADE=gmc3` (three lanes, 1.06 GHz). The build's sign-off configuration,
+Every target takes `GRADE=gmc` (the default, 1.06 6.6z), `GRADE=gmc_fast` (1.15 6.6z) or
+`GRADE=gmc3` (three lanes, 1.06 6.6z). The build's sign-off configuration,
 `signoff/GRADE.toml`, sets its pixel clock period and names its design description
 (`design.json`, `designs/gmc_fast.json`, `designs/gmc3.json`), which gives the top and
 the bench's lane count; the build reads both from there and works in `build/GRADE/`.
 The three builds share the RTL, the one func SDC, the flow and the own checks.
 
-`GRADE=gmc_eco`, `gmc_fast_eco` and `gmc3_eco` are the ECO builds of release 1.3. Each reads
-the patched copy of the sources that `make eco-source` writes into `build/eco/src/` (the
-released `rtl/`, `tb/` and `model/` with `eco/*.patch` applied), synthesizes it, derives
-the netlist patch and applies it to its base, the released build of the same name less
-`_eco` in the same checkout, which a make of that build makes first if it is missing.
-Start an ECO build's make once its base's layout stands, never beside a make that builds
-that base. `GRADE=gmc_respin` takes the patched sources through `gmc`'s whole flow; it is
-no release build.
-
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs, four builds side by side: `make ci` for `gmc` and for `gmc3` (model, bench, mutants and coverage at two and at three lanes, synthesis, placement, equivalence, early sign-off, floorplan check) and `make ci-layout GRADE=gmc_fast`, four threads each, and `make eco-ci GRADE=gmc_eco` (the patched bench with mutants and coverage, the directed runs and the patch script's test) at three. CI's run on 97a99cb passed in 10 min 54 s (654 s), against CI's aim of 20 min; at 89b839d, without the ECO job, it took 10 min 3 s |
+| `.ci/run` | the test command: everything CI runs, three builds side by side at four threads each: `make ci` for `gmc` and for `gmc3` (model, bench with mutants and coverage over its twelve runs and the five directed runs, the directed runs judged on the RTL, synthesis, placement, equivalence, early sign-off, floorplan check, at two and at three lanes) and `make ci-layout GRADE=gmc_fast`, with the ECO patch script's test beside them. CI's time is given under Status |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
@@ -129,25 +114,41 @@ no release build.
 | `make equivalence-final` | the same on the final netlist; it has ended undecided on every build it was run on (see the release notes) |
 | `make congestion-map` | the router's first global-route pass on the clock-tree database, as a map of the edges over capacity |
 | `make bench` | the testbench, mutants and coverage through `signoff` |
-| `make eco-source` | the patched copy of the sources for the ECO builds |
-| `make check-eco-runs GRADE=gmc_eco` | the ECO's five directed runs on the patched copy as it stands |
-| `make eco-patch-test` | the patch script on small netlists in `tests/cases/eco_patch/`, against its expected patch |
-| `make signoff` | the whole flow, the sign-off command and the own checks |
+| `make check-directed-runs` | the five directed runs of the map-out FIFO at the build's lane count and period, on the RTL and the final netlist (`DIRECTED_NETLIST=none`: the RTL only) |
+| `make eco-patch-test` | the ECO flow's patch script on small netlists in `tests/cases/eco_patch/`, against its expected patch |
+| `make signoff` | the whole flow, the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make -k checks` | the own measurements on the final layout |
 | `make check-sdc-faults` | the SDC read-back on five planted faults in the func SDC, each of which it must fail on |
 | `make picture` | the layout picture, `doc/layout.png`, `doc/layout_fast.png` or `doc/layout_gmc3.png` |
 | `make model`, `make cases` | the coefficient tables and test cases at two and three lanes from the model |
 
-So `make signoff` builds and signs off the 1.06 GHz grade, `make signoff GRADE=gmc_fast`
-the 1.15 GHz one and `make signoff GRADE=gmc3` the derivative; the three can run side
-by side, and each ECO build's `make signoff` can join them once its base's layout stands.
+So `make signoff` builds and signs off the 1.06 6.6z grade, `make signoff GRADE=gmc_fast`
+the 1.15 6.6z one and `make signoff GRADE=gmc3` the derivative; the three can run side
+by side.
 
 `build/` is a scratch folder and is not committed. The hand-off views land in
 `build/GRADE/` (`final.gds`, `final.lef`, `final.v`, `final_slow.lib`, `final_fast.lib`,
 `final_slow.spef`, `final_fast.spef`, `final_func.sdc`, `final_shift.sdc`,
-`final_stage_slack.rpt`, `final_port_slack.rpt`). `doc/integration.rst` describes them
-for all six builds; those of `gmc3` name the block `gmc3`, and the Liberty libraries of
-the ECO builds are named by build and corner (`gmc_eco_ss`, `gmc_eco_ff`).
+`final_stage_slack.rpt`, `final_port_slack.rpt`). `doc/integration.rst` describes them;
+those of `gmc3` name the block `gmc3`, and the Liberty libraries of every build are named
+by build and corner (`gmc_ss`, `gmc_fast_ff`, `gmc3_ss` and so on).
+
+## Earlier releases
+
+The repository has no tags. Each release builds from its own commit with the tools named
+in `tools/README.rst`:
+
+| Release | Commit | Builds | Commands in a checkout of that commit |
+|---|---|---|---|
+| 1.0 | 1ee862c | `gmc` | `make signoff THREADS=4` |
+| 1.1 | 4bd27a7 | `gmc`, `gmc_fast` | `make signoff GRADE=gmc THREADS=4`, `make signoff GRADE=gmc_fast THREADS=4` |
+| 1.2 | 7740f0c | `gmc`, `gmc_fast`, `gmc3` | `make signoff GRADE=gmc THREADS=4` and the same for `gmc_fast` and `gmc3`, side by side |
+| 1.3 | 97a99cb | `gmc_eco`, `gmc_fast_eco`, `gmc3_eco` on the layouts of 1.2 | `make signoff GRADE=gmc THREADS=4` (and `gmc_fast`, `gmc3`), then, each once its base's call has ended, `make signoff GRADE=gmc_eco THREADS=4` (and `gmc_fast_eco`, `gmc3_eco`) |
+
+A checkout of 1.3 rebuilds the 1.2 layouts byte for byte before it patches them
+(`runs/release_1_3.rst` at that commit). The sign-off's `lock` check of an earlier commit
+compares it with the limits locked for the current release, so it fails there once the
+bench or limits have changed since; every other check is that release's own.
 
 ## Repository
 
@@ -155,13 +156,12 @@ the ECO builds are named by build and corner (`gmc_eco_ss`, `gmc_eco_ff`).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `gmc.sv` (two lanes) and `gmc3.sv` (three) are the tops, around the shared `gmc_ports.svh` and `gmc_body.svh` |
 | `tb/` | the testbench and the macros' simulation models |
-| `eco/` | the patches of release 1.3 to the RTL and the testbench |
 | `model/` | the bit-exact reference model and its generators |
-| `tests/` | the model's self-test, the generated cases (`_l3` at three lanes), the patch script's test netlists and the planted faults |
+| `tests/` | the model's self-test, the generated cases (`_l3` at three lanes), the ECO patch script's test netlists and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, timing ECO and the functional ECO's scripts |
 | `scripts/` | the project's own measurements |
-| `designs/` | the design descriptions of `gmc_fast`, `gmc3` and the ECO builds (`gmc`'s is `design.json`) |
+| `designs/` | the design descriptions of `gmc_fast` and `gmc3` (`gmc`'s is `design.json`) |
 | `signoff/` | the sign-off configuration of each build, their common part, the locked limits and the open items |
 | `doc/` | the specification, interface, design review, integration notes, release notes, the floorplan of `gmc3` and layout pictures |
 | `runs/` | the table of runs and their records |
