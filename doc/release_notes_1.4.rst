@@ -7,7 +7,7 @@ layouts is now in the RTL, and new clock gates recover the power that the 1.2 la
 left behind. Each build was taken through the whole flow again at its period, in its
 frozen outline, with its pins and floorplan.
 
-The release is commit RELHASH; the repository has no tag for it. Its figures come from the
+The release is commit 80f30c5; the repository has no tag for it. Its figures come from the
 release run of 153b712, one clean checkout beside the locked limits where ``make signoff
 THREADS=4 SIGNOFF_ARGS=--record`` ran once for each build, side by side, and, for
 ``gmc``, from a second clean checkout of 7e0798e, after the stage balance step was mended

@@ -18,7 +18,7 @@ The picture is the 1.15 6.6z grade; `doc/layout.png` is the 1.06 6.6z one and
 
 ## Status
 
-**Release 1.4** is commit RELHASH (the repository has no tags). It is a new spin of the
+**Release 1.4** is commit 80f30c5 (the repository has no tags). It is a new spin of the
 three builds from one RTL, which now holds the map-out FIFO change of 1.3, with clock
 gates on every SRAM and on the units that a verify pass does not use, a new hold repair
 and an area recovery step. Pins, outline, periods and behaviour at the ports are those
