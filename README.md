@@ -41,7 +41,7 @@ of 1.3.
   7,188.6 / 7,178.3 / 9,210.1 um2 against 1.3's 7,288.8 / 7,273.7 / 9,276.9.
 
 The release notes (`doc/release_notes_1.4.rst`, with those of 1.3 to 1.0) list what
-changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on 153b712 in 1,698 s, with the release run beside it at a higher priority; CI's own run on landing gives the time of the release commit.
+changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on da61105 in 690 s with nothing beside it, and on 153b712 in 1,698 s beside the release run.
 
 | Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | `gmc3`, 943 ps | Run |
 |---|---|---|---|---|---|
