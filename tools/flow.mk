@@ -15,8 +15,15 @@ check-tools:
 	@poppy --version | head -1
 
 # synthesis: $(call synthesize,OUT,SDC,LANES,FILES,TOP,INCLUDE_DIRS)
+# gmc_fast shares the outline frozen for gmc, whose 1.06 GHz netlist sized it, and
+# its 870 ps clock makes gatesyn's balanced mapping about 21 um2 larger than gmc's.
+# Built with -goal area beside that clock, it keeps within the outline's starting
+# utilization (54.16% against 54.21%; the clock is still met by the estimate of
+# FLOW-040, by 0 ps where balanced left 9 ps). The other builds keep the default.
+SYNTH_GOAL_gmc_fast := area
+SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL_$(GRADE))
 synthesize = mkdir -p $(1) && \
-  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_INCLUDES="$(6)" \
+  SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_INCLUDES="$(6)" $(SYNTH_SETTINGS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }; \

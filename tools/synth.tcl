@@ -52,7 +52,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # latency makes every clock arrive at its registers at the edge.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# A build may name a goal other than the default balanced one (tools/flow.mk).
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize {*}$goal -stages $out/stages
 
 write_netlist $out/gmc.v
 file copy -force $::env(SYNTH_SDC) $out/gmc.sdc
