@@ -82,13 +82,13 @@ $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl tools/place_congestion.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) FORCE
-	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)/route_$(corner).spef) flow/eco.tcl constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -166,7 +166,7 @@ picture: $(BUILD)/final.png
 MODES := func shift
 
 # The first line of each SDC view names its build.
-$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v flow/write_sdc.tcl constraints/gmc_%.sdc scripts/view_names.py
+$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_slow.spef flow/write_sdc.tcl constraints/gmc_%.sdc scripts/view_names.py
 	NETLIST=$(BUILD)/final.v MODE=$* $(call layout_script,flow/write_sdc.tcl,$(BUILD)/logs/write_sdc_$*.log)
 	python3 scripts/view_names.py sdc $@ $(GRADE)
 

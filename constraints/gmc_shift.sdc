@@ -80,35 +80,87 @@ proc outside_clock_gates {reference} {
   error "outside_clock_gates: $clock reaches no register outside a clock gate"
 }
 
+proc mean_offsets {reference} {
+  # The register that the procedures above give sits off the mean clock arrival
+  # by what lies between it and its nearest neighbour outside the gates: on one
+  # 1.4 layout no register outside them arrived within 4.75 ps of the mean at
+  # SS. Each budget is therefore moved by the mean less the reference's own
+  # arrival (midway between its early and late one), as the session that reads
+  # this file times them, so that it counts from the mean itself. With several
+  # corners loaded, the -max budgets take the corner of the latest mean and the
+  # -min ones that of the earliest. The result is {max min} in ps; before the
+  # tree, with no reference pin, it is zero.
+  set at [lsearch -exact $reference -reference_pin]
+  if {$at < 0} {
+    return {0 0}
+  }
+  set pin [lindex $reference $at+1]
+  set clock [lindex $reference [expr {[lsearch -exact $reference -clock] + 1}]]
+  if {![catch {mean_clock_arrival $clock} mean]} {
+    set own [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set offset [format %.4f [expr {$mean - $own}]]
+    return [list $offset $offset]
+  }
+  set found {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set mean [mean_clock_arrival $clock $name]
+    with_output_to_variable text [list report_arrival -scene $name -digits 6 $pin]
+    set head "($clock ^) r "
+    set from [string first $head $text]
+    if {$from < 0 || [scan [string range $text $from+[string length $head] end] %f:%f early late] != 2} {
+      error "mean_offsets: no rising arrival of $clock at [get_full_name $pin] in scene $name"
+    }
+    lappend found [list $mean [expr {$mean - ($early + $late) / 2.0}]]
+  }
+  set ranked [lsort -real -index 0 $found]
+  list [format %.4f [lindex $ranked end 1]] [format %.4f [lindex $ranked 0 1]]
+}
+proc budget {direction side delay offsets} {
+  # An input's delay grows by the offset and an output's shrinks by it.
+  set offset [lindex $offsets [expr {$side eq "max" ? 0 : 1}]]
+  format %.4f [expr {$direction eq "input" ? $delay + $offset : $delay - $offset}]
+}
+
 # pixel-side ports
 set pixel_outside [outside_clock_gates [at_mean_arrival pix_clk]]
+set pixel_offsets [mean_offsets $pixel_outside]
+set pixel_input_max [budget input max 2000 $pixel_offsets]
+set pixel_input_min [budget input min 0 $pixel_offsets]
+set pixel_output_max [budget output max 2000 $pixel_offsets]
+set pixel_output_min [budget output min 0 $pixel_offsets]
 set pixel_in [get_ports -filter "direction == input" {hdr_* sdr_* map_out_* map_in_*}]
 set pixel_out [get_ports -filter "direction == output" {hdr_* sdr_* map_out_* map_in_*}]
-set_input_delay {*}$pixel_outside -max 2000 $pixel_in
-set_input_delay {*}$pixel_outside -min 0 $pixel_in
-set_output_delay {*}$pixel_outside -max 2000 $pixel_out
-set_output_delay {*}$pixel_outside -min 0 $pixel_out
+set_input_delay {*}$pixel_outside -max $pixel_input_max $pixel_in
+set_input_delay {*}$pixel_outside -min $pixel_input_min $pixel_in
+set_output_delay {*}$pixel_outside -max $pixel_output_max $pixel_out
+set_output_delay {*}$pixel_outside -min $pixel_output_min $pixel_out
 
 # register port
 set register_outside [outside_clock_gates [at_mean_arrival reg_clk]]
+set register_offsets [mean_offsets $register_outside]
+set register_input_max [budget input max 2000 $register_offsets]
+set register_input_min [budget input min 0 $register_offsets]
+set register_output_max [budget output max 2000 $register_offsets]
+set register_output_min [budget output min 0 $register_offsets]
 set cfg_in [get_ports -filter "direction == input" cfg_*]
 set cfg_out [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$register_outside -max 2000 $cfg_in
-set_input_delay {*}$register_outside -min 0 $cfg_in
-set_output_delay {*}$register_outside -max 2000 $cfg_out
-set_output_delay {*}$register_outside -min 0 $cfg_out
+set_input_delay {*}$register_outside -max $register_input_max $cfg_in
+set_input_delay {*}$register_outside -min $register_input_min $cfg_in
+set_output_delay {*}$register_outside -max $register_output_max $cfg_out
+set_output_delay {*}$register_outside -min $register_output_min $cfg_out
 
 # chain ends; a chain may start or end on either clock
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set_input_delay {*}$pixel_outside -max 2000 $scan_in
-set_input_delay {*}$pixel_outside -min 0 $scan_in
-set_input_delay {*}$register_outside -max 2000 -add_delay $scan_in
-set_input_delay {*}$register_outside -min 0 -add_delay $scan_in
-set_output_delay {*}$pixel_outside -max 2000 $scan_out
-set_output_delay {*}$pixel_outside -min 0 $scan_out
-set_output_delay {*}$register_outside -max 2000 -add_delay $scan_out
-set_output_delay {*}$register_outside -min 0 -add_delay $scan_out
+set_input_delay {*}$pixel_outside -max $pixel_input_max $scan_in
+set_input_delay {*}$pixel_outside -min $pixel_input_min $scan_in
+set_input_delay {*}$register_outside -max $register_input_max -add_delay $scan_in
+set_input_delay {*}$register_outside -min $register_input_min -add_delay $scan_in
+set_output_delay {*}$pixel_outside -max $pixel_output_max $scan_out
+set_output_delay {*}$pixel_outside -min $pixel_output_min $scan_out
+set_output_delay {*}$register_outside -max $register_output_max -add_delay $scan_out
+set_output_delay {*}$register_outside -min $register_output_min -add_delay $scan_out
 
 # The resets pass the synchronizers' bypass to the synchronous resets and the handshake
 # gates at the ports. They are bounded by one shift period, which leaves room for the

@@ -65,13 +65,19 @@ foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
 read_db $build_dir/$stage.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${stage}_$corner.spef
+read_spef $build_dir/${stage}_$corner.spef
+
+# The constraints come after the parasitics, as sign-off reads them, so that
+# the port budgets count from the mean clock arrival on the extracted wires.
+# The wires are read again, because a load that the constraints set after
+# them is timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 read_spef $build_dir/${stage}_$corner.spef
 
 set reports $build_dir/reports

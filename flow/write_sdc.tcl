@@ -11,11 +11,12 @@ if {$mode ni {func shift}} {
 set source_file $root_dir/constraints/gmc_$mode.sdc
 set output_file $build_dir/final_$mode.sdc
 
-# Slow corner alone
-# The reference pins are chosen as in the final timing of the flow: the slow
-# corner alone, the tree built, and no parasitics yet. With both corners
-# loaded the procedure takes the pin nearest the mean at both, which is another
-# register than either corner picks alone.
+# Slow corner alone, on the extracted wires
+# The reference pins and their offsets from the mean are taken as in the final
+# timing of the flow and as sign-off takes them: the slow corner alone, the
+# tree built, and the constraints read after the slow corner's parasitics.
+# With both corners loaded the procedure takes the pin nearest the mean at
+# both, which is another register than either corner picks alone.
 if {"R" ni $vt_tags} {
   lappend vt_tags R
 }
@@ -24,6 +25,7 @@ foreach file [corner_libraries slow] {
   read_liberty -corner slow $file
 }
 read_db $build_dir/final.odb
+read_spef $build_dir/final_slow.spef
 set ::clock_tree_built 1
 read_sdc $source_file
 
@@ -253,8 +255,11 @@ foreach command $commands {
     puts $out "# Port delays count from the clock arrival at one register clock pin of each clock,"
     puts $out "# the one nearest the mean arrival of its tree at the slow corner of this layout, or,"
     puts $out "# where that one sits behind a clock gate, the register outside the gates nearest it."
-    puts $out "# We keep -reference_pin rather than a fixed latency, so that every budget moves"
-    puts $out "# with the tree at whatever corner and parasitics the reader loads."
+    puts $out "# Each delay is moved by that register's offset from the mean on the extracted wires"
+    puts $out "# at the slow corner, so that the budgets count from the mean there. We keep"
+    puts $out "# -reference_pin rather than a fixed latency, so that every budget moves with the"
+    puts $out "# tree at whatever corner and parasitics the reader loads; the offset stays as"
+    puts $out "# written, and differs at another corner by the register's own shift against the mean."
     continue
   }
   if {$name eq "proc"} {

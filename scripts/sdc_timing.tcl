@@ -57,17 +57,20 @@ foreach file [corner_libraries slow] {
 read_db $build_dir/final.odb
 
 # The flow's constraints are read as the final stage reads them: after the
-# tree, so that the reference pins are picked from it, before the
-# parasitics, and with every clock propagated. The hand-off SDC is read
-# alone, since it must carry all of that itself.
+# tree, so that the reference pins are picked from it, after the parasitics,
+# so that their offsets from the mean are those of the extracted wires, and
+# with every clock propagated; the parasitics are then read again for the
+# loads that the constraints set. The hand-off SDC is read alone, since it
+# must carry all of that itself.
+source $platform_dir/setRC.tcl
 if {$constraints eq "flow"} {
+  read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 } else {
   read_quietly "$mode handoff" [list read_sdc $sdc]
 }
-source $platform_dir/setRC.tcl
 read_spef $::env(SPEF)
 
 # Worst slack

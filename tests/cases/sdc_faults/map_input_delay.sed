@@ -6,4 +6,6 @@
   N
   b join
 }
-/^set_input_delay .*-max 470 / s/-max 470 /-max 475 /
+# The budget is written with the reference register's offset from the mean, so
+# the fault adds to whatever figure stands there.
+/^set_input_delay .*-max [0-9.]* .*map_in_tdata/ s/-max \([0-9.]*\) /-max [expr {\1 + 5}] /
