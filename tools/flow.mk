@@ -18,8 +18,9 @@ check-tools:
 # gmc_fast shares the outline frozen for gmc, whose 1.06 GHz netlist sized it, and
 # its 870 ps clock makes gatesyn's balanced mapping about 21 um2 larger than gmc's.
 # Built with -goal area beside that clock, it keeps within the outline's starting
-# utilization (54.16% against 54.21%; the clock is still met by the estimate of
-# FLOW-040, by 0 ps where balanced left 9 ps). The other builds keep the default.
+# utilization (54.16% against 54.21%). FLOW-040 then reads "missed by 0 ps" where
+# balanced left 9 ps, and the layout's repair closes it. The other builds keep the
+# default.
 SYNTH_GOAL_gmc_fast := area
 SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL_$(GRADE))
 synthesize = mkdir -p $(1) && \
