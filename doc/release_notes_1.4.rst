@@ -7,20 +7,26 @@ layouts is now in the RTL, and new clock gates recover the power that the 1.2 la
 left behind. Each build was taken through the whole flow again at its period, in its
 frozen outline, with its pins and floorplan.
 
-The release is commit 80f30c5; the repository has no tag for it. Its figures come from the
-release run of 153b712, one clean checkout beside the locked limits where ``make signoff
-THREADS=4 SIGNOFF_ARGS=--record`` ran once for each build, side by side, and, for
-``gmc``, from a second clean checkout of 7e0798e, after the stage balance step was mended
-(run record "Release 1.4 spin"). The release commit adds the recorded figures and these documents.
-``gmc`` and ``gmc3`` ended SIGNOFF PASS with every own check passing. ``gmc_fast`` ended
-SIGNOFF OPEN on its port budgets (``sdc``), and its own utilization check fails; both are
-open items in ``signoff/pending``.
+The release's code is commit 572fe6a; the repository has no tag for it. Its figures come
+from the release run of 572fe6a, one clean checkout beside the locked limits where ``make
+signoff THREADS=4 SIGNOFF_ARGS=--record`` ran once for each build, side by side (run
+record "Release 1.4 spin", section "gmc_fast's two open items"). All three builds ended
+SIGNOFF PASS with every own check passing, and ``signoff/pending`` is empty. The commits
+after 572fe6a add the recorded figures, these documents and comments in ``tools/``.
+
+A first release run, of 153b712 (and, for ``gmc``, 7e0798e after the stage balance step
+was mended), closed ``gmc`` and ``gmc3`` but left ``gmc_fast`` open on its port budgets,
+4.75 ps off the mean clock arrival at SS, and on its starting utilization, 54.21%. Both
+are closed in 572fe6a, so every view of this release is new against that run.
 
 For integration
 ---------------
 
 - Pins, pin positions, outline, periods, port budgets and behaviour at the ports are
-  those of 1.3. The ``map_out`` drop at a new pass, ``STATUS.MAP_HELD`` and the refusal
+  those of 1.3. The budgets now count from the mean clock arrival itself: each delay in
+  the SDC views is moved by the reference register's offset from the mean on the
+  extracted wires at the slow corner (``gmc_fast``'s stream inputs read ``-max 385.0349``
+  from its reference register, 5.03 ps early), and stays as written at another corner. The ``map_out`` drop at a new pass, ``STATUS.MAP_HELD`` and the refusal
   of an encode ``START`` behind a held beat are as in the ECO builds of 1.3.
 - The views are new layouts, so the netlist, LEF obstructions, Liberty, SPEF, SDC and
   GDS are new. The LEF's pins are the same.
@@ -49,25 +55,25 @@ Power and area
      - ``gmc_fast``
      - ``gmc3``
    * - workload power at TT, sign-off ``power`` (1.3; target)
-     - 35.06 mW (44.6; at most 40.1)
+     - 35.07 mW (44.6; at most 40.1)
      - 38.02 mW (48.3; at most 43.4)
-     - 49.46 mW (59.4; at most 53.4)
+     - 49.57 mW (59.4; at most 53.4)
    * - sequential, combinational, clock, macros (Liberty + fixed estimate), leakage
-     - 8.22, 4.12, 2.72, 20.00 (1.00 + 19.0), 0.71
-     - 8.87, 4.45, 3.09, 21.62 (1.03 + 20.59), 0.71
-     - 10.28, 6.19, 3.34, 29.65 (1.15 + 28.5), 0.73
+     - 8.22, 4.12, 2.73, 20.00 (1.00 + 19.0), 0.71
+     - 8.98, 4.47, 2.96, 21.62 (1.03 + 20.59), 0.73
+     - 10.33, 6.24, 3.34, 29.65 (1.15 + 28.5), 0.74
    * - standard-cell area (1.3)
-     - 7,188.6 um2 (7,288.8)
-     - 7,178.3 um2 (7,273.7)
-     - 9,210.1 um2 (9,276.9)
+     - 7,193.7 um2 (7,288.8)
+     - 7,179.8 um2 (7,273.7)
+     - 9,215.8 um2 (9,276.9)
    * - hold buffers (1.4 baseline)
-     - 1,672 (2,849)
-     - 1,119 (2,586)
-     - 1,723 (3,211)
+     - 1,699 (2,849)
+     - 1,296 (2,586)
+     - 1,727 (3,211)
    * - setup at SS, hold (1.3)
-     - +23.4, +6.6 ps (+35.5, +12.3)
-     - +23.2, +5.6 ps (+14.4, +12.2)
-     - +23.7, +7.4 ps (+19.1, +11.4)
+     - +25.8, +6.4 ps (+35.5, +12.3)
+     - +18.6, +3.9 ps (+14.4, +12.2)
+     - +33.3, +7.7 ps (+19.1, +11.4)
 
 The fixed macro estimate of the limits is counted as before. Every build meets its
 power target and keeps its standard-cell area below 1.3's.
@@ -93,6 +99,14 @@ What changed
   kept, not at all on the global routes, and in the timing ECO with its margin held as
   uncertainty; cells on paths with slack are sized down or moved to a higher threshold
   on the global routes.
+- Constraints: every port budget is moved by its reference register's offset from the
+  mean clock arrival, as the session that reads the constraints times it, and the final
+  timing, the SDC writer and the read-back check read the constraints after the
+  extracted wires. On ``gmc_fast`` no register outside the clock gates arrives within
+  4.75 ps of the mean, so a reference register alone could not meet it.
+- Synthesis: ``gmc_fast``, which shares the outline frozen for ``gmc``, is synthesized
+  with the area goal beside its clock (6,873.1 against 6,883.1 um2 of cells, 54.16%
+  starting utilization against 54.21%).
 - Own checks: ``scripts/power_units.py`` gives power by unit; ``make check-directed-runs``.
 - The ECO builds of 1.3 and ``gmc_respin`` are gone. The ECO flow's scripts and
   ``make eco-patch-test`` stay.
@@ -105,10 +119,13 @@ what this release shows, and holds for all three builds unless a build is named.
 
 New in 1.4:
 
-- ``gmc_fast``'s starting utilization is 54.21% in its frozen outline, 0.01 points over
-  the project's band of 54.0 +- 0.2, so its ``make check-utilization`` fails and the row
-  ``gmc_fast_utilization`` stands in ``signoff/pending``. The fold of the 1.3 change
-  added about 10 um2 of synthesized cells (54.17% in 1.2, 54.22% at the baseline).
+- ``gmc_fast`` meets its starting utilization (54.16%) only through the area goal of its
+  synthesis, whose estimate then misses the 870 ps clock by 0 ps where the balanced goal
+  met it with 9 ps to spare; the layout's repair closes it. The fold of the 1.3 change
+  had added about 10 um2 of synthesized cells.
+- The SDC views carry each budget's offset from the mean at the slow corner. At the fast
+  corner the budgets sit off the mean by the reference register's own shift against it,
+  which no check of the release measures on the views.
 - The sign-off's bench takes twelve runs, so the five directed runs of the map-out FIFO
   stand in a second bench. The sign-off counts them for coverage and mutants but not
   at a release and does not judge them as a bench; ``make check-directed-runs`` does, on
@@ -129,7 +146,7 @@ New in 1.4:
   short in it). The accumulator's clock group is left up to 19 ps early by the balance
   step's 20 ps threshold, and the line buffers' ICGx5 gates come 6 to 15 ps after their
   group's flops, which keeps about 190 buffers at their pins.
-- The hold margins are smaller than 1.3's (+5.6 to +7.4 ps against +11.4 to +12.3 ps), since hold is no longer padded past its margin. ``gmc3``'s insertion delay is 334.4 ps at SS, 15.6 ps under the limit.
+- The hold margins are smaller than 1.3's (+3.9 to +7.7 ps against +11.4 to +12.3 ps), since hold is no longer padded past its margin; ``gmc_fast``'s is the smallest. ``gmc3``'s insertion delay is 333.5 ps at SS, 16.5 ps under the limit.
 - The quantizer and the packer are not gated in a verify pass (about 0.15 mW).
 - The expected saving in the specification was derived from 1.3's power by unit.
 - ``make equivalence-final`` is still undecided. The checker's lead, that

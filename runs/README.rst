@@ -407,3 +407,23 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,188.6
      - ``spin_1_4.rst``
+   * - development builds after the budget offsets and gmc_fast's synthesis goal, sign-off ``timing`` group only
+     - 572fe6a but for ``signoff/pending``
+     - GDS for all three; ``timing`` passed for gmc and gmc3, gmc_fast failed only on its stale pending row; gmc_fast's own checks passed (54.16%)
+     - +25.8 / +18.6 / +33.3
+     - 0
+     - +6.4 / +3.9 / +7.7
+     - 
+     - 
+     - 
+     - ``spin_1_4.rst``
+   * - second release run of 1.4, three builds from one clean checkout, one call each (``--record``)
+     - 572fe6a
+     - GDS for all three; sign-off PASS for each; every own check passed
+     - +25.8 / +18.6 / +33.3
+     - 0
+     - +6.4 / +3.9 / +7.7
+     - 
+     - 0 judged
+     - 7,193.7 / 7,179.8 / 9,215.8
+     - ``spin_1_4.rst``

@@ -434,3 +434,127 @@ recovery.
 
 The gates' saving matches the specification's derivation from 1.3 (34.97 mW expected).
 Energy for the workload fell from 1,121 nJ to 879 nJ on ``gmc``.
+
+gmc_fast's two open items
+-------------------------
+
+Port budgets. The sign-off reads the constraints in a session of its own, after its own
+extraction, so its reference register is the one that the constraints' procedures pick on
+the extracted wires, not the flow's. On the layout of the release run of 153b712, at SS
+with the sign-off's parasitics (a scratch session that reads them as the sign-off does,
+then the constraints):
+
+.. code-block:: text
+
+   pix_clk mean arrival at the registers   262.28 ps
+   nearest register                        u_verify.u_compare.stage1_q.q[38]    0.006 ps off, behind the verify gate
+   nearest registers outside the gates     u_input.u_hdr_skid.count_q[0]        4.754 ps early
+                                           u_input.u_hdr_skid.entry_q[97]       4.757 ps
+                                           u_input.u_hdr_skid.entry_q[96]       4.768 ps
+   gmc, same session                       u_front.g_lane[0].u_lane.u_enable_tree.en_leaf_q[18]  0.002 ps, outside the gates
+
+So no register outside the gates lay within 4.75 ps of the mean on ``gmc_fast``, and
+choosing the reference on the extracted wires, as the pending row proposed, would not have
+closed it: the pending row's diagnosis, which blamed the choice without parasitics, was
+only part of the cause. The constraints now move each budget by the reference register's
+offset from the mean, as the session that reads them times it (``mean_offsets``, ``budget``
+in both modes' constraints): an input's delay grows by the offset and an output's shrinks
+by it, at the corner of the latest mean for ``-max`` and of the earliest for ``-min``. The
+flow's final timing, the SDC writer and the read-back check read the constraints after
+the extracted wires, as the sign-off does, so the hand-off views carry the offsets of the
+slow corner's extraction (``gmc_fast``: ``-max 385.0349`` from ``u_input.beat_q[12]``, 5.03 ps
+early). In the scratch session on the old layout the procedures gave 4.7539 ps, the
+sign-off's own offset to 0.0001 ps. ``make check-sdc-faults`` needed its map input fault to
+add 5 ps to whatever figure stands in the view; all five faults are still caught.
+
+Utilization. ``gmc_fast`` shares the outline frozen for ``gmc``. Its balanced synthesis
+at 870 ps gave 6,883.1 um2 of cells (54.21%, 0.006 points over the band), about 21 um2
+more than ``gmc``'s at 943 ps. Synthesis with the area goal beside the same clock gives
+6,873.1 um2 (54.16%); the synthesis estimate then misses the clock by 0 ps, where the
+balanced mapping met it with 9 ps to spare, and the layout's repair closes the gap. The
+other builds keep the default goal, and ``gmc``'s synthesized netlist is byte-equal under
+the changed script. (The commit message of e0377a9 says the clock is still met by the
+estimate; the estimate's own words are "missed by 0 ps".)
+
+Development builds of the changed tree (572fe6a but for ``signoff/pending``) ran the whole
+flow for all three builds, the sign-off's ``timing`` group (``--only timing`` with its own
+``--out``) and, for ``gmc_fast``, every own check: ``gmc_fast``'s ``sdc`` passed every port
+item and failed only on the pending row that no longer had anything under it; setup and
+hold at sign-off +25.8 / +6.4 ps (``gmc``), +18.6 / +3.9 ps (``gmc_fast``) and +33.3 /
++7.7 ps (``gmc3``). Their final DEFs are byte-equal to the release run's below.
+
+Release run of 572fe6a. A clean checkout of 572fe6a beside the lock, ``build/`` a link to an
+empty folder, ``make signoff GRADE=<build> THREADS=4 SIGNOFF_ARGS=--record`` once for each
+build, side by side, nothing else running but a 4-thread timing run of the development
+``gmc3`` for its first minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``make signoff``, one call each (UTC)
+     - Result
+   * - ``gmc``
+     - 08:11:00 to 09:07:31 (56 min 31 s), exit 0
+     - ``SIGNOFF PASS gmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+       record``; every own check passed
+   * - ``gmc_fast``
+     - 08:11:00 to 09:11:14 (1 h 00 min 14 s), exit 0
+     - ``SIGNOFF PASS gmc_fast: 29 passed; ...``; every own check passed,
+       ``utilization_pct 54.16 (target 54.0 +- 0.2) PASS``
+   * - ``gmc3``
+     - 08:11:00 to 09:22:30 (1 h 11 min 30 s), exit 0
+     - ``SIGNOFF PASS gmc3: 29 passed; ...``; every own check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release run of 572fe6a (release run of 153b712)
+     - ``gmc``
+     - ``gmc_fast``
+     - ``gmc3``
+   * - workload power at TT
+     - 35.07 mW (35.06)
+     - 38.02 mW (38.02)
+     - 49.57 mW (49.46)
+   * - sequential, combinational, clock, macros (Liberty + estimate), leakage
+     - 8.22, 4.12, 2.73, 20.00 (1.00 + 19.0), 0.71
+     - 8.98, 4.47, 2.96, 21.62 (1.03 + 20.59), 0.73
+     - 10.33, 6.24, 3.34, 29.65 (1.15 + 28.5), 0.74
+   * - setup at SS, hold
+     - +25.8, +6.4 ps (+23.4, +6.6)
+     - +18.6, +3.9 ps (+23.2, +5.6)
+     - +33.3, +7.7 ps (+23.7, +7.4)
+   * - standard-cell area
+     - 7,193.7 um2 (7,188.6)
+     - 7,179.8 um2 (7,178.3)
+     - 9,215.8 um2 (9,210.1)
+   * - hold buffers: scan, functional, port
+     - 1,699: 28, 1,160, 511 (1,672)
+     - 1,296: 29, 963, 304 (1,119)
+     - 1,727: 35, 901, 791 (1,723)
+   * - ``pix_clk`` insertion and skew, SS and FF
+     - 313.8 / 32.1, 191.4 / 26.3 ps
+     - 309.4 / 38.4, 184.3 / 18.7 ps
+     - 333.5 / 32.8, 201.4 / 19.7 ps
+   * - SLVT share, stage spread, IR drop (worse rail)
+     - 2.34%, 36.5 ps, 0.98%
+     - 5.61%, 38.7 ps, 0.98%
+     - 4.25%, 40.4 ps, 0.56%
+   * - starting utilization
+     - 54.11%
+     - 54.16% (54.21%)
+     - 54.10%
+   * - mutants, coverage (lines, branches)
+     - 27 of 30 (19 of 20 control), 99.2%, 96.7%
+     - 27 of 30 (19 of 20 control), 99.2%, 96.7%
+     - 28 of 30 (18 of 20), 99.6%, 97.3%
+
+The ``gmc`` and ``gmc3`` layouts moved only through the budgets, which changed by a few
+picoseconds in the flow's own sessions (whose reference pins are chosen without
+parasitics until the final timing) and by thousandths of a picosecond at sign-off;
+their setup margin rose by 2.4 and 9.6 ps and their power by 0.01 and 0.11 mW. ``gmc_fast`` has a new netlist: its
+hold margin fell from +5.6 to +3.9 ps and its hold buffers rose by 177, still 1,290 fewer
+than at the spin's baseline; its SLVT share doubled to 5.61%. Every build still meets its
+power target and stays below 1.3's standard-cell area. The recorded figures of this run
+replace the release run's in ``runs/signoff.csv``.

@@ -18,60 +18,57 @@ The picture is the 1.15 6.6z grade; `doc/layout.png` is the 1.06 6.6z one and
 
 ## Status
 
-**Release 1.4** is commit 80f30c5 (the repository has no tags). It is a new spin of the
-three builds from one RTL, which now holds the map-out FIFO change of 1.3, with clock
-gates on every SRAM and on the units that a verify pass does not use, a new hold repair
-and an area recovery step. Pins, outline, periods and behaviour at the ports are those
-of 1.3.
+**Release 1.4** is a new spin of the three builds from one RTL, which now holds the
+map-out FIFO change of 1.3, with clock gates on every SRAM and on the units that a verify
+pass does not use, a new hold repair and an area recovery step. Pins, outline, periods
+and behaviour at the ports are those of 1.3. Its code is commit 572fe6a (the repository
+has no tags); the commits after it add the records, the docs and comments in `tools/`.
 
-- Release run: one clean checkout of 153b712 beside the locked limits, `make signoff
+- Release run: one clean checkout of 572fe6a beside the locked limits, `make signoff
   GRADE=<build> THREADS=4 SIGNOFF_ARGS=--record` once for each build, side by side
-  (`runs/spin_1_4.rst`). `gmc` ended SIGNOFF PASS there but its stage spread missed
-  60 ps by 0.3 ps; after the balance step was mended (7e0798e) it was built and signed
-  off again, in one call, in a clean checkout of 7e0798e, whose `gmc_fast` and `gmc3`
-  balance stages give DEFs byte-equal to the release run's. The release commit adds only
-  those runs' recorded figures and these docs.
-- `gmc` and `gmc3` are closed: **SIGNOFF PASS** with every own check passing.
-- `gmc_fast` is **not closed**: the sign-off ended **SIGNOFF OPEN**, its one failing
-  check (`sdc`, port budgets 4.75 ps short of the mean clock arrival at SS) on the
-  pending list, and its own utilization check fails (54.21% in the frozen outline,
-  0.01 points over the band). Both stand in `signoff/pending`.
-- Power at TT, sign-off `power`, is 35.06 / 38.02 / 49.46 mW against 1.3's 44.6 /
+  (`runs/spin_1_4.rst`, section "gmc_fast's two open items").
+- All three builds are closed: **SIGNOFF PASS** for `gmc`, `gmc_fast` and `gmc3`, each in
+  one call, with every own check passing. `signoff/pending` is empty.
+- A first release run, of 153b712, had left `gmc_fast` open on its port budgets (4.75 ps
+  off the mean clock arrival at SS) and its starting utilization (54.21%). The budgets now
+  carry the reference register's offset from the mean, and `gmc_fast` is synthesized with
+  the area goal (54.16%).
+- Power at TT, sign-off `power`, is 35.07 / 38.02 / 49.57 mW against 1.3's 44.6 /
   48.3 / 59.4 mW and the targets of 40.1 / 43.4 / 53.4 mW; standard-cell area is
-  7,188.6 / 7,178.3 / 9,210.1 um2 against 1.3's 7,288.8 / 7,273.7 / 9,276.9.
+  7,193.7 / 7,179.8 / 9,215.8 um2 against 1.3's 7,288.8 / 7,273.7 / 9,276.9.
 
 The release notes (`doc/release_notes_1.4.rst`, with those of 1.3 to 1.0) list what
-changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on da61105 in 690 s with nothing beside it, and on 153b712 in 1,698 s beside the release run.
+changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on da61105 in 690 s with nothing beside it, and on 153b712 in 1,698 s beside the first release run.
 
 | Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | `gmc3`, 943 ps | Run |
 |---|---|---|---|---|---|
-| Pixel clock, setup (func, SS) | the period | +23.4 ps | +23.2 ps | +23.7 ps | sign-off `slack` |
-| Hold (all modes, FF and SS) | met | +6.6 ps | +5.6 ps | +7.4 ps | sign-off `slack` |
-| Workload power at TT (1.3; target) | at least 10% below 1.3 | **35.06 mW** (44.6; at most 40.1) | **38.02 mW** (48.3; 43.4) | **49.46 mW** (59.4; 53.4) | sign-off `power` |
-| Power by kind: sequential, combinational, clock, macros (Liberty + fixed estimate), leakage | | 8.22, 4.12, 2.72, 20.00 (1.00 + 19.0), 0.71 | 8.87, 4.45, 3.09, 21.62 (1.03 + 20.59), 0.71 | 10.28, 6.19, 3.34, 29.65 (1.15 + 28.5), 0.73 | sign-off `power`, `scripts/power_units.py` |
-| Standard-cell area (1.3) | no more than 1.3's | 7,188.6 um2 (7,288.8) | 7,178.3 um2 (7,273.7) | 9,210.1 um2 (9,276.9) | sign-off `size` |
-| Hold buffers: scan, functional, port (1.4 baseline) | | 1,672: 28, 1,140, 504 (2,849) | 1,119: 29, 666, 424 (2,586) | 1,723: 33, 905, 785 (3,211) | `scripts/hold_buffers.tcl` |
+| Pixel clock, setup (func, SS) | the period | +25.8 ps | +18.6 ps | +33.3 ps | sign-off `slack` |
+| Hold (all modes, FF and SS) | met | +6.4 ps | +3.9 ps | +7.7 ps | sign-off `slack` |
+| Workload power at TT (1.3; target) | at least 10% below 1.3 | **35.07 mW** (44.6; at most 40.1) | **38.02 mW** (48.3; 43.4) | **49.57 mW** (59.4; 53.4) | sign-off `power` |
+| Power by kind: sequential, combinational, clock, macros (Liberty + fixed estimate), leakage | | 8.22, 4.12, 2.73, 20.00 (1.00 + 19.0), 0.71 | 8.98, 4.47, 2.96, 21.62 (1.03 + 20.59), 0.73 | 10.33, 6.24, 3.34, 29.65 (1.15 + 28.5), 0.74 | sign-off `power` |
+| Standard-cell area (1.3) | no more than 1.3's | 7,193.7 um2 (7,288.8) | 7,179.8 um2 (7,273.7) | 9,215.8 um2 (9,276.9) | sign-off `size` |
+| Hold buffers: scan, functional, port (1.4 baseline) | | 1,699: 28, 1,160, 511 (2,849) | 1,296: 29, 963, 304 (2,586) | 1,727: 35, 901, 791 (3,211) | `scripts/hold_buffers.tcl` |
 | Throughput | at least 1.98 pixels a cycle (2.96 for gmc3) | 1.9978 | 1.9978 | 2.9719 (ideal 2.9767) | bench `+test=workload` |
 | Latency, input register to accumulator | at most 12 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion `gain_latency` |
-| Cells | about 48,000 planned (limit 96,000; 112,000 for gmc3) | 46,526 in the reference netlist | 46,233 | 60,443 | sign-off `size` |
-| Outline | 1.6:1 at 54% starting utilization, fixed at RTL freeze | die 192.24 x 120.15 um (locked goal), 54.11% | same die, **54.21%, over the check's 54.0 +- 0.2 (pending)** | die 207.36 x 129.60 um (locked goal), 54.10% | sign-off `goals`, `make check-utilization` |
+| Cells | about 48,000 planned (limit 96,000; 112,000 for gmc3) | 46,526 in the reference netlist | 46,298 | 60,443 | sign-off `size` |
+| Outline | 1.6:1 at 54% starting utilization, fixed at RTL freeze | die 192.24 x 120.15 um (locked goal), 54.11% | same die, 54.16% | die 207.36 x 129.60 um (locked goal), 54.10% | sign-off `goals`, `make check-utilization` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | as specified | same | same | sign-off `routing` |
-| SLVT share | at most 28% of cells | 2.29% | 2.83% | 2.62% | `make check-vt` |
-| pix_clk insertion, skew | at most 350 ps, 80 ps | 317.4 / 31.1 ps (SS), 194.6 / 25.6 ps (FF) | 313.7 / 46.5 ps (SS), 188.1 / 24.5 ps (FF) | 334.4 / 31.9 ps, 201.0 / 18.3 ps | `make check-clock` |
-| Static IR drop | 2% per rail | 0.94% | 0.72% | 0.56% | sign-off `ir` |
-| Stage balance after routing | within 60 ps | 41.4 ps | 50.6 ps | 43.0 ps | `make check-stages` |
+| SLVT share | at most 28% of cells | 2.34% | 5.61% | 4.25% | `make check-vt` |
+| pix_clk insertion, skew | at most 350 ps, 80 ps | 313.8 / 32.1 ps (SS), 191.4 / 26.3 ps (FF) | 309.4 / 38.4 ps (SS), 184.3 / 18.7 ps (FF) | 333.5 / 32.8 ps, 201.4 / 19.7 ps | `make check-clock` |
+| Static IR drop | 2% per rail | 0.98% | 0.98% | 0.56% | sign-off `ir` |
+| Stage balance after routing | within 60 ps | 36.5 ps | 38.7 ps | 40.4 ps | `make check-stages` |
 | Enable and constant fanout | at most 24 flops | 24 | 24 | 24 | `make check-fanout` |
 | Scan | 8 chains within one flop, full scan | 8 chains of 1,016 to 1,017, flush passes | same | 8 chains of 1,234 to 1,235, flush passes | `make check-scan` |
 | Four-state reset | no control output unknown | met on the RTL and the final netlist | met | met | `make check-xreset` |
-| Hand-off constraints | readable outside this machine; budgets against the mean arrival | OpenSTA reads both modes clean; every endpoint within 0.1 ps of the flow | **budgets 4.75 ps short at SS (sign-off `sdc`, pending)** | as `gmc` | `make check-sdc`, sign-off `sdc` |
+| Hand-off constraints | readable outside this machine; budgets against the mean arrival | OpenSTA reads both modes clean; every endpoint within 0.1 ps of the flow; budgets at the mean at SS | same | same | `make check-sdc`, sign-off `sdc` |
 | Bench at the build's period | | 12 of 12 runs at 943 ps, and the 5 directed runs on RTL and netlist | 12 of 12 at 870 ps, and the 5 | 12 of 12 at 943 ps, and the 5 | `make check-bench-period`, `make check-directed-runs` |
 | Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.7% branches; 27 of 30 (19 of 20 control) | 12 of 12; 99.2%, 96.7%; 27 of 30 (19 of 20 control) | 12 of 12; 99.6%, 97.3%; 28 of 30 (18 of 20) | sign-off `bench`, `coverage`, `mutants` |
 | Planted faults | each caught | 24 of 24 | 24 of 24 | 24 of 24 | sign-off `faults` |
 | Equivalence, gate simulation, crossings, LVS | pass | pass | pass | pass | sign-off |
 | DRC | no class beyond a stock block's | none beyond the stock rules | same | same | sign-off `drc` |
 
-Each figure comes from the release run of 153b712 (`runs/spin_1_4.rst`), `gmc`'s from its
-run at 7e0798e: their sign-off and the own checks that each `make signoff` ran there. The 1.3 figures are those of its
+Each figure comes from the release run of 572fe6a (`runs/spin_1_4.rst`): its sign-off and
+the own checks that each `make signoff` ran there. The 1.3 figures are those of its
 release run (97a99cb). The block is flat, so flat timing across a hierarchy does not
 apply to it. Figures through the SRAMs rest on their typical-only timing view with a 10%
 derate, and the macros' power is their Liberty model plus the specification's fixed
@@ -80,16 +77,17 @@ so those are estimates. The DRC deck runs on a sample of the die's 10 um windows
 sign-off command chooses, and the SRAM macros are judged as black boxes drawn from their
 LEF pins, because the kit ships no layout for them.
 
-Open: `gmc_fast`'s two rows in `signoff/pending`; the SDC reference pin is chosen
-without parasitics, which the sign-off judges with them; about 600 of the hold buffers
-are needed by the final timing, with the accumulator's clock group left up to 19 ps
-early and the line buffers' gates 6 to 15 ps late; the sign-off's mutants run without
-assertions, so the gates' assertions kill their enable mutants only in the bench; a
-macro's held read data would hide a capture a cycle late; the five directed runs stand
-in a second bench, which the sign-off's bench check does not judge; the project's own
-equivalence run proves the placed netlists but ends undecided on the final ones (the
-complement lead tried once); and the weaknesses of 1.0 to 1.3 that the release notes
-list stand.
+Open: about 600 of the hold buffers are needed by the final timing (counted on the first
+release run's `gmc`), with the accumulator's clock group left up to 19 ps early and the
+line buffers' gates 6 to 15 ps late; `gmc_fast`'s hold margin is +3.9 ps; the hand-off
+views carry the budgets' offset from the mean at the slow corner, so at the fast corner
+they sit off the mean by the reference register's own shift; the sign-off's mutants run
+without assertions, so the gates' assertions kill their enable mutants only in the
+bench; a macro's held read data would hide a capture a cycle late; the five directed
+runs stand in a second bench, which the sign-off's bench check does not judge; the
+project's own equivalence run proves the placed netlists but ends undecided on the final
+ones (the complement lead tried once); and the weaknesses of 1.0 to 1.3 that the release
+notes list stand.
 
 ## Building
 
