@@ -20,19 +20,25 @@ Liberty libraries are now named by build and corner, and the first line of every
 view names its build (see Views).
 
 Every figure below names the run that made it. Unless it says otherwise, a figure comes
-from "the release run of 153b712", which built every view of ``gmc``, ``gmc_fast`` and
-``gmc3`` from a clean checkout of commit 153b712 and ran the sign-off command, recorded,
+from "the release run of 572fe6a", which built every view of ``gmc``, ``gmc_fast`` and
+``gmc3`` from a clean checkout of commit 572fe6a and ran the sign-off command, recorded,
 and our own checks on them, in one ``make signoff GRADE=... THREADS=4
-SIGNOFF_ARGS=--record`` call for each build. ``gmc3`` ended SIGNOFF PASS with every one of
-our own checks passing. ``gmc_fast`` ended SIGNOFF OPEN, its port budgets failing the
-``sdc`` check as ``signoff/pending`` lists it (see Port budgets), and its starting
-utilization is its second open item. ``gmc`` ended SIGNOFF PASS there, but its stage
-spread missed the 60 ps limit by 0.3 ps. The balance step was mended (7e0798e), and
-``gmc`` was built and signed off again in a clean checkout of 7e0798e ("the gmc run of
-7e0798e"), where only the balance step's RVT swaps differ; its figures below come from
-that run where they changed (Stage slack, Power), and are otherwise those of the release
-run. Where we ran one of our own checks on the run's views for these notes, the text
-says so.
+SIGNOFF_ARGS=--record`` call for each build. Every build ended SIGNOFF PASS there, and
+every one of our own checks passed.
+
+That run is the second release run of 1.4. The first, "the release run of 153b712", left
+``gmc_fast`` with two open items in ``signoff/pending``. Its port budgets missed the mean
+clock arrival at SS by 4.75 ps, so the sign-off's ``sdc`` check failed (see Port budgets),
+and its starting utilization of 54.21% lay just outside the band of 54.0 +- 0.2%. In the
+same run the stage spread of ``gmc`` missed the 60 ps limit by 0.3 ps, and the balance
+step was mended for that in 7e0798e (see Stage slack). The two items of ``gmc_fast`` are
+closed in 572fe6a. The constraints now move each port budget by the reference register's
+offset from the mean clock arrival, and ``gmc_fast`` is synthesized with the area goal
+beside its clock, which gives 54.16%. ``gmc_fast`` therefore has a new netlist and layout.
+``gmc`` and ``gmc3`` keep the synthesized netlists of 153b712, but their budgets moved
+slightly with the constraints, so they have new layouts too. Where a figure below could
+not be taken from the new run, the text says that it comes from the release run of 153b712
+and was not repeated on the new views.
 
 Release 1.2 gave all three builds new layouts from the same RTL, pins and outlines: the
 core's supply stacks became two cuts wide, the strips in front of the macro pins kept
@@ -67,14 +73,13 @@ the same pins, the same grid and the same port budgets:
      - ``make handoff``, in ``build/gmc/``
    * - ``gmc_fast``
      - 870 ps (1.15 GHz)
-     - released in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3, two open items in 1.4
-       (see Port budgets)
+     - released in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3
      - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
 
 Either grade drops into the same place in the ISP. They differ in their netlists (the
-faster one has 1,340 SLVT and 720 RVT cells, the slower one 1,103 and 2,520, as the
-script of ``make check-vt`` counts them in the release run's layouts), in their timing
-views and in their power. Where the
+faster one is synthesized with the area goal beside its clock, and has 2,664 SLVT and
+360 RVT cells, the slower one 1,124 and 2,960, as the script of ``make check-vt`` counts
+them in the release run's layouts), in their timing views and in their power. Where the
 grades differ, the figures of both are given below.
 
 Three-lane derivative
@@ -202,7 +207,7 @@ build and views of two builds can stand in one library:
      - ``# gmc_fast functional mode ...``
      - ``# gmc3 functional mode ...``
 
-In the release run of 153b712 the ``library`` line and the cell of each Liberty view
+In the release run of 572fe6a the ``library`` line and the cell of each Liberty view
 and the first line of each SDC view of the three builds read as in the table (both
 modes' first lines name the build, for example ``# gmc3 scan shift mode (times in ps,
 loads in fF)``).
@@ -258,16 +263,17 @@ RVT cells. In release 1.1 only the 1.06 GHz grade's LEF listed them.
 The LEF of ``gmc3`` has the same pin shapes on the same layers over its own outline.
 Its supply pins are 31 VDD and 32 VSS straps of 1.6 um on M9, at the same pitch, from
 y = 2.151 um to 127.449 um. It lists the RVT implant layers too, because the stage
-balance turned 3,120 of its cells into RVT ones. Its GDS holds the same two empty macro
+balance turned 740 of its cells into RVT ones. Its GDS holds the same two empty macro
 cells.
 
 Pin positions
 ~~~~~~~~~~~~~
 
 The positions are the centres of the pins along their edge, in um from the die's
-south-west corner, as the LEF views give them. The LEF of each build in the release run
-of 153b712 has the same pins as in release 1.2, and those of ``gmc`` and ``gmc3`` as in
-release 1.1 and the gmc3 run.
+south-west corner, as the LEF views give them. The pin shapes in the LEF of each build
+in the release run of 572fe6a are those of the release run of 153b712, which has the
+same pins as release 1.2, and those of ``gmc`` and ``gmc3`` are as in release 1.1 and the
+gmc3 run.
 Every bus runs from bit 0 at the south or west end. The floorplan script spreads each
 group evenly over its stretch of the edge and puts each pin on the nearest free track,
 so neighbouring pins stand one of two pitches apart.
@@ -346,34 +352,52 @@ one for ``reg_clk``, named in the file. Each is the clock pin of the register wh
 clock arrival is nearest the mean of its tree at the slow corner of this layout. Where
 that register sits behind a clock gate, the constraints take instead the register
 outside the gates whose early and late arrivals are nearest its own, and the SDC
-writer stops if a reference pin is still behind a gate. The budgets then follow the
-tree at whatever corner and parasitics the reader loads.
+writer stops if a reference pin is still behind a gate. The constraints then move each
+budget by the mean arrival less the reference pin's own arrival (midway between its
+early and late one), so that the budget counts from the mean itself. An input delay
+grows by that offset and an output delay shrinks by it. The budgets then follow the
+tree at whatever corner and parasitics the reader loads, with the offset as written.
 
 .. list-table::
    :header-rows: 1
 
    * - Build
      - ``pix_clk`` reference pin
+     - Offset (ps)
      - ``reg_clk`` reference pin
+     - Offset (ps)
    * - ``gmc``
-     - ``u_front.g_lane[1].u_lane.u_enable_tree.en_leaf_q[10]$_DFF_P_/CLK``
-     - ``pix_running_reg_q$_DFF_P_/CLK``
+     - ``u_front.g_lane[0].u_lane.u_enable_tree.en_leaf_q[26]$_DFF_P_/CLK``
+     - -0.0789
+     - ``u_regfile.hist_q[8][24]$_SDFFE_PP0P_/CLK``
+     - -0.0015
    * - ``gmc_fast``
-     - ``u_encode.u_enable.en_leaf_q[68]$_DFF_P_/CLK``
-     - ``u_regfile.hist_q[0][10]$_SDFFE_PP0P_/CLK``
+     - ``u_input.beat_q[12]$_SDFFE_PP0P_/CLK``
+     - 5.0349
+     - ``u_regfile.hist_q[3][20]$_SDFFE_PP0P_/CLK``
+     - 0.0009
    * - ``gmc3``
-     - ``u_encode.u_enable.en_leaf_q[0]$_DFF_P_/CLK``
-     - ``u_regfile.hist_q[0][10]$_SDFFE_PP0P_/CLK``
+     - ``u_encode.u_quant.u_stage20.q[59]$_DFFE_PP_/CLK``
+     - 0.0442
+     - ``u_regfile.height_q[9]$_SDFFE_PP0P_/CLK``
+     - 0.0002
 
-The pin is picked in the flow's final timing, without extracted parasitics, so on the
-extracted wires it can sit a few picoseconds off the mean. In ``gmc_fast`` it sits
-4.75 ps off, which is one of that build's open items (see Port budgets).
+The pin and its offset are taken in the session that reads the constraints. The flow's
+final timing, the SDC writer and ``make check-sdc`` read them at the slow corner after the
+extracted wires of the final layout, as the sign-off command does on its own extraction.
+In ``gmc`` and ``gmc3`` a register outside the gates arrives within a tenth of a
+picosecond of the mean, so the offsets are small. In ``gmc_fast`` the register outside the
+gates nearest the mean arrives 5.03 ps before it on the flow's extraction, and the stream
+budgets of the functional view therefore read ``-max 385.0349`` for the inputs and ``-max
+374.9651`` for the outputs. The offset is the same in both modes of a build.
 
 In release 1.2 ``gmc`` and ``gmc_fast`` counted from the clock pin of accumulator bank 0
 (``u_encode.u_accum.g_bank[0].u_sram.u_macro/clk``). In 1.4 that pin lies behind its
 bank gate, so it can no longer be a reference. In the gmc3 run the views of ``gmc3``
 counted from ``u_verify.u_dequant.valid1_q[0]$_SDFFE_PP0P_``, behind the verify clock
 gate, and OpenSTA lost every ``pix_clk`` budget of the shift view there (see below).
+In the release run of 153b712 the pin was picked in the flow's final timing without
+extracted parasitics, and the budgets counted from the pin itself, not from the mean.
 
 ``make check-sdc`` reads each view back in OpenSTA, in a session of its own, with the
 final netlist, the kit's slow libraries and the slow SPEF, and fails on any warning
@@ -383,10 +407,9 @@ flow's own constraints. The lines of those paths that the constraints decide (cl
 edges, ideal latency, port delays, exceptions and uncertainty, and the required time
 less the clock tree, pessimism removal and library lines) must agree within 0.1 ps. The
 router then times the final database under the view alone, and every endpoint's setup
-and hold slack must equal the flow's within 0.1 ps. We ran this read-back for these
-notes on the views of the release run, with the run's own scripts and commands at one
-thread, and the run's own ``make check-sdc`` then gave the same result. Both views of every
-build read clean and passed. The slack is that of the functional view at the slow corner:
+and hold slack must equal the flow's within 0.1 ps. In the release run the run's own
+``make check-sdc`` read both views of every build clean and passed them. We did not repeat
+it by hand for these notes. The slack is that of the functional view at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +419,16 @@ build read clean and passed. The slack is that of the functional view at the slo
      - Flow setup, hold (ps)
      - Endpoints equal to the flow, func and shift
    * - ``gmc``
-     - 5.96, 22.52
-     - 5.91, 22.48
-     - 17,113 and 17,115
+     - 16.33, 21.79
+     - 16.24, 21.60
+     - 17,114 and 17,116
    * - ``gmc_fast``
-     - 14.00, 23.44
-     - 13.99, 23.41
-     - 17,132 and 17,134
+     - 15.40, 23.01
+     - 15.41, 21.48
+     - 17,100 and 17,102
    * - ``gmc3``
-     - 16.26, 24.47
-     - 16.16, 18.16
+     - 28.81, 24.70
+     - 28.76, 24.61
      - 20,622 and 20,624
 
 The views of a grade carry its own period and setup uncertainty.
@@ -434,23 +457,27 @@ the router takes its early arrival and removes the clock path that the pin share
 the launching register. For the hold check the two swap, OpenSTA taking the early
 arrival and the router the late one less the shared path. Either way OpenSTA's required
 time is the more lenient, so it reads both slacks of an output higher. We timed every
-output of the functional views of the release run in both timers at the slow corner
-(``report_checks`` to every output port, on the final netlist or database and the slow
-SPEF). The required times differ by up to 34.1 ps for setup (``scan_out[5]``) and
-33.9 ps for hold (``map_in_tready``) on ``gmc3``, by up to 31.3 and 31.2 ps on ``gmc``
-and by up to 31.5 and 31.4 ps on ``gmc_fast``. On ``hdr_tready`` the setup gap is 6.5 ps
+output of the functional views of the release run of 153b712 in both timers at the slow
+corner (``report_checks`` to every output port, on the final netlist or database and the
+slow SPEF). That comparison was not repeated on the views of 572fe6a, whose reference
+pins differ, so its figures are those of the earlier layouts. The required times differ
+by up to 34.1 ps for setup (``scan_out[5]``) and 33.9 ps for hold (``map_in_tready``) on
+``gmc3``, by up to 31.3 and 31.2 ps on ``gmc`` and by up to 31.5 and 31.4 ps on
+``gmc_fast``. On ``hdr_tready`` the setup gap is 6.5 ps
 on ``gmc``, 15.5 ps on ``gmc_fast`` and 0.6 ps on ``gmc3``. On the layout of the gmc3 run
 it was 36.5 ps there (run record "Hand-off SDC read-back, the two timers").
 ``make check-sdc`` does not judge this, because no port path is among the worst. The
-port slack under Port budgets is OpenSTA's, so its output rows read up to that much
-higher than the router's.
+port slack under Port budgets is OpenSTA's, so its output rows read higher than the
+router's, by up to 34 ps on those layouts.
 
 Data paths. The router times the inputs of a gate that are tied to one net as switching
 together, and OpenSTA times every arc alone, and the two reduce some nets to slightly
 different loads. OpenSTA's slack is therefore a little more optimistic. In the
-read-back under SDC, OpenSTA reads the hold slack of ``gmc3`` 6.30 ps higher than the
-flow (24.47 against 18.16 ps), and the tied inputs make 6.35 ps of that. Its setup slack
-reads 0.10 ps higher. On ``gmc`` and ``gmc_fast`` the gaps are 0.05 ps or less.
+read-back under SDC, OpenSTA reads the functional hold slack of ``gmc_fast`` 1.54 ps
+higher than the flow (23.01 against 21.48 ps), and the tied inputs make 1.52 ps of that.
+On ``gmc`` and ``gmc3`` the hold gaps are 0.19 and 0.08 ps, and the setup gaps are
+0.09 ps or less on every build. The largest hold gap is in the shift view of ``gmc3``,
+5.25 ps (20.52 against 15.27 ps), of which the tied inputs make 5.30 ps.
 
 Clocks and resets
 -----------------
@@ -484,10 +511,10 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Inside the blo
 in the table below (``make check-clock``, measured with the clock gates in place). In
 every build of 1.4 the latest sink at the slow corner is a macro clock pin, behind its
 ICGx5 gate. The parent's clock tree must allow for that insertion delay, which differs
-by about 4 ps between the two grades (317.4 and 313.7 ps at the slow corner).
+by about 4 ps between the two grades (313.8 and 309.4 ps at the slow corner).
 
 The tree of ``gmc3`` has a longer trunk and about a quarter more sinks, so its insertion
-delay is about 17 ps longer at the slow corner, and a parent that places ``gmc3`` must
+delay is about 20 ps longer at the slow corner, and a parent that places ``gmc3`` must
 allow for its own figures. The table gives the latency as the checks of the final
 layout measure it and as the Liberty views give it to the parent's timer. The views
 carry it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
@@ -505,37 +532,37 @@ check, the mean of the arrivals that its timer lists for every clock sink of the
      - ``gmc_fast``
      - ``gmc3``
    * - ``pix_clk`` insertion and skew, SS (``make check-clock``)
-     - 317.4, 31.1
-     - 313.7, 46.5
-     - 334.4, 31.9
+     - 313.8, 32.1
+     - 309.4, 38.4
+     - 333.5, 32.8
    * - ``pix_clk`` insertion and skew, FF (``make check-clock``)
-     - 194.6, 25.6
-     - 188.1, 24.5
-     - 201.0, 18.3
+     - 191.4, 26.3
+     - 184.3, 18.7
+     - 201.4, 19.7
    * - ``pix_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 277.8, 170.0
-     - 262.3, 162.6
-     - 294.3, 182.3
+     - 272.3, 165.9
+     - 269.7, 165.3
+     - 293.4, 181.9
    * - ``reg_clk`` mean arrival at the registers, SS and FF (sign-off ``clocks``)
-     - 287.4, 168.1
-     - 268.5, 157.1
-     - 305.3, 178.6
+     - 287.6, 168.1
+     - 266.3, 155.0
+     - 304.9, 178.5
    * - ``pix_clk`` clock tree path, slow view, min to max
-     - 252.1 to 295.6
-     - 240.2 to 292.8
-     - 268.2 to 311.8
+     - 248.8 to 292.9
+     - 243.5 to 288.6
+     - 267.1 to 311.5
    * - ``pix_clk`` clock tree path, fast view, min to max
-     - 153.0 to 184.2
-     - 149.3 to 178.2
-     - 166.2 to 190.3
+     - 149.8 to 181.5
+     - 151.9 to 174.7
+     - 165.4 to 190.8
    * - ``reg_clk`` clock tree path, slow view, min to max
-     - 280.3 to 297.3
-     - 262.9 to 278.5
-     - 300.4 to 313.4
+     - 281.2 to 297.4
+     - 260.5 to 277.2
+     - 300.0 to 313.6
    * - ``reg_clk`` clock tree path, fast view, min to max
-     - 163.8 to 175.8
-     - 154.8 to 165.6
-     - 176.7 to 185.8
+     - 164.3 to 175.9
+     - 151.6 to 165.0
+     - 176.5 to 186.0
 
 Since release 1.2 ``reg_clk`` arrives 130 to 150 ps later than in release 1.1 and the
 gmc3 run (in 1.2, 258.4 ps against 111.5 ps at SS in ``gmc``, 254.5 ps against 126.0 ps
@@ -614,7 +641,7 @@ parent's grid and decoupling near the macros should be sized for the steps rathe
 the average.
 
 The workload power of ``gmc`` by kind, in release 1.2 (the recorded sign-off of 9fce4c9)
-and in the release run of 1.4 (see Power for how it was read):
+and in the release run of 572fe6a (see Power for how it was read):
 
 .. list-table::
    :header-rows: 1
@@ -630,13 +657,13 @@ and in the release run of 1.4 (see Power for how it was read):
      - 1.00
    * - clock tree and gates
      - 2.8
-     - 2.71
+     - 2.73
    * - other standard cells
      - 13.8
      - 12.34
    * - total
      - 44.6
-     - 35.06
+     - 35.07
 
 The fixed figure stands for the macros' real power, which the kit does not model, and the
 power and IR checks count it as a constant load whatever the macros' clocks do. Their
@@ -646,8 +673,10 @@ OpenSTA's shift view gives no setup check to the registers and macros behind any
 gate, because OpenSTA passes no rising edge through a gate whose test input is held at 1
 (see Reading the views in OpenSTA). With the gates of 1.4 that covers more than half of
 the block's endpoints. We counted the endpoints on the views of ``gmc`` from the release
-run in OpenSTA, with the final netlist, the kit's slow libraries and the slow SPEF, and
-grouped them by the nearest clock gate upstream of each register's or macro's clock pin:
+run of 153b712 in OpenSTA, with the final netlist, the kit's slow libraries and the slow
+SPEF, and grouped them by the nearest clock gate upstream of each register's or macro's
+clock pin. The count was not repeated on the views of 572fe6a, so the table gives the
+figures of the earlier layout:
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +741,7 @@ Setup and hold
 --------------
 
 The sign-off command times every mode at SS, TT and FF with extracted parasitics and
-5% OCV. Its worst slack in the release run of 153b712, as its ``slack`` check's path
+5% OCV. Its worst slack in the release run of 572fe6a, as its ``slack`` check's path
 reports give it (``timing/MODE/CORNER`` in the sign-off's output), is:
 
 .. list-table::
@@ -723,32 +752,32 @@ reports give it (``timing/MODE/CORNER`` in the sign-off's output), is:
      - ``gmc_fast``
      - ``gmc3``
    * - functional setup, SS
-     - 23.4
-     - 23.2
-     - 23.7
+     - 25.8
+     - 18.6
+     - 33.3
    * - functional hold, SS
-     - 22.0
-     - 22.8
-     - 25.0
+     - 20.5
+     - 22.4
+     - 25.3
    * - functional hold, FF
-     - 6.6
-     - 5.6
-     - 7.4
+     - 6.4
+     - 3.9
+     - 7.7
    * - shift setup, SS
-     - 4,554.8
-     - 4,555.3
-     - 4,537.6
+     - 4,549.8
+     - 4,557.7
+     - 4,537.5
    * - shift hold, FF
-     - 6.6
-     - 5.6
-     - 7.4
+     - 6.4
+     - 3.9
+     - 7.7
 
 The ``slack`` check passed on every build. The worst functional setup path of ``gmc``
 runs from the width register of the pass sequencer into the remaining-beats count of the
-map-out FIFO, that of ``gmc_fast`` from ``map_out_tready`` into the FIFO's room flag, and
-that of ``gmc3`` between stages 3 and 4 of the upsampler. The worst hold path at FF ends
-in the histogram registers in ``gmc``, on a line buffer's input pins in ``gmc_fast``
-(an estimate, see Macros) and in the encode unit's enable leaves in ``gmc3``. The
+map-out FIFO, and that of ``gmc_fast`` and ``gmc3`` from ``map_out_tready`` into the
+FIFO's room flag. The worst hold path at FF ends in the SDR input's skid buffer (from
+``sdr_tuser``) in ``gmc``, on a write-data pin of accumulator bank 0 in ``gmc_fast`` (an
+estimate, see Macros) and in the encode unit's enable leaves in ``gmc3``. The
 sign-off command times with its own timer and settings, so its figures differ from the
 flow's final timing given under SDC.
 
@@ -756,11 +785,12 @@ Port budgets
 ------------
 
 The budgets are the external delay of each interface, in and out, against the clock
-arrival at the reference pin of its clock (see SDC), which lies near the mean arrival at
-the block's registers. Each input is driven by a ``BUFx2`` and each output loaded with
+arrival at the reference pin of its clock, moved by that pin's offset from the mean
+arrival at the block's registers (see SDC), so that each budget counts from the mean at
+the slow corner. Each input is driven by a ``BUFx2`` and each output loaded with
 4 fF in the constraints, and the clocks are driven by a ``BUFx8``. The slack is what the
 block leaves inside those budgets, from ``final_port_slack.rpt`` of the release run of
-153b712: setup at the slow corner, hold at the fast corner. The report is
+572fe6a: setup at the slow corner, hold at the fast corner. The report is
 timed in OpenSTA, so its output rows read higher than the router's (see Reading the
 views in OpenSTA). ``gmc3`` has the same budgets as ``gmc``.
 
@@ -779,98 +809,155 @@ views in OpenSTA). ``gmc3`` has the same budgets as ``gmc``.
    * - HDR and SDR inputs
      - west, M4
      - 380 ps
-     - 71.6
-     - 10.5
-     - 75.6
-     - 6.4
-     - 91.7
-     - 10.1
+     - 74.3
+     - 8.1
+     - 81.2
+     - 13.7
+     - 125.1
+     - 10.4
    * - HDR and SDR ready outputs
      - west, M4
      - 380 ps
-     - 209.6
-     - 65.9
-     - 150.8
-     - 72.9
-     - 211.5
-     - 67.0
+     - 173.7
+     - 71.0
+     - 203.3
+     - 54.9
+     - 189.0
+     - 64.4
    * - ``map_out``, ``map_in`` inputs
      - east, M6
      - 470 ps
-     - 22.9
-     - 15.7
-     - 24.3
-     - 7.2
-     - 22.4
-     - 16.0
+     - 25.8
+     - 14.6
+     - 15.4
+     - 16.4
+     - 32.4
+     - 15.4
    * - ``map_out``, ``map_in`` outputs
      - east, M6
      - 470 ps
-     - 105.0
-     - 48.3
-     - 67.1
-     - 48.6
-     - 78.8
-     - 53.7
+     - 77.2
+     - 49.1
+     - 129.6
+     - 43.9
+     - 149.8
+     - 51.9
    * - register port inputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,293.1
-     - 7.0
-     - 1,309.6
-     - 7.3
-     - 1,201.4
-     - 8.4
+     - 1,288.3
+     - 7.1
+     - 1,383.1
+     - 6.3
+     - 1,428.6
+     - 9.7
    * - register port outputs
      - north, M5
      - 1.7 ns of 3.759 ns
-     - 1,547.7
-     - 52.1
-     - 1,590.5
-     - 50.4
-     - 1,481.2
-     - 49.5
+     - 1,539.6
+     - 51.5
+     - 1,670.5
+     - 51.7
+     - 1,649.5
+     - 47.7
    * - ``scan_in``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,476.4
-     - 24.1
-     - 7,467.8
-     - 28.1
-     - 7,435.7
-     - 33.3
+     - 7,474.9
+     - 30.1
+     - 7,450.7
+     - 22.8
+     - 7,424.6
+     - 33.4
    * - ``scan_out``
      - south, M5
      - 2.0 ns of 10 ns, shift mode
-     - 7,454.9
-     - 64.3
-     - 7,428.9
-     - 76.6
-     - 7,403.5
-     - 61.3
+     - 7,449.6
+     - 64.8
+     - 7,481.6
+     - 50.9
+     - 7,437.0
+     - 61.2
 
 The stream and map budgets are absolute, so they take a larger share of the faster
 period: 380 ps of 943 or 870 ps, and 470 ps of 943 or 870 ps.
 
-The budgets of ``gmc_fast`` carry one of its two open items in this release, both listed
-in ``signoff/pending``. Its reference register for ``pix_clk``
-(``u_encode.u_enable.en_leaf_q[68]``) is chosen in the flow's final timing, without
-extracted parasitics, and on the extracted wires its clock arrives 4.75 ps off the mean
-arrival at the registers. Counted from that mean, the budgets of both modes are
-therefore shifted by 4.75 ps at the slow corner, and the sign-off's ``sdc`` check of
-``gmc_fast`` stands open in the release run on four items (input and output delays of
-both modes, 17 of 21 items passed). It reads the inputs' window as -4.75 to 375.2 ps
-after the mean arrival for the streams (-4.75 to 465.2 ps for the map inputs), where
-the maximum must be at least 380 ps (470 ps), and the outputs' window as 4.75 to
-384.8 ps (4.75 to 474.8 ps), where the minimum must be at most 0. Until this is closed,
-a parent that times ``gmc_fast`` against the mean clock arrival should deliver its
-inputs 4.75 ps earlier than the budget says (by 375.2 ps instead of 380 ps for the
-streams) and allow 4.75 ps more hold margin where it takes the block's outputs. The
-slack in the table above is counted from the reference pin, not from the mean. The
-other open item is the starting utilization of ``gmc_fast``, 54.21% in its frozen
-outline against the check's band of 54.0 +- 0.2%, which changes nothing at the
-boundary. ``gmc`` and
-``gmc3`` have neither item, and their ``sdc`` checks passed.
+Every budget counts from the mean arrival in the session that reads the constraints,
+which in the flow and in the sign-off is at SS on the extracted wires, and the
+sign-off's ``sdc`` check passed on every build. The
+hand-off views carry the offset that the SDC writer measured on the flow's extraction of
+the final layout, as a number in each port delay. In ``gmc_fast`` no register outside the
+clock gates arrives near the mean at SS, so its views read ``-max 385.0349`` and
+``-min 5.0349`` for the stream inputs, 380 and 0 ps moved by the 5.0349 ps that its
+``pix_clk`` reference pin arrives before the mean. Read on the sign-off's extraction, the
+constraints take another register outside the gates, 4.78 ps before the mean
+(``u_input.u_hdr_skid.entry_q[170]``), and move the budgets by that.
+
+At another corner the offset stays as written, while the reference register shifts
+against the mean by its own amount. We measured the views' reference pins against the
+mean arrival of the sign-off's ``clocks`` check, in one session a build and corner with
+the final layout, the sign-off's libraries and parasitics and the constraints of the
+functional mode. The offset is the mean less the pin's own arrival, midway between its
+early and late one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build and clock
+     - Offset in the views (ps)
+     - Offset at SS, sign-off's parasitics (ps)
+     - Offset at FF, sign-off's parasitics (ps)
+   * - ``gmc``, ``pix_clk``
+     - -0.0789
+     - 1.157
+     - -0.772
+   * - ``gmc``, ``reg_clk``
+     - -0.0015
+     - 0.094
+     - -0.667
+   * - ``gmc_fast``, ``pix_clk``
+     - 5.0349
+     - 5.241
+     - 0.650
+   * - ``gmc_fast``, ``reg_clk``
+     - 0.0009
+     - 0.611
+     - 1.207
+   * - ``gmc3``, ``pix_clk``
+     - 0.0442
+     - 0.798
+     - 0.493
+   * - ``gmc3``, ``reg_clk``
+     - 0.0002
+     - -0.271
+     - -0.740
+
+Where the written offset exceeds the measured one, the views time every port of that
+clock from a point that much later than the mean. At SS the views stand within 1.24 ps
+of the mean on the sign-off's parasitics (``gmc``'s ``pix_clk``), because the flow's
+extraction and the sign-off's place the reference pins slightly differently. At FF the
+``pix_clk`` budgets of ``gmc_fast`` stand 4.38 ps late, so against the mean arrival of
+165.3 ps there the stream inputs' window runs from 4.38 to 384.38 ps and the outputs'
+from -4.38 to 375.62 ps. A parent that times ``gmc_fast`` at FF against the mean arrival
+should therefore hold the ``pix_clk`` inputs 4.38 ps past the mean, and take the outputs
+within 375.62 ps instead of 380 ps (465.62 ps instead of 470 ps for the map). Every other
+difference at FF is 1.21 ps or less. The slack in the table above is counted from the
+budgets as the views write them.
+
+In the release run of 153b712 the budgets counted from the reference pin itself, and the
+``sdc`` check of ``gmc_fast`` stood open on the input and output delays of both modes.
+Its ``pix_clk`` reference register (``u_encode.u_enable.en_leaf_q[68]``), picked in the
+flow's final timing without parasitics, arrived 4.75 ps before the mean on the extracted
+wires, and the check read the stream inputs' window as -4.75 to 375.2 ps after the mean,
+where the maximum must be at least 380 ps. Picking on the extracted wires alone would
+not have closed it. Measured on that layout at SS with the sign-off's parasitics, the
+mean arrival was 262.28 ps, and the register nearest it
+(``u_verify.u_compare.stage1_q.q[38]``, 0.006 ps off) sits behind the verify clock gate.
+No register outside the gates arrived within 4.75 ps of the mean (the nearest,
+``u_input.u_hdr_skid.count_q[0]``, 4.754 ps early), while on ``gmc`` the nearest one was
+0.002 ps off. The second open item of that run, the starting utilization of
+``gmc_fast`` (54.21% against the band of 54.0 +- 0.2%), changed nothing at the boundary
+and is closed by the area goal of its synthesis (54.16%).
 
 Every stream output comes from flops, gated only by the reset synchronizer's port gate,
 itself a flop, or by its own valid bit. The scan ports carry the stream ports' budget in
@@ -881,7 +968,7 @@ Stage slack
 
 The log2 and exp2 pipelines are cut into stages of equal depth, and
 ``final_stage_slack.rpt`` gives the worst setup slack at each stage boundary at the slow
-corner. In the release run of 153b712 (``gmc``: the gmc run of 7e0798e):
+corner. In the release run of 572fe6a:
 
 .. list-table::
    :header-rows: 1
@@ -896,67 +983,68 @@ corner. In the release run of 153b712 (``gmc``: the gmc run of 7e0798e):
    * - exp2
      - 1
      - 150
-     - 60.3
-     - 26.8
+     - 54.5
+     - 64.1
      - 225
-     - 35.7
+     - 107.3
    * - exp2
      - 2
      - 98
-     - 55.1
-     - 61.1
+     - 54.5
+     - 53.2
      - 147
-     - 71.9
+     - 84.0
    * - exp2
      - 3
      - 44
-     - 72.8
-     - 40.1
+     - 57.2
+     - 78.2
      - 66
-     - 71.6
+     - 97.8
    * - exp2
      - 4
      - 134
-     - 68.4
-     - 69.1
+     - 40.3
+     - 91.9
      - 201
-     - 64.1
+     - 119.3
    * - exp2
      - 5
      - 62
-     - 46.3
-     - 34.5
+     - 56.0
+     - 75.9
      - 93
-     - 58.6
+     - 103.9
    * - log2
      - 3
      - 408
-     - 41.9
-     - 18.8
+     - 50.3
+     - 77.3
      - 612
-     - 47.1
+     - 85.2
    * - log2
      - 4
      - 272
-     - 82.4
-     - 61.9
+     - 53.7
+     - 56.5
      - 408
-     - 78.7
+     - 114.2
    * - log2
      - 5
      - 212
-     - 40.9
-     - 18.5
+     - 20.7
+     - 60.5
      - 318
-     - 41.2
+     - 78.9
 
-The spread is 41.4 ps in ``gmc``, 50.6 ps in ``gmc_fast`` and 43.0 ps in ``gmc3``. In the
-release run itself ``gmc``'s exp2 stage 4 kept 101.2 ps, a spread of 60.3 ps, because the
-balance step stopped that stage at the first batch of swaps that cut the block's worst
-slack; it now tries the next batch (7e0798e). ``gmc3`` has 1.5 times the endpoints of ``gmc`` in every stage, because the
-front and the verify path are three lanes wide. Its worst stage keeps 35.7 ps, more
-than the block's worst setup slack (16.2 ps in the flow's final timing). The log2
-units hold stages 3 to 5 of the front pipeline, so the report has no log2 stage 1 or 2.
+The spread is 36.5 ps in ``gmc``, 38.7 ps in ``gmc_fast`` and 40.4 ps in ``gmc3``. In the
+release run of 153b712 ``gmc``'s exp2 stage 4 kept 101.2 ps, a spread of 60.3 ps, because
+the balance step stopped that stage at the first batch of swaps that cut the block's worst
+slack. The step now tries the next batch (7e0798e). ``gmc3`` has 1.5 times the endpoints
+of ``gmc`` in every stage, because the front and the verify path are three lanes wide. Its
+worst stage keeps 78.9 ps, more than the block's worst setup slack (28.8 ps in the flow's
+final timing). The log2 units hold stages 3 to 5 of the front pipeline, so the report has
+no log2 stage 1 or 2.
 
 Scan
 ----
@@ -965,7 +1053,7 @@ Eight chains of 1,016 or 1,017 flops run from ``scan_in[k]`` to ``scan_out[k]`` 
 mode (``scan_en`` and ``test_mode`` high, both clocks from the tester in phase at up to
 100 MHz). Every flop of the netlist is on a chain, 8,134 in ``gmc`` and 8,135 in
 ``gmc_fast``. One chain passes from ``reg_clk``'s flops to ``pix_clk``'s through a
-lockup latch (chain 4 in ``gmc``, chain 5 in ``gmc_fast``). The chains are stitched after
+lockup latch (chain 4 in both grades). The chains are stitched after
 the clock tree, leaf by leaf, and the order is in ``build/GRADE/reports/scan_chains.txt``,
 so the two grades' chains differ in order and, by that one flop, in length. Some chains
 invert, so a tester pattern must come from the netlist. ``make check-scan`` flushes a
@@ -1023,8 +1111,8 @@ Power
 
 The sign-off's power check runs the testbench's workload on the final netlist at TT, at
 the grade's pixel clock period, and the workload of ``gmc3`` runs at three lanes. The
-figures are the sign-off reports' of the release run of 153b712 (``gmc``: of the gmc run
-of 7e0798e), with the workload's energy.
+figures are the sign-off reports' of the release run of 572fe6a, with the workload's
+energy.
 
 .. list-table::
    :header-rows: 1
@@ -1034,9 +1122,9 @@ of 7e0798e), with the workload's energy.
      - ``gmc_fast`` (870 ps)
      - ``gmc3`` (943 ps)
    * - total
-     - 35.06 mW
+     - 35.07 mW
      - 38.02 mW
-     - 49.46 mW
+     - 49.57 mW
    * - target of 1.4 (1.3 figure less 10%)
      - at most 40.1 mW
      - at most 43.4 mW
@@ -1044,34 +1132,34 @@ of 7e0798e), with the workload's energy.
    * - macros (estimates): fixed figure of the limits, Liberty model
      - 20.00 mW: 19.00, 1.00
      - 21.62 mW: 20.59, 1.03
-     - 29.66 mW: 28.50, 1.16
+     - 29.65 mW: 28.50, 1.15
    * - standard cells
-     - 15.06 mW
+     - 15.07 mW
      - 16.40 mW
-     - 19.81 mW
+     - 19.91 mW
    * - of which the clock tree and gates
-     - 2.71 mW
-     - 3.09 mW
+     - 2.73 mW
+     - 2.96 mW
      - 3.34 mW
    * - sequential and combinational cells
      - 8.22 and 4.12 mW
-     - 8.87 and 4.45 mW
-     - 10.28 and 6.19 mW
+     - 8.98 and 4.47 mW
+     - 10.33 and 6.24 mW
    * - leakage, the macros' Liberty model included
      - 0.71 mW
-     - 0.71 mW
      - 0.73 mW
+     - 0.74 mW
    * - energy of the workload run
      - 879 nJ over 25.1 us
-     - 885 nJ over 23.3 us
-     - 865 nJ over 17.5 us
+     - 884 nJ over 23.3 us
+     - 867 nJ over 17.5 us
    * - static IR drop, VDD / VSS
-     - 0.94% / 0.55% (6.6 mV)
-     - 0.59% / 0.72% (5.0 mV)
+     - 0.98% / 0.55% (6.8 mV)
+     - 0.77% / 0.98% (6.9 mV)
      - 0.56% / 0.54% (3.9 mV)
    * - left to the parent grid of the 2%
-     - 1.06%
-     - 1.28%
+     - 1.02%
+     - 1.02%
      - 1.44%
 
 The drop is a share of 0.70 V, with the M9 straps as ideal sources, against a budget of
@@ -1081,10 +1169,11 @@ and 4.5 mW), and it is the same as in 1.3. Every change of 1.4 shows in the rest
 the macros' Liberty model drew 9.0 mW in ``gmc``, because it charges every clock edge,
 and with the macro gates it draws 1.00 mW, of which 0.64 mW is the five macros' leakage.
 The faster grade does the same work for about the same energy (0.6% more) in 7.2% less
-time, so its power is 8.5% higher. Every build is below its power target of 1.4.
+time, so its power is 8.4% higher. Every build is below its power target of 1.4.
 
-The power by unit (``scripts/power_units.py`` on the sign-off's instance table) puts the
-two accumulator banks of ``gmc`` at 0.49 mW and the three line buffers at 0.51 mW, the
+The power by unit (``scripts/power_units.py`` on the sign-off's instance table, which we
+ran on the sign-off output of the release run for these notes) puts the two accumulator
+banks of ``gmc`` at 0.49 mW and the three line buffers at 0.51 mW, the
 log2 pipelines of both lanes at 1.20 mW and the accumulator's own cells at 0.68 mW.
 
 In release 1.2 the drop rose above that of release 1.1 (0.86% and 0.84% in ``gmc``,
@@ -1243,8 +1332,8 @@ part-filled beat, and no pixel of the next line may be packed into it. A line th
 at least ``ceil(WIDTH/3)`` cycles, so the ideal rate is ``WIDTH / ceil(WIDTH/3)`` pixels
 a cycle (2.977 for the 256-pixel lines of the workload, 3 where three divides the
 width). The workload measured 2.9719 in the gmc3 run, in the recorded sign-off of
-9fce4c9 and again in the release run of 153b712, a little under its ideal because the
-verify pass waits 9 cycles for its first map row, as at two lanes.
+9fce4c9 and again in the release runs of 153b712 and 572fe6a, a little under its ideal
+because the verify pass waits 9 cycles for its first map row, as at two lanes.
 
 The map does not depend on the lane count. A photo gives the same map, ``MAP_MIN``,
 ``MAP_MAX``, ``MAX_ERROR`` and histogram on either build, so a map encoded by ``gmc``
@@ -1271,9 +1360,9 @@ We checked these rules as follows:
      - Check
    * - packing, and the lanes beyond the width ignored
      - The 12 runs of the bench at three lanes passed in the gmc3 run (and the sign-off's
-       ``bench`` check of ``gmc3`` passed again in the release run of 153b712), on widths whose
-       last beat holds one pixel (4, 64, 256, 4,000), two (8, 32, 68, 128, 8,192) or
-       three (12, 24, 36, 48). The case files put zeros in the unused lanes. In a copy of
+       ``bench`` check of ``gmc3`` passed again in the release runs of 153b712 and
+       572fe6a), on widths whose last beat holds one pixel (4, 64, 256, 4,000), two (8,
+       32, 68, 128, 8,192) or three (12, 24, 36, 48). The case files put zeros in the unused lanes. In a copy of
        the testbench we filled those lanes with random data, and the workload, narrow,
        limits, quant, stalls, map_late, frame_end and framing runs still passed with
        every result bit-exact. The same data written into the last pixel of every line

@@ -123,9 +123,12 @@ New in 1.4:
   synthesis, whose estimate then misses the 870 ps clock by 0 ps where the balanced goal
   met it with 9 ps to spare; the layout's repair closes it. The fold of the 1.3 change
   had added about 10 um2 of synthesized cells.
-- The SDC views carry each budget's offset from the mean at the slow corner. At the fast
-  corner the budgets sit off the mean by the reference register's own shift against it,
-  which no check of the release measures on the views.
+- The SDC views carry each budget's offset from the mean as the flow's extraction gives
+  it at the slow corner. Measured for the integration notes on the sign-off's parasitics,
+  the views' reference pins stand up to 1.24 ps off the mean at SS (``gmc``'s ``pix_clk``),
+  and at FF ``gmc_fast``'s ``pix_clk`` budgets stand 4.38 ps late, every other one 1.21 ps
+  or less. No check of ``make signoff`` judges the views' offsets at FF; the sign-off's
+  ``sdc`` check reads the constraints themselves.
 - The sign-off's bench takes twelve runs, so the five directed runs of the map-out FIFO
   stand in a second bench. The sign-off counts them for coverage and mutants but not
   at a release and does not judge them as a bench; ``make check-directed-runs`` does, on

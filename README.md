@@ -80,8 +80,9 @@ LEF pins, because the kit ships no layout for them.
 Open: about 600 of the hold buffers are needed by the final timing (counted on the first
 release run's `gmc`), with the accumulator's clock group left up to 19 ps early and the
 line buffers' gates 6 to 15 ps late; `gmc_fast`'s hold margin is +3.9 ps; the hand-off
-views carry the budgets' offset from the mean at the slow corner, so at the fast corner
-they sit off the mean by the reference register's own shift; the sign-off's mutants run
+views carry the budgets' offset from the mean as the flow's extraction gives it at SS, so
+on the sign-off's parasitics they stand up to 1.24 ps off the mean at SS and, for
+`gmc_fast`'s `pix_clk`, 4.38 ps at FF (integration notes, Port budgets); the sign-off's mutants run
 without assertions, so the gates' assertions kill their enable mutants only in the
 bench; a macro's held read data would hide a capture a cycle late; the five directed
 runs stand in a second bench, which the sign-off's bench check does not judge; the
