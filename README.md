@@ -38,7 +38,7 @@ has no tags); the commits after it add the records, the docs and comments in `to
   7,193.7 / 7,179.8 / 9,215.8 um2 against 1.3's 7,288.8 / 7,273.7 / 9,276.9.
 
 The release notes (`doc/release_notes_1.4.rst`, with those of 1.3 to 1.0) list what
-changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on da61105 in 690 s with nothing beside it, and on 153b712 in 1,698 s beside the first release run.
+changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME) passed on d7e7f61, the release record, in 839 s, with a measurement of at most four threads beside it for its first five minutes; it had passed on da61105 in 690 s with nothing beside it.
 
 | Target | Specification | `gmc`, 943 ps | `gmc_fast`, 870 ps | `gmc3`, 943 ps | Run |
 |---|---|---|---|---|---|
