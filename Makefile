@@ -404,7 +404,14 @@ signoff: $(HANDOFF) $(BUILD)/copies.v
 
 # CI of a build: the model, the bench with its mutants and coverage, the directed runs
 # on the RTL and the layout part
-ci: model-test bench ci-directed ci-layout
+ci: check-docs model-test bench ci-directed ci-layout
+
+# Unit spelling in the documents, and the check seen failing on a garbled case
+.PHONY: check-docs
+check-docs:
+	python3 scripts/check_docs.py
+	@if python3 scripts/check_docs.py tests/cases/doc_faults/garbled_ghz.rst > /dev/null; then \
+	  echo "check_docs: passed the garbled case tests/cases/doc_faults/garbled_ghz.rst"; exit 1; fi
 
 .PHONY: ci-directed
 ci-directed:

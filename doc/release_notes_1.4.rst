@@ -1,7 +1,7 @@
 Release notes: gmc 1.4
 ======================
 
-gmc 1.4 is a new spin of the three builds: ``gmc`` (1.06 6.6z), ``gmc_fast`` (1.15 6.6z)
+gmc 1.4 is a new spin of the three builds: ``gmc`` (1.06 GHz), ``gmc_fast`` (1.15 GHz)
 and ``gmc3`` (three lanes). The map-out FIFO change that 1.3 shipped as ECOs on the 1.2
 layouts is now in the RTL, and new clock gates recover the power that the 1.2 layouts
 left behind. Each build was taken through the whole flow again at its period, in its

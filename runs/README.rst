@@ -117,7 +117,7 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,283.4
      - ``release.rst``
-   * - 1.0 layout timed at 870 ps (plan of the 1.15 6.6z grade), no layout change
+   * - 1.0 layout timed at 870 ps (plan of the 1.15 GHz grade), no layout change
      - 1ee862c layout, 230c11a scripts
      - timing only
      - -43.4

@@ -5,15 +5,15 @@ HDR and SDR renders of the scene and writes the 8-bit gain map that is stored be
 the SDR image. Software runs three passes over the photo (measure, encode, verify), each
 at two pixels per cycle. The block is one flat ASAP7 design of about 44,600 standard
 cells around five single-port SRAMs, in two speed grades of the same RTL and outline:
-`gmc` with a 1.06 6.6z pixel clock (943 ps) and `gmc_fast` with 1.15 6.6z (870 ps).
-`gmc3` is the three-lane derivative at 1.06 6.6z, three pixels per cycle in about 58,400
+`gmc` with a 1.06 GHz pixel clock (943 ps) and `gmc_fast` with 1.15 GHz (870 ps).
+`gmc3` is the three-lane derivative at 1.06 GHz, three pixels per cycle in about 58,400
 cells and an outline of its own. Release 1.4 is a new spin of all three: the map-out
 FIFO change of 1.3 is in the RTL, and clock gates stop each SRAM's clock between its
 accesses and the units that a verify pass does not use.
 
 ![routed layout of gmc_fast](doc/layout_fast.png)
 
-The picture is the 1.15 6.6z grade; `doc/layout.png` is the 1.06 6.6z one and
+The picture is the 1.15 GHz grade; `doc/layout.png` is the 1.06 GHz one and
 `doc/layout_gmc3.png` the three-lane derivative.
 
 ## Status
@@ -96,8 +96,8 @@ The build needs the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, Yosys, OpenROAD, KLayout, Python 3 and the machine's
 sign-off command `signoff`. The ASAP7 platform is read from `$FLOW_HOME`.
 
-Every target takes `GRADE=gmc` (the default, 1.06 6.6z), `GRADE=gmc_fast` (1.15 6.6z) or
-`GRADE=gmc3` (three lanes, 1.06 6.6z). The build's sign-off configuration,
+Every target takes `GRADE=gmc` (the default, 1.06 GHz), `GRADE=gmc_fast` (1.15 GHz) or
+`GRADE=gmc3` (three lanes, 1.06 GHz). The build's sign-off configuration,
 `signoff/GRADE.toml`, sets its pixel clock period and names its design description
 (`design.json`, `designs/gmc_fast.json`, `designs/gmc3.json`), which gives the top and
 the bench's lane count; the build reads both from there and works in `build/GRADE/`.
@@ -121,8 +121,8 @@ The three builds share the RTL, the one func SDC, the flow and the own checks.
 | `make picture` | the layout picture, `doc/layout.png`, `doc/layout_fast.png` or `doc/layout_gmc3.png` |
 | `make model`, `make cases` | the coefficient tables and test cases at two and three lanes from the model |
 
-So `make signoff` builds and signs off the 1.06 6.6z grade, `make signoff GRADE=gmc_fast`
-the 1.15 6.6z one and `make signoff GRADE=gmc3` the derivative; the three can run side
+So `make signoff` builds and signs off the 1.06 GHz grade, `make signoff GRADE=gmc_fast`
+the 1.15 GHz one and `make signoff GRADE=gmc3` the derivative; the three can run side
 by side.
 
 `build/` is a scratch folder and is not committed. The hand-off views land in
