@@ -11,4 +11,11 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 640 {*}$options $build_dir/final.png
+
+# Spare cells in yellow (highlight group 1), which stands out best from the
+# wires. Highlights exist only in the GUI, so the picture is saved from a
+# session of it.
+gui::show [list apply {{options path} {
+  puts "draw: [select -type Inst -name spare_* -highlight 1] spare cells marked"
+  save_image -width 640 {*}$options $path
+}} $options $build_dir/final.png] false

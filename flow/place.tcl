@@ -13,6 +13,9 @@ set reports $build_dir/reports
 set_routing_capacity
 global_placement -timing_driven -density $place_density
 
+# Spare cells
+source $flow_dir/spares.tcl
+
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 global_connect

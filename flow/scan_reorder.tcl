@@ -7,6 +7,8 @@
 # included, is walked leaf by leaf in the order of the tree itself, so that
 # most steps stay on one leaf and the others pass between sibling leaves.
 
+source $flow_dir/spare_chains.tcl
+
 # Clock net above a net of the tree
 proc clock_parent {net} {
   set driver ""
@@ -150,19 +152,25 @@ if {[llength $walk] != $flop_count} {
   error "scan reorder: the walk took [llength $walk] of $flop_count scan flops"
 }
 
-# Chains of equal length, within one flop
+# Chains of equal length, within one flop, with the spare pairs whole
+set walk [pair_spares $walk]
 set total [llength $walk]
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend lengths [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
+}
+set walk [spare_safe_cuts $walk $lengths]
 set chains {}
 set start 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set length [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
+foreach length $lengths {
   lappend chains [lrange $walk $start [expr {$start + $length - 1}]]
   incr start $length
 }
 
 # A synchronizer's first stage never ends a chain, nor its clock's stretch of
 # one, where it would drive a lockup latch beside its second stage. The last
-# flop of that clock before it that is not a first stage moves in behind it.
+# flop of that clock before it that is neither a first stage nor a spare moves
+# in behind it.
 set ordered {}
 foreach members $chains {
   for {set slot 0} {$slot < [llength $members]} {incr slot} {
@@ -175,7 +183,7 @@ foreach members $chains {
     set moved 0
     for {set index [expr {$slot - 1}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {[lindex $candidate 0] eq $clock && ![regexp {sync1_q} [[lindex $candidate 2] getName]]} {
+      if {[lindex $candidate 0] eq $clock && [may_end_chain $candidate]} {
         set members [linsert [lreplace $members $index $index] $slot $candidate]
         set moved 1
         break

@@ -2,6 +2,7 @@
 # Writes the chain order to $BUILD/reports/scan_chains.txt.
 
 set block [ord::get_db_block]
+source $flow_dir/spare_chains.tcl
 
 # Clock root of a net: back through buffers, inverters and clock gates to a port
 proc clock_root {net} {
@@ -78,18 +79,23 @@ foreach root [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}] {
   }
 }
 
-# Chains of equal length, within one flop
+# Chains of equal length, within one flop, with the spare pairs whole
+set walk [pair_spares $walk]
 set total [llength $walk]
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend lengths [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
+}
+set walk [spare_safe_cuts $walk $lengths]
 set chains {}
 set start 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set length [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
+foreach length $lengths {
   lappend chains [lrange $walk $start [expr {$start + $length - 1}]]
   incr start $length
 }
 
 # A synchronizer's first stage never ends a chain: the last flop of that
-# clock that is not one takes its place.
+# clock that is neither one nor a spare takes its place.
 set ordered {}
 foreach members $chains {
   set last [expr {[llength $members] - 1}]
@@ -97,7 +103,7 @@ foreach members $chains {
     set root [lindex $members end 0]
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set entry [lindex $members $index]
-      if {[lindex $entry 0] eq $root && ![regexp {sync1_q} [[lindex $entry 1] getName]]} {
+      if {[lindex $entry 0] eq $root && [may_end_chain $entry]} {
         set members [concat [lreplace $members $index $index] [list $entry]]
         break
       }
@@ -197,9 +203,10 @@ foreach members $ordered {
 close $report
 
 # Drivers left with no load once the scan outputs were rewired
+# The spare tie cells are dont_touch and stay, the high one with its output open.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match TIE* $master]} {
+  if {![string match TIE* $master] || [$inst isDoNotTouch]} {
     continue
   }
   set used 0
