@@ -7,17 +7,28 @@
 # (gmc or gmc3, which differ in their lane count alone), and a build folder of its own:
 # make GRADE=gmc3 ...
 #
+# The metal-only ECO levels gmc_metal, gmc_fast_metal and gmc3_metal (release 1.5) patch
+# the final layout of their base build, the level of the same name less _metal, through
+# its spare cells. A metal level takes its base from the same checkout (build/gmc for
+# gmc_metal), made by a make of that level if it is missing or stale, so start a metal
+# level's make only once its base's make has ended, and never two makes that build one
+# base. Its RTL and bench are the patched copy that make eco-source writes.
+#
 # The ECO flow that made release 1.3 on the routed 1.2 databases stays as scripts
 # (scripts/eco_patch.py, flow/eco_reference.tcl, flow/eco_layout.tcl) with its test on
-# small netlists, make eco-patch-test. Releases 1.2 and 1.3 build from their release
+# small netlists, make eco-patch-test. Releases 1.2 to 1.4 build from their release
 # commits, as the README says.
 GRADES := gmc gmc_fast gmc3
+METAL_LEVELS := gmc_metal gmc_fast_metal gmc3_metal
 GRADE ?= gmc
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE must be one of $(GRADES), not $(GRADE))
+ifeq ($(filter $(GRADE),$(GRADES) $(METAL_LEVELS)),)
+$(error GRADE must be one of $(GRADES) $(METAL_LEVELS), not $(GRADE))
 endif
 CONFIG := signoff/$(GRADE).toml
 BUILD := build/$(GRADE)
+METAL := $(filter $(GRADE),$(METAL_LEVELS))
+BASE_GRADE := $(GRADE:_metal=)
+BASE := build/$(BASE_GRADE)
 PIX_CLK_PERIOD := $(shell python3 scripts/grade_period.py $(CONFIG))
 ifeq ($(PIX_CLK_PERIOD),)
 $(error $(CONFIG) gives no pixel clock period)
@@ -36,6 +47,9 @@ GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
 PICTURE_gmc3 := doc/layout_gmc3.png
+PICTURE_gmc_metal := doc/layout_gmc_metal.png
+PICTURE_gmc_fast_metal := doc/layout_gmc_fast_metal.png
+PICTURE_gmc3_metal := doc/layout_gmc3_metal.png
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -69,7 +83,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth.sum: FORCE
+$(BUILD)/stamps/synth.sum: FORCE | $(if $(METAL),eco-source)
 	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS) $(SYNTH_SETTINGS))
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
@@ -79,10 +93,10 @@ $(BUILD)/stamps/pdn.sum: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl tools/place_congestion.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/spare_chains.tcl tools/place_congestion.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl constraints/gmc_func.sdc constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl flow/enable_copies.tcl flow/scan_reorder.tcl flow/spare_chains.tcl constraints/gmc_func.sdc constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
 
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb flow/route.tcl constraints/gmc_func.sdc constraints/gmc_shift.sdc $(FLOW_COMMON),$(GRADE_SETTINGS))
@@ -135,9 +149,55 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(BUILD)/route_%.spef: $(BUILD)/route.odb flow/finish.tcl
 	FINISH_FROM=route CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/route_$*.log)
 
+ifeq ($(METAL),)
 # Fill, final database, netlist and abstract
 $(BUILD)/final.odb: $(BUILD)/stamps/final.sum
 	FINISH_FROM=balance $(call layout,flow/finish.tcl,$(BUILD)/logs/final.log)
+
+$(BUILD)/copies.v: $(BUILD)/cts.odb ;
+else
+# Metal level
+# The patch comes from a synthesis of the patched RTL, cut and mapped onto the base's
+# spare cells. It is applied to the base's reference netlist, which becomes this
+# level's, and to the base's final database, which is routed again where the patch
+# touched it and becomes this level's final database. Fill and every cell stay.
+.PHONY: base
+base:
+	$(MAKE) GRADE=$(BASE_GRADE) THREADS=$(THREADS) final $(BASE)/copies.v
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/copies.v $(BASE)/floorplan.def: | base ;
+
+$(BUILD)/stamps/metal_patch.sum: $(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v FORCE
+	$(call stamp,$(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v scripts/metal_patch.py scripts/eco_patch.py,$(GRADE_SETTINGS))
+
+$(BUILD)/metal_patch.tcl: $(BUILD)/stamps/metal_patch.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	python3 scripts/metal_patch.py --base $(BASE)/copies.v --final $(BASE)/final.v --def $(BASE)/final.def \
+	  --new $(BUILD)/synth/gmc.v --top $(TOP) --liberty-dir $(LIB_DIR) --threads $(THREADS) \
+	  --out $@ --report $(BUILD)/reports/metal_patch.txt > $(BUILD)/logs/metal_patch.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/metal_patch.log; exit 1; }
+
+$(BUILD)/stamps/copies.sum: $(BUILD)/metal_patch.tcl FORCE
+	$(call stamp,$(BUILD)/metal_patch.tcl $(BASE)/copies.v flow/eco_reference.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+
+$(BUILD)/copies.v: $(BUILD)/stamps/copies.sum
+	BASE_NETLIST=$(BASE)/copies.v ECO_PATCH=$(BUILD)/metal_patch.tcl \
+	  $(call layout_script,flow/eco_reference.tcl,$(BUILD)/logs/metal_reference.log)
+
+$(BUILD)/stamps/final.sum: $(BUILD)/metal_patch.tcl $(BASE)/final.odb FORCE
+	$(call stamp,$(BUILD)/metal_patch.tcl $(BASE)/final.odb flow/metal_eco.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+
+# Patch and route, extraction at each corner, then timing and the final database: a
+# session each
+$(BUILD)/final.odb: $(BUILD)/stamps/final.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	BASE_DB=$(BASE)/final.odb METAL_PATCH=$(BUILD)/metal_patch.tcl METAL_STEP=route \
+	  $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_route.log)
+	for corner in $(CORNERS); do \
+	  METAL_STEP=extract CORNER=$$corner $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_extract_$$corner.log) || exit 1; \
+	done
+	METAL_STEP=final $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_final.log)
+endif
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
 
@@ -207,6 +267,23 @@ equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
 	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
+# Patched sources of the metal levels
+# rtl/ and tb/ are copied and the patches in eco/ applied to the copy. A file of the
+# copy is replaced only when its content changes, so that levels that share the copy
+# see no new date on a file that they read.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(ECO_SRC) && work=$$(mktemp -d build/eco/copy.XXXXXX) && \
+	  cp -r rtl tb $$work/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $$work < $$patch || { rm -rf $$work; exit 1; }; done && \
+	  find $$work -name '*.orig' -delete && \
+	  ( cd $$work && find . -type f ) | while read file; do \
+	    mkdir -p $$(dirname $(ECO_SRC)/$$file); \
+	    cmp -s $$work/$$file $(ECO_SRC)/$$file || cp $$work/$$file $(ECO_SRC)/$$file; \
+	  done && rm -rf $$work
+
 # Patch derivation on a small hand-written case
 # The patch is derived, applied to the case's reference netlist, and its changed
 # points, enable copies, new cells and swept cells are compared with the expected
@@ -240,7 +317,7 @@ eco-patch-test:
 	@echo "eco-patch-test: PASS"
 
 # Sign-off
-bench:
+bench: $(if $(METAL),eco-source)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
 
 # Congestion map of the router's first pass, before its extra rounds
@@ -266,11 +343,11 @@ floorplan-check: $(BUILD)/place.odb
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
 CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc \
-  check-bench-period check-directed-runs
+  check-bench-period check-directed-runs check-spares
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
-FLOORPLAN_DEF := $(BUILD)/floorplan.def
+FLOORPLAN_DEF := $(if $(METAL),$(BASE),$(BUILD))/floorplan.def
 
 check-utilization: $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD)/checks
@@ -349,6 +426,49 @@ check-sdc-faults: $(BUILD)/final_func.sdc $(SDC_CHECK_INPUTS) $(SDC_FAULTS)
 	  fi; \
 	done; exit $${status:-0}
 
+# Spare cells of the final layout against the spare rule. The standard cells without
+# the spares must stay within 1.3's area.
+CELL_AREA_LIMIT_gmc := 7288.8
+CELL_AREA_LIMIT_gmc_fast := 7273.7
+CELL_AREA_LIMIT_gmc3 := 9276.9
+check-spares: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE)) \
+	  $(if $(METAL),--report $(BASE)/reports/spares.txt --placed-def $(BASE)/place.def --used $(BUILD)/reports/metal_patch.txt)
+
+# Planted faults in copies of the final DEF and the spare report, each of which the
+# spare check must fail on for a reason that it prints. A failing line that the
+# unplanted layout also gives is no reason, so a build that already misses a figure
+# still tests every fault. The copies of the DEF are deleted once judged.
+SPARE_FAULTS = $(shell python3 tests/cases/spare_faults/plant.py --list)
+spare_check = python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE))
+.PHONY: check-spare-faults
+check-spare-faults: $(BUILD)/final.def scripts/check_spares.py tests/cases/spare_faults/plant.py
+	@faults=$(BUILD)/checks/spare_faults; rm -rf $$faults; mkdir -p $$faults/unplanted; \
+	  $(spare_check) --census $$faults/unplanted/census.txt > $$faults/unplanted/result.txt 2>&1; \
+	  grep " FAIL$$" $$faults/unplanted/result.txt > $$faults/unplanted/failing.txt; \
+	  if [ -s $$faults/unplanted/failing.txt ]; then \
+	    echo "spare_fault: the unplanted layout fails on its own:"; cat $$faults/unplanted/failing.txt; \
+	  fi; \
+	for fault in $(SPARE_FAULTS); do \
+	  folder=$$faults/$$fault; mkdir -p $$folder; \
+	  python3 tests/cases/spare_faults/plant.py $$fault $(BUILD)/final.def $(BUILD)/reports/spares.txt $$folder \
+	    > $$folder/plant.txt 2>&1 || { echo "spare_fault: $$fault not planted FAIL"; cat $$folder/plant.txt; status=1; continue; }; \
+	  if cmp -s $$folder/final.def $(BUILD)/final.def && cmp -s $$folder/spares.txt $(BUILD)/reports/spares.txt; then \
+	    echo "spare_fault: $$fault changes nothing FAIL"; rm -f $$folder/final.def; status=1; continue; \
+	  fi; \
+	  $(spare_check) --def $$folder/final.def --report $$folder/spares.txt --census $$folder/census.txt \
+	    > $$folder/result.txt 2>&1; result=$$?; \
+	  rm -f $$folder/final.def; \
+	  grep " FAIL$$" $$folder/result.txt | grep -v -x -F -f $$faults/unplanted/failing.txt \
+	    | grep -v -e "^check_spares: missing " -e " figures missed FAIL$$" > $$folder/reasons.txt; \
+	  if [ $$result -ne 0 ] && [ -s $$folder/reasons.txt ]; then \
+	    echo "spare_fault: $$fault caught by $$(wc -l < $$folder/reasons.txt) failing lines:"; cat $$folder/reasons.txt; \
+	  else \
+	    echo "spare_fault: $$fault missed FAIL"; cat $$folder/result.txt; status=1; \
+	  fi; \
+	done; exit $${status:-0}
+
 check-scan: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks
 	OUT=$(abspath $(BUILD)/checks/scan_flush) NETLIST=$(abspath $(BUILD)/final.v) DEFINES="$(DEFINES)" \
@@ -393,7 +513,6 @@ check-xreset: $(BUILD)/final.v
 	  cat $(BUILD)/checks/xreset_netlist.txt; exit $$status
 
 # Sign-off of the final layout, then the project's own measurements
-$(BUILD)/copies.v: $(BUILD)/cts.odb ;
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the
 # record check of later runs compares with.
@@ -417,8 +536,21 @@ check-docs:
 ci-directed:
 	$(MAKE) check-directed-runs DIRECTED_NETLIST=none
 
-# The layout part of CI, which .ci/run repeats for the faster grade
-ci-layout: place equivalence early floorplan-check
+# The layout part of CI, which .ci/run repeats for the faster grade, with the spare
+# check on the placed layout, as CI builds no further
+ci-layout: place equivalence early floorplan-check check-spares-placed
+
+.PHONY: check-spares-placed
+check-spares-placed: $(BUILD)/place.def
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE)) --def $(BUILD)/place.def \
+	  --placed-only --census $(BUILD)/checks/spares_placed.txt
+
+# CI of a metal level: its patched bench with mutants and coverage, and its directed
+# runs on the patched RTL
+.PHONY: ci-metal
+ci-metal: bench
+	$(MAKE) check-directed-runs DIRECTED_NETLIST=none
 
 # Reference model: the tables and the test cases it makes must equal the committed ones
 tables:
@@ -435,7 +567,8 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x xreset_faults build/model-check/cases tests/cases
+	diff -r -x README.rst -x doc_faults -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x spare_faults -x xreset_faults \
+	  build/model-check/cases tests/cases
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench-$(GRADE) build/model-check

@@ -50,7 +50,7 @@ index eee2536..70653ff 100644
    logic         map_in_ready;
    logic         map_in_eol_err;
 diff --git a/rtl/gmc_pass_ctrl.sv b/rtl/gmc_pass_ctrl.sv
-index bbf24c5..6323e94 100644
+index bbf24c5..86fd447 100644
 --- a/rtl/gmc_pass_ctrl.sv
 +++ b/rtl/gmc_pass_ctrl.sv
 @@ -31,6 +31,7 @@ module gmc_pass_ctrl (
@@ -92,13 +92,24 @@ index bbf24c5..6323e94 100644
    // The map-out FIFO stalls only an encode pass, and only until the rest of the map
    // fits in it.
    assign pipe_en = ~stall | (pass_q != gmc_pkg::PASS_ENCODE);
-@@ -191,6 +209,13 @@ module gmc_pass_ctrl (
+@@ -191,6 +209,24 @@ module gmc_pass_ctrl (
    assign pass_start = pass_start_q;
    assign pass_active = pass_active_q;
  
 +  // the held flag is the state away from idle
++  // The flag has no value of its own before the first reset, so the assertion waits
++  // for one, as a random start state would otherwise fire it. Read only by the
++  // assertion, so synthesis removes it.
++  logic reset_seen_q = 1'b0;
++
 +  always_ff @(posedge clk) begin
-+    if (rst_n) begin
++    if (!rst_n) begin
++      reset_seen_q <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_seen_q && rst_n) begin
 +      pass_held_state: assert (pass_held_q == (state_q != IDLE));
 +    end
 +  end

@@ -413,8 +413,9 @@ class Check:
         return chains, breaks, off, len(flops)
 
     # The whole check
-    def run(self, area_limit, placed=None, taken=frozenset()):
+    def run(self, area_limit, placed=None, taken=frozenset(), placed_only=False):
         layout = self.layout
+        self.placed_only = placed_only
         spares = {}
         misnamed = []
         for name, (master, place) in layout.components.items():
@@ -772,6 +773,9 @@ class Check:
                        f" to ({end_x:.1f}, {end_y:.1f}): nearest spare {gap:.2f} um ({name})"
                        f" (at least {clearance:.3f}, a trunk buffer's width)", not near,
                        [f"{name} within {clearance:.3f} um of the trunk" for name in near])
+        elif self.placed_only:
+            self.measure("pix_clk trunk: not judged, since the layout read is the placed one and the clock tree"
+                         " stage builds the trunk")
         else:
             self.judge("pix_clk trunk: no trunk buffers or pin place in the layout", False)
 
@@ -899,6 +903,8 @@ def main():
     parser.add_argument("--report", help="cluster report (default BUILD/reports/spares.txt)")
     parser.add_argument("--placed-def", help="placed DEF for the budget (default BUILD/place.def if there)")
     parser.add_argument("--census", help="census written here (default BUILD/checks/spares.txt)")
+    parser.add_argument("--placed-only", action="store_true",
+                        help="the DEF read is the placed layout, before the clock tree and its trunk")
     parser.add_argument("--used", help="the report of a metal-only ECO's patch, whose spares are taken into use")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
@@ -935,7 +941,7 @@ def main():
                 raise InputError(f"{args.used} names no spare")
         layout = Layout(def_file)
         check = Check(layout, masters, report)
-        result = check.run(args.area_limit, placed, frozenset(taken))
+        result = check.run(args.area_limit, placed, frozenset(taken), args.placed_only)
     except InputError as error:
         fail_input(str(error), census_file)
 

@@ -1,5 +1,5 @@
 # gmc, the 1.06 GHz grade (release 1.0)
-include = ["signoff/gmc.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_faults.toml"]
+include = ["signoff/gmc.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_base_bench.toml", "signoff/gmc_faults.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # gmc3, the three-lane derivative of the block at 1.06 GHz, in an outline of its own
-include = ["signoff/gmc3.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_faults.toml"]
+include = ["signoff/gmc3.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_base_bench.toml", "signoff/gmc_faults.toml"]
 design = "designs/gmc3.json"
 
 [files]

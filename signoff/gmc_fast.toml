@@ -1,5 +1,5 @@
 # gmc_fast, the 1.15 GHz grade of the same block in the same outline
-include = ["signoff/gmc_fast.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_faults.toml"]
+include = ["signoff/gmc_fast.limits.toml", "signoff/gmc_block.toml", "signoff/gmc_base_bench.toml", "signoff/gmc_faults.toml"]
 design = "designs/gmc_fast.json"
 
 [files]
