@@ -543,6 +543,164 @@ was seen to fire on the fault in its row.
      - sign-off ``mutants``; the planted faults ``bank_gate_open`` and
        ``accum_gate_in_verify``
 
+Review of release 1.5: spare cells and the metal-only ECO
+---------------------------------------------------------
+
+Before the spare cells and the metal-only ECO of release 1.5 were specified, their plan,
+the requirements and the released specification, interface description, register file,
+pass sequencer, synchronizer wrapper, flow scripts, sign-off configuration and the run
+record of the 1.3 ECO were read again, looking for what breaks between the spare cells,
+the metal-only patch and the rest of the design. No simulation or flow was run for that
+reading. By that reading the spares fit their budget. With the kit's cell sizes a
+cluster of the 17 fixed cells and two scan flops takes 2.36 um2, so the 23 clusters of
+gmc (461 cells with the full adders and the north region's ``reg_clk`` flops) take about
+61 um2, 0.85% of 1.4's 7,193.7 um2 of standard cells against the cap of 1.5%. Their 58
+free-running spare flops add at most about 0.08 mW, within the 1% power allowance. The
+starting utilization does not see the spares, because it is measured on the
+synthesized netlist. The normal end of a pass lowers the new term one ``pix_clk`` edge
+before the results' request rises, so ``BUSY`` still falls with ``DONE`` for a pass that
+the register side started (row S7 gives the case where it does not). The existing
+maximum delay from ``pix_clk`` to ``reg_clk`` covers the new crossing, and the crossings
+check accepts a synchronizer that reads 1 in reset, as it does for ``MAP_HELD``. The last
+column names the run that must show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The pixel side is idle and ``reg_rst_n`` is pulsed. The new synchronizer reads 1
+       from reset until its second stage has sampled. If the term blocked writes as
+       ``BUSY`` does, a ``WIDTH`` write of 8,160 as the first access after the reset
+       (edge 5 of ``reg_clk``, which the interface allows) would be acknowledged but
+       ignored, with no ``CMD_ERR``, and the next ``START`` would run 64-pixel lines on
+       an 8,160-pixel frame.
+     - serious
+     - The term gates the ``START`` acceptance and the ``BUSY`` bit only, never a
+       configuration write. The interface description states that a ``START`` in the
+       first edges after a register-side reset is refused, as for ``MAP_HELD``.
+     - directed run ``pass_held_config``: a configuration write as the first access
+       after a register-side reset, with no pass running, must take effect; it fails on
+       the planted fault ``pass_flag_gates_config``, which gates the writes
+   * - S2
+     - ``pass_active_q`` rises only when the range or divide step ends, about 35
+       ``pix_clk`` edges after an encode command is taken. With it as the term, an
+       encode ``START`` written right after ``DONE`` and then a register reset of
+       minimum length let the register side leave reset and sample 0 before the pixel
+       side enters its run state. A second encode ``START`` then passes with ``BUSY``
+       and ``MAP_HELD`` low and waits behind the first encode, whose last beat can
+       still be in the output register when the second command is taken.
+     - serious
+     - The term is a registered flag of its own, high from the edge that takes a command
+       to the edge that sends its results. It is the sequencer's state away from idle,
+       kept in a flop, since a decode of two state bits can glitch from range to
+       divide. The patch is about three flops.
+     - directed runs ``pass_held_sweep`` (a register reset of minimum length in each
+       cycle from a ``START`` to the run state, each followed by an encode ``START`` as
+       early as the interface allows, which must be refused until the old pass ends)
+       and ``pass_held_reg_reset``; the planted fault ``pass_flag_from_pass_active``
+       fails the sweep at 943 ps only, so ``gmc_fast`` has no run that shows it
+   * - S3
+     - A pass that outlived a register reset runs and ``pix_rst_n`` falls. The new term
+       clears one ``pix_clk`` edge after the reset register that the register side
+       samples, so in about a quarter of the phases it still reads 1 on the onset
+       edge, where the interface says that a ``START`` leaves ``BUSY`` low, clears
+       ``DONE`` and sets ``ABORT``. A refusal there breaks that rule.
+     - minor
+     - The term is masked by the pixel reset seen on the register side, from the onset
+       edge for as long as the register side sees that reset.
+     - directed run ``pass_held_pix_reset``: a pixel reset during a pass that outlived a
+       register reset, with a ``START`` on the onset edge; it fails on the planted fault
+       ``pass_mask_removed``
+   * - S4
+     - The plan's spare mix names the OA332 and full adders of the 1.3 patches as its
+       basis, but leaves both out of its list.
+     - minor
+     - OA332 is in every cluster and a full adder in every other one (specification,
+       Spare cells).
+     - the spare census of each base build (``reports/spares.txt`` and
+       ``make check-spares``)
+
+A second reading was made before the patch landed, by a reviewer with no part in the
+specification change, hunting faults between the interface description, the plan and
+the patched RTL. It read the patches, the patched modules, the crossings and the
+sign-off configuration, and confirmed five of its rows by simulation of the RTL (the
+simulator, with probe accesses beside the bench). It added these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - The metal levels took the five directed runs of 1.3 from the released bench,
+       whose register model expects ``BUSY`` at 0 after a register reset in mid-pass, so
+       ``map_held_reg_reset`` failed on the patched RTL (``STATUS`` read 1 on the
+       acknowledge edges 4 and 5 after ``reg_rst_n`` rose), and with it the directed-run
+       check and the sign-off's mutants. Confirmed by simulation.
+     - serious
+     - The base builds' extra bench moves to a file of their own, and the metal levels
+       run all nine directed runs from the patched bench.
+     - ``make check-directed-runs GRADE=gmc_metal`` and the sign-off's ``mutants`` of
+       each metal level
+   * - S6
+     - With ``pix_rst_n`` held low, a register-side reset leaves the term masked, so
+       ``STATUS`` reads 0x40 and a ``START`` as the first access is accepted, where the
+       draft said 0x41 and a refusal. Confirmed by simulation.
+     - minor
+     - Specification: the exception is stated (interface, After a register-side reset).
+     - no run; listed as open
+   * - S7
+     - For a pass that outlived a register reset, only the term holds ``BUSY``, and it
+       falls up to two edges before the results load, so a read can see ``BUSY`` and
+       ``DONE`` both at 0. Confirmed by simulation. No data is lost.
+     - minor
+     - Specification: the rule that ``BUSY`` falls as ``DONE`` rises is limited to passes
+       that the register side started, and the case is stated.
+     - no run; listed as open
+   * - S8
+     - The new assertion ``pass_held_state`` was guarded by the reset input alone and
+       fired at the first edge from a random start state (6 of 16 seeds). Confirmed by
+       simulation.
+     - minor
+     - RTL: the assertion waits for the domain's first reset, as those of the encoder do.
+     - the random-start runs were not repeated after the fix
+   * - S9
+     - No new run puts a verify pass across a register reset, nor a ``START`` waiting
+       behind an outlived pass when a pixel reset comes. A fault that does not set the
+       flag for a verify command passed every new run with assertions off. Confirmed by
+       simulation.
+     - minor
+     - A verify variant of ``pass_held_reg_reset`` and a trial with a waiting ``START``
+       in ``pass_held_pix_reset``.
+     - not done; listed as open
+   * - S10
+     - The rules rely on the flag reaching its synchronizer at least a pixel cycle
+       before the results' request, and on the last map beat reaching ``MAP_HELD``'s
+       synchronizer before the flag falls. Every path from ``pix_clk`` to ``reg_clk``
+       has only the 3,759 ps maximum delay, so a long ECO wire could break the order.
+       Found by reading.
+     - minor
+     - A tighter maximum delay on those synchronizer inputs, or a reported skew check at
+       the metal levels.
+     - not done; listed as open
+   * - S11
+     - A ``START`` as the first access after a register reset is refused only when its
+       acknowledge comes by edge 5 (6 with a metastable stage); one three cycles later
+       is judged on the sampled term. Confirmed by simulation.
+     - minor
+     - Specification: the edges are given (interface, After a register-side reset).
+     - ``pass_held_config`` covers edges 4 to 6
+
 Changes since the review
 ------------------------
 

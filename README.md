@@ -143,9 +143,14 @@ in `tools/README.rst`:
 | 1.1 | 4bd27a7 | `gmc`, `gmc_fast` | `make signoff GRADE=gmc THREADS=4`, `make signoff GRADE=gmc_fast THREADS=4` |
 | 1.2 | 7740f0c | `gmc`, `gmc_fast`, `gmc3` | `make signoff GRADE=gmc THREADS=4` and the same for `gmc_fast` and `gmc3`, side by side |
 | 1.3 | 97a99cb | `gmc_eco`, `gmc_fast_eco`, `gmc3_eco` on the layouts of 1.2 | `make signoff GRADE=gmc THREADS=4` (and `gmc_fast`, `gmc3`), then, each once its base's call has ended, `make signoff GRADE=gmc_eco THREADS=4` (and `gmc_fast_eco`, `gmc3_eco`) |
+| 1.4 | 572fe6a | `gmc`, `gmc_fast`, `gmc3` | `make signoff GRADE=gmc THREADS=4 SIGNOFF_ARGS=--record` and the same for `gmc_fast` and `gmc3`, side by side, in a clean clone with `build/` linked to an empty folder |
 
 A checkout of 1.3 rebuilds the 1.2 layouts byte for byte before it patches them
-(`runs/release_1_3.rst` at that commit). The sign-off's `lock` check of an earlier commit
+(`runs/release_1_3.rst` at that commit). Release 1.4 is built, as its release run was,
+from a clean clone of 572fe6a with the locked limits of 1.4 beside the checkout, where the
+sign-off's `lock` check looks for them (`git clone REPOSITORY gmc-1.4 && cd gmc-1.4 &&
+git checkout 572fe6a`, then the commands in the table); `runs/spin_1_4.rst` at that commit
+records that run. The sign-off's `lock` check of an earlier commit
 compares it with the limits locked for the current release, so it fails there once the
 bench or limits have changed since; every other check is that release's own.
 
