@@ -107,8 +107,10 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
+ifeq ($(METAL),)
 $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
 	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
+endif
 
 # RTL checks at every lane count
 rtl-lint:
