@@ -19,6 +19,13 @@ The pins, the outlines, the periods and the behaviour at the ports are those of 
 Liberty libraries are now named by build and corner, and the first line of every SDC
 view names its build (see Views).
 
+Release 1.5 gives the three builds new layouts that carry spare cells, and adds a
+metal-only build on each of them, ``gmc_metal``, ``gmc_fast_metal`` and ``gmc3_metal``
+(see Release 1.5 builds). The base builds have the RTL, pins, outline, periods and
+behaviour at the ports of 1.4. The figures of the sections below still come from the
+release of 1.4 unless they say otherwise; those of 1.5 are in its run record and release
+notes.
+
 Every figure below names the run that made it. Unless it says otherwise, a figure comes
 from "the release run of 572fe6a", which built every view of ``gmc``, ``gmc_fast`` and
 ``gmc3`` from a clean checkout of commit 572fe6a and ran the sign-off command, recorded,
@@ -130,6 +137,60 @@ sit on the same edges and layers in the same order, the third lane following the
 with the stream handshakes at mid-edge (see Pin positions). Because every view names the block ``gmc3``, it can sit in one library beside
 ``gmc``. Where the two differ, the figures of ``gmc3`` are given below beside those of
 ``gmc``.
+
+Release 1.5 builds
+------------------
+
+Each base build of 1.5 holds about 1% of its cells as spares (461 on ``gmc`` and
+``gmc_fast``, 601 on ``gmc3``), in clusters of one mix spread over the core and gathered by
+the register file and the pass sequencer (see the specification, Spare cells). Their
+inputs are tied low, their outputs are open, and the spare flops are sinks of their
+clock's tree and sit in adjacent pairs on the scan chains. At the ports they change
+nothing: the spare flops shift with their chains in scan, and their clock pins load the
+trees like any other flop. The scan chains are longer by the spare flops (1,024 or 1,025
+flops a chain on ``gmc`` and ``gmc_fast``, 1,244 on ``gmc3``), which a tester's pattern
+length must allow for.
+
+A metal build is its base's layout with the interface fix of release 1.5 wired through
+spare cells: ``BUSY`` also reads 1 while the pixel side holds a pass, and a ``START`` is
+refused then (interface description, A pass that outlives a register-side reset). Its
+cells, fill, pins, outline, clock tree and supply layers are those of the base. Only
+wires and vias on M1 to M7 differ, so a chip that holds a base build can take its metal
+build on a new set of metal masks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Base
+     - Views in
+     - Liberty libraries
+     - Cell
+   * - ``gmc_metal``
+     - ``gmc``
+     - ``build/gmc_metal/``
+     - ``gmc_metal_ss``, ``gmc_metal_ff``
+     - ``gmc``
+   * - ``gmc_fast_metal``
+     - ``gmc_fast``
+     - ``build/gmc_fast_metal/``
+     - ``gmc_fast_metal_ss``, ``gmc_fast_metal_ff``
+     - ``gmc``
+   * - ``gmc3_metal``
+     - ``gmc3``
+     - ``build/gmc3_metal/``
+     - ``gmc3_metal_ss``, ``gmc3_metal_ff``
+     - ``gmc3``
+
+The first line of each SDC view names its build, as for the base builds. The LEF of a
+metal build equals its base's in pins and outline, and its obstructions differ only
+where the patch's wires run.
+
+After the fix, the spares left in each layout are the budget for a later metal-only fix.
+The run record of 1.5 lists them by kind. A later fix of a few gates and flops near the
+register file or the pass sequencer fits them. A fix that needs many gates of one kind in
+one place, or a new flop of a clock other than ``pix_clk`` and ``reg_clk``, or a new port,
+does not, and needs a new spin.
 
 Views
 -----
