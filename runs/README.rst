@@ -427,3 +427,33 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,193.7 / 7,179.8 / 9,215.8
      - ``spin_1_4.rst``
+   * - 1.5 development builds with the spare cells, gmc / gmc_fast / gmc3 (flow and own checks, no sign-off)
+     - working tree before ce78897
+     - GDS for all three; every own check passed; final DEFs byte-equal to the release run's
+     - +21.8 / +19.7 / +11.9 (flow)
+     - 0
+     - +6.0 / +6.0 / +6.8 (flow)
+     - 
+     - not run
+     - 7,255.5 / 7,257.2 / 9,324.0 with spares
+     - ``spin_1_5.rst``
+   * - partial sign-off of a development gmc_metal (``frozen``, ``crossings``, ``structure``, ``equiv``, ``rtl``)
+     - working tree before bcf5b89
+     - metal ECO on a development base; the five checks passed
+     - +17.7 (flow)
+     - 0
+     - +4.9 (flow)
+     - 
+     - not run
+     - 
+     - ``spin_1_5.rst``
+   * - release run of 1.5, three base builds, then each metal level once its base had ended, one clean checkout, one call each (``--record``)
+     - 7a12b09
+     - GDS for all six; sign-off PASS for each; every own check passed
+     - +27.0 / +25.2 / +26.0; metal +27.0 / +25.2 / +26.0
+     - 0
+     - +6.1 / +5.9 / +5.8; metal +5.8 / +5.9 / +5.8
+     - 
+     - 0 judged
+     - 7,255.5 / 7,257.2 / 9,324.0 (7,194.3 / 7,196.0 / 9,244.2 without spares)
+     - ``spin_1_5.rst``
