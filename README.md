@@ -198,11 +198,12 @@ bench or limits have changed since; every other check is that release's own.
 | `rtl/` | SystemVerilog, one module per file; `gmc.sv` (two lanes) and `gmc3.sv` (three) are the tops, around the shared `gmc_ports.svh` and `gmc_body.svh` |
 | `tb/` | the testbench and the macros' simulation models |
 | `model/` | the bit-exact reference model and its generators |
-| `tests/` | the model's self-test, the generated cases (`_l3` at three lanes), the ECO patch script's test netlists and the planted faults |
+| `tests/` | the model's self-test, the generated cases (`_l3` at three lanes), the ECO patch script's test netlists, the bad inputs of the own checks, and the planted faults (`tests/faults/metal/` for the metal levels) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, timing ECO and the functional ECO's scripts |
-| `scripts/` | the project's own measurements |
-| `designs/` | the design descriptions of `gmc_fast` and `gmc3` (`gmc`'s is `design.json`) |
+| `flow/` | floorplan, power grid, placement with the spare cells, scan, clock tree, routing, timing ECO, the functional ECO's scripts of 1.3 and the metal-only ECO stage |
+| `scripts/` | the project's own measurements, the ECO patch scripts and the mask comparison |
+| `designs/` | the design descriptions of `gmc_fast` and `gmc3` (`gmc`'s is `design.json`) and of the metal levels, written by `scripts/metal_designs.py` |
+| `eco/` | the RTL and bench patches of the metal levels, which `make eco-source` applies to a copy |
 | `signoff/` | the sign-off configuration of each build, their common part, the locked limits and the open items |
 | `doc/` | the specification, interface, design review, integration notes, release notes, the floorplan of `gmc3` and layout pictures |
 | `runs/` | the table of runs and their records |
