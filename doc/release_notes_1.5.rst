@@ -94,8 +94,9 @@ What changed
   reorder keep each spare pair adjacent with no spare last on a chain.
 - Own checks: ``make check-spares`` judges the census, ties, open outputs, clocks, chains
   and area on the final layout, with 13 planted faults in ``make check-spare-faults``;
-  ``make check-docs`` judges the units of every document, since ten lines of the README
-  and three documents read "6.6z" for "GHz" from 80f30c5 until this release.
+  ``make check-docs`` judges the units of every document, since ten lines of the README,
+  the plan, the 1.4 release notes and the run table read "6.6z" for "GHz" from 80f30c5
+  until this release.
 - ECO: ``eco/rtl.patch`` and ``eco/bench.patch``, applied to a copy by ``make
   eco-source``; ``scripts/metal_patch.py`` cuts the patch at rectification pins and maps
   it onto the spares; ``flow/metal_eco.tcl`` patches and routes the base's final database;

@@ -44,8 +44,8 @@ took.
 - The spares: 461 cells on `gmc` and `gmc_fast` (0.95% of the cells, 0.84% of the
   standard-cell area), 601 on `gmc3` (0.95%, 0.86%), in 23 and 30 clusters; `make
   check-spares` passes on every build and fails on each of its 13 planted faults.
-- Ten lines of this README and three documents read "6.6z" for "GHz" from 80f30c5 until
-  this release; `make check-docs`, now part of CI, judges every figure's unit.
+- Ten lines of this README, the plan, the 1.4 release notes and the run table read
+  "6.6z" for "GHz" from 80f30c5 until this release; `make check-docs`, now part of CI, judges every figure's unit.
 
 The release notes (`doc/release_notes_1.5.rst`, with those of 1.4 to 1.0) list what
 changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME)
