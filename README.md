@@ -49,7 +49,8 @@ took.
 
 The release notes (`doc/release_notes_1.5.rst`, with those of 1.4 to 1.0) list what
 changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME)
-passed on 72bfe07 in 1,150 s, with the three metal levels' sign-offs running beside it.
+passed on 72bfe07 in 1,150 s, with the three metal levels' sign-offs running beside it,
+and on f39c942 in 553 s with nothing beside it.
 
 Base builds, against 1.4:
 
