@@ -356,9 +356,21 @@ check-utilization: $(FLOORPLAN_DEF)
 	DEF=$(FLOORPLAN_DEF) $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(BUILD)/checks/utilization.txt 2>&1; \
 	  status=$$?; grep "^utilization:" $(BUILD)/checks/utilization.txt; exit $$status
 
-check-vt: $(BUILD)/final.def
+VT_DEF = $(BUILD)/final.def
+check-vt: $(VT_DEF)
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/vt_mix.py $(BUILD)/final.def | tee $(BUILD)/checks/vt_mix.txt
+	python3 scripts/vt_mix.py $(VT_DEF) > $(BUILD)/checks/vt_mix.txt; \
+	  status=$$?; cat $(BUILD)/checks/vt_mix.txt; exit $$status
+
+# check-vt on a layout over the SLVT cap must fail
+.PHONY: check-vt-faults
+check-vt-faults:
+	@rm -rf build/vt-faults && mkdir -p build/vt-faults
+	@if $(MAKE) --no-print-directory check-vt BUILD=build/vt-faults VT_DEF=tests/cases/vt_faults/over_cap.def \
+	  > build/vt-faults/result.txt 2>&1; then \
+	  cat build/vt-faults/result.txt; echo "check-vt-faults: FAIL: check-vt passed tests/cases/vt_faults/over_cap.def"; exit 1; fi
+	@grep "slvt_pct" build/vt-faults/result.txt
+	@echo "check-vt-faults: PASS: check-vt fails on tests/cases/vt_faults/over_cap.def"
 
 check-clock: $(HANDOFF)
 	@mkdir -p $(BUILD)/checks
@@ -525,7 +537,7 @@ signoff: $(HANDOFF) $(BUILD)/copies.v
 
 # CI of a build: the model, the bench with its mutants and coverage, the directed runs
 # on the RTL and the layout part
-ci: check-docs model-test bench ci-directed ci-layout
+ci: check-docs check-vt-faults model-test bench ci-directed ci-layout
 
 # Unit spelling in the documents, and the check seen failing on a garbled case
 .PHONY: check-docs
@@ -569,7 +581,7 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst -x doc_faults -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x spare_faults -x xreset_faults \
+	diff -r -x README.rst -x doc_faults -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x spare_faults -x vt_faults -x xreset_faults \
 	  build/model-check/cases tests/cases
 
 clean:
