@@ -66,6 +66,8 @@
   logic [23:0] result_max_error;
   logic [431:0] result_hist;
   logic        map_held;
+  logic        pass_held;
+  logic        pass_held_reg;
 
   gmc_regfile #(
     .LANES (LANES)
@@ -80,6 +82,7 @@
     .cfg_rdata        (regfile_rdata),
     .pix_reset_seen   (pix_reset_seen),
     .map_held         (map_held),
+    .pass_held        (pass_held_reg & pix_running_reg),
     .cmd_send         (cmd_send),
     .cmd_pass         (cmd_send_pass),
     .cmd_width        (cmd_send_width),
@@ -113,6 +116,7 @@
   gmc_cmd_cross u_cmd_cross (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_sync_n),
+    .reg_open     (reg_ports_open),
     .send         (cmd_send),
     .cancel       (pix_reset_seen),
     .send_pass    (cmd_send_pass),
@@ -171,6 +175,7 @@
     .step          (step),
     .pass_start    (pass_start),
     .pass_active   (pass_active),
+    .pass_held     (pass_held),
     .last_accepted (last_accepted),
     .stall         (stall),
     .encode_done   (encode_done),
@@ -428,6 +433,21 @@
     .q     (map_held)
   );
 
+  // pass held by the pixel side, seen from the register clock
+  // Like map_held, it reads as held while the register side is in reset and until
+  // its first samples arrive, so that a START in the first edges after that reset
+  // is refused. It is masked from the onset of a pixel reset for as long as the
+  // register side sees that reset, since the pixel side has then dropped its pass
+  // and the held flag can reach this side an edge after the reset does.
+  gmc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_pass_held_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_sync_n),
+    .d     (pass_held),
+    .q     (pass_held_reg)
+  );
+
   // verify
   logic         map_in_ready;
   logic         map_in_eol_err;
@@ -492,6 +512,7 @@
     .busy           (status_busy),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_sync_n),
+    .reg_open       (reg_ports_open),
     .load           (result_load),
     .pass           (result_pass),
     .errors         (result_errors),

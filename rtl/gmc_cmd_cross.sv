@@ -1,11 +1,15 @@
 // Command crossing from the register clock to the pixel clock. The command word
 // is held in its own register, and a four-phase request and acknowledge tells the
 // pixel side when to take it. The pixel side takes the word on the edge that sees
-// the synchronized request rise, and only while it is ready for a new pass.
+// the synchronized request rise, and only while it is ready for a new pass. The
+// request rises only while the register port is open. That port closes on the second
+// edge of a register-side reset, so a START whose acknowledge the reset hides never
+// reaches the pixel side.
 module gmc_cmd_cross (
   // register side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_open,
   input  logic        send,
   input  logic        cancel,
   input  logic [1:0]  send_pass,
@@ -57,7 +61,7 @@ module gmc_cmd_cross (
       req_q <= 1'b0;
     end else begin
       send_q <= send;
-      if (send_q) begin
+      if (send_q && reg_open) begin
         req_q <= 1'b1;
       end else if (ack_sync) begin
         req_q <= 1'b0;

@@ -31,6 +31,7 @@ module gmc_pass_ctrl (
   output logic [20:0] step,
   output logic        pass_start,
   output logic        pass_active,
+  output logic        pass_held,
 
   // pipeline
   input  logic        last_accepted,
@@ -63,6 +64,7 @@ module gmc_pass_ctrl (
   logic [20:0] step_q;
   logic        pass_start_q;
   logic        pass_active_q;
+  logic        pass_held_q;
   logic        div_start_q;
   logic [7:0]  drain_count_q;
   logic        div_done;
@@ -177,6 +179,22 @@ module gmc_pass_ctrl (
     end
   end
 
+  // The pass is held from the edge that takes a command to the edge that sends its
+  // results: the state away from idle, in a register of its own, so that the
+  // register side reads it through a synchronizer without a glitch of the state
+  // decode. pass_active rises only when the range or divide step ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_held_q <= 1'b0;
+    end else if (state_q == IDLE && cmd_take) begin
+      pass_held_q <= 1'b1;
+    end else if (status_send) begin
+      pass_held_q <= 1'b0;
+    end
+  end
+
+  assign pass_held = pass_held_q;
+
   // The map-out FIFO stalls only an encode pass, and only until the rest of the map
   // fits in it.
   assign pipe_en = ~stall | (pass_q != gmc_pkg::PASS_ENCODE);
@@ -190,6 +208,24 @@ module gmc_pass_ctrl (
   assign step = step_q;
   assign pass_start = pass_start_q;
   assign pass_active = pass_active_q;
+
+  // the held flag is the state away from idle
+  // The flag has no value of its own before the first reset, so the assertion waits
+  // for one, as a random start state would otherwise fire it. Read only by the
+  // assertion, so synthesis removes it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n) begin
+      pass_held_state: assert (pass_held_q == (state_q != IDLE));
+    end
+  end
 
   // the drain count must cover the unit that finishes last
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module gmc_regfile #(
   // pixel side seen from this clock
   input  logic             pix_reset_seen,
   input  logic             map_held,
+  input  logic             pass_held,
 
   // command
   output logic             cmd_send,
@@ -99,7 +100,9 @@ module gmc_regfile #(
   // An encode pass may not start behind a map beat of an earlier pass that the sink
   // has not taken yet.
   assign start_held = (cfg_wdata[1:0] == gmc_pkg::PASS_ENCODE) & map_held;
-  assign start_accept = start_write & ~busy_q & (cfg_wdata[1:0] != 2'd0) & width_ok & height_ok & ~start_held;
+  // No START may be taken while the pixel side still holds a pass, as after a
+  // register-side reset in mid-pass. Configuration writes are not gated by it.
+  assign start_accept = start_write & ~busy_q & ~pass_held & (cfg_wdata[1:0] != 2'd0) & width_ok & height_ok & ~start_held;
   assign start_refuse = start_write & ~start_accept;
 
   // acknowledge and read data
@@ -110,7 +113,7 @@ module gmc_regfile #(
     case (cfg_word)
       WORD_ID: read_data = BLOCK_ID;
       WORD_CTRL: read_data[1:0] = pass_q;
-      WORD_STATUS: read_data = {19'd0, errors_q, 1'b0, map_held, result_pass_q, abort_q, cmd_err_q, done_q, busy_q};
+      WORD_STATUS: read_data = {19'd0, errors_q, 1'b0, map_held, result_pass_q, abort_q, cmd_err_q, done_q, busy_q | pass_held};
       WORD_WIDTH: read_data[13:0] = width_q;
       WORD_HEIGHT: read_data[13:0] = height_q;
       WORD_MAP_MIN: read_data = {{12{map_min_q[19]}}, map_min_q};

@@ -1,7 +1,11 @@
 // Results crossing from the pixel clock to the register clock. The pixel side
 // holds the results of a pass in its own register and raises a four-phase
 // request. The register file loads them on the edge that sees the synchronized
-// request rise, so they arrive together and never in part.
+// request rise, so they arrive together and never in part. The acknowledge rises
+// two edges after the load, and only while the register port is open. A load on
+// the first three edges of a register-side reset is cleared by that reset, so no
+// acknowledge goes back for it, the request stays up and the results load again
+// after the reset.
 module gmc_status_cross #(
   parameter int HIST_BITS = 16 * 27
 ) (
@@ -21,6 +25,7 @@ module gmc_status_cross #(
   // register side
   input  logic                 reg_clk,
   input  logic                 reg_rst_n,
+  input  logic                 reg_open,
   output logic                 load,
   output logic [1:0]           pass,
   output logic [4:0]           errors,
@@ -42,6 +47,8 @@ module gmc_status_cross #(
   logic                 req_q;
   logic                 ack_sync;
   logic                 req_sync;
+  logic                 loaded_q;
+  logic                 kept_q;
   logic                 ack_q;
 
   // held results
@@ -89,13 +96,18 @@ module gmc_status_cross #(
     .q     (req_sync)
   );
 
-  assign load = req_sync & ~ack_q;
+  assign load = req_sync & ~loaded_q;
 
+  // reg_open one edge after the load shows the reset pin as it stood at the load
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
+      loaded_q <= 1'b0;
+      kept_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      ack_q <= req_sync;
+      loaded_q <= req_sync;
+      kept_q <= loaded_q;
+      ack_q <= req_sync & kept_q & reg_open;
     end
   end
 

@@ -72,6 +72,13 @@ scheme = "synchroniser"
 from = ["u_encode.u_fifo.out_valid_q"]
 reason = "the map-out FIFO's valid bit into STATUS.MAP_HELD through a two-flop synchronizer on reg_clk"
 
+# The register side sees the pixel side's pass flag through a two-flop synchronizer, for
+# STATUS.BUSY and the refusal of a START while the pixel side still holds a pass.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass_ctrl.pass_held_q"]
+reason = "the pixel side's pass-held flag into STATUS.BUSY and the START refusal through a two-flop synchronizer on reg_clk"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd_cross.pass_q", "u_cmd_cross.width_q", "u_cmd_cross.height_q", "u_cmd_cross.map_min_q", "u_cmd_cross.map_max_q"]
