@@ -7,28 +7,16 @@
 # (gmc or gmc3, which differ in their lane count alone), and a build folder of its own:
 # make GRADE=gmc3 ...
 #
-# The metal-only ECO levels gmc_metal, gmc_fast_metal and gmc3_metal (release 1.5) patch
-# the final layout of their base build, the level of the same name less _metal, through
-# its spare cells. A metal level takes its base from the same checkout (build/gmc for
-# gmc_metal), made by a make of that level if it is missing or stale, so start a metal
-# level's make only once its base's make has ended, and never two makes that build one
-# base. Its RTL and bench are the patched copy that make eco-source writes.
-#
-# The ECO flow that made release 1.3 on the routed 1.2 databases stays as scripts
-# (scripts/eco_patch.py, flow/eco_reference.tcl, flow/eco_layout.tcl) with its test on
-# small netlists, make eco-patch-test. Releases 1.2 to 1.4 build from their release
-# commits, as the README says.
+# The scripts of the ECOs of earlier releases (the 1.3 ECO and the metal-only levels of
+# 1.5) stay in the tree but not in this build; they run at the release commits that the
+# README names.
 GRADES := gmc gmc_fast gmc3
-METAL_LEVELS := gmc_metal gmc_fast_metal gmc3_metal
 GRADE ?= gmc
-ifeq ($(filter $(GRADE),$(GRADES) $(METAL_LEVELS)),)
-$(error GRADE must be one of $(GRADES) $(METAL_LEVELS), not $(GRADE))
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
 endif
 CONFIG := signoff/$(GRADE).toml
 BUILD := build/$(GRADE)
-METAL := $(filter $(GRADE),$(METAL_LEVELS))
-BASE_GRADE := $(GRADE:_metal=)
-BASE := build/$(BASE_GRADE)
 PIX_CLK_PERIOD := $(shell python3 scripts/grade_period.py $(CONFIG))
 ifeq ($(PIX_CLK_PERIOD),)
 $(error $(CONFIG) gives no pixel clock period)
@@ -47,9 +35,6 @@ GRADE_SETTINGS := PIX_CLK_PERIOD=$(PIX_CLK_PERIOD) TOP=$(TOP)
 PICTURE_gmc := doc/layout.png
 PICTURE_gmc_fast := doc/layout_fast.png
 PICTURE_gmc3 := doc/layout_gmc3.png
-PICTURE_gmc_metal := doc/layout_gmc_metal.png
-PICTURE_gmc_fast_metal := doc/layout_gmc_fast_metal.png
-PICTURE_gmc3_metal := doc/layout_gmc3_metal.png
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -83,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth.sum: FORCE | $(if $(METAL),eco-source)
+$(BUILD)/stamps/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/gmc_func.sdc,LANES=$(LANES) $(GRADE_SETTINGS) $(SYNTH_SETTINGS))
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/gmc.v FORCE
@@ -107,10 +92,8 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(BUILD)
 $(BUILD)/stamps/balance.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/balance.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
 
-ifeq ($(METAL),)
 $(BUILD)/stamps/final.sum: $(BUILD)/balance.odb FORCE
 	$(call stamp,$(BUILD)/balance.odb flow/finish.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-endif
 
 # RTL checks at every lane count
 rtl-lint:
@@ -151,55 +134,11 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(BUILD)/route_%.spef: $(BUILD)/route.odb flow/finish.tcl
 	FINISH_FROM=route CORNER=$* $(call layout,flow/finish.tcl,$(BUILD)/logs/route_$*.log)
 
-ifeq ($(METAL),)
 # Fill, final database, netlist and abstract
 $(BUILD)/final.odb: $(BUILD)/stamps/final.sum
 	FINISH_FROM=balance $(call layout,flow/finish.tcl,$(BUILD)/logs/final.log)
 
 $(BUILD)/copies.v: $(BUILD)/cts.odb ;
-else
-# Metal level
-# The patch comes from a synthesis of the patched RTL, cut and mapped onto the base's
-# spare cells. It is applied to the base's reference netlist, which becomes this
-# level's, and to the base's final database, which is routed again where the patch
-# touched it and becomes this level's final database. Fill and every cell stay.
-.PHONY: base
-base:
-	$(MAKE) GRADE=$(BASE_GRADE) THREADS=$(THREADS) final $(BASE)/copies.v
-
-$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/copies.v $(BASE)/floorplan.def: | base ;
-
-$(BUILD)/stamps/metal_patch.sum: $(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v FORCE
-	$(call stamp,$(BUILD)/synth/gmc.v $(BASE)/copies.v $(BASE)/final.def $(BASE)/final.v scripts/metal_patch.py scripts/eco_patch.py,$(GRADE_SETTINGS))
-
-$(BUILD)/metal_patch.tcl: $(BUILD)/stamps/metal_patch.sum
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	python3 scripts/metal_patch.py --base $(BASE)/copies.v --final $(BASE)/final.v --def $(BASE)/final.def \
-	  --new $(BUILD)/synth/gmc.v --top $(TOP) --liberty-dir $(LIB_DIR) --threads $(THREADS) \
-	  --out $@ --report $(BUILD)/reports/metal_patch.txt > $(BUILD)/logs/metal_patch.log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/metal_patch.log; exit 1; }
-
-$(BUILD)/stamps/copies.sum: $(BUILD)/metal_patch.tcl FORCE
-	$(call stamp,$(BUILD)/metal_patch.tcl $(BASE)/copies.v flow/eco_reference.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-
-$(BUILD)/copies.v: $(BUILD)/stamps/copies.sum
-	BASE_NETLIST=$(BASE)/copies.v ECO_PATCH=$(BUILD)/metal_patch.tcl \
-	  $(call layout_script,flow/eco_reference.tcl,$(BUILD)/logs/metal_reference.log)
-
-$(BUILD)/stamps/final.sum: $(BUILD)/metal_patch.tcl $(BASE)/final.odb FORCE
-	$(call stamp,$(BUILD)/metal_patch.tcl $(BASE)/final.odb flow/metal_eco.tcl $(FLOW_COMMON),$(GRADE_SETTINGS))
-
-# Patch and route, extraction at each corner, then timing and the final database: a
-# session each
-$(BUILD)/final.odb: $(BUILD)/stamps/final.sum
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	BASE_DB=$(BASE)/final.odb METAL_PATCH=$(BUILD)/metal_patch.tcl METAL_STEP=route \
-	  $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_route.log)
-	for corner in $(CORNERS); do \
-	  METAL_STEP=extract CORNER=$$corner $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_extract_$$corner.log) || exit 1; \
-	done
-	METAL_STEP=final $(call layout,flow/metal_eco.tcl,$(BUILD)/logs/metal_final.log)
-endif
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/final.odb ;
 
@@ -269,57 +208,8 @@ equivalence-final: $(BUILD)/final.odb
 	$(call layout_netlist,$(BUILD)/final.odb,$(BUILD)/final_eq.v)
 	$(call equivalence,$(BUILD)/final_eq.v,$(BUILD)/equivalence_final,$(LANES),$(RTL_FILES),$(TOP),$(INC_DIRS))
 
-# Patched sources of the metal levels
-# rtl/ and tb/ are copied and the patches in eco/ applied to the copy. A file of the
-# copy is replaced only when its content changes, so that levels that share the copy
-# see no new date on a file that they read.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-source
-eco-source:
-	@mkdir -p $(ECO_SRC) && work=$$(mktemp -d build/eco/copy.XXXXXX) && \
-	  cp -r rtl tb $$work/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $$work < $$patch || { rm -rf $$work; exit 1; }; done && \
-	  find $$work -name '*.orig' -delete && \
-	  ( cd $$work && find . -type f ) | while read file; do \
-	    mkdir -p $$(dirname $(ECO_SRC)/$$file); \
-	    cmp -s $$work/$$file $(ECO_SRC)/$$file || cp $$work/$$file $(ECO_SRC)/$$file; \
-	  done && rm -rf $$work
-
-# Patch derivation on a small hand-written case
-# The patch is derived, applied to the case's reference netlist, and its changed
-# points, enable copies, new cells and swept cells are compared with the expected
-# list. The patched netlist must then equal the new netlist at every point. The case
-# is small, so its enable copies are held to 2 flops instead of 24.
-ECO_PATCH_CASE := tests/cases/eco_patch
-ECO_PATCH_NEW := $(ECO_PATCH_CASE)/new.v
-ECO_PATCH_TEST := build/eco-patch-test
-.PHONY: eco-patch-test
-eco-patch-test: override BUILD = $(ECO_PATCH_TEST)
-eco-patch-test:
-	@rm -rf $(ECO_PATCH_TEST) && mkdir -p $(ECO_PATCH_TEST)
-	python3 scripts/eco_patch.py --base $(ECO_PATCH_CASE)/base.v --final $(ECO_PATCH_CASE)/final.v \
-	  --def $(ECO_PATCH_CASE)/final.def --new $(ECO_PATCH_NEW) --top eco_case --liberty-dir $(LIB_DIR) --threads 1 \
-	  --fanout-limit 2 --out $(ECO_PATCH_TEST)/eco_patch.tcl > $(ECO_PATCH_TEST)/eco_patch.log 2>&1 \
-	  || { cat $(ECO_PATCH_TEST)/eco_patch.log; exit 1; }
-	TOP=eco_case BASE_NETLIST=$(ECO_PATCH_CASE)/base.v ECO_PATCH=$(ECO_PATCH_TEST)/eco_patch.tcl \
-	  $(call layout_script,flow/eco_reference.tcl,$(ECO_PATCH_TEST)/eco_reference.log)
-	@cd $(ECO_PATCH_TEST) && \
-	  sed -n 's/^eco_patch: changed /changed /p; s/^eco_patch: added /added /p; s/^eco_patch: .*enable copies behind the patch: /enable /p' \
-	    eco_patch.log > summary.txt && \
-	  awk '$$1 == "eco_cell" { print "new", $$3 }' eco_patch.tcl | sort >> summary.txt && \
-	  awk '$$1 ~ /_ASAP7_75t_/ { print $$2 }' $(CURDIR)/$(ECO_PATCH_CASE)/base.v | sort > base_cells.txt && \
-	  awk '$$1 ~ /_ASAP7_75t_/ { print $$2 }' copies.v | sort > patched_cells.txt && \
-	  comm -23 base_cells.txt patched_cells.txt | sed 's/^/swept /' >> summary.txt && \
-	  diff -u $(CURDIR)/$(ECO_PATCH_CASE)/expected.txt summary.txt \
-	  || { echo "eco-patch-test: FAIL: the derived patch differs from $(ECO_PATCH_CASE)/expected.txt"; exit 1; }
-	python3 scripts/eco_patch.py --compare --base $(ECO_PATCH_TEST)/copies.v --new $(ECO_PATCH_NEW) --top eco_case \
-	  --liberty-dir $(LIB_DIR) --threads 1 > $(ECO_PATCH_TEST)/compare.log 2>&1 \
-	  || { cat $(ECO_PATCH_TEST)/compare.log; echo "eco-patch-test: FAIL: the patched netlist differs from the new one"; exit 1; }
-	@echo "eco-patch-test: PASS"
-
 # Sign-off
-bench: $(if $(METAL),eco-source)
+bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench-$(GRADE) -j $(THREADS)
 
 # Congestion map of the router's first pass, before its extra rounds
@@ -349,7 +239,7 @@ CHECKS := check-utilization check-vt check-clock check-stages check-fanout check
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
-FLOORPLAN_DEF := $(if $(METAL),$(BASE),$(BUILD))/floorplan.def
+FLOORPLAN_DEF := $(BUILD)/floorplan.def
 
 check-utilization: $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD)/checks
@@ -447,15 +337,14 @@ CELL_AREA_LIMIT_gmc_fast := 7273.7
 CELL_AREA_LIMIT_gmc3 := 9276.9
 check-spares: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE)) \
-	  $(if $(METAL),--report $(BASE)/reports/spares.txt --placed-def $(BASE)/place.def --used $(BUILD)/reports/metal_patch.txt)
+	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(GRADE))
 
 # Planted faults in copies of the final DEF and the spare report, each of which the
 # spare check must fail on for a reason that it prints. A failing line that the
 # unplanted layout also gives is no reason, so a build that already misses a figure
 # still tests every fault. The copies of the DEF are deleted once judged.
 SPARE_FAULTS = $(shell python3 tests/cases/spare_faults/plant.py --list)
-spare_check = python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE))
+spare_check = python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(GRADE))
 .PHONY: check-spare-faults
 check-spare-faults: $(BUILD)/final.def scripts/check_spares.py tests/cases/spare_faults/plant.py
 	@faults=$(BUILD)/checks/spare_faults; rm -rf $$faults; mkdir -p $$faults/unplanted; \
@@ -557,14 +446,8 @@ ci-layout: place equivalence early floorplan-check check-spares-placed
 .PHONY: check-spares-placed
 check-spares-placed: $(BUILD)/place.def
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(BASE_GRADE)) --def $(BUILD)/place.def \
+	python3 scripts/check_spares.py $(BUILD) --area-limit $(CELL_AREA_LIMIT_$(GRADE)) --def $(BUILD)/place.def \
 	  --placed-only --census $(BUILD)/checks/spares_placed.txt
-
-# CI of a metal level: its patched bench with mutants and coverage, and its directed
-# runs on the patched RTL
-.PHONY: ci-metal
-ci-metal: bench
-	$(MAKE) check-directed-runs DIRECTED_NETLIST=none
 
 # Reference model: the tables and the test cases it makes must equal the committed ones
 tables:
