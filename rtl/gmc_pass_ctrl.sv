@@ -71,8 +71,22 @@ module gmc_pass_ctrl (
   logic [31:0] div_recip;
   logic [20:0] div_step;
 
+  // Commands are taken only from the 16th edge after reset. The register side can take
+  // two pixel resets a few edges apart as one, and would never learn that a command
+  // taken between them was lost, so a take needs a gap that it sees (16 edges are
+  // more than three reg_clk cycles at either grade).
+  logic [4:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (!settle_q[4]) begin
+      settle_q <= settle_q + 5'd1;
+    end
+  end
+
   // command
-  assign cmd_ready = (state_q == IDLE) & ~status_busy;
+  assign cmd_ready = (state_q == IDLE) & ~status_busy & settle_q[4];
 
   always_ff @(posedge clk) begin
     if (cmd_take) begin
