@@ -44,18 +44,15 @@ fails = "bench:run/test=workload"
 # STATUS.MAP_HELD (the release 1.3 change), each planted in rtl/ of a copy of the
 # project. The directed runs are not judged by the bench check, so each fault must fail
 # the named run of make check-directed-runs on the RTL, which runs at two lanes here for
-# every build.
+# every build. Three faults of this set in tests/faults/ are no longer planted
+# (encode_keeps_ring, count_held_lost, count_taken_kept): each needs an encode command
+# taken while beats of an earlier pass wait, which the pass flag's refusal now rules out,
+# so no run can show them.
 [[fault]]
 name = "drop_on_verify"
 patch = "tests/faults/drop_on_verify.patch"
 command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
 says = "directed_runs: rtl test=map_verify_tail FAIL"
-
-[[fault]]
-name = "encode_keeps_ring"
-patch = "tests/faults/encode_keeps_ring.patch"
-command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
-says = "directed_runs: rtl test=map_held_reg_reset FAIL"
 
 [[fault]]
 name = "ring_kept"
@@ -100,18 +97,6 @@ command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
 says = "directed_runs: rtl test=map_held FAIL"
 
 [[fault]]
-name = "count_held_lost"
-patch = "tests/faults/count_held_lost.patch"
-command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
-says = "directed_runs: rtl test=map_held_reg_reset FAIL"
-
-[[fault]]
-name = "count_taken_kept"
-patch = "tests/faults/count_taken_kept.patch"
-command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
-says = "directed_runs: rtl test=map_held_reg_reset FAIL"
-
-[[fault]]
 name = "refusal_removed"
 patch = "tests/faults/refusal_removed.patch"
 command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
@@ -140,3 +125,81 @@ name = "held_first_stage_zero"
 patch = "tests/faults/held_first_stage_zero.patch"
 command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
 says = "directed_runs: rtl test=map_held_reg_reset FAIL"
+
+# Faults of the pass flag, which holds BUSY and refuses a START while the pixel side
+# still holds a pass, each planted in rtl/ of a copy of the project. Each must fail the
+# named directed run on the RTL at two lanes and 943 ps; the flag taken from
+# pass_active shows only at that period.
+[[fault]]
+name = "pass_flag_gates_config"
+patch = "tests/faults/pass_flag_gates_config.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_config FAIL"
+
+[[fault]]
+name = "pass_sync_reset_zero"
+patch = "tests/faults/pass_sync_reset_zero.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_config FAIL"
+
+[[fault]]
+name = "pass_refusal_silent"
+patch = "tests/faults/pass_refusal_silent.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_config FAIL"
+
+[[fault]]
+name = "pass_refusal_encode_only"
+patch = "tests/faults/pass_refusal_encode_only.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_config FAIL"
+
+[[fault]]
+name = "pass_flag_cleared_when_drained"
+patch = "tests/faults/pass_flag_cleared_when_drained.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_reg_reset FAIL"
+
+[[fault]]
+name = "pass_flag_cleared_when_idle"
+patch = "tests/faults/pass_flag_cleared_when_idle.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_reg_reset FAIL"
+
+[[fault]]
+name = "busy_without_pass_flag"
+patch = "tests/faults/busy_without_pass_flag.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_reg_reset FAIL"
+
+[[fault]]
+name = "pass_mask_removed"
+patch = "tests/faults/pass_mask_removed.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_pix_reset FAIL"
+
+[[fault]]
+name = "pass_flag_from_pass_active"
+patch = "tests/faults/pass_flag_from_pass_active.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_sweep FAIL"
+
+# Faults of the register-side reset's first edges, planted in rtl/ of a copy of the
+# project. Each must fail the named directed run on the RTL at two lanes.
+[[fault]]
+name = "cmd_request_when_closed"
+patch = "tests/faults/cmd_request_when_closed.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=reg_reset_start_edge FAIL"
+
+[[fault]]
+name = "results_ack_next_edge"
+patch = "tests/faults/results_ack_next_edge.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=reg_reset_results_edge FAIL"
+
+[[fault]]
+name = "results_ack_gate_ignored"
+patch = "tests/faults/results_ack_gate_ignored.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=reg_reset_results_edge FAIL"
