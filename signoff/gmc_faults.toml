@@ -203,3 +203,9 @@ name = "results_ack_gate_ignored"
 patch = "tests/faults/results_ack_gate_ignored.patch"
 command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
 says = "directed_runs: rtl test=reg_reset_results_edge FAIL"
+
+[[fault]]
+name = "take_before_settled"
+patch = "tests/faults/take_before_settled.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_pix_reset FAIL"

@@ -87,6 +87,12 @@ module gmc_tb;
   // reg_clk phases of the status window sweep
   localparam int STATUS_PHASES = 32;
 
+  // gaps in pix_clk cycles and reg_clk phases of the two-pulse pixel reset sweep, with
+  // more phases for the gaps under two reg_clk cycles
+  localparam int PAIR_GAPS = 24;
+  localparam int PAIR_PHASES_SHORT = 16;
+  localparam int PAIR_PHASES_LONG = 4;
+
   // ranges of the near-tie cases
   localparam int TIES_RANGES [6] = '{131072, 196608, 262144, 327680, 393216, 524288};
 
@@ -3835,6 +3841,194 @@ module gmc_tb;
       end
     endtask
 
+    // Two pixel resets a few pix_clk cycles apart, with a measure START accepted after the
+    // onset of the first and still waiting in the crossing when it ends. The register side
+    // may take the two pulses as one, so the pixel side must not take the command in the
+    // gap. Where no reg_clk edge falls between the edges on which the pixel logic leaves
+    // reset and enters it again, the register side cannot have seen the gap and the pass
+    // must run after the second reset. From a gap of two reg_clk cycles it must see both
+    // pulses and drop the START with ABORT. Between the two either outcome is allowed, but
+    // BUSY must fall within a bounded time in every trial.
+    task pix_reset_pair_sweep();
+      int missed_hits;
+      load_case("min_4x4");
+      stop_streams();
+      configure(MEASURE);
+      reg_write(ADDR_STATUS, 32'hE);
+      missed_hits = 0;
+      for (int gap = 1; gap <= PAIR_GAPS; gap++) begin
+        int ran;
+        int dropped;
+        int stuck;
+        int missed;
+        int phases;
+        bit [PAIR_PHASES_SHORT-1:0] phases_done;
+        ran = 0;
+        dropped = 0;
+        stuck = 0;
+        missed = 0;
+        phases = longint'(gap) * pix_period_ps < 2 * REG_PERIOD_PS ? PAIR_PHASES_SHORT : PAIR_PHASES_LONG;
+        phases_done = '0;
+        for (int trial = 0; trial < phases; trial++) begin
+          string where;
+          longint leave_ps;
+          longint reenter_ps;
+          longint first_ps;
+          longint rise_ps;
+          longint fall_ps;
+          longint second_ps;
+          longint end_ps;
+          longint lead_ps;
+          longint deadline_ps;
+          bit may_see;
+          bit must_run;
+          bit must_drop;
+          int phase;
+          int edge_index;
+          logic [31:0] value;
+
+          // MAP_MIN and MAP_MAX cleared, so that a pass must write its own
+          reg_write(ADDR_MAP_MIN, 32'h0);
+          reg_write(ADDR_MAP_MAX, 32'h0);
+
+          // The pix_clk edge on which the pixel logic leaves the first reset is the first
+          // whose next reg_clk edge lies in a phase bin not yet taken for this gap
+          leave_ps = pix_edge_after($time + 13 * REG_PERIOD_PS + 3 * pix_period_ps, 1);
+          phase = -1;
+          for (int candidate = 0; candidate < 400 && phase < 0; candidate++) begin
+            lead_ps = reg_edge_after(leave_ps, 1) - leave_ps;
+            if (lead_ps < REG_PERIOD_PS && !phases_done[lead_ps * phases / REG_PERIOD_PS]) begin
+              phase = int'(lead_ps * phases / REG_PERIOD_PS);
+            end else begin
+              leave_ps += pix_period_ps;
+            end
+          end
+          if (phase < 0) begin
+            fail($sformatf("pass_held_pix_reset: no pix_clk edge found for the %0d phase bins left", phases - trial));
+            finish_run();
+          end
+          phases_done[phase] = 1'b1;
+          reenter_ps = leave_ps + longint'(gap) * pix_period_ps;
+          first_ps = reg_edge_after(leave_ps - 1, 1);
+          may_see = first_ps <= reenter_ps;
+          must_run = !may_see;
+          must_drop = longint'(gap) * pix_period_ps >= 2 * REG_PERIOD_PS;
+          if (must_run) begin
+            missed++;
+          end
+          where = $sformatf("pass_held_pix_reset, two pixel resets %0d pix_clk cycles apart, next reg_clk edge %0d ps after the pixel logic leaves the first",
+                            gap, lead_ps);
+
+          // First reset. The START is accepted after its onset, so the pin is held for 12
+          // reg_clk cycles, until the START's request waits in the crossing.
+          rise_ps = off_edges(leave_ps - 3 * pix_period_ps + pix_period_ps / 2);
+          fall_ps = off_edges(rise_ps - 12 * REG_PERIOD_PS);
+          @(negedge pix_clk);
+          hdr_index = 0;
+          sdr_index = 0;
+          #(fall_ps - $time);
+          pix_rst_n = 1'b0;
+          pass_maybe = 1'b1;
+          start_on_edge(MEASURE, reg_edge_after(pix_edge_after(fall_ps, 3), 4));
+          edge_index = reg_edge_number(fall_ps, write_ack_ps);
+          if (edge_index <= onset_edge(fall_ps)) begin
+            fail($sformatf("%s: START on reg_clk edge %0d after pix_rst_n fell, not after the onset on edge %0d", where, edge_index,
+                           onset_edge(fall_ps)));
+          end
+          reg_read(ADDR_STATUS, value);
+          check_equal({where, ", STATUS with the START waiting in the first reset"}, value, model[2]);
+          if ($time >= rise_ps) begin
+            fail({where, ": first reset over before the START was seen waiting"});
+          end else begin
+            #(rise_ps - $time);
+          end
+
+          // gap, second reset at its minimum, then the frame
+          pix_rst_n = 1'b1;
+          second_ps = off_edges(rise_ps + longint'(gap) * pix_period_ps);
+          #(second_ps - $time);
+          pix_rst_n = 1'b0;
+          end_ps = off_edges(second_ps + pix_reset_min_ps());
+
+          // A pass taken in the gap can still take a beat on edges 1 and 2 of the reset,
+          // so the frame is offered only once the ports have closed
+          #(pix_edge_after(second_ps, 3) - $time);
+          arm_streams(MEASURE);
+          pass_maybe = 1'b1;
+          #(end_ps - $time);
+          pix_rst_n = 1'b1;
+
+          // BUSY must fall, with DONE or ABORT
+          deadline_ps = end_ps + 200 * pix_period_ps;
+          do begin
+            reg_read(ADDR_STATUS, value);
+          end while (value[STATUS_BUSY] && $time < deadline_ps);
+          if (value[STATUS_BUSY]) begin
+            stuck++;
+            fail($sformatf("%s: STATUS %08h 200 pix_clk cycles after the second reset, BUSY stuck with no DONE or ABORT", where, value));
+
+            // a register-side reset clears it, so that the sweep goes on
+            stop_streams();
+            pass_maybe = 1'b0;
+            apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+            model_reset();
+            first_access_after_reg_reset();
+            repeat (4) @(posedge reg_clk);
+            configure(MEASURE);
+            continue;
+          end
+          if (value[STATUS_DONE] && !value[STATUS_ABORT]) begin
+            ran++;
+            if (must_drop) begin
+              fail($sformatf("%s: the START ran, but the register side must see a gap of two reg_clk cycles and drop it", where));
+            end
+            model_results(MEASURE, 5'h0);
+            check_equal({where, ", STATUS of the pass run after the second reset"}, value, model[2]);
+            if (hdr_index != beats || sdr_index != beats) begin
+              fail($sformatf("%s: %0d HDR and %0d SDR beats taken, expected %0d", where, hdr_index, sdr_index, beats));
+            end
+          end else begin
+            dropped++;
+            if (must_run) begin
+              fail($sformatf("%s: STATUS %08h, the START was dropped although no reg_clk edge fell in the gap", where, value));
+            end
+            model_abort();
+            check_equal({where, ", STATUS of the dropped START"}, value, model[2]);
+            if ($time < end_ps + 60 * pix_period_ps) begin
+              #(end_ps + 60 * pix_period_ps - $time);
+            end
+            if (hdr_index != 0 || sdr_index != 0) begin
+              fail($sformatf("%s: the dropped START took %0d beats", where, hdr_index));
+            end
+          end
+          reg_read(ADDR_MAP_MIN, value);
+          check_equal({where, ", MAP_MIN"}, value, model[model_index(ADDR_MAP_MIN)]);
+          reg_read(ADDR_MAP_MAX, value);
+          check_equal({where, ", MAP_MAX"}, value, model[model_index(ADDR_MAP_MAX)]);
+          reg_read(ADDR_PIXELS, value);
+          check_equal({where, ", PIXELS"}, value, model[model_index(ADDR_PIXELS)]);
+          stop_streams();
+          pass_maybe = 1'b0;
+          reg_write(ADDR_STATUS, 32'hE);
+        end
+        if (gap >= 3) begin
+          missed_hits += missed;
+        end
+        $display("pass_held_pix_reset: two pixel resets %0d pix_clk cycles apart: ran %0d, dropped %0d, BUSY stuck %0d, %0d of %0d phases with no reg_clk edge in the gap",
+                 gap, ran, dropped, stuck, missed, phases);
+
+        // a later START runs as usual
+        configure(MEASURE);
+        run_pass(MEASURE, $sformatf(", after two pixel resets %0d pix_clk cycles apart", gap));
+      end
+
+      // A take in the gap needs a few pix_clk cycles, so the sweep must hold gaps of
+      // three cycles or more that no reg_clk edge sees
+      if (missed_hits == 0) begin
+        fail("pass_held_pix_reset: no trial with a gap of 3 pix_clk cycles or more fell between two reg_clk edges");
+      end
+    endtask
+
     // A measure pass outlives reg_rst_n, so BUSY reads 1 from the pass flag alone. Then a
     // pixel reset falls where the register side's first sample after the pixel logic
     // enters reset (edge 3) comes before the flag clears on edge 4 (even trials) or after
@@ -3973,6 +4167,7 @@ module gmc_tb;
       if (on_onset[0] == 0 || on_onset[1] == 0) begin
         fail("pass_held_pix_reset: a START on the onset edge was to be seen with the flag set and clear at the register side's first sample");
       end
+      pix_reset_pair_sweep();
       load_case("w64");
       run_case("w64", MEASURE, pass_rate);
     endtask
