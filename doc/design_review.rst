@@ -701,6 +701,49 @@ simulator, with probe accesses beside the bench). It added these rows.
      - Specification: the edges are given (interface, After a register-side reset).
      - ``pass_held_config`` covers edges 4 to 6
 
+Review of release 1.6: the first edges of a reset
+--------------------------------------------------
+
+A reviewer with no part in the change read the mends of 1.6 (the pass flag in every
+build, the command request raised only while the register port is open, and the
+results' acknowledge two edges after the load) against the interface description, and
+ran them in a bench of its own at one clock phase and in sweeps of the reset's fall. The
+START on each edge of a minimum register reset, results loaded across it, a START with
+results on the same edges, a pixel reset across the results' send, and random
+overlapping resets of both sides held. Metastable stages were worked by reasoning only,
+and no netlist, scan shift or 870 ps run was part of the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A measure ``START`` accepted after a pixel reset's onset waits in the crossing.
+       ``pix_rst_n`` rises for three ``pix_clk`` cycles and falls again for its minimum.
+       The pixel logic runs for those edges and takes the command, the second reset
+       drops the pass, and the register side, which took the two pulses as one, sees no
+       second onset: ``STATUS`` reads 0x01 for good and every later ``START`` is refused.
+       Seen at 4 of 19 clock phases, and in release 1.5 as well.
+     - serious
+     - RTL: the pixel side takes a command only from the 16th edge after it leaves
+       reset, more than three ``reg_clk`` cycles, so a take implies a gap that the
+       register side sees. The review's proposal, the take gated by the pixel port
+       gate, closes a three-cycle gap but not a four-cycle one.
+     - the two-pulse sweep of ``pass_held_pix_reset``, which fails on the fault
+       ``take_before_settled`` (the take without the 16 edges)
+   * - R2
+     - The bench and the planted faults still followed release 1.5: five runs failed on
+       the mended RTL, three fault patches no longer applied, and five faults aimed at a
+       run that failed without them.
+     - minor
+     - Bench model, runs and faults brought to the mended RTL.
+     - the twelve runs of each build, the twelve directed runs and the planted faults
+       on the RTL
+
 Changes since the review
 ------------------------
 

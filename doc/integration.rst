@@ -19,12 +19,14 @@ The pins, the outlines, the periods and the behaviour at the ports are those of 
 Liberty libraries are now named by build and corner, and the first line of every SDC
 view names its build (see Views).
 
-Release 1.5 gives the three builds new layouts that carry spare cells, and adds a
-metal-only build on each of them, ``gmc_metal``, ``gmc_fast_metal`` and ``gmc3_metal``
-(see Release 1.5 builds). The base builds have the RTL, pins, outline, periods and
-behaviour at the ports of 1.4. The figures of the sections below still come from the
-release of 1.4 unless they say otherwise; those of 1.5 are in its run record and release
-notes.
+Release 1.5 gave the three builds new layouts that carry spare cells, and a metal-only
+build on each of them. Release 1.6 gives the three builds new layouts from new RTL and
+has no metal-only build (see Release 1.6 builds). The pins, the outlines and the periods
+are those of 1.5. At the ports every build of 1.6 follows the rules of the metal-only
+builds of 1.5, with two mends for the first edges of a register-side reset (interface
+description, Resets).
+The figures of the sections below still come from the release of 1.4 unless they say
+otherwise, and those of 1.6 are in its run record and release notes.
 
 Every figure below names the run that made it. Unless it says otherwise, a figure comes
 from "the release run of 572fe6a", which built every view of ``gmc``, ``gmc_fast`` and
@@ -76,11 +78,12 @@ the same pins, the same grid and the same port budgets:
      - Build and views
    * - ``gmc``
      - 943 ps (1.06 GHz)
-     - released in 1.0, unchanged in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3
+     - released in 1.0, unchanged in 1.1, new layouts in 1.2, 1.4, 1.5 and 1.6, ECO in
+       1.3
      - ``make handoff``, in ``build/gmc/``
    * - ``gmc_fast``
      - 870 ps (1.15 GHz)
-     - released in 1.1, new layouts in 1.2 and 1.4, ECO in 1.3
+     - released in 1.1, new layouts in 1.2, 1.4, 1.5 and 1.6, ECO in 1.3
      - ``make handoff GRADE=gmc_fast``, in ``build/gmc_fast/``
 
 Either grade drops into the same place in the ISP. They differ in their netlists (the
@@ -128,8 +131,8 @@ its release run is given at the top of these notes.
      - 0x474D_4302
      - 0x474D_4303
    * - status
-     - released in 1.0 to 1.3, new layout in 1.4
-     - released in 1.2 and 1.3, new layout in 1.4
+     - released in 1.0 to 1.3, new layouts in 1.4, 1.5 and 1.6
+     - released in 1.2 and 1.3, new layouts in 1.4, 1.5 and 1.6
 
 Everything else at the boundary is the same: the ports but for the two bus widths, the
 registers, the clocks and resets, the port budgets and the rules for software. The pins
@@ -138,59 +141,30 @@ with the stream handshakes at mid-edge (see Pin positions). Because every view n
 ``gmc``. Where the two differ, the figures of ``gmc3`` are given below beside those of
 ``gmc``.
 
-Release 1.5 builds
+Release 1.6 builds
 ------------------
 
-Each base build of 1.5 holds about 1% of its cells as spares (461 on ``gmc`` and
-``gmc_fast``, 601 on ``gmc3``), in clusters of one mix spread over the core and gathered by
-the register file and the pass sequencer (see the specification, Spare cells). Their
-inputs are tied low, their outputs are open, and the spare flops are sinks of their
-clock's tree and sit in adjacent pairs on the scan chains. At the ports they change
-nothing: the spare flops shift with their chains in scan, and their clock pins load the
-trees like any other flop. The scan chains are longer by the spare flops (1,024 or 1,025
-flops a chain on ``gmc`` and ``gmc_fast``, 1,244 on ``gmc3``), which a tester's pattern
-length must allow for.
+Release 1.6 has the three builds ``gmc``, ``gmc_fast`` and ``gmc3``, and no metal-only
+build. Their views and the names in them are those given under Views. A parent that took
+a metal-only build of 1.5 (``gmc_metal``, ``gmc_fast_metal`` or ``gmc3_metal``) takes the
+1.6 build of the same base in its place, with the same cell and the library names of
+that base.
 
-A metal build is its base's layout with the interface fix of release 1.5 wired through
-spare cells: ``BUSY`` also reads 1 while the pixel side holds a pass, and a ``START`` is
-refused then (interface description, A pass that outlives a register-side reset). Its
-cells, fill, pins, outline, clock tree and supply layers are those of the base. Only
-wires and vias on M1 to M7 differ, so a chip that holds a base build can take its metal
-build on a new set of metal masks alone.
+Each build holds about 1% of its cells as spares, in clusters of one mix spread over the
+core and gathered by the register file and the pass sequencer (see the specification,
+Spare cells). The release run of 1.6 counted 461 on ``gmc`` and ``gmc_fast`` and 601
+on ``gmc3``. Their inputs are tied low, their outputs are open,
+and the spare flops are sinks of their clock's tree and sit in adjacent pairs on the scan
+chains. At the ports they change nothing: the spare flops shift with their chains in
+scan, and their clock pins load the trees like any other flop. The scan chains hold the
+spare flops too (in that run 1,025 or 1,026 flops a chain on ``gmc`` and ``gmc_fast``,
+1,245 or 1,246 on ``gmc3``), which a tester's pattern length must allow for.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Build
-     - Base
-     - Views in
-     - Liberty libraries
-     - Cell
-   * - ``gmc_metal``
-     - ``gmc``
-     - ``build/gmc_metal/``
-     - ``gmc_metal_ss``, ``gmc_metal_ff``
-     - ``gmc``
-   * - ``gmc_fast_metal``
-     - ``gmc_fast``
-     - ``build/gmc_fast_metal/``
-     - ``gmc_fast_metal_ss``, ``gmc_fast_metal_ff``
-     - ``gmc``
-   * - ``gmc3_metal``
-     - ``gmc3``
-     - ``build/gmc3_metal/``
-     - ``gmc3_metal_ss``, ``gmc3_metal_ff``
-     - ``gmc3``
-
-The first line of each SDC view names its build, as for the base builds. The LEF of a
-metal build equals its base's in pins and outline, and its obstructions differ only
-where the patch's wires run.
-
-After the fix, the spares left in each layout are the budget for a later metal-only fix.
-The run record of 1.5 lists them by kind. A later fix of a few gates and flops near the
-register file or the pass sequencer fits them. A fix that needs many gates of one kind in
-one place, or a new flop of a clock other than ``pix_clk`` and ``reg_clk``, or a new port,
-does not, and needs a new spin.
+No spare is used in 1.6, so all of them are the budget for a later metal-only fix. The
+spare step lists them by cluster in ``build/GRADE/reports/spares.txt``. A later fix of a
+few gates and flops near the register file or the pass sequencer fits them. A fix that
+needs many gates of one kind in one place, or a new flop of a clock other than
+``pix_clk`` and ``reg_clk``, or a new port, does not, and needs a new spin.
 
 Views
 -----
@@ -1271,7 +1245,7 @@ of ``0x100`` plus the pass number.
    the map on ``map_in`` in row order, row 0 first, with ``map_in_tlast`` on the last beat
    of each row, while the frame is sent a third time on HDR and SDR.
 
-Encode and verify passes open their ports 33 ``pix_clk`` cycles later than a measure
+Encode and verify passes open their ports 34 ``pix_clk`` cycles later than a measure
 pass, because the divider runs first. A beat offered earlier simply waits.
 
 Start of a pass and the map-out FIFO
@@ -1295,8 +1269,11 @@ For software this means:
   ``START`` again.
 - The tail of an encode pass's map can still leave during the verify pass of the same
   photo, and it arrives whole.
-- After a reset of the register side alone during an encode pass, start the photo again
-  with a measure pass.
+- After a reset of the register side alone, ``BUSY`` reads 1 until a pass that outlived
+  the reset has ended, and every ``START`` until then is refused with ``CMD_ERR``. The
+  first ``START`` after the reset can be refused even with no pass running. Clear
+  ``CMD_ERR`` and write the ``START`` again once ``BUSY`` reads 0 (interface description,
+  A pass that outlives a register-side reset).
 
 In release 1.2 (``gmc``, ``gmc_fast``, ``gmc3``) a new pass does not empty the map-out
 FIFO or clear its pointers, so every map beat of an encode pass must be taken from

@@ -6,12 +6,8 @@ the pass sequencer run on ``pix_clk``; the register port runs on ``reg_clk``. Th
 clocks are asynchronous to each other. Everything here is seen at the ports, so a
 testbench can check it without looking inside the block.
 
-Release 1.5 has two sets of builds. The base builds ``gmc``, ``gmc_fast`` and ``gmc3``
-behave at the ports as those of release 1.4. The metal-only builds ``gmc_metal``,
-``gmc_fast_metal`` and ``gmc3_metal`` differ from them only in ``STATUS.BUSY``, which
-also reads 1 while the pixel side holds a pass and in the first edges after a
-register-side reset, and in the refusal of a ``START`` that follows from it (see A pass
-that outlives a register-side reset).
+This description holds for the three builds of release 1.6, ``gmc``, ``gmc_fast`` and
+``gmc3``.
 
 Ports
 -----
@@ -173,8 +169,8 @@ are zero on ``map_out`` and ignored on ``map_in``.
 and only until the frame's last beat has been taken. ``map_in_tready`` is high only during
 a verify pass while a line buffer is free. ``map_out_tvalid`` is high while a map beat of
 an encode pass waits in the map-out FIFO: during that pass, after it, during a verify pass,
-and in the builds of release 1.3 for one beat at most into a later measure or encode pass
-(see "The map-out FIFO at a new pass").
+and for one beat at most into a later measure or encode pass (see "The map-out FIFO at a
+new pass").
 The block accepts no beat beyond the frame.
 
 In a verify pass the pixel streams wait for the map. A beat of line ``y`` enters the
@@ -315,29 +311,23 @@ Cases at the edges:
   four ``reg_clk`` edges after ``map_out_tvalid`` falls, one more with a metastable stage.
 - ``reg_rst_n`` sets ``MAP_HELD`` to 1, so that an encode ``START`` in the first edges after
   that reset is refused. It reads the FIFO again from the third ``reg_clk`` edge after the
-  register side leaves reset (the fourth with a metastable stage), and ``STATUS`` reads
-  0x40 until then in the base builds. In the metal-only builds it reads 0x41 until then,
-  or 0x40 while the register side sees the pixel side in reset (see After a
-  register-side reset).
-
-In the base builds, as in release 1.4 and the ECO builds of 1.3, one case is not
-covered by the refusal. After a register-side reset during an encode pass, ``BUSY``
-reads 0 while that pass still runs, and an encode ``START`` written while its FIFO
-happens to be empty is accepted and waits in the crossing. The pass it starts can then
-find a beat of the old pass in the output register. Software that resets the register
-side alone during an encode pass must not write an encode ``START`` then, and starts the
-photo again with a measure pass. The metal-only builds refuse every ``START`` while the
-old pass runs, which closes this case.
+  register side leaves reset (the fourth with a metastable stage). What ``STATUS`` reads
+  until then is given under After a register-side reset.
+- The beats of an encode pass that outlives a register-side reset are handled as those
+  of any encode pass, because no ``START`` is accepted before that pass has pushed its
+  last beat (see A pass that outlives a register-side reset).
 
 Register port
 -------------
 
 A request is one cycle of ``reg_clk`` or more with ``cfg_req`` high and ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata`` held. The block answers with ``cfg_ack`` high for exactly
-one cycle, one or two cycles after it first sees ``cfg_req``; ``cfg_rdata`` is valid in that
-cycle. A write takes effect at the edge that raises ``cfg_ack``. The requester must drop
-``cfg_req`` in the cycle after ``cfg_ack``, or the block starts a new access. Every
-address acknowledges: unused ones read zero and ignore writes.
+``cfg_addr`` and ``cfg_wdata`` held. The block raises ``cfg_ack`` on the first ``reg_clk``
+edge that samples ``cfg_req`` high while ``cfg_ack`` is low (around a reset, see Resets),
+for exactly one cycle. ``cfg_rdata`` is valid in that cycle. A write takes effect at the
+edge that raises ``cfg_ack``. A request raised anew is therefore answered in the next
+cycle. The requester must drop ``cfg_req`` in the cycle after ``cfg_ack``, or the block
+starts a new access and answers it two edges after the acknowledge. Every address
+acknowledges: unused ones read zero and ignore writes.
 
 .. list-table:: Registers (byte addresses)
    :header-rows: 1
@@ -360,8 +350,8 @@ address acknowledges: unused ones read zero and ignore writes.
    * - 0x008
      - ``STATUS``
      - R, W1C
-     - 0x40 (0x41 in the metal-only builds, 0 in 1.2)
-     - [0] ``BUSY`` (in the metal-only builds also while the pixel side holds a pass);
+     - 0x41
+     - [0] ``BUSY`` (also while the pixel side holds a pass);
        [1] ``DONE`` (W1C); [2] ``CMD_ERR`` (W1C); [3] ``ABORT`` (W1C);
        [5:4] pass of the last results; [6] ``MAP_HELD`` (from release 1.3, 1 in reset
        and until the FIFO is read; reads 0 in 1.2); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
@@ -409,12 +399,14 @@ Writes and reads during a pass
 - A write to ``CTRL`` with ``START`` set starts pass ``PASS`` when ``BUSY`` is low,
   ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192. From
   release 1.3 an encode ``START`` also needs ``MAP_HELD`` low. Otherwise nothing starts
-  and ``CMD_ERR`` is set. ``START`` also clears ``DONE`` and ``ABORT``.
-- While ``BUSY`` is high, writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``MAP_MIN`` and
-  ``MAP_MAX`` are ignored (a ``CTRL`` write with ``START`` also sets ``CMD_ERR``).
-  The configuration of a pass is fixed at its start. In the metal-only builds this holds
-  for a pass that the register side started, and not while ``BUSY`` reads 1 only because
-  the pixel side holds a pass.
+  and ``CMD_ERR`` is set. An accepted ``START`` also clears ``DONE`` and ``ABORT``, and a
+  refused one leaves them as they are.
+- The register side's own pass is under way from an accepted ``START`` until its results
+  arrive, a pixel reset drops it or a register-side reset clears it from the register
+  side. Writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``MAP_MIN`` and ``MAP_MAX`` are ignored
+  then (a ``CTRL`` write with ``START`` also sets ``CMD_ERR``), so the configuration of a
+  pass is fixed at its start. While ``BUSY`` reads 1 only through the pass flag (see A
+  pass that outlives a register-side reset), these writes take effect.
 - The results of a pass arrive together on one ``reg_clk`` edge: ``BUSY`` falls, ``DONE``
   rises, ``STATUS[5:4]`` and the error bits, ``PIXELS``, and for a measure pass
   ``MAP_MIN`` and ``MAP_MAX``, for a verify pass ``MAX_ERROR`` and ``HIST``. A register
@@ -426,9 +418,8 @@ Writes and reads during a pass
 - A hardware set of ``DONE`` or ``ABORT`` wins over a write that clears the same bit on
   the same edge, whether that write is a write-one-to-clear or an accepted ``START``.
   ``CMD_ERR`` is set only by a ``CTRL`` write, so it never meets a ``STATUS`` write.
-- A ``CTRL`` write while ``BUSY`` is low updates ``PASS`` even when its ``START`` is
-  refused and sets ``CMD_ERR``. In the metal-only builds so does one while ``BUSY``
-  reads 1 only because the pixel side holds a pass.
+- A ``CTRL`` write outside the register side's own pass updates ``PASS`` even when its
+  ``START`` is refused and sets ``CMD_ERR``.
 
 The rules below concern a reset of one side while the other side runs. The register
 side acts on a pixel-side reset at one ``reg_clk`` edge, the onset edge. The pixel logic
@@ -448,13 +439,13 @@ synchronizer stages go metastable.
 - A ``START`` written after the onset edge, while the pixel side is still in reset,
   raises ``BUSY`` and leaves ``ABORT`` clear. The command waits in the crossing, and
   the pass starts when the pixel side leaves reset.
-- In the base builds ``BUSY`` reads 0 after a register-side reset even if a pass still
-  runs. A ``START`` accepted then raises ``BUSY`` and waits in the crossing until the
+- After a register-side reset, a ``START`` can be accepted on or before the edge that
+  loads the results of an earlier pass: in the last edges of a pass that outlived the
+  reset (see A pass that outlives a register-side reset), or as results that the reset
+  cleared load again (see Resets). It raises ``BUSY`` and waits in the crossing until the
   pixel side is idle. The old pass's results load when they arrive and set ``DONE``, but
   ``BUSY`` stays high until the results of the new pass arrive. The new pass uses the
-  ``MAP_MIN`` and ``MAP_MAX`` held when its ``START`` was written. In the metal-only
-  builds ``BUSY`` reads 1 while that pass runs, and a ``START`` can be accepted only in
-  its last edges, with the same outcome (see A pass that outlives a register-side reset).
+  ``MAP_MIN`` and ``MAP_MAX`` held when its ``START`` was written.
 - A measure pass's ``MAP_MIN`` and ``MAP_MAX`` win over a software write to them on the
   same edge. That can only happen after a register-side reset, when the register side
   has no pass of its own under way to block the write.
@@ -476,6 +467,22 @@ Counting the first edge of the reset's clock after the pin falls as edge 1:
 - The logic enters reset on edge 3, and its registers take their reset values from
   edge 4.
 
+At the register port, a request that the block answers on edge 1 (see Register port) is
+the last to complete, with ``cfg_ack`` high between edges 1 and 2. It is served normally,
+and a ``START`` accepted there sends its command to the pixel side, which takes it if it
+is ready (see the table below). A request that the block would answer on edge 2 or 3
+gets no ``cfg_ack``, and nothing that it does outlives the reset. A ``START`` there is
+never sent to the pixel side, and every register that such a request wrote is cleared on
+edge 4. The requester still holds the request, and the block answers it as the first
+access after the reset (for a ``START`` then, see After a register-side reset).
+
+The results of a pass can load on the register side on edges 1 to 3 as on any other
+edge, but the reset clears them on edge 4 and no acknowledge goes back to the pixel side
+for them. The pixel side keeps them, and they load again after the reset. Results that
+loaded before edge 1 are part of the register state that the reset clears. The edges
+named for the register port and for the results come one later when the first stage of
+the synchronizer goes metastable, like every count in this section.
+
 After the pin rises, the logic leaves reset on the third edge. No transfer completes on
 the first four edges, and the first beat or register access can complete on the fifth.
 Each of these counts is one edge longer when the first stage of the synchronizer goes
@@ -496,6 +503,14 @@ the reset.
      - 8 ``reg_clk`` cycles
      - synchronizer and the register file
 
+The time between two pulses is free. The register side may take two ``pix_rst_n``
+pulses that are less than two ``reg_clk`` cycles apart as one. The pixel side therefore
+takes a command from the crossing only from the 16th ``pix_clk`` edge after its logic
+leaves reset, so that it takes none in a gap that the register side may not see. A
+``START`` that waits in the crossing across two such pulses runs after the second where
+the register side took them as one, and is dropped with ``ABORT`` where it saw the gap,
+as at any pixel reset. It is never lost without ``ABORT``.
+
 .. list-table:: One side reset alone
    :header-rows: 1
 
@@ -511,14 +526,18 @@ the reset.
      - If the register side has already taken them (``DONE`` is high) they stand whole.
        Otherwise they are dropped and ``ABORT`` is set. Registers are never loaded in part.
    * - ``reg_rst_n`` during a pass
-     - The pass runs to its end. The register side returns to its reset values, then
-       takes the results when they arrive: ``DONE`` rises with ``BUSY`` low. In the
-       metal-only builds ``BUSY`` reads 1 until the pass ends.
+     - The pass runs to its end, and ``BUSY`` reads 1 until then (see A pass that
+       outlives a register-side reset). The register side returns to its reset values,
+       then takes the results when they arrive: ``DONE`` rises with ``BUSY`` low.
    * - ``reg_rst_n`` while a ``START`` is crossing
-     - If the pixel side has sampled the request, the pass runs and its results arrive
-       as above. Otherwise the command is dropped. A command is never taken in part.
+     - If the pixel side has taken the command, the pass runs and its results arrive as
+       above. Otherwise the command is dropped. A command is never taken in part. A
+       ``START`` answered on edge 1 crosses like any other, and one that the block would
+       answer on edge 2 or 3 is never sent.
    * - ``reg_rst_n`` while results are crossing
-     - The results arrive whole after the reset.
+     - Results that load on edge 1, 2 or 3 are cleared by the reset without an
+       acknowledge, and they load again after it, whole: ``DONE`` rises with ``BUSY``
+       low. Results that loaded before edge 1 are cleared with the register state.
 
 After each reset ends, the first access (a register request, or a beat offered on any
 stream) is served normally.
@@ -527,83 +546,72 @@ A pass that outlives a register-side reset
 ------------------------------------------
 
 A reset of the register side alone does not stop the pixel side, so a pass can still run
-when the register side leaves reset. The register side has then lost its record of that
-pass. In the base builds ``BUSY`` reads 0 and a ``START`` is judged as if no pass ran, as
-in release 1.4, so software must not write an encode ``START`` while such a pass may
-still run (see The map-out FIFO at a new pass). The metal-only builds show the pass in
-``BUSY`` and refuse a ``START`` while it runs.
+when the register side leaves reset, and the register side has then lost its record of
+that pass. The pixel side therefore keeps a pass flag. It holds a pass from the
+``pix_clk`` edge that takes its command from the crossing to the edge before the one that
+raises its results' request. The first is the take edge found from the ports in The
+map-out FIFO at a new pass, and the last comes ``DONE_CYCLES_*`` minus one edges after
+the frame's last accepted beat. The register side sees the flag through a two-flop
+synchronizer on ``reg_clk``. A read or a ``START`` sees its new value on the third
+``reg_clk`` edge after it changes, or the fourth when a synchronizer stage goes
+metastable.
 
-In the metal-only builds the pixel side holds a pass from the ``pix_clk`` edge that takes
-its command from the crossing to the edge before the one that raises its results'
-request. The first is the take edge found from the ports in The map-out FIFO at a new
-pass, and the last comes ``DONE_CYCLES_*`` minus one edges after the frame's last
-accepted beat. The register side sees this term through a two-flop synchronizer on
-``reg_clk``. A read or a ``START`` sees its new value on the third ``reg_clk`` edge after
-it changes, or the fourth when a synchronizer stage goes metastable.
-
-- ``BUSY`` reads 1 while the register side's own pass is under way (from an accepted
-  ``START`` until its results arrive or a pixel reset drops it, as in every build), and
-  also while the term reads 1.
+- ``BUSY`` reads 1 while the register side's own pass is under way (see Writes and reads
+  during a pass), and also while the pass flag reads 1.
 - A ``START`` written while ``BUSY`` reads 1, for either reason, is refused and sets
   ``CMD_ERR``.
-- The term never blocks a configuration write. While ``BUSY`` reads 1 through the term
-  alone, writes to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``MAP_MIN`` and ``MAP_MAX`` take
-  effect, and a ``CTRL`` write with ``START`` updates ``PASS`` while its ``START`` is
-  refused.
+- The pass flag blocks no configuration write (see Writes and reads during a pass).
 
-In a pass that the register side started, the term rises after the ``START`` and falls
-before the results arrive, so ``BUSY`` reads exactly as in the base builds. The term
-matters only around a reset of one side.
+In the register side's own pass the flag rises after the ``START`` and falls before the
+results arrive, so it does not change what ``BUSY`` reads. The flag matters only around
+a reset of one side.
 
 After a register-side reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The term reads 1 in a register-side reset and until the third ``reg_clk`` edge after the
-register side leaves reset (the fourth with a metastable stage), like ``MAP_HELD``, and
-``STATUS`` reads 0x41 until then. The register side leaves reset on the third edge after
-``reg_rst_n`` rises, and the first access can complete on the fifth (see Resets), before
-the term has sampled the pixel side. A ``START`` whose acknowledge comes on the fifth
-edge after ``reg_rst_n`` rises, or earlier, or on the sixth when a synchronizer stage
-goes metastable, is therefore refused with ``CMD_ERR`` even when the pixel side is idle,
-and software writes it again. A later ``START`` is judged on the sampled term. A
+The pass flag reads 1 in a register-side reset and until the third ``reg_clk`` edge after
+the register side leaves reset (the fourth with a metastable stage), like ``MAP_HELD``,
+and ``STATUS`` reads 0x41 until then. The register side leaves reset on the third edge
+after ``reg_rst_n`` rises, and the first access can complete on the fifth (see Resets),
+before the flag has sampled the pixel side. A ``START`` whose acknowledge comes on the
+fifth edge after ``reg_rst_n`` rises, or earlier, or on the sixth when a synchronizer
+stage goes metastable, is therefore refused with ``CMD_ERR`` even when the pixel side is
+idle, and software writes it again. A later ``START`` is judged on the sampled flag. A
 configuration write as the first access takes effect.
 
-While the register side sees the pixel side in reset, the term is masked (see At a pixel
-reset). A register-side reset during a pixel reset therefore leaves ``STATUS`` at 0x40,
-and a ``START`` as the first access is accepted and waits in the crossing until the
-pixel reset ends, as in the base builds.
+While the register side sees the pixel side in reset, the pass flag is masked (see At a
+pixel reset). A register-side reset during a pixel reset therefore leaves ``STATUS`` at
+0x40, and a ``START`` as the first access is accepted and waits in the crossing until
+the pixel reset ends.
 
-If the pixel side still runs a pass, the term reads 1 until that pass ends, and every
-``START`` before then is refused. Such a pass was not started by the register side, so
-only the term holds ``BUSY``, and ``BUSY`` can read 0 on the edge that loads the results
-or up to two edges before it, while ``DONE`` is still 0. ``DONE`` reads 1 from the next
-edge. The rule that ``BUSY`` falls as ``DONE`` rises holds for a pass that the register
-side started. The pixel side's flag falls one ``pix_clk`` edge before
-the results' request rises, so the first ``START`` that can be accepted comes on the edge
-that loads the results or one edge before it (two edges before it when the request's
-synchronizer goes metastable). When no ``START`` is accepted by then, the results set
-``DONE`` with ``BUSY`` low. A ``START`` accepted on that edge or before it raises
-``BUSY`` and waits in the crossing until the pixel side is idle. The old results still
-set ``DONE``, and ``BUSY`` stays high until the results of the new pass arrive, as in the
-rules of Writes and reads during a pass.
+If the pixel side still runs a pass, the pass flag reads 1 until that pass ends, and
+every ``START`` before then is refused. Such a pass is no longer the register side's own,
+so only the flag holds ``BUSY``, and ``BUSY`` can read 0 on the edge that loads the
+results or up to two edges before it, while ``DONE`` is still 0. ``DONE`` reads 1 from
+the next edge. The rule that ``BUSY`` falls as ``DONE`` rises holds for the register
+side's own pass. The pixel side's flag falls one ``pix_clk`` edge before the results'
+request rises, so the first ``START`` that can be accepted comes on the edge that loads
+the results or one edge before it (two edges before it when the request's synchronizer
+goes metastable). When no ``START`` is accepted by then, the results set ``DONE`` with
+``BUSY`` low. A ``START`` accepted on that edge or before it waits in the crossing behind
+the old results (see Writes and reads during a pass).
 
 At a pixel reset
 ~~~~~~~~~~~~~~~~
 
 A pass that outlived a register-side reset is dropped by a pixel reset like any other,
-but sets no ``ABORT``, because the register side did not start it. Only a ``START`` of
-the register side's own that waits behind it is aborted. This holds in every build.
+but sets no ``ABORT``, because the register side has no record of it. Only a ``START``
+of the register side's own that waits behind it is aborted.
 
-In the metal-only builds the register side masks the term from the onset edge for as
-long as it sees the pixel side in reset (its synchronized copy of the pixel reset reads
-0). A ``START`` written on the onset edge therefore leaves ``BUSY`` low, clears ``DONE``
-and sets ``ABORT``, as in the rules of Writes and reads during a pass, and a ``START``
-written later in the pixel reset raises ``BUSY`` and waits in the crossing. The pixel
-side clears its flag in reset, one ``pix_clk`` edge after the reset register that the
-register side samples, so the flag can reach the register side an edge after the reset
-does. The mask covers that edge, and the flag has fallen before the register side sees
-the pixel side leave reset. A ``START`` written after ``pix_rst_n`` falls and before the
-onset edge is refused while the term still reads 1. That is every such edge unless the
-first stage of the reset's own synchronizer goes metastable, and a ``START`` accepted on
-the edge before the onset edge then raises ``BUSY``, which falls on the onset edge with
-``ABORT`` set.
+The register side masks the pass flag from the onset edge for as long as it sees the
+pixel side in reset (its synchronized copy of the pixel reset reads 0). A ``START``
+written on the onset edge therefore leaves ``BUSY`` low, clears ``DONE`` and sets
+``ABORT``, as in the rules of Writes and reads during a pass, and a ``START`` written
+later in the pixel reset raises ``BUSY`` and waits in the crossing. The pixel side clears
+its flag in reset, one ``pix_clk`` edge after the reset register that the register side
+samples, so the flag can reach the register side an edge after the reset does. The mask
+covers that edge, and the flag has fallen before the register side sees the pixel side
+leave reset. A ``START`` written after ``pix_rst_n`` falls and before the onset edge is
+refused while the flag still reads 1. That is every such edge unless the first stage of
+the reset's own synchronizer goes metastable, and a ``START`` accepted on the edge before
+the onset edge then raises ``BUSY``, which falls on the onset edge with ``ABORT`` set.

@@ -1,6 +1,17 @@
 ECO patches of release 1.5
 ==========================
 
+These patches belong to release 1.5 and build only at its commit, 7a12b09. From release
+1.6 ``rtl/`` and ``tb/`` hold the change, the patches no longer apply to them, and the
+Makefile has no metal level and no ``make eco-source``. The metal levels' configurations
+(``signoff/*_metal.toml``, ``signoff/gmc_metal_block.toml``,
+``signoff/gmc_metal_faults.toml``), their design descriptions (``designs/*_metal.json``),
+the patch and route scripts (``scripts/metal_patch.py``, ``flow/metal_eco.tcl``) and the
+planted faults in ``tests/faults/metal/`` stay in the tree with them. To build a metal
+level, check out 7a12b09 and run ``make signoff GRADE=gmc_metal`` (or ``gmc_fast_metal``,
+``gmc3_metal``) once the base build's make has ended. The text below describes them as
+they run there.
+
 The metal-only ECO of release 1.5 makes ``STATUS.BUSY`` read 1 while the pixel side still
 holds a pass, and refuses a ``START`` with ``CMD_ERR`` then. Without it, a register-side
 reset in mid-pass leaves ``BUSY`` at 0 while the pass runs on, and an encode ``START``
