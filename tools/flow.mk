@@ -15,14 +15,21 @@ check-tools:
 	@poppy --version | head -1
 
 # synthesis: $(call synthesize,OUT,SDC,LANES,FILES,TOP,INCLUDE_DIRS)
-# gmc_fast shares the outline frozen for gmc, whose 1.06 GHz netlist sized it, and
-# its 870 ps clock makes gatesyn's balanced mapping about 21 um2 larger than gmc's.
-# Built with -goal area beside that clock, it keeps within the outline's starting
-# utilization (54.16% against 54.21%). FLOW-040 then reads "missed by 0 ps" where
-# balanced left 9 ps, and the layout's repair closes it. The other builds keep the
-# default.
-SYNTH_GOAL_gmc_fast := area
-SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL_$(GRADE))
+# Each build is synthesized to land in its frozen outline's starting utilization
+# (54.0% +- 0.2, make check-utilization). gatesyn's area varies by some tenths of a
+# percent with any change of the text, and the 1.6 RTL came out at 54.37 / 54.26 /
+# 54.33% with the 1.5 settings (the default balanced goal at medium effort, -goal area
+# for gmc_fast). -goal area takes gmc3 to 54.12% but leaves gmc at 54.20%, and
+# -effort high, which gatesyn's help gives as about 2.5% better in period x area,
+# takes gmc to 53.83% with -goal area (53.77% balanced) and gmc_fast to 53.96%
+# balanced (53.81% with -goal area, whose FLOW-040 misses 870 ps by 1 ps where the
+# balanced build meets it with 12 ps). The settings below are those that land in the
+# band; each was laid out before it was chosen.
+SYNTH_GOAL_gmc := area
+SYNTH_EFFORT_gmc := high
+SYNTH_EFFORT_gmc_fast := high
+SYNTH_GOAL_gmc3 := area
+SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL_$(GRADE)) SYNTH_EFFORT=$(SYNTH_EFFORT_$(GRADE))
 synthesize = mkdir -p $(1) && \
   SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES=$(3) SYNTH_FILES="$(4)" SYNTH_TOP=$(5) SYNTH_INCLUDES="$(6)" $(SYNTH_SETTINGS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \

@@ -52,10 +52,14 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # latency makes every clock arrive at its registers at the edge.
 set_clock_latency 0 [all_clocks]
 
-# A build may name a goal other than the default balanced one (tools/flow.mk).
+# A build may name a goal other than the default balanced one, and an effort other
+# than medium (tools/flow.mk).
 set goal {}
 if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
   set goal [list -goal $::env(SYNTH_GOAL)]
+}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend goal -effort $::env(SYNTH_EFFORT)
 }
 synthesize {*}$goal -stages $out/stages
 
