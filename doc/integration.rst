@@ -23,8 +23,8 @@ Release 1.5 gave the three builds new layouts that carry spare cells, and a meta
 build on each of them. Release 1.6 gives the three builds new layouts from new RTL and
 has no metal-only build (see Release 1.6 builds). The pins, the outlines and the periods
 are those of 1.5. At the ports every build of 1.6 follows the rules of the metal-only
-builds of 1.5, with two mends for the first edges of a register-side reset (interface
-description, Resets).
+builds of 1.5, with mends for the first edges of a register-side reset and for two
+pixel resets close together (interface description, Resets).
 The figures of the sections below still come from the release of 1.4 unless they say
 otherwise, and those of 1.6 are in its run record and release notes.
 
@@ -152,8 +152,8 @@ that base.
 
 Each build holds about 1% of its cells as spares, in clusters of one mix spread over the
 core and gathered by the register file and the pass sequencer (see the specification,
-Spare cells). The release run of 1.6 counted 461 on ``gmc`` and ``gmc_fast`` and 601
-on ``gmc3``. Their inputs are tied low, their outputs are open,
+Spare cells). The release run of 6b79d06 counted 441 on ``gmc``, 461 on ``gmc_fast`` and
+601 on ``gmc3``. Their inputs are tied low, their outputs are open,
 and the spare flops are sinks of their clock's tree and sit in adjacent pairs on the scan
 chains. At the ports they change nothing: the spare flops shift with their chains in
 scan, and their clock pins load the trees like any other flop. The scan chains hold the

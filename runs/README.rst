@@ -457,3 +457,43 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,255.5 / 7,257.2 / 9,324.0 (7,194.3 / 7,196.0 / 9,244.2 without spares)
      - ``spin_1_5.rst``
+   * - 1.6 development builds, gmc / gmc_fast / gmc3, with a partial sign-off (17 checks; gmc3 stopped after 12)
+     - fa4acf5 (flow), 192baa7 (sign-off)
+     - GDS for all three; every check run passed
+     - +27.0 / +24.1 / (not reached)
+     - 0
+     - +5.9 / +5.8 / (not reached)
+     - 
+     - not run
+     - 7,276.6 / 7,299.5 / 9,331.3 with spares
+     - ``spin_1_6.rst``
+   * - first release run of 1.6, three builds, one clean checkout, one call each (``--record``)
+     - 08ad1f8
+     - GDS for all three; sign-off PASS for each; ``make check-utilization`` failed on each (54.37 / 54.26 / 54.33%)
+     - +27.0 / +24.1 / +22.0
+     - 0
+     - +5.9 / +5.8 / +6.1
+     - 
+     - 0 judged
+     - 7,276.6 / 7,299.5 / 9,331.3 with spares
+     - ``spin_1_6.rst``
+   * - synthesis settings for the starting utilization, five trial syntheses to the floorplan, then the three chosen laid out to the hand-off views (flow timing)
+     - working tree before 6b79d06
+     - floorplan (trials), GDS (chosen); 53.83 / 53.96 / 54.12%
+     - +20.6 / +4.0 / +22.7 (flow)
+     - 0
+     - +7.3 / +6.7 / +7.2 (flow)
+     - 
+     - not run
+     - 
+     - ``spin_1_6.rst``
+   * - second release run of 1.6, three builds, one clean checkout, one call each (``--record``)
+     - 6b79d06
+     - GDS for all three; sign-off PASS for each; every own check passed
+     - +22.1 / +11.4 / +26.3
+     - 0
+     - +7.0 / +5.8 / +6.7
+     - 
+     - 0 judged
+     - 7,191.0 / 7,185.4 / 9,298.2 (7,132.4 / 7,124.3 / 9,218.5 without spares)
+     - ``spin_1_6.rst``
