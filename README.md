@@ -42,7 +42,8 @@ has no tags); the commits after it add the records, the docs and the pictures.
 
 The release notes (`doc/release_notes_1.6.rst`, with those of 1.5 to 1.0) list what
 changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME)
-passed on 6b79d06 in 1,197 s, with the release run's last sign-off beside it.
+passed on 6b79d06 in 1,197 s, with the release run's last sign-off beside it, and on
+d3782f3 in 979 s with nothing beside it.
 
 Against 1.5:
 
