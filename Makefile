@@ -254,12 +254,14 @@ check-vt: $(VT_DEF)
 
 # check-vt on a layout over the SLVT cap must fail
 .PHONY: check-vt-faults
+# Each build has its own folder, since CI runs two builds' checks side by side.
+VT_FAULTS := $(BUILD)/vt-faults
 check-vt-faults:
-	@rm -rf build/vt-faults && mkdir -p build/vt-faults
-	@if $(MAKE) --no-print-directory check-vt BUILD=build/vt-faults VT_DEF=tests/cases/vt_faults/over_cap.def \
-	  > build/vt-faults/result.txt 2>&1; then \
-	  cat build/vt-faults/result.txt; echo "check-vt-faults: FAIL: check-vt passed tests/cases/vt_faults/over_cap.def"; exit 1; fi
-	@grep "slvt_pct" build/vt-faults/result.txt
+	@rm -rf $(VT_FAULTS) && mkdir -p $(VT_FAULTS)
+	@if $(MAKE) --no-print-directory check-vt BUILD=$(VT_FAULTS) VT_DEF=tests/cases/vt_faults/over_cap.def \
+	  > $(VT_FAULTS)/result.txt 2>&1; then \
+	  cat $(VT_FAULTS)/result.txt; echo "check-vt-faults: FAIL: check-vt passed tests/cases/vt_faults/over_cap.def"; exit 1; fi
+	@grep "slvt_pct" $(VT_FAULTS)/result.txt
 	@echo "check-vt-faults: PASS: check-vt fails on tests/cases/vt_faults/over_cap.def"
 
 check-clock: $(HANDOFF)
