@@ -238,11 +238,6 @@ time after the last beat must wait the whole window.
 The map-out FIFO at a new pass
 ------------------------------
 
-This section describes every build from release 1.4, and the ECO builds of release 1.3
-(``gmc_eco``, ``gmc_fast_eco`` and ``gmc3_eco``). The layouts of release 1.2 keep every
-beat in the FIFO across a new pass, and their software must take every map beat of an
-encode pass before the next ``START``.
-
 The map-out FIFO holds up to 8 beats: one in the output register that drives
 ``map_out_tdata``, ``map_out_tlast`` and ``map_out_tvalid``, and up to 7 behind it. An
 encode pass's last beats can still be waiting there when the pass ends, and they leave
@@ -353,8 +348,8 @@ acknowledges: unused ones read zero and ignore writes.
      - 0x41
      - [0] ``BUSY`` (also while the pixel side holds a pass);
        [1] ``DONE`` (W1C); [2] ``CMD_ERR`` (W1C); [3] ``ABORT`` (W1C);
-       [5:4] pass of the last results; [6] ``MAP_HELD`` (from release 1.3, 1 in reset
-       and until the FIFO is read; reads 0 in 1.2); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
+       [5:4] pass of the last results; [6] ``MAP_HELD`` (1 in reset
+       and until the FIFO is read); [8] ``HDR_SOF_ERR``; [9] ``HDR_EOL_ERR``;
        [10] ``SDR_SOF_ERR``; [11] ``SDR_EOL_ERR``; [12] ``MAP_IN_EOL_ERR``
    * - 0x010
      - ``WIDTH``
@@ -397,8 +392,8 @@ Writes and reads during a pass
 
 - Unused bits read zero. ``MAP_MIN`` and ``MAP_MAX`` read back sign-extended to 32 bits.
 - A write to ``CTRL`` with ``START`` set starts pass ``PASS`` when ``BUSY`` is low,
-  ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192. From
-  release 1.3 an encode ``START`` also needs ``MAP_HELD`` low. Otherwise nothing starts
+  ``PASS`` is not 0, and ``WIDTH`` and ``HEIGHT`` are multiples of 4 from 4 to 8,192. An
+  encode ``START`` also needs ``MAP_HELD`` low. Otherwise nothing starts
   and ``CMD_ERR`` is set. An accepted ``START`` also clears ``DONE`` and ``ABORT``, and a
   refused one leaves them as they are.
 - The register side's own pass is under way from an accepted ``START`` until its results
