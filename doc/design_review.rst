@@ -680,9 +680,15 @@ simulator, with probe accesses beside the bench). It added these rows.
        flag for a verify command passed every new run with assertions off. Confirmed by
        simulation.
      - minor
-     - A verify variant of ``pass_held_reg_reset`` and a trial with a waiting ``START``
-       in ``pass_held_pix_reset``.
-     - not done; listed as open
+     - Tests only. ``pass_held_reg_reset`` ends with four verify passes of the photo's
+       map, each outliving a minimum ``reg_rst_n``. ``pass_held_pix_reset`` has six more
+       trials, where a ``START`` accepted on the old results' load edge, or one edge
+       before it, waits in the crossing when ``pix_rst_n`` falls.
+     - directed runs ``pass_held_reg_reset`` and ``pass_held_pix_reset``; the planted
+       fault ``pass_flag_not_on_verify`` fails ``pass_held_reg_reset`` with assertions on
+       and off, at two and three lanes and at 943 and 870 ps. No planted fault fails the
+       waiting-``START`` trials alone: one that aborts only while ``DONE`` is low fails
+       them and ``pass_held_sweep`` too
    * - S10
      - The rules rely on the flag reaching its synchronizer at least a pixel cycle
        before the results' request, and on the last map beat reaching ``MAP_HELD``'s

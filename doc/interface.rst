@@ -596,7 +596,10 @@ At a pixel reset
 
 A pass that outlived a register-side reset is dropped by a pixel reset like any other,
 but sets no ``ABORT``, because the register side has no record of it. Only a ``START``
-of the register side's own that waits behind it is aborted.
+of the register side's own that waits behind it is aborted. Such a ``START`` can also be
+accepted on the edge that loads the old pass's results, or one edge before it, and then
+waits in the crossing behind them. A pixel reset then drops it with ``ABORT``, and the old
+results stand with ``DONE`` (``STATUS`` reads 0x1A after a measure pass).
 
 The register side masks the pass flag from the onset edge for as long as it sees the
 pixel side in reset (its synchronized copy of the pixel reset reads 0). A ``START``

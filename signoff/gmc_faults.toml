@@ -184,6 +184,12 @@ patch = "tests/faults/pass_flag_from_pass_active.patch"
 command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
 says = "directed_runs: rtl test=pass_held_sweep FAIL"
 
+[[fault]]
+name = "pass_flag_not_on_verify"
+patch = "tests/faults/pass_flag_not_on_verify.patch"
+command = "make check-directed-runs GRADE=gmc DIRECTED_NETLIST=none"
+says = "directed_runs: rtl test=pass_held_reg_reset FAIL"
+
 # Faults of the register-side reset's first edges, planted in rtl/ of a copy of the
 # project. Each must fail the named directed run on the RTL at two lanes.
 [[fault]]

@@ -3456,6 +3456,14 @@ module gmc_tb;
       check_equal({where, ", STATUS with the old pass's results in and the new pass running"}, value, model[2]);
       reg_read(ADDR_PIXELS, value);
       check_equal({where, ", PIXELS of the old pass"}, value, model[model_index(ADDR_PIXELS)]);
+      if (pass == VERIFY) begin
+        reg_read(ADDR_MAX_ERROR, value);
+        check_equal({where, ", MAX_ERROR of the old pass"}, value, model[model_index(ADDR_MAX_ERROR)]);
+        for (int i = 0; i < 16; i++) begin
+          reg_read(ADDR_HIST + 12'(4 * i), value);
+          check_equal($sformatf("%s, HIST[%0d] of the old pass", where, i), value, model[16 + i]);
+        end
+      end
       reg_write(ADDR_STATUS, 32'h2);
     endtask
 
@@ -3505,117 +3513,157 @@ module gmc_tb;
       if (pass == ENCODE && map_out_index != map_beats) begin
         fail($sformatf("%s: %0d map_out beats, expected %0d", where, map_out_index, map_beats));
       end
+      if (pass == VERIFY && map_in_index != map_beats) begin
+        fail($sformatf("%s: %0d map_in beats taken, expected %0d", where, map_in_index, map_beats));
+      end
       check_registers(where, 1'b1);
       reg_write(ADDR_STATUS, 32'h2);
       reg_read(ADDR_STATUS, value);
       check_equal({where, ", STATUS after clearing DONE"}, value, model[2]);
     endtask
 
-    // The next encode pass's streams, armed once the old pass has taken its last beat and
-    // before any START can start the new one
-    task arm_next_encode();
+    // The next pass's streams, armed once the old pass has taken its last beat and before
+    // any START can start the new one. An old encode pass's map is kept for its last beats.
+    task arm_next_pass(input int pass);
       @(negedge pix_clk);
       @(negedge pix_clk);
-      keep_map();
-      arm_streams(ENCODE);
+      if (pass_kind == ENCODE) begin
+        keep_map();
+      end
+      arm_streams(pass);
       pass_armed = 1'b1;
       pass_maybe = 1'b0;
     endtask
 
-    // reg_rst_n in mid-encode with the sink always ready, so the map-out FIFO is empty.
-    // BUSY must read 1 and every START be refused with CMD_ERR while the pass runs. The
-    // frame's last beat is placed so that a reg_clk edge lies half a pix_clk cycle before
-    // the edge that sends the results (even trials) or half a cycle after it (odd ones),
-    // and an encode START is aimed at the second reg_clk edge after that one: refused in
-    // the first case, accepted in the second. The new pass's map must be exact.
+    // One pass of the current case that outlives reg_rst_n. BUSY must read 1 and every
+    // START of the same pass be refused with CMD_ERR while it runs. The frame's last beat
+    // is placed so that a reg_clk edge lies half a pix_clk cycle before the edge that sends
+    // the results (after = 0) or half a cycle after it, and a START is aimed at the second
+    // reg_clk edge after that one: refused in the first case, accepted in the second. The
+    // old results must land whole and the new pass must be exact. correction carries the
+    // last beat's distance from its aim to the next trial of the same pass.
+    task outlived_pass_trial(input int pass, input string where, input bit after, inout longint correction,
+                             inout int flag_refusals, inout int refused_near, inout int accepted_near);
+      longint target;
+      longint send_ps;
+      longint edge_ps;
+      longint aim_ps;
+      bit told;
+      int writes;
+      configure(pass);
+      start_pass(pass);
+      target = ((after ? -pix_period_ps / 2 : pix_period_ps / 2) - (done_cycles(pass) - 1) * pix_period_ps - correction) % REG_PERIOD_PS;
+      target = target < 0 ? target + REG_PERIOD_PS : target;
+      align_last_beat(target, 0);
+      wait (hdr_index >= beats / 4);
+      #(random_below(pix_period_ps));
+      apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+      model_reset();
+
+      // Refused while the pass runs, from the first access on. The writes stop 48 beats
+      // before the frame ends, since one round of writes and reads must not delay the
+      // START aimed at the send edge.
+      writes = 0;
+      while (!last_seen && beats - hdr_index > 48) begin
+        reg_write(ADDR_CTRL, CTRL_START | pass, writes == 0 ? 6 : 3);
+        writes++;
+        if (model_busy()) begin
+          fail($sformatf("%s: %s START %0d after reg_rst_n accepted while the pass runs", where, pass_name(pass), writes));
+        end
+        if ((pass != ENCODE || map_held_allowed(write_ack_ps) == 2'b01) && pass_held_allowed(write_ack_ps) == 2'b10) begin
+          flag_refusals++;
+        end
+        if (last_seen) begin
+          break;
+        end
+        check_refused(where, pass);
+        if (!pass_held_seen && !last_seen) begin
+          fail($sformatf("%s: BUSY read 0 while the %s pass that outlived reg_rst_n runs", where, pass_name(pass)));
+        end
+        if (writes == 1) begin
+          configure(pass);
+        end
+      end
+
+      // the START at the send edge. The alignment assumes a beat on every cycle from
+      // the first, so the last beat's distance from its aim is taken off the next trial's.
+      wait (flag_send_ps >= 0);
+      send_ps = flag_send_ps;
+      correction = (last_beat_ps - reg_origin_ps - target) % REG_PERIOD_PS;
+      edge_ps = reg_edge_after(send_ps, after ? 1 : 0);
+      arm_next_pass(pass);
+      aim_ps = edge_ps + 2 * REG_PERIOD_PS;
+      start_on_edge(pass, aim_ps);
+      check_start_exact(where, pass, told);
+      $display("%s: %0d STARTs refused in the pass, reg_clk edge %0d ps %s the send edge, START aimed at %0d ps after the send edge landed %0d ps after it: %s",
+               where, writes, after ? edge_ps - send_ps : send_ps - edge_ps, after ? "after" : "before", aim_ps - send_ps,
+               write_ack_ps - send_ps, model_busy() ? "accepted" : "refused");
+      if (told && write_ack_ps == aim_ps && (after ? edge_ps - send_ps : send_ps - edge_ps) < pix_period_ps) begin
+        if (after) begin
+          accepted_near++;
+        end else begin
+          refused_near++;
+        end
+      end
+      while (!model_busy() && writes < 60) begin
+        check_refused(where, pass);
+        reg_write(ADDR_CTRL, CTRL_START | pass);
+        check_start_exact(where, pass, told);
+        writes++;
+      end
+      if (!model_busy()) begin
+        fail($sformatf("%s: %s START still refused after the pass ended", where, pass_name(pass)));
+        finish_run();
+      end
+      old_results_behind(where, pass, write_ack_ps, send_ps);
+      complete_pass(pass, {where, ", the pass after"});
+    endtask
+
+    // reg_rst_n in mid-encode of small_64x16 with the sink always ready, so the map-out
+    // FIFO is empty, in eight trials. Then the photo's measure and encode, and four verify
+    // trials on its map, which load MAP_MIN and MAP_MAX again after each reset as software
+    // does for a stored map.
     task test_pass_held_reg_reset();
-      int term_refusals;
-      int boundary [2];
+      int flag_refusals;
+      int refused_near;
+      int accepted_near;
       longint correction;
-      boundary = '{0, 0};
-      term_refusals = 0;
+      flag_refusals = 0;
+      refused_near = 0;
+      accepted_near = 0;
       correction = 0;
       set_gaps(0);
       clear_injections();
       map_out_force = -1;
       for (int trial = 0; trial < 8; trial++) begin
-        string where;
-        bit after;
-        longint target;
-        longint send_ps;
-        longint edge_ps;
-        longint aim_ps;
-        bit told;
-        int writes;
-        after = trial % 2 == 1;
-        where = $sformatf("pass_held_reg_reset trial %0d", trial);
         load_case("small_64x16");
-        configure(ENCODE);
-        start_pass(ENCODE);
-        target = ((after ? -pix_period_ps / 2 : pix_period_ps / 2) - (done_cycles(ENCODE) - 1) * pix_period_ps - correction) % REG_PERIOD_PS;
-        target = target < 0 ? target + REG_PERIOD_PS : target;
-        align_last_beat(target, 0);
-        wait (hdr_index >= beats / 4);
-        #(random_below(pix_period_ps));
-        apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
-        model_reset();
-
-        // refused while the pass runs, from the first access on
-        writes = 0;
-        while (!last_seen) begin
-          reg_write(ADDR_CTRL, CTRL_START | ENCODE, writes == 0 ? 6 : 3);
-          writes++;
-          if (model_busy()) begin
-            fail($sformatf("%s: encode START %0d after reg_rst_n accepted while the pass runs", where, writes));
-          end
-          if (map_held_allowed(write_ack_ps) == 2'b01 && pass_held_allowed(write_ack_ps) == 2'b10) begin
-            term_refusals++;
-          end
-          if (last_seen) begin
-            break;
-          end
-          check_refused(where, ENCODE);
-          if (!pass_held_seen && !last_seen) begin
-            fail($sformatf("%s: BUSY read 0 while the encode pass that outlived reg_rst_n runs", where));
-          end
-          if (writes == 1) begin
-            configure(ENCODE);
-          end
-        end
-
-        // the START at the send edge. The alignment assumes a beat on every cycle from
-        // the first, so the last beat's distance from its aim is taken off the next trial's.
-        wait (flag_send_ps >= 0);
-        send_ps = flag_send_ps;
-        correction = (last_beat_ps - reg_origin_ps - target) % REG_PERIOD_PS;
-        edge_ps = reg_edge_after(send_ps, after ? 1 : 0);
-        arm_next_encode();
-        aim_ps = edge_ps + 2 * REG_PERIOD_PS;
-        start_on_edge(ENCODE, aim_ps);
-        check_start_exact(where, ENCODE, told);
-        $display("%s: %0d STARTs refused in the pass, reg_clk edge %0d ps %s the send edge, START aimed at %0d ps after the send edge landed %0d ps after it: %s",
-                 where, writes, after ? edge_ps - send_ps : send_ps - edge_ps, after ? "after" : "before", aim_ps - send_ps,
-                 write_ack_ps - send_ps, model_busy() ? "accepted" : "refused");
-        if (told && write_ack_ps == aim_ps && (after ? edge_ps - send_ps : send_ps - edge_ps) < pix_period_ps) begin
-          boundary[after]++;
-        end
-        while (!model_busy() && writes < 60) begin
-          check_refused(where, ENCODE);
-          reg_write(ADDR_CTRL, CTRL_START | ENCODE);
-          check_start_exact(where, ENCODE, told);
-          writes++;
-        end
-        if (!model_busy()) begin
-          fail($sformatf("%s: encode START still refused after the pass ended", where));
-          finish_run();
-        end
-        old_results_behind(where, ENCODE, write_ack_ps, send_ps);
-        complete_pass(ENCODE, {where, ", the pass after"});
+        outlived_pass_trial(ENCODE, $sformatf("pass_held_reg_reset trial %0d", trial), trial % 2 == 1, correction,
+                            flag_refusals, refused_near, accepted_near);
       end
       $display("pass_held_reg_reset: %0d STARTs refused by the pass flag alone, %0d refused and %0d accepted half a cycle from the send edge",
-               term_refusals, boundary[0], boundary[1]);
-      if (term_refusals == 0 || boundary[0] == 0 || boundary[1] == 0) begin
+               flag_refusals, refused_near, accepted_near);
+      if (flag_refusals == 0 || refused_near == 0 || accepted_near == 0) begin
         fail("pass_held_reg_reset: a START refused by the pass flag alone, and one on each side of the send edge, were all to be seen");
+      end
+
+      // verify
+      flag_refusals = 0;
+      refused_near = 0;
+      accepted_near = 0;
+      correction = 0;
+      load_case("small_64x16");
+      configure(MEASURE);
+      run_pass(MEASURE, ", before the verify trials");
+      configure(ENCODE);
+      run_pass(ENCODE, ", before the verify trials");
+      for (int trial = 0; trial < 4; trial++) begin
+        outlived_pass_trial(VERIFY, $sformatf("pass_held_reg_reset verify trial %0d", trial), trial % 2 == 1, correction,
+                            flag_refusals, refused_near, accepted_near);
+      end
+      $display("pass_held_reg_reset: verify: %0d STARTs refused by the pass flag alone, %0d refused and %0d accepted half a cycle from the send edge",
+               flag_refusals, refused_near, accepted_near);
+      if (flag_refusals == 0 || refused_near == 0 || accepted_near == 0) begin
+        fail("pass_held_reg_reset: in the verify trials, a START refused by the pass flag alone, and one on each side of the send edge, were all to be seen");
       end
     endtask
 
@@ -3719,7 +3767,7 @@ module gmc_tb;
             fail($sformatf("%s: BUSY read 0 while the encode pass that outlived reg_rst_n runs", where));
           end
           if (old_ran && last_seen && !armed) begin
-            arm_next_encode();
+            arm_next_pass(ENCODE);
             armed = 1'b1;
           end
         end
@@ -4029,6 +4077,130 @@ module gmc_tb;
       end
     endtask
 
+    // A measure pass outlives reg_rst_n, and a START aimed at the second reg_clk edge after
+    // the send edge, the first whose sample of the flag reads 0, is accepted on the edge
+    // that loads the old results or one edge before it. It then waits in the crossing
+    // behind them. pix_rst_n falls half a pix_clk cycle after its acknowledge and 0 to 5
+    // cycles later, so that the pixel logic enters reset before it can take the command.
+    // A read before the onset edge must see BUSY and DONE, and after it the old results
+    // stand with DONE while the START is dropped with ABORT and without CMD_ERR. The
+    // frame is offered after the reset and no beat may be taken. The next START must run
+    // exactly.
+    task waiting_start_pix_reset();
+      int before_load;
+      longint correction;
+      before_load = 0;
+      correction = 0;
+      for (int trial = 0; trial < 6; trial++) begin
+        string where;
+        longint lead_ps;
+        longint target;
+        longint send_ps;
+        longint aim_ps;
+        longint read_ps;
+        longint onset_ps;
+        bit told;
+        bit ok;
+        logic [31:0] value;
+        logic [31:0] waiting;
+        where = $sformatf("pass_held_pix_reset, START waiting behind an outlived pass, pix_rst_n %0d pix_clk cycles after its acknowledge", trial);
+        load_case("small_64x16");
+        configure(MEASURE);
+        start_pass(MEASURE);
+
+        // The first reg_clk edge after the send edge comes half a pix_clk cycle after it,
+        // before the results' request rises, or one and a half cycles after it, so that
+        // the START lands one edge before the load or on it
+        lead_ps = trial % 2 == 0 ? pix_period_ps / 2 : 3 * pix_period_ps / 2;
+        target = (-lead_ps - (done_cycles(MEASURE) - 1) * pix_period_ps - correction) % REG_PERIOD_PS;
+        target = target < 0 ? target + REG_PERIOD_PS : target;
+        align_last_beat(target, 0);
+        wait (hdr_index >= beats / 4);
+        #(random_below(pix_period_ps));
+        apply_reset(1'b0, 1'b1, 0, reg_reset_min_ps());
+        model_reset();
+        cfg_access(1'b0, ADDR_STATUS, 32'h0, value, ok, 6);
+        repeat (3) @(posedge reg_clk);
+        reg_read(ADDR_STATUS, value);
+        check_equal({where, ", STATUS after reg_rst_n in a measure pass"}, value, model[2]);
+        if (!pass_held_seen) begin
+          fail({where, ": BUSY read 0 while the measure pass that outlived reg_rst_n runs"});
+        end
+        configure(MEASURE);
+
+        wait (flag_send_ps >= 0);
+        send_ps = flag_send_ps;
+        correction = (last_beat_ps - reg_origin_ps - target) % REG_PERIOD_PS;
+        aim_ps = reg_edge_after(send_ps, 1) + 2 * REG_PERIOD_PS;
+        if (aim_ps - send_ps < 2 * REG_PERIOD_PS + pix_period_ps) begin
+          before_load++;
+        end
+        read_ps = -1;
+        fork
+          begin
+            longint raise_ps;
+            raise_ps = aim_ps - longint'(write_latency - 1) * REG_PERIOD_PS;
+            if (raise_ps - REG_PERIOD_PS / 2 > $time) begin
+              #(raise_ps - REG_PERIOD_PS / 2 - $time);
+            end
+            cfg_access(1'b1, ADDR_CTRL, CTRL_START | MEASURE, value, ok);
+            if (!ok) begin
+              fail({where, ": START not acknowledged"});
+            end
+            write_ack_ps = access_ack_ps;
+            map_held_at_write = 1'b0;
+            pass_held_at_write = pass_held_allowed(write_ack_ps) == 2'b10;
+            model_write(ADDR_CTRL, CTRL_START | MEASURE);
+            reg_read(ADDR_STATUS, waiting);
+            read_ps = access_ack_ps;
+          end
+          begin
+            #(aim_ps + pix_period_ps / 2 + longint'(trial) * pix_period_ps - $time);
+            apply_reset(1'b1, 1'b0, pix_reset_min_ps(), 0);
+          end
+        join
+        check_start_exact(where, MEASURE, told);
+        onset_ps = reg_edge_after(pix_edge_after(pix_reset_low_ps, 3), 3);
+        if ((pix_edge_after(pix_reset_low_ps, 3) - reg_origin_ps) % REG_PERIOD_PS == 0) begin
+          onset_ps -= REG_PERIOD_PS;
+        end
+        $display("%s: START on the reg_clk edge %0d ps after the send edge, STATUS read %0d and onset %0d reg_clk edges after it",
+                 where, write_ack_ps - send_ps, (read_ps - write_ack_ps) / REG_PERIOD_PS, (onset_ps - write_ack_ps) / REG_PERIOD_PS);
+        if (write_ack_ps != aim_ps || !model_busy()) begin
+          fail($sformatf("%s: START %s %0d ps after the send edge, aimed at %0d ps", where, model_busy() ? "accepted" : "refused",
+                         write_ack_ps - send_ps, aim_ps - send_ps));
+          finish_run();
+        end
+
+        // Up to the onset the START waits behind the old results. A read on the onset
+        // edge still returns the values from before it.
+        model_results(MEASURE, 5'h0);
+        model[2][STATUS_BUSY] = 1'b1;
+        if (read_ps > onset_ps) begin
+          fail({where, ": STATUS read after the onset edge, so the waiting START was not seen"});
+        end
+        check_equal({where, ", STATUS with the START waiting before the onset edge"}, waiting, model[2]);
+
+        // after it the START is dropped and the old results stand
+        model_abort();
+        arm_streams(MEASURE);
+        pass_maybe = 1'b1;
+        repeat (200) @(posedge pix_clk);
+        if (hdr_index != 0 || sdr_index != 0) begin
+          fail($sformatf("%s: the dropped START ran after the reset and took %0d HDR beats", where, hdr_index));
+        end
+        check_registers({where, ", after the pixel reset"}, 1'b1);
+        stop_streams();
+        pass_maybe = 1'b0;
+        reg_write(ADDR_STATUS, 32'hE);
+        run_pass(MEASURE, {", after ", where});
+      end
+      $display("pass_held_pix_reset: %0d of 6 waiting STARTs one reg_clk edge before the results' load, the others on it", before_load);
+      if (before_load == 0 || before_load == 6) begin
+        fail("pass_held_pix_reset: a waiting START one edge before the results' load and one on it were both to be seen");
+      end
+    endtask
+
     // A measure pass outlives reg_rst_n, so BUSY reads 1 from the pass flag alone. Then a
     // pixel reset falls where the register side's first sample after the pixel logic
     // enters reset (edge 3) comes before the flag clears on edge 4 (even trials) or after
@@ -4167,6 +4339,7 @@ module gmc_tb;
       if (on_onset[0] == 0 || on_onset[1] == 0) begin
         fail("pass_held_pix_reset: a START on the onset edge was to be seen with the flag set and clear at the register side's first sample");
       end
+      waiting_start_pix_reset();
       pix_reset_pair_sweep();
       load_case("w64");
       run_case("w64", MEASURE, pass_rate);
@@ -4485,7 +4658,7 @@ module gmc_tb;
           @(negedge pix_clk);
           map_out_force = 0;
           old_last_taken = 1'b1;
-          arm_next_encode();
+          arm_next_pass(ENCODE);
           next_armed = 1'b1;
           wait (ready_seen || old_done);
           @(negedge pix_clk);
