@@ -235,7 +235,7 @@ floorplan-check: $(BUILD)/place.odb
 OPENROAD_SCRIPT = openroad -exit -no_splash -threads $(THREADS)
 
 CHECKS := check-utilization check-vt check-clock check-stages check-fanout check-scan check-xreset check-sdc \
-  check-bench-period check-directed-runs check-spares
+  check-bench-period check-directed-runs check-spares check-sync-order
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
@@ -270,6 +270,38 @@ check-clock: $(HANDOFF)
 	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_tree.tcl \
 	    > $(BUILD)/checks/clock_$$corner.txt 2>&1 || status=1; \
 	  grep "^clock_tree:" $(BUILD)/checks/clock_$$corner.txt; \
+	done; exit $${status:-0}
+
+# Launch order of the synchronized pass flag, results request, map beat and pixel reset
+check-sync-order: $(BUILD)/final.def $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) scripts/sync_order.tcl
+	@mkdir -p $(BUILD)/checks
+	for corner in $(CORNERS); do \
+	  DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner $(OPENROAD_SCRIPT) scripts/sync_order.tcl \
+	    > $(BUILD)/checks/sync_order_$$corner.txt 2>&1 || status=1; \
+	  grep "^sync_order:" $(BUILD)/checks/sync_order_$$corner.txt; \
+	  grep -q "^sync_order: every pair in order PASS$$" $(BUILD)/checks/sync_order_$$corner.txt || status=1; \
+	done; exit $${status:-0}
+
+# Planted long wires on the placed layout, each of which the order check must fail on
+# for the pair that it names. The unplanted layout must pass, or a fault proves nothing.
+SYNC_ORDER_FAULTS := $(sort $(wildcard tests/cases/sync_order_faults/*.tcl))
+.PHONY: check-sync-order-faults
+check-sync-order-faults: $(BUILD)/place.def scripts/sync_order.tcl $(SYNC_ORDER_FAULTS)
+	@faults=$(BUILD)/checks/sync_order_faults; rm -rf $$faults; mkdir -p $$faults; \
+	  DEF=$(BUILD)/place.def CLOCKS=ideal $(OPENROAD_SCRIPT) scripts/sync_order.tcl > $$faults/unplanted.txt 2>&1; \
+	  if ! grep -q "^sync_order: every pair in order PASS$$" $$faults/unplanted.txt; then \
+	    echo "sync_order_fault: the unplanted layout does not pass FAIL"; grep "^sync_order:" $$faults/unplanted.txt; status=1; \
+	  fi; \
+	for fault in $(SYNC_ORDER_FAULTS); do \
+	  name=$$(basename $$fault .tcl); \
+	  DEF=$(BUILD)/place.def CLOCKS=ideal FAULT=$$fault $(OPENROAD_SCRIPT) scripts/sync_order.tcl > $$faults/$$name.txt 2>&1; result=$$?; \
+	  pair=$$(sed -n "s/^sync_order: fault .* planted for \([a-z_]*\)$$/\1/p" $$faults/$$name.txt); \
+	  grep "^sync_order: $${pair:-none} .* FAIL$$" $$faults/$$name.txt > $$faults/$$name.reasons; \
+	  if [ $$result -ne 0 ] && [ -s $$faults/$$name.reasons ]; then \
+	    echo "sync_order_fault: $$name caught by:"; cat $$faults/$$name.reasons; \
+	  else \
+	    echo "sync_order_fault: $$name missed FAIL"; grep "^sync_order:" $$faults/$$name.txt; status=1; \
+	  fi; \
 	done; exit $${status:-0}
 
 check-stages: $(BUILD)/final_stage_slack.rpt
@@ -442,8 +474,8 @@ ci-directed:
 	$(MAKE) check-directed-runs DIRECTED_NETLIST=none
 
 # The layout part of CI, which .ci/run repeats for the faster grade, with the spare
-# check on the placed layout, as CI builds no further
-ci-layout: place equivalence early floorplan-check check-spares-placed
+# check and the order check's planted faults on the placed layout, as CI builds no further
+ci-layout: place equivalence early floorplan-check check-spares-placed check-sync-order-faults
 
 .PHONY: check-spares-placed
 check-spares-placed: $(BUILD)/place.def
@@ -466,7 +498,7 @@ model:
 	python3 model/gen_tables.py --no-errors --output build/model-check/gmc_tables_pkg.sv
 	cmp build/model-check/gmc_tables_pkg.sv rtl/gmc_tables_pkg.sv
 	python3 model/make_cases.py --lanes 2 --lanes 3 --output build/model-check/cases
-	diff -r -x README.rst -x doc_faults -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x spare_faults -x vt_faults -x xreset_faults \
+	diff -r -x README.rst -x doc_faults -x eco_patch -x fanout_faults -x scan_reorder_bad -x sdc_faults -x spare_faults -x sync_order_faults -x vt_faults -x xreset_faults \
 	  build/model-check/cases tests/cases
 
 clean:

@@ -696,9 +696,15 @@ simulator, with probe accesses beside the bench). It added these rows.
        has only the 3,759 ps maximum delay, so a long ECO wire could break the order.
        Found by reading.
      - minor
-     - A tighter maximum delay on those synchronizer inputs, or a reported skew check at
-       the metal levels.
-     - not done; listed as open
+     - A reported order check on the layout, with no RTL or constraint change. For the
+       flag's fall before the results' request, the last map beat before the flag's
+       fall, and the flag's fall before the end of a pixel reset, the late arrival of the
+       earlier change at its first synchronizer stage, the skew of the two stages and
+       their setup and hold window must fit within the ``pix_clk`` edges between the
+       launches (1, 1 and 14).
+     - ``make check-sync-order`` at both corners on every build (part of ``make
+       checks``); in CI, ``make check-sync-order-faults`` must see it fail on the placed
+       layout for a 1,200 ps wire on the flag and on the map-out valid bit
    * - S11
      - A ``START`` as the first access after a register reset is refused only when its
        acknowledge comes by edge 5 (6 with a metastable stage); one three cycles later

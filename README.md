@@ -117,7 +117,7 @@ run them; `eco/README.rst` says how.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: everything CI runs, three builds side by side at four threads each: `make ci` for `gmc` and for `gmc3` (the document check, the check of `make check-vt` on a layout over the cap, model, bench with mutants and coverage over its twelve runs and the twelve directed runs, the directed runs judged on the RTL, synthesis, placement with the spares, equivalence, early sign-off, floorplan check and the spare check on the placed layout, at two and at three lanes) and `make ci-layout GRADE=gmc_fast`. CI's time is given under Status |
+| `.ci/run` | the test command: everything CI runs, three builds side by side at four threads each: `make ci` for `gmc` and for `gmc3` (the document check, the check of `make check-vt` on a layout over the cap, model, bench with mutants and coverage over its twelve runs and the twelve directed runs, the directed runs judged on the RTL, synthesis, placement with the spares, equivalence, early sign-off, floorplan check, the spare check and the order check's planted faults on the placed layout, at two and at three lanes) and `make ci-layout GRADE=gmc_fast`. CI's time is given under Status |
 | `make synth` | synthesis to `build/GRADE/synth/gmc.v` |
 | `make place` | floorplan, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fill, and every hand-off view (GDS, LEF, netlist, SPEF, Liberty, SDC, slack reports) |
@@ -128,6 +128,7 @@ run them; `eco/README.rst` says how.
 | `make check-directed-runs` | the twelve directed runs of the extra bench at the build's lane count and period, on the RTL and the final netlist (`DIRECTED_NETLIST=none`: the RTL only): five of the map-out FIFO, four of the pass flag and three of the register-side reset's first edges |
 | `make check-spares`, `make check-spare-faults` | the spare cells of the final layout against the spare rule (part of `make checks`), and the same check on 13 planted faults, each of which it must fail |
 | `make check-docs` | the units of every figure in the README and the documents |
+| `make check-sync-order`, `make check-sync-order-faults` | the launch order of the pass flag, the results' request, the last map beat and the end of a pixel reset at their synchronizers on the final layout at both corners (part of `make checks`), and that check on the placed layout with a long wire planted on the flag and on the map-out valid bit, each of which it must fail |
 | `make check-vt`, `make check-vt-faults` | the SLVT share of the final layout against the 28% cap (part of `make checks`), and that check on `tests/cases/vt_faults/over_cap.def`, which it must fail |
 | `make signoff` | the whole flow, the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make -k checks` | the own measurements on the final layout |
