@@ -85,9 +85,12 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   status=$$?; tail -3 eqcheck.log; exit $$status
 
 # Simulator command lines for the own checks: $(call scan_flush,SCRIPT), $(call xreset,SCRIPT),
-# $(call bench_period,SCRIPT), $(call directed_runs,SCRIPT); the bench's own time unit is given
+# $(call bench_period,SCRIPT), $(call directed_runs,SCRIPT), $(call random_start,SCRIPT); the bench's own time unit is given
 # where a file sets none
 scan_flush = SIM="poppy sim -nospecify --seed 1" $(1)
 xreset = SIM="poppy sim -nospecify --seed 1" $(1)
 bench_period = SIM="poppy sim --seed 1 --timescale 1ns/1ps" $(1)
 directed_runs = SIM="poppy sim --seed 1 --timescale 1ns/1ps" SIM_NETLIST="poppy sim -nospecify --seed 1 --timescale 1ns/1ps" $(1)
+# Random start states of the top: two runs at a time, since the simulator takes two threads a run
+random_start = SIM="poppy sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps" \
+  SIM_START="--two-state=random:@SEED@ --two-state-module @DUT@" JOBS=2 $(1)
