@@ -438,6 +438,15 @@ check-directed-runs:
 	    grep "^directed_runs:" $(BUILD)/checks/directed_runs_netlist.txt; \
 	  fi; exit $$status
 
+# Every bench run and directed run of gmc and gmc3 from random start states of the top.
+# Not part of CI or make checks, as 16 start states take about 8 minutes.
+RANDOM_SEEDS ?= 16
+.PHONY: check-random-start
+check-random-start:
+	@mkdir -p build/random-start
+	SEEDS=$(RANDOM_SEEDS) OUT=$(abspath build/random-start) $(call random_start,scripts/random_start/run.sh) \
+	  > build/random-start/result.txt 2>&1; status=$$?; grep "runs passed" build/random-start/result.txt; exit $$status
+
 # Four-state reset check on the RTL and on the stitched final netlist
 check-xreset: $(BUILD)/final.v
 	@mkdir -p $(BUILD)/checks

@@ -673,7 +673,9 @@ simulator, with probe accesses beside the bench). It added these rows.
        simulation.
      - minor
      - RTL: the assertion waits for the domain's first reset, as those of the encoder do.
-     - the random-start runs were not repeated after the fix
+     - ``make check-random-start``: every bench run and directed run at two and three
+       lanes from 32 random start states in the simulator and 8 in Verilator, all
+       passing; with the old guard, 6 of 16 start states fail at the first edge
    * - S9
      - No new run puts a verify pass across a register reset, nor a ``START`` waiting
        behind an outlived pass when a pixel reset comes. A fault that does not set the

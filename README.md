@@ -127,6 +127,7 @@ run them; `eco/README.rst` says how.
 | `make bench` | the testbench, mutants and coverage through `signoff` |
 | `make check-directed-runs` | the twelve directed runs of the extra bench at the build's lane count and period, on the RTL and the final netlist (`DIRECTED_NETLIST=none`: the RTL only): five of the map-out FIFO, four of the pass flag and three of the register-side reset's first edges |
 | `make check-spares`, `make check-spare-faults` | the spare cells of the final layout against the spare rule (part of `make checks`), and the same check on 13 planted faults, each of which it must fail |
+| `make check-random-start` | every bench run and directed run of `gmc` and `gmc3` from 16 random start states of the top (`RANDOM_SEEDS=N`), in about 8 minutes; not part of CI or `make checks` |
 | `make check-docs` | the units of every figure in the README and the documents |
 | `make check-sync-order`, `make check-sync-order-faults` | the launch order of the pass flag, the results' request, the last map beat and the end of a pixel reset at their synchronizers on the final layout at both corners (part of `make checks`), and that check on the placed layout with a long wire planted on the flag and on the map-out valid bit, each of which it must fail |
 | `make check-vt`, `make check-vt-faults` | the SLVT share of the final layout against the 28% cap (part of `make checks`), and that check on `tests/cases/vt_faults/over_cap.def`, which it must fail |
