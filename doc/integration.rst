@@ -145,7 +145,8 @@ Release 1.6 builds
 ------------------
 
 Release 1.6 has the three builds ``gmc``, ``gmc_fast`` and ``gmc3``, and no metal-only
-build. Their views and the names in them are those given under Views. A parent that took
+build. Release 1.6.1 signs off the same layouts again with more tests, and its views are
+those of 1.6 (its final DEFs are byte for byte 1.6's). Their views and the names in them are those given under Views. A parent that took
 a metal-only build of 1.5 (``gmc_metal``, ``gmc_fast_metal`` or ``gmc3_metal``) takes the
 1.6 build of the same base in its place, with the same cell and the library names of
 that base.

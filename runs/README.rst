@@ -497,3 +497,13 @@ corner, hold at the fast corner. Each record in this folder gives the cause and 
      - 0 judged
      - 7,191.0 / 7,185.4 / 9,298.2 (7,132.4 / 7,124.3 / 9,218.5 without spares)
      - ``spin_1_6.rst``
+   * - release run of 1.6.1, three builds, one clean checkout, one call each (``--record``); final DEFs equal to 1.6's
+     - 870144c
+     - GDS for all three; sign-off PASS for each; every own check passed, the order check included
+     - +22.1 / +11.4 / +26.3
+     - 0
+     - +7.0 / +5.8 / +6.7
+     - 
+     - 0 judged
+     - 7,191.0 / 7,185.4 / 9,298.2 (7,132.4 / 7,124.3 / 9,218.5 without spares)
+     - ``spin_1_6.rst``

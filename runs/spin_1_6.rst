@@ -282,3 +282,88 @@ bench at the period, directed runs, spares). ``gmc`` has 441 spares where 1.5 ha
 the budget is drawn from the placed cell count, which fell with the area-goal synthesis
 (45,321 placed cells give 22 clusters, within one of the computed 23). ``gmc``'s power is
 0.04 mW under its limit of 1% above 1.4.
+
+Release 1.6.1
+-------------
+
+Three gaps of the 1.5 design review were still open at 1.6, and CI failed on 4f52c0c.
+1.6.1 closes all four without touching the RTL, the constraints or the flow.
+
+CI. ``.ci/run`` runs ``make ci`` for ``gmc`` and ``gmc3`` side by side, and both ran
+``make check-vt-faults`` in one folder, ``build/vt-faults``. One build's ``rm -rf`` could
+take the other's result, whose ``grep`` then failed with ``Makefile:260:
+check-vt-faults Error 1`` and no other line. On a clean clone of 4f52c0c, three of five
+side-by-side pairs failed. 773b40c gives each build its own folder, after which eight
+pairs passed, and CI passed on 773b40c in 981 s.
+
+Row S9 (a verify pass across a register reset, and a ``START`` waiting behind an
+outlived pass at a pixel reset) is closed by directed trials in ``pass_held_reg_reset``
+and ``pass_held_pix_reset`` (fa16c24). The new planted fault
+``pass_flag_not_on_verify`` had passed every run of 1.6. It now fails
+``pass_held_reg_reset`` at both lane counts and both periods, with the first bench line
+
+.. code-block:: text
+
+   BENCH FAIL [15062719 ps] pass_held_reg_reset: STATUS.BUSY read 0 with the register side idle,
+   but the pass flag sampled on the second and third reg_clk edges before the read was 1
+
+Row S10 (the order of three changes at their synchronizers) is closed by a measurement,
+``make check-sync-order`` (870144c). Row S8 (random start states) is closed by ``make
+check-random-start`` (92481bf), which came after the release commit and ran on its own:
+1,536 of 1,536 runs from 32 start states passed in the simulator and 384 of 384 from 8
+seeds in Verilator, and with the old guard planted 6 of 16 start states failed at the
+first ``pix_clk`` edge.
+
+Release run, of 870144c
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same commands as for 1.6, in a new clean clone of 870144c, the three builds side by
+side. The final DEFs are byte for byte those of the 1.6 release run, and the GDS files
+equal them record by record apart from the dates in their library and cell records. The
+14 figures that ``--record`` writes to ``runs/signoff.csv`` came out equal to 1.6's, so
+the file is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gmc``
+     - ``gmc_fast``
+     - ``gmc3``
+   * - sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup func SS; worst hold; power at TT
+     - as 1.6 (+22.1; +7.0 ps; 35.38 mW)
+     - as 1.6 (+11.4; +5.8 ps; 38.12 mW)
+     - as 1.6 (+26.3; +6.7 ps; 49.55 mW)
+   * - coverage (lines, branches); mutants (all, control)
+     - 99.2%, 96.8%; 27 of 30, 19 of 20
+     - 99.2%, 96.8%; 27 of 30, 19 of 20
+     - 99.6%, 97.4%; 27 of 30, 19 of 20
+   * - planted faults
+     - 35 of 35
+     - 35 of 35
+     - 35 of 35
+   * - directed runs, RTL and netlist
+     - 12 and 12
+     - 12 and 12
+     - 12 and 12
+   * - order check, least margin SS / FF (pair)
+     - 645.1 / 781.9 ps of 943 (map before flag)
+     - 692.9 / 766.1 ps of 870 (map before flag)
+     - 783.3 / 849.4 ps of 943 (map before flag)
+   * - call
+     - exit 0 after 4,871 s
+     - exit 0 after 4,905 s
+     - exit 0 after 5,937 s
+
+Every own check of ``make -k checks`` passed on each build, the new order check
+included. Utilization, Vt share, clock, stage balance, fanout, scan flush and spares
+read as at 1.6. The bench's new trials add about a third of a second to
+``pass_held_reg_reset`` and half a second to ``pass_held_pix_reset`` in Verilator.
+
+What was not run: ``make check-random-start`` on a netlist or at 870 ps, and the order
+check's planted faults at the fast corner (CI plants them on each build's placed layout
+at the slow corner).

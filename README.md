@@ -8,7 +8,8 @@ cells around five single-port SRAMs, in two speed grades of the same RTL and out
 `gmc` with a 1.06 GHz pixel clock (943 ps) and `gmc_fast` with 1.15 GHz (870 ps).
 `gmc3` is the three-lane derivative at 1.06 GHz, three pixels per cycle in about 58,400
 cells and an outline of its own. Release 1.6 is a new run of all three from RTL that
-carries the pass flag of the 1.5 metal-only builds and four mends around the resets.
+carries the pass flag of the 1.5 metal-only builds and four mends around the resets, and
+release 1.6.1 signs off the same layouts again with more tests and an order check.
 
 ![routed layout of gmc_fast](doc/layout_fast.png)
 
@@ -17,7 +18,22 @@ the 1.06 GHz one and `doc/layout_gmc3.png` the three-lane derivative.
 
 ## Status
 
-**Release 1.6** is a new run of `gmc`, `gmc_fast` and `gmc3` with the pins, outlines,
+**Release 1.6.1** signs off the layouts of 1.6 again, with new directed trials and a
+planted fault for review row S9, the order check `make check-sync-order` for row S10,
+and the CI fix of `make check-vt-faults`. The RTL, constraints, flow and synthesis
+settings are those of 1.6, and the final DEFs are byte for byte 1.6's, so every view is
+unchanged. Its code is commit 870144c.
+
+- Release run: one clean checkout of 870144c beside the locked limits, `make signoff
+  GRADE=<build> THREADS=4 SIGNOFF_ARGS=--record` once for each build, side by side
+  (`runs/spin_1_6.rst`, section Release 1.6.1).
+- All three are closed: **SIGNOFF PASS** for `gmc`, `gmc_fast` and `gmc3` (29 checks
+  each), 35 of 35 planted faults caught, with every own check passing, the order check
+  included. `signoff/pending` is empty.
+- `make check-random-start` (row S8, 92481bf, after the release commit) passed every
+  bench and directed run of `gmc` and `gmc3` from 32 random start states, run on its own.
+
+**Release 1.6** was a new run of `gmc`, `gmc_fast` and `gmc3` with the pins, outlines,
 periods, constraints and targets of 1.5. `STATUS.BUSY` also reads 1 while the pixel side
 holds a pass and such a `START` is refused, in every build; a register request whose
 `cfg_ack` a register-side reset hides has no effect that outlives that reset; results
@@ -40,10 +56,10 @@ has no tags); the commits after it add the records, the docs and the pictures.
   spares below 1.3's. `make check-vt` now fails a layout over the SLVT cap; before, it
   passed whatever the share.
 
-The release notes (`doc/release_notes_1.6.rst`, with those of 1.5 to 1.0) list what
+The release notes (`doc/release_notes_1.6.1.rst`, with those of 1.6 to 1.0) list what
 changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME)
-passed on 6b79d06 in 1,197 s, with the release run's last sign-off beside it, and on
-d3782f3 in 979 s with nothing beside it.
+failed on 4f52c0c, where its two builds shared the folder of `make check-vt-faults`;
+it passed on 773b40c, which mends that, in 981 s.
 
 Against 1.5:
 
@@ -71,12 +87,15 @@ Against 1.5:
 | Hand-off constraints | readable outside this machine | OpenSTA reads both modes clean, every endpoint within 0.1 ps of the flow | same | same | `make check-sdc`, sign-off `sdc` |
 | Bench at the build's period |  | 12 of 12 runs at 943 ps, and the 12 directed runs on RTL and netlist | 12 of 12 at 870 ps, and the 12 | 12 of 12 at 943 ps, and the 12 | `make check-bench-period`, `make check-directed-runs` |
 | Testbench, coverage, mutants | all pass; 90%; 26 of 30 | 12 of 12; 99.2% lines, 96.8% branches; 27 of 30 (19 of 20 control) | same | 12 of 12; 99.6%, 97.4%; 27 of 30 (19 of 20) | sign-off `bench`, `coverage`, `mutants` |
-| Planted faults | each caught | 34 of 34 | 34 of 34 | 34 of 34 | sign-off `faults` |
+| Planted faults | each caught | 35 of 35 | 35 of 35 | 35 of 35 | sign-off `faults` |
+| Synchronizer order | each pair in order | least margin 645.1 ps (SS), 781.9 ps (FF) | 692.9, 766.1 ps | 783.3, 849.4 ps | `make check-sync-order` |
 | Equivalence, gate simulation, crossings, LVS, DRC | pass | pass | pass | pass | sign-off |
 
-Each figure comes from the release run of 6b79d06 (`runs/spin_1_6.rst`): its sign-off and
-the own checks that each `make signoff` ran there, except the hold buffers by class,
-which `scripts/hold_buffers.tcl` counted on that run's final layouts. The 1.5 figures
+Each figure comes from the release run of 870144c (`runs/spin_1_6.rst`, section Release
+1.6.1): its sign-off and the own checks that each `make signoff` ran there. Its layouts
+are those of the release run of 6b79d06 (section Second release run), whose figures are
+equal, and the hold buffers by class were counted by `scripts/hold_buffers.tcl` on those
+layouts. The 1.5 figures
 are those of its release run (7a12b09).
 The block is flat, so flat timing across a hierarchy does not apply to it. Figures
 through the SRAMs rest on their typical-only timing view with a 10% derate, and the
@@ -86,9 +105,9 @@ command chooses, and the SRAM macros are judged as black boxes drawn from their 
 pins, because the kit ships no layout for them.
 
 Open: the three planted faults of the map-out FIFO that the pass flag makes unreachable
-are no longer planted; review rows S9 (no run puts a verify pass across a register
-reset) and S10 (no constraint holds the order of the flag, the map valid bit and the
-results' request across the crossing); the fault of row S2 shows only at 943 ps; the
+are no longer planted; the order check's pairs and edge counts are kept by hand in its
+script; no planted fault fails the waiting-`START` trials of row S9 alone; the fault of
+row S2 shows only at 943 ps; the
 two-pulse sweep and the first-edge runs rest on simulators without metastable stages;
 `gmc_fast`'s setup margin is +11.4 ps, down from +25.2; spare flops carry no
 `dont_touch`; and the weaknesses of 1.0 to 1.5 that the release notes list stand.
