@@ -59,7 +59,8 @@ has no tags); the commits after it add the records, the docs and the pictures.
 The release notes (`doc/release_notes_1.6.1.rst`, with those of 1.6 to 1.0) list what
 changed and every known weakness. CI (`.ci/run` on a clean clone with an empty HOME)
 failed on 4f52c0c, where its two builds shared the folder of `make check-vt-faults`;
-it passed on 773b40c, which mends that, in 981 s.
+it passed on 773b40c, which mends that, in 981 s, and on 106a86d in 1,214 s with nothing
+beside it.
 
 Against 1.5:
 
